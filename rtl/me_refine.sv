@@ -1,0 +1,1105 @@
+// Subpel refiner
+
+module me_refine (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+
+  input  logic         rq_valid,
+  output logic         rq_ready,
+  input  logic [1:0]   rq_ref,
+  input  logic         rq_buf,
+  input  logic [15:0]  rq_tag,
+  input  logic [9:0]   rq_bx,
+  input  logic [9:0]   rq_by,
+  input  logic [15:0]  rq_sx,
+  input  logic [15:0]  rq_sy,
+  input  logic [8:0]   rq_org_col,
+  input  logic [12:0]  rq_org_row,
+  input  logic [1:0]   rq_fset,
+  input  logic [4:0]   rq_dx,
+  input  logic [2:0]   rq_dy,
+  input  logic         rq_none,
+  output logic [3:0]   rd_busy,
+  output logic         cp_done,
+  output logic         fin_valid,
+  output logic [1:0]   fin_ref,
+
+  output logic         ref_rd_valid,
+  output logic [1:0]   ref_rd_ref,
+  output logic [12:0]  ref_rd_row,
+  output logic [8:0]   ref_rd_word,
+  input  logic [255:0] ref_rd_data,
+
+  output logic         bb_cp_buf,
+  output logic [3:0]   bb_cp_row,
+  input  logic [127:0] bb_cp_data,
+
+  output logic [63:0]  res_data,
+  output logic         res_valid,
+  input  logic         res_ready
+);
+
+  // Group, row set and candidate codes
+  localparam logic [1:0] G_L = 2'd0;
+  localparam logic [1:0] G_C = 2'd1;
+  localparam logic [1:0] G_R = 2'd2;
+  localparam logic [1:0] Y_U = 2'd0;
+  localparam logic [1:0] Y_M = 2'd1;
+  localparam logic [1:0] Y_D = 2'd2;
+  localparam logic [2:0] C_M = 3'd0;
+  localparam logic [2:0] C_L = 3'd1;
+  localparam logic [2:0] C_R = 3'd2;
+  localparam logic [2:0] C_U = 3'd3;
+  localparam logic [2:0] C_D = 3'd4;
+
+  typedef enum logic [1:0] {
+    ST_IDLE,
+    ST_NONE,
+    ST_RUN,
+    ST_DONE
+  } state_t;
+
+  typedef enum logic [1:0] {
+    OP_WAIT,
+    OP_H,
+    OP_V,
+    OP_END
+  } op_t;
+
+  state_t state;
+  logic   take;
+  logic   push_res;
+  logic   q_ready;
+  logic   q_empty;
+  logic [63:0] res_word;
+
+  // Entry settings
+  logic [1:0]  e_ref;
+  logic        e_buf;
+  logic [15:0] e_tag;
+  logic [9:0]  e_bx;
+  logic [9:0]  e_by;
+  logic [15:0] e_sx;
+  logic [15:0] e_sy;
+  logic [8:0]  e_oc;
+  logic [12:0] e_or;
+  logic [1:0]  e_fset;
+  logic [4:0]  e_dx;
+  logic [2:0]  e_dy;
+  logic        e_none;
+
+  assign rq_ready = (state == ST_IDLE);
+  assign take = rq_valid & rq_ready;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      e_ref <= rq_ref;
+      e_buf <= rq_buf;
+      e_tag <= rq_tag;
+      e_bx <= rq_bx;
+      e_by <= rq_by;
+      e_sx <= rq_sx;
+      e_sy <= rq_sy;
+      e_oc <= rq_org_col;
+      e_or <= rq_org_row;
+      e_fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
+      e_dx <= rq_dx;
+      e_dy <= rq_dy;
+      e_none <= rq_none;
+    end
+  end
+
+  // Copy the cost samples of even rows and columns
+  logic       cp_run;
+  logic [2:0] cp_n;
+  logic       cp_v1;
+  logic [2:0] cp_n1;
+  logic [7:0] cur [8][8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cp_run <= 1'b0;
+      cp_n <= 3'd0;
+      cp_v1 <= 1'b0;
+      cp_done <= 1'b0;
+    end else begin
+      cp_v1 <= cp_run;
+      cp_done <= (cp_v1 & (cp_n1 == 3'd7)) | (take & rq_none);
+      if (take & ~rq_none) begin
+        cp_run <= 1'b1;
+        cp_n <= 3'd0;
+      end else if (cp_run) begin
+        cp_n <= cp_n + 3'd1;
+        if (cp_n == 3'd7) begin
+          cp_run <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cp_n1 <= cp_n;
+    bb_cp_buf <= take ? rq_buf : e_buf;
+    bb_cp_row <= {(take ? 3'd0 : cp_n + 3'd1), 1'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (cp_v1) begin
+      for (int j = 0; j < 8; j++) begin
+        cur[cp_n1][j] <= bb_cp_data[16*j +: 8];
+      end
+    end
+  end
+
+  // Intake step counter
+  logic [2:0] step;
+  logic       intake;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      intake <= 1'b0;
+      step <= 3'd0;
+    end else if (take & ~rq_none) begin
+      intake <= 1'b1;
+      step <= 3'd0;
+    end else if (intake) begin
+      step <= step + 3'd1;
+      if (step == 3'd7) begin
+        intake <= 1'b0;
+      end
+    end
+  end
+
+  // Multiply the first half-sample coordinates by the scale factors
+  logic signed [16:0] hx;
+  logic signed [16:0] hy;
+  logic signed [8:0]  sx_lo;
+  logic signed [8:0]  sx_hi;
+  logic signed [8:0]  sy_lo;
+  logic signed [8:0]  sy_hi;
+  logic signed [25:0] mx_lo;
+  logic signed [25:0] mx_hi;
+  logic signed [25:0] my_lo;
+  logic signed [25:0] my_hi;
+  logic signed [31:0] nx0;
+  logic signed [31:0] ny0;
+  logic signed [31:0] sxw;
+  logic signed [31:0] syw;
+
+  assign hx = {2'b00, e_bx, 5'd0} + {{11{e_dx[4]}}, e_dx, 1'b0} - 17'sd1;
+  assign hy = {2'b00, e_by, 5'd0} + {{13{e_dy[2]}}, e_dy, 1'b0} - 17'sd1;
+  assign sx_lo = {1'b0, e_sx[7:0]};
+  assign sx_hi = {1'b0, e_sx[15:8]};
+  assign sy_lo = {1'b0, e_sy[7:0]};
+  assign sy_hi = {1'b0, e_sy[15:8]};
+  assign sxw = {16'd0, e_sx};
+  assign syw = {16'd0, e_sy};
+
+  always_ff @(posedge clk) begin
+    mx_lo <= hx * sx_lo;
+    mx_hi <= hx * sx_hi;
+    my_lo <= hy * sy_lo;
+    my_hi <= hy * sy_hi;
+    nx0 <= 32'(mx_lo) + (32'(mx_hi) <<< 8) + 32'sd1024;
+    ny0 <= 32'(my_lo) + (32'(my_hi) <<< 8) + 32'sd1024;
+  end
+
+  // Step positions of the three groups and row sets
+  logic signed [31:0] px_e [3];
+  logic signed [31:0] px_o [3];
+  logic signed [31:0] py_e [3];
+  logic signed [31:0] py_o [3];
+  logic signed [31:0] px_end [3];
+  logic signed [31:0] py_end [3];
+  logic [5:0] x6 [3][8];
+  logic [3:0] xph [3][8];
+  logic [5:0] y6 [3][8];
+  logic [3:0] yph [3][8];
+  logic signed [16:0] xb;
+  logic signed [16:0] yb;
+
+  always_ff @(posedge clk) begin
+    if (intake & (step == 3'd2)) begin
+      for (int g = 0; g < 3; g++) begin
+        px_e[g] <= nx0 + sxw * g;
+        px_o[g] <= nx0 + sxw * (g + 4);
+        py_e[g] <= ny0 + syw * g;
+        py_o[g] <= ny0 + syw * (g + 4);
+        px_end[g] <= nx0 + sxw * (g + 30);
+        py_end[g] <= ny0 + syw * (g + 30);
+      end
+    end else if (intake & (step >= 3'd3) & (step <= 3'd6)) begin
+      for (int g = 0; g < 3; g++) begin
+        px_e[g] <= px_e[g] + (sxw <<< 3);
+        px_o[g] <= px_o[g] + (sxw <<< 3);
+        py_e[g] <= py_e[g] + (syw <<< 3);
+        py_o[g] <= py_o[g] + (syw <<< 3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake & (step >= 3'd3) & (step <= 3'd6)) begin
+      for (int g = 0; g < 3; g++) begin
+        x6[g][2*(step-3)] <= px_e[g][20:15];
+        xph[g][2*(step-3)] <= px_e[g][14:11];
+        x6[g][2*(step-3)+1] <= px_o[g][20:15];
+        xph[g][2*(step-3)+1] <= px_o[g][14:11];
+        y6[g][2*(step-3)] <= py_e[g][20:15];
+        yph[g][2*(step-3)] <= py_e[g][14:11];
+        y6[g][2*(step-3)+1] <= py_o[g][20:15];
+        yph[g][2*(step-3)+1] <= py_o[g][14:11];
+      end
+    end
+    if (intake & (step == 3'd3)) begin
+      xb <= px_e[0][31:15];
+      yb <= py_e[0][31:15];
+    end
+  end
+
+  // Check each neighbour's footprint against the window
+  logic signed [18:0] win_x_lo;
+  logic signed [18:0] win_x_hi;
+  logic signed [18:0] win_y_lo;
+  logic signed [18:0] win_y_hi;
+  logic [2:0] cols_in;
+  logic [2:0] rows_in;
+  logic act_l;
+  logic act_r;
+  logic act_u;
+  logic act_d;
+
+  assign win_x_lo = {6'd0, e_oc, 4'd0};
+  assign win_x_hi = {6'd0, e_oc, 4'd0} + 19'sd127;
+  assign win_y_lo = {6'd0, e_or};
+  assign win_y_hi = {6'd0, e_or} + 19'sd63;
+
+  for (genvar g = 0; g < 3; g++) begin : g_check
+    logic signed [16:0] xi_lo;
+    logic signed [16:0] xi_hi;
+    logic signed [16:0] yi_lo;
+    logic signed [16:0] yi_hi;
+    logic signed [18:0] xl;
+    logic signed [18:0] xh;
+    logic signed [18:0] yl;
+    logic signed [18:0] yh;
+
+    assign xi_lo = px_e[g][31:15];
+    assign xi_hi = px_end[g][31:15];
+    assign yi_lo = py_e[g][31:15];
+    assign yi_hi = py_end[g][31:15];
+    assign xl = 19'(xi_lo) - 19'sd3;
+    assign xh = 19'(xi_hi) + 19'sd4;
+    assign yl = 19'(yi_lo) - 19'sd3;
+    assign yh = 19'(yi_hi) + 19'sd4;
+    assign cols_in[g] = (xl >= win_x_lo) & (xh <= win_x_hi);
+    assign rows_in[g] = (yl >= win_y_lo) & (yh <= win_y_hi);
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake & (step == 3'd3)) begin
+      act_l <= cols_in[G_L] & rows_in[Y_M];
+      act_r <= cols_in[G_R] & rows_in[Y_M];
+      act_u <= cols_in[G_C] & rows_in[Y_U];
+      act_d <= cols_in[G_C] & rows_in[Y_D];
+    end
+  end
+
+  // Pass plan
+  // A vertical step below two rows would put more than four output rows of one
+  // row set in flight, so each pass is then split into upper and lower halves.
+  logic       split;
+  logic       lr_on;
+  logic [1:0] su_id;
+  logic       su_go;
+  logic       pb_valid;
+  logic       pb_rd;
+  logic       pb_op;
+  logic [1:0] pb_id;
+  logic       pb_final;
+  logic       pb_isc;
+  logic       pb_ng2;
+  logic [1:0] pb_hg0;
+  logic [1:0] pb_hg1;
+  logic [2:0] pb_tm;
+  logic       pb_gs1;
+  logic [2:0] pb_nlo;
+  logic [2:0] pb_nhi;
+  logic [12:0] pb_rf;
+  logic [12:0] pb_rl;
+  logic [8:0] pb_b;
+  logic       pb_two;
+  logic [8:0] pb_bw;
+  logic       pb_bhi;
+  logic [5:0] pb_off;
+
+  assign split = (e_sy < 16'd16384);
+  assign lr_on = act_l | act_r;
+
+  // Work out the plan of pass su_id
+  logic        s_isc;
+  logic        s_half;
+  logic [2:0]  s_nlo;
+  logic [2:0]  s_nhi;
+  logic [1:0]  s_yfirst;
+  logic [1:0]  s_ylast;
+  logic [1:0]  s_gfirst;
+  logic [1:0]  s_glast;
+  logic signed [16:0] s_rf;
+  logic signed [16:0] s_rl;
+  logic signed [16:0] s_cmin;
+  logic signed [16:0] s_cmax;
+  logic [9:0]  s_wmin;
+  logic [9:0]  s_wmax;
+  logic [9:0]  s_wcap;
+  logic [9:0]  s_b;
+  logic [5:0]  s_yf6;
+  logic [5:0]  s_yl6;
+  logic [5:0]  s_xf6;
+  logic [5:0]  s_xl6;
+
+  assign s_isc = su_id[1];
+  assign s_half = su_id[0];
+  assign s_nlo = (split & s_half) ? 3'd4 : 3'd0;
+  assign s_nhi = (split & ~s_half) ? 3'd3 : 3'd7;
+  assign s_yfirst = (s_isc & act_u) ? Y_U : Y_M;
+  assign s_ylast = (s_isc & act_d) ? Y_D : Y_M;
+  assign s_gfirst = s_isc ? G_C : (act_l ? G_L : G_R);
+  assign s_glast = s_isc ? G_C : (act_r ? G_R : G_L);
+  assign s_yf6 = y6[s_yfirst][s_nlo] - yb[5:0];
+  assign s_yl6 = y6[s_ylast][s_nhi] - yb[5:0];
+  assign s_xf6 = x6[s_gfirst][0] - xb[5:0];
+  assign s_xl6 = x6[s_glast][7] - xb[5:0];
+  assign s_rf = yb + {11'd0, s_yf6} - 17'sd3;
+  assign s_rl = yb + {11'd0, s_yl6} + 17'sd4;
+  assign s_cmin = xb + {11'd0, s_xf6} - 17'sd3;
+  assign s_cmax = xb + {11'd0, s_xl6} + 17'sd4;
+  assign s_wmin = s_cmin[13:4];
+  assign s_wmax = s_cmax[13:4];
+  assign s_wcap = {1'b0, e_oc} + 10'd6;
+  assign s_b = (s_wmin < s_wcap) ? s_wmin : s_wcap;
+
+  assign su_id = intake ? (lr_on ? 2'd0 : 2'd2) : ((pb_id == 2'd0) ? (split ? 2'd1 : 2'd2) : (pb_id + 2'd1));
+  assign su_go = (intake & (step == 3'd7)) | (pb_valid & pb_rd & pb_op & ~pb_final);
+
+  always_ff @(posedge clk) begin
+    if (rst | take) begin
+      pb_valid <= 1'b0;
+      pb_rd <= 1'b0;
+      pb_op <= 1'b0;
+    end else if (su_go) begin
+      pb_valid <= 1'b1;
+      pb_rd <= 1'b0;
+      pb_op <= 1'b0;
+    end else begin
+      if (rd_take_pass) begin
+        pb_rd <= 1'b1;
+      end
+      if (op_take_pass) begin
+        pb_op <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (su_go) begin
+      pb_id <= su_id;
+      pb_final <= s_isc & (~split | s_half);
+      pb_isc <= s_isc;
+      pb_ng2 <= ~s_isc & act_l & act_r;
+      pb_hg0 <= s_gfirst;
+      pb_hg1 <= G_R;
+      pb_tm <= s_isc ? {act_d, 1'b1, act_u} : {1'b0, act_r, act_l};
+      pb_gs1 <= ~s_isc & act_l;
+      pb_nlo <= s_nlo;
+      pb_nhi <= s_nhi;
+      pb_rf <= s_rf[12:0];
+      pb_rl <= s_rl[12:0];
+      pb_b <= s_b[8:0];
+      pb_two <= (s_wmax > s_b + 10'd1);
+      pb_bw <= (s_b + 10'd2 <= s_wcap) ? s_b[8:0] + 9'd2 : s_wcap[8:0];
+      pb_bhi <= (s_b + 10'd2 <= s_wcap);
+      pb_off <= 6'd61 - {s_b[1:0], 4'd0};
+    end
+  end
+
+  // Window read sequencer
+  logic        rd_take_pass;
+  logic        rs_act;
+  logic        rs_final;
+  logic [12:0] rs_row;
+  logic [12:0] rs_rl;
+  logic [8:0]  rs_b;
+  logic        rs_two;
+  logic [8:0]  rs_bw;
+  logic        rs_bhi;
+  logic        rs_half;
+  logic        rd_wait;
+  logic        rd_done;
+  logic        rd_issue;
+  logic        rd_row_end;
+  logic        rd_room;
+  logic        rd_last;
+  logic        busy_rd;
+  logic        rq1_v;
+  logic        rq1_half;
+  logic        rq1_bhi;
+  logic        rq1_end;
+  logic        rq1_final;
+  logic        rq2_v;
+  logic        rq2_half;
+  logic        rq2_bhi;
+  logic        rq2_end;
+  logic        rq3_v;
+  logic        rq3_half;
+  logic        rq3_bhi;
+  logic        rq3_end;
+  logic        buf_full;
+  logic [511:0] rbuf;
+  logic        h_start;
+  logic        final_go;
+
+  assign rd_take_pass = (state == ST_RUN) & ~rs_act & ~rd_done & pb_valid & ~pb_rd;
+  assign rd_last = rs_final & (rs_row == rs_rl);
+  assign rd_room = (~rd_wait | h_start) & (~rd_last | final_go);
+  assign rd_issue = rs_act & (rs_half | rd_room);
+  assign rd_row_end = rd_issue & (rs_half | ~rs_two);
+
+  always_ff @(posedge clk) begin
+    if (rst | take) begin
+      rs_act <= 1'b0;
+      rs_half <= 1'b0;
+      rd_wait <= 1'b0;
+      rd_done <= 1'b0;
+    end else begin
+      rd_wait <= (rd_wait & ~h_start) | rd_row_end;
+      if (rd_take_pass) begin
+        rs_act <= 1'b1;
+        rs_half <= 1'b0;
+      end else if (rd_issue) begin
+        rs_half <= ~rs_half & rs_two;
+        if (rd_row_end & (rs_row == rs_rl)) begin
+          rs_act <= 1'b0;
+          rd_done <= rs_final;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_take_pass) begin
+      rs_final <= pb_final;
+      rs_row <= pb_rf;
+      rs_rl <= pb_rl;
+      rs_b <= pb_b;
+      rs_two <= pb_two;
+      rs_bw <= pb_bw;
+      rs_bhi <= pb_bhi;
+    end else if (rd_row_end) begin
+      rs_row <= rs_row + 13'd1;
+    end
+  end
+
+  // Drive the bank port from flops
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_rd_valid <= 1'b0;
+      rq1_v <= 1'b0;
+      rq2_v <= 1'b0;
+      rq3_v <= 1'b0;
+    end else begin
+      ref_rd_valid <= rd_issue;
+      rq1_v <= rd_issue;
+      rq2_v <= rq1_v;
+      rq3_v <= rq2_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ref_rd_ref <= e_ref;
+    ref_rd_row <= rs_row;
+    ref_rd_word <= rs_half ? rs_bw : rs_b;
+    rq1_half <= rs_half;
+    rq1_bhi <= rs_bhi;
+    rq1_end <= rd_row_end;
+    rq1_final <= rd_row_end & rd_last;
+    rq2_half <= rq1_half;
+    rq2_bhi <= rq1_bhi;
+    rq2_end <= rq1_end;
+    rq3_half <= rq2_half;
+    rq3_bhi <= rq2_bhi;
+    rq3_end <= rq2_end;
+  end
+
+  // Land window words in the row buffer
+  always_ff @(posedge clk) begin
+    if (rq3_v & ~rq3_half) begin
+      rbuf[255:0] <= ref_rd_data;
+    end
+    if (rq3_v & rq3_half & rq3_bhi) begin
+      rbuf[511:256] <= ref_rd_data;
+    end
+    if (rq3_v & rq3_half & ~rq3_bhi) begin
+      rbuf[383:256] <= ref_rd_data[255:128];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | take) begin
+      buf_full <= 1'b0;
+    end else begin
+      buf_full <= (buf_full & ~h_start) | (rq3_v & rq3_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_rd <= 1'b0;
+    end else if (take & ~rq_none) begin
+      busy_rd <= 1'b1;
+    end else if (rq1_v & rq1_final) begin
+      busy_rd <= 1'b0;
+    end
+  end
+
+  assign rd_busy = ({3'd0, busy_rd} << e_ref) | ({3'd0, take & ~rq_none} << rq_ref);
+
+  // Operation sequencer
+  op_t         op_mode;
+  logic        op_take_pass;
+  logic        op_final;
+  logic        op_isc;
+  logic        op_ng2;
+  logic [1:0]  op_hg0;
+  logic [1:0]  op_hg1;
+  logic [2:0]  op_tm;
+  logic        op_gs1;
+  logic [2:0]  op_nlo;
+  logic [2:0]  op_nhi;
+  logic [12:0] op_rf;
+  logic [12:0] op_rl;
+  logic [5:0]  op_off;
+  logic [12:0] h_row;
+  logic [1:0]  hc;
+  logic [1:0]  hwait;
+  logic [12:0] v_row;
+  logic [1:0]  vc;
+  logic [1:0]  vk;
+  logic        h_issue;
+  logic        h_lastc;
+  logic        v_ready;
+  logic        v_issue;
+  logic        v_lastc;
+  logic [1:0]  v_len;
+  logic        pass_end;
+  logic [12:0] tab_row;
+  logic [12:0] tab_row_q;
+
+  assign op_take_pass = (state == ST_RUN) & (op_mode == OP_WAIT) & pb_valid & ~pb_op;
+  assign h_start = (op_mode == OP_H) & (hc == 2'd0) & buf_full;
+  assign h_issue = (op_mode == OP_H) & ((hc != 2'd0) | buf_full);
+  assign h_lastc = (hc == {op_ng2, 1'b1});
+  assign v_ready = (tab_row_q == v_row) & ((v_row != h_row - 13'd1) | (hwait == 2'd0));
+  assign v_issue = (op_mode == OP_V) & ((vc != 2'd0) | v_ready);
+  assign v_len = (vc == 2'd0) ? nx_k : vk;
+  assign v_lastc = (vc == v_len - 2'd1);
+  assign pass_end = v_issue & v_lastc & (v_row == op_rl);
+  assign final_go = op_final & (((op_mode == OP_V) & v_issue & v_lastc & (v_row == op_rl - 13'd1)) | ((op_mode == OP_H) & (h_row == op_rl)));
+
+  always_ff @(posedge clk) begin
+    if (rst | take) begin
+      op_mode <= OP_WAIT;
+      hc <= 2'd0;
+      vc <= 2'd0;
+      hwait <= 2'd0;
+    end else begin
+      if (h_issue & h_lastc) begin
+        hwait <= 2'd2;
+      end else if (hwait != 2'd0) begin
+        hwait <= hwait - 2'd1;
+      end
+
+      if (op_take_pass) begin
+        op_mode <= OP_H;
+        hc <= 2'd0;
+      end else if (h_issue) begin
+        hc <= h_lastc ? 2'd0 : hc + 2'd1;
+        if (h_lastc & (h_row != op_rf)) begin
+          op_mode <= OP_V;
+          vc <= 2'd0;
+        end
+      end else if (v_issue) begin
+        vc <= v_lastc ? 2'd0 : vc + 2'd1;
+        if (v_lastc) begin
+          if (v_row == op_rl) begin
+            op_mode <= op_final ? OP_END : OP_WAIT;
+          end else if ((h_row <= op_rl) & ~(op_final & (v_row == op_rl - 13'd2))) begin
+            op_mode <= OP_H;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_take_pass) begin
+      op_final <= pb_final;
+      op_isc <= pb_isc;
+      op_ng2 <= pb_ng2;
+      op_hg0 <= pb_hg0;
+      op_hg1 <= pb_hg1;
+      op_tm <= pb_tm;
+      op_gs1 <= pb_gs1;
+      op_nlo <= pb_nlo;
+      op_nhi <= pb_nhi;
+      op_rf <= pb_rf;
+      op_rl <= pb_rl;
+      op_off <= pb_off;
+      h_row <= pb_rf;
+      v_row <= pb_rf;
+      tab_row <= pb_rf;
+    end else begin
+      if (h_issue & h_lastc) begin
+        h_row <= h_row + 13'd1;
+      end
+      if (v_issue & v_lastc) begin
+        v_row <= v_row + 13'd1;
+      end
+      if (v_issue & (vc == 2'd0)) begin
+        tab_row <= v_row + 13'd1;
+      end
+    end
+  end
+
+  // Plan the vertical operations of row tab_row
+  // Output n of track t lives in accumulator slot t of lane (t + n) mod 4, so a
+  // lane holds at most one open output of each track.
+  logic        nx_v [4][3];
+  logic [1:0]  nx_t [4][3];
+  logic [2:0]  nx_n [4][3];
+  logic [2:0]  nx_tap [4][3];
+  logic [3:0]  nx_py [4][3];
+  logic [1:0]  nx_k;
+  logic        cu_v [4][3];
+  logic [1:0]  cu_t [4][3];
+  logic [2:0]  cu_n [4][3];
+  logic [2:0]  cu_tap [4][3];
+  logic [3:0]  cu_py [4][3];
+  logic        pl_v [4][3];
+  logic [2:0]  pl_n [4][3];
+  logic [2:0]  pl_tap [4][3];
+  logic [3:0]  pl_py [4][3];
+
+  for (genvar l = 0; l < 4; l++) begin : g_plan
+    for (genvar t = 0; t < 3; t++) begin : g_track
+      logic [1:0] cy;
+      logic [2:0] n0;
+      logic [2:0] n1;
+      logic [5:0] tap0;
+      logic [5:0] tap1;
+      logic       open0;
+      logic       open1;
+
+      assign cy = op_isc ? 2'(t) : Y_M;
+      assign n0 = 3'((l - t + 4) % 4);
+      assign n1 = n0 + 3'd4;
+      assign tap0 = tab_row[5:0] - y6[cy][n0] + 6'd3;
+      assign tap1 = tab_row[5:0] - y6[cy][n1] + 6'd3;
+      assign open0 = op_tm[t] & (tap0 < 6'd8) & (op_nlo == 3'd0);
+      assign open1 = op_tm[t] & (tap1 < 6'd8) & (op_nhi == 3'd7);
+      assign pl_v[l][t] = open0 | open1;
+      assign pl_n[l][t] = open1 ? n1 : n0;
+      assign pl_tap[l][t] = open1 ? tap1[2:0] : tap0[2:0];
+      assign pl_py[l][t] = open1 ? yph[cy][n1] : yph[cy][n0];
+    end
+  end
+
+  // Pack each lane's operations in track order
+  logic [1:0] pk_t [4][3];
+  logic       pk_v [4][3];
+
+  for (genvar l = 0; l < 4; l++) begin : g_pack
+    assign pk_v[l][0] = pl_v[l][0] | pl_v[l][1] | pl_v[l][2];
+    assign pk_t[l][0] = pl_v[l][0] ? 2'd0 : (pl_v[l][1] ? 2'd1 : 2'd2);
+    assign pk_v[l][1] = (pl_v[l][0] & pl_v[l][1]) | ((pl_v[l][0] | pl_v[l][1]) & pl_v[l][2]);
+    assign pk_t[l][1] = (pl_v[l][0] & pl_v[l][1]) ? 2'd1 : 2'd2;
+    assign pk_v[l][2] = pl_v[l][0] & pl_v[l][1] & pl_v[l][2];
+    assign pk_t[l][2] = 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    tab_row_q <= tab_row;
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 3; k++) begin
+        nx_v[l][k] <= pk_v[l][k];
+        nx_t[l][k] <= pk_t[l][k];
+        nx_n[l][k] <= pl_n[l][pk_t[l][k]];
+        nx_tap[l][k] <= pl_tap[l][pk_t[l][k]];
+        nx_py[l][k] <= pl_py[l][pk_t[l][k]];
+      end
+    end
+    if (pk_v[0][2] | pk_v[1][2] | pk_v[2][2] | pk_v[3][2]) begin
+      nx_k <= 2'd3;
+    end else if (pk_v[0][1] | pk_v[1][1] | pk_v[2][1] | pk_v[3][1]) begin
+      nx_k <= 2'd2;
+    end else begin
+      nx_k <= 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (v_issue & (vc == 2'd0)) begin
+      vk <= nx_k;
+      cu_v <= nx_v;
+      cu_t <= nx_t;
+      cu_n <= nx_n;
+      cu_tap <= nx_tap;
+      cu_py <= nx_py;
+    end
+  end
+
+  // Filter lanes
+  logic        lane_clk;
+  logic        lane_en;
+  logic [15:0] hrow [2][2][8];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_en <= 1'b0;
+    end else begin
+      lane_en <= (state == ST_RUN) | take;
+    end
+  end
+
+  me_icg u_icg (
+    .clk     (clk),
+    .en      (lane_en),
+    .test_en (test_en),
+    .gclk    (lane_clk)
+  );
+
+  logic        m1_v [4];
+  logic        m1_h [4];
+  logic        m1_gs [4];
+  logic        m1_par [4];
+  logic        m1_hi [4];
+  logic [1:0]  m1_t [4];
+  logic [2:0]  m1_tap [4];
+  logic [2:0]  m1_n [4];
+  logic [2:0]  m1_c [4];
+  logic        m2_v [4];
+  logic        m2_h [4];
+  logic        m2_gs [4];
+  logic        m2_par [4];
+  logic        m2_hi [4];
+  logic [1:0]  m2_t [4];
+  logic [2:0]  m2_tap [4];
+  logic [2:0]  m2_n [4];
+  logic [2:0]  m2_c [4];
+  logic        m3_v [4];
+  logic [1:0]  m3_t [4];
+  logic [2:0]  m3_n [4];
+  logic [2:0]  m3_c [4];
+  logic        m4_v [4];
+  logic [2:0]  m4_c [4];
+  logic [63:0] m4_ad [4];
+  logic [22:0] acc [4][3][8];
+  logic [10:0] row_sad [4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic [1:0]   hg;
+    logic [2:0]   col;
+    logic [5:0]   off;
+    logic [511:0] wide;
+    logic [3:0]   phase;
+    logic [63:0]  taps;
+    logic [7:0]   vtap;
+    logic         op_v;
+    logic [1:0]   op_trk;
+    logic [2:0]   op_n;
+    logic [2:0]   op_tap;
+    logic [3:0]   op_py;
+    logic         op_gs;
+    logic [127:0] mcand;
+    logic [63:0]  coef;
+    logic [183:0] prod;
+    logic [22:0]  sum;
+    logic [2:0]   cand;
+
+    // Select the operation of this cycle
+    assign hg = hc[1] ? op_hg1 : op_hg0;
+    assign col = {hc[0], 2'(l)};
+    assign off = x6[hg][col] + op_off;
+    assign wide = rbuf >> {off, 3'd0};
+    assign op_v = (vc == 2'd0) ? nx_v[l][0] : cu_v[l][vc];
+    assign op_trk = (vc == 2'd0) ? nx_t[l][0] : cu_t[l][vc];
+    assign op_n = (vc == 2'd0) ? nx_n[l][0] : cu_n[l][vc];
+    assign op_tap = (vc == 2'd0) ? nx_tap[l][0] : cu_tap[l][vc];
+    assign op_py = (vc == 2'd0) ? nx_py[l][0] : cu_py[l][vc];
+    assign op_gs = (op_trk == 2'd1) & op_gs1;
+    assign phase = (op_mode == OP_H) ? xph[hg][col] : op_py;
+
+    me_coef u_coef (
+      .fset  (e_fset),
+      .phase (phase),
+      .taps  (taps)
+    );
+
+    assign vtap = taps[63 - 8*op_tap -: 8];
+
+    // Feed samples and taps, or a row of horizontal results and one tap
+    always_comb begin
+      for (int k = 0; k < 8; k++) begin
+        if (op_mode == OP_H) begin
+          mcand[16*k +: 16] = {8'd0, wide[8*k +: 8]};
+          coef[8*k +: 8] = taps[63 - 8*k -: 8];
+        end else begin
+          mcand[16*k +: 16] = hrow[op_gs][v_row[0]][k];
+          coef[8*k +: 8] = vtap;
+        end
+      end
+    end
+
+    me_fir8 u_fir (
+      .clk   (lane_clk),
+      .mcand (mcand),
+      .coef  (coef),
+      .prod  (prod),
+      .sum   (sum)
+    );
+
+    // Track the operation down the lane
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        m1_v[l] <= 1'b0;
+        m2_v[l] <= 1'b0;
+        m3_v[l] <= 1'b0;
+        m4_v[l] <= 1'b0;
+      end else begin
+        m1_v[l] <= h_issue | (v_issue & op_v);
+        m2_v[l] <= m1_v[l];
+        m3_v[l] <= m2_v[l] & ~m2_h[l] & (m2_tap[l] == 3'd7);
+        m4_v[l] <= m3_v[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      m1_h[l] <= (op_mode == OP_H);
+      m1_gs[l] <= hc[1];
+      m1_par[l] <= (op_mode == OP_H) ? h_row[0] : v_row[0];
+      m1_hi[l] <= hc[0];
+      m1_t[l] <= op_trk;
+      m1_tap[l] <= op_tap;
+      m1_n[l] <= op_n;
+      m1_c[l] <= cand;
+      m2_h[l] <= m1_h[l];
+      m2_gs[l] <= m1_gs[l];
+      m2_par[l] <= m1_par[l];
+      m2_hi[l] <= m1_hi[l];
+      m2_t[l] <= m1_t[l];
+      m2_tap[l] <= m1_tap[l];
+      m2_n[l] <= m1_n[l];
+      m2_c[l] <= m1_c[l];
+      m3_t[l] <= m2_t[l];
+      m3_n[l] <= m2_n[l];
+      m3_c[l] <= m2_c[l];
+      m4_c[l] <= m3_c[l];
+    end
+
+    assign cand = op_isc ? ((op_trk == 2'd0) ? C_U : ((op_trk == 2'd1) ? C_M : C_D)) : ((op_trk == 2'd0) ? C_L : C_R);
+
+    // Store horizontal results or add the tap into the output row
+    always_ff @(posedge clk) begin
+      if (m2_v[l] & m2_h[l]) begin
+        hrow[m2_gs[l]][m2_par[l]][{m2_hi[l], 2'(l)}] <= sum[15:0];
+      end
+      if (m2_v[l] & ~m2_h[l]) begin
+        for (int j = 0; j < 8; j++) begin
+          acc[l][m2_t[l]][j] <= ((m2_tap[l] == 3'd0) ? 23'd0 : acc[l][m2_t[l]][j]) + prod[23*j +: 23];
+        end
+      end
+    end
+
+    // Round, clip and take absolute differences of a finished output row
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 8; j++) begin
+        logic [22:0] rnd;
+        logic [7:0]  pred;
+        logic [8:0]  diff;
+        rnd = acc[l][m3_t[l]][j] + 23'd2048;
+        if (rnd[22]) begin
+          pred = 8'd0;
+        end else if (rnd[21:20] != 2'd0) begin
+          pred = 8'd255;
+        end else begin
+          pred = rnd[19:12];
+        end
+        diff = {1'b0, cur[m3_n[l]][j]} - {1'b0, pred};
+        m4_ad[l][8*j +: 8] <= diff[8] ? 8'(-diff) : diff[7:0];
+      end
+    end
+
+    always_comb begin
+      row_sad[l] = 11'd0;
+      for (int j = 0; j < 8; j++) begin
+        row_sad[l] = row_sad[l] + {3'd0, m4_ad[l][8*j +: 8]};
+      end
+    end
+  end
+
+  // Accumulate the cost of each candidate
+  logic [13:0] sad [5];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 5; c++) begin
+      logic [10:0] add;
+      add = 11'd0;
+      for (int l = 0; l < 4; l++) begin
+        if (m4_v[l] & (m4_c[l] == 3'(c))) begin
+          add = add | row_sad[l];
+        end
+      end
+      if (take) begin
+        sad[c] <= 14'd0;
+      end else begin
+        sad[c] <= sad[c] + {3'd0, add};
+      end
+    end
+  end
+
+  // Compare candidates
+  // Left and right finish in earlier passes, so their pick is registered ahead
+  // to keep the final compare two levels deep.
+  logic        lr_act;
+  logic        lr_isr;
+  logic [13:0] lr_sad;
+  logic        ud_act;
+  logic        ud_isd;
+  logic [13:0] ud_sad;
+  logic        w1_lr;
+  logic [13:0] w1_sad;
+  logic        w2_ud;
+  logic [13:0] best_sad;
+  logic signed [1:0] best_hx;
+  logic signed [1:0] best_hy;
+  logic [9:0]  mv_x;
+  logic [9:0]  mv_y;
+
+  always_ff @(posedge clk) begin
+    lr_act <= act_l | act_r;
+    lr_isr <= act_r & (~act_l | (sad[C_R] < sad[C_L]));
+    lr_sad <= (act_r & (~act_l | (sad[C_R] < sad[C_L]))) ? sad[C_R] : sad[C_L];
+  end
+
+  assign ud_act = act_u | act_d;
+  assign ud_isd = act_d & (~act_u | (sad[C_D] < sad[C_U]));
+  assign ud_sad = ud_isd ? sad[C_D] : sad[C_U];
+  assign w1_lr = lr_act & (lr_sad < sad[C_M]);
+  assign w1_sad = w1_lr ? lr_sad : sad[C_M];
+  assign w2_ud = ud_act & (ud_sad < w1_sad);
+  assign best_sad = w2_ud ? ud_sad : w1_sad;
+  assign best_hx = w2_ud ? 2'sd0 : (w1_lr ? (lr_isr ? 2'sd1 : -2'sd1) : 2'sd0);
+  assign best_hy = w2_ud ? (ud_isd ? 2'sd1 : -2'sd1) : 2'sd0;
+  assign mv_x = {e_dx[4], e_dx, 4'd0} + {{5{best_hx[1]}}, best_hx, 3'd0};
+  assign mv_y = {{3{e_dy[2]}}, e_dy, 4'd0} + {{5{best_hy[1]}}, best_hy, 3'd0};
+
+  // Format the result
+  always_comb begin
+    if (state == ST_NONE) begin
+      res_word = {e_tag, e_ref, 10'd0, 10'd0, 1'b1, 9'd0, 16'hffff};
+    end else begin
+      res_word = {e_tag, e_ref, mv_x, mv_y, 1'b0, 9'd0, best_sad, 2'b00};
+    end
+  end
+
+  // Wait out the lane pipeline after the last vertical operation
+  logic [4:0] tail;
+
+  always_ff @(posedge clk) begin
+    if (rst | take) begin
+      tail <= 5'd0;
+    end else begin
+      tail <= {tail[3:0], pass_end & op_final};
+    end
+  end
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= ST_IDLE;
+    end else begin
+      case (state)
+        ST_IDLE: begin
+          if (take) begin
+            state <= rq_none ? ST_NONE : ST_RUN;
+          end
+        end
+        ST_NONE: begin
+          if (q_ready) begin
+            state <= ST_IDLE;
+          end
+        end
+        ST_RUN: begin
+          if (tail[3]) begin
+            state <= ST_DONE;
+          end
+        end
+        default: begin
+          if (q_ready) begin
+            state <= ST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign push_res = ((state == ST_NONE) | (state == ST_DONE)) & q_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fin_valid <= 1'b0;
+    end else begin
+      fin_valid <= push_res;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_res) begin
+      fin_ref <= e_ref;
+    end
+  end
+
+  me_result u_result (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (push_res),
+    .in_data   (res_word),
+    .in_ready  (q_ready),
+    .empty     (q_empty),
+    .res_data  (res_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready)
+  );
+
+  // Count cycles from the last window read to the result
+  logic [5:0] lat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lat <= 6'd0;
+    end else if (rq1_v & rq1_final) begin
+      lat <= 6'd1;
+    end else if (lat != 6'd63) begin
+      lat <= lat + 6'd1;
+    end
+  end
+
+  // The result must reach res_data within 16 cycles of the last read
+  always_ff @(posedge clk) begin
+    if (~rst & push_res & (state == ST_DONE) & q_empty) begin
+      assert (lat <= 6'd15);
+    end
+  end
+
+endmodule
