@@ -1,0 +1,548 @@
+===================
+Gacrux-ME interface
+===================
+
+You drive Gacrux-ME through three valid/ready interfaces. The input
+stream and the result port run on ``clk``, and the refill port runs on
+``fclk``. A transfer takes place at a rising clock edge at which both
+valid and ready are high. Until then the source holds valid high and its
+data unchanged. The engine's function, which defines every result, is
+given in the design specification (``doc/spec.rst``).
+
+Ports
+=====
+
+The module header lists the ports in this order. Every input goes
+straight into a flop, except that a ready input can feed a little logic,
+and every output comes straight from a flop. The budget is the share of
+the clock period used outside the block. A ready signal carries its
+interface's budget in the other direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 22 30
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge of the outline
+     - Budget outside
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Notch, west inner edge
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - Asynchronous
+     - West
+     - Held at 1 in ``shift``
+   * - ``in_data``
+     - in
+     - 128
+     - ``clk``
+     - West
+     - 470 ps input delay
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - West
+     - 470 ps input delay
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - West
+     - 470 ps output delay
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - Notch, both inner edges
+     - 330 ps output delay
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - Notch, south inner edge
+     - 330 ps output delay
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - Notch, south inner edge
+     - 330 ps input delay
+   * - ``fclk``
+     - in
+     - 1
+     -
+     - South
+     -
+   * - ``frst_n``
+     - in
+     - 1
+     - Asynchronous
+     - South
+     - Held at 1 in ``shift``
+   * - ``rf_req_addr``
+     - out
+     - 24
+     - ``fclk``
+     - South
+     - 560 ps output delay
+   * - ``rf_req_valid``
+     - out
+     - 1
+     - ``fclk``
+     - South
+     - 560 ps output delay
+   * - ``rf_req_ready``
+     - in
+     - 1
+     - ``fclk``
+     - South
+     - 560 ps input delay
+   * - ``rf_data``
+     - in
+     - 128
+     - ``fclk``
+     - South
+     - 560 ps input delay
+   * - ``rf_data_valid``
+     - in
+     - 1
+     - ``fclk``
+     - South
+     - 560 ps input delay
+   * - ``rf_data_ready``
+     - out
+     - 1
+     - ``fclk``
+     - South
+     - 560 ps output delay
+   * - ``scan_en``
+     - in
+     - 1
+     - Static
+     - North
+     - Case analysis in both modes
+   * - ``test_mode``
+     - in
+     - 1
+     - Static
+     - North
+     - Case analysis in both modes
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk`` (bits 0 to 14), ``fclk`` (bit 15)
+     - North
+     - 2.0 ns in ``shift``, 200 ps in ``func``
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk`` (bits 0 to 14), ``fclk`` (bit 15)
+     - North
+     - 2.0 ns in ``shift``, 200 ps in ``func``
+
+Bit *n* of ``scan_in`` and ``scan_out`` is chain *n*. The ``func`` budget
+of the scan ports only keeps every endpoint constrained, because the
+chains do not shift in that mode.
+
+Pin order at the notch
+----------------------
+
+The mode-decision block in the notch takes the results over the notch's
+two inner edges. The pins are in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Direction of the order
+     - Pins
+   * - Notch, west inner edge
+     - South to north
+     - ``clk``, then ``res_data[32]`` to ``res_data[63]``
+   * - Notch, south inner edge
+     - West to east
+     - ``res_valid``, ``res_ready``, then ``res_data[0]`` to
+       ``res_data[31]``
+
+``clk`` is therefore the pin nearest the inner corner.
+
+Input stream
+============
+
+An input beat carries its type in bits 127:124. Outside a block there are
+two types. Bits not listed are reserved and ignored.
+
+Configuration
+-------------
+
+A configuration (type ``4'h1``) is one beat and sets one reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:124
+     - type
+     - ``4'h1``
+   * - 121:120
+     - ``ref``
+     - Reference, 0 to 3
+   * - 111:96
+     - ``scale_x``
+     - Reference width over current width, times 2\ :sup:`14`, unsigned
+       (16384 is 1:1, legal 8192 to 32768)
+   * - 95:80
+     - ``scale_y``
+     - The same for the height
+   * - 72:64
+     - ``org_col``
+     - Window origin, picture word column (one word is 16 samples)
+   * - 60:48
+     - ``org_row``
+     - Window origin, picture row
+   * - 41:40
+     - ``fset``
+     - Filter set, 0 normal, 1 the 1.5x set, 2 the 2x set, 3 taken as 0
+   * - 32
+     - ``newpic``
+     - New picture, which discards the whole window
+
+Block command
+-------------
+
+A block command is a header beat (type ``4'h2``) followed by exactly 16
+row beats. A row beat has no type. All of its 128 bits are samples, beat
+*i* is block row *i*, and sample *j* is in bits 8\ *j* + 7 to 8\ *j*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:124
+     - type
+     - ``4'h2``
+   * - 115:112
+     - ``mask``
+     - Bit *r* set searches reference *r*
+   * - 111:96
+     - ``tag``
+     - Returned with every result of the block
+   * - 89:80
+     - ``bx``
+     - Block column in 16-sample units (``x0 = 16 * bx``)
+   * - 73:64
+     - ``by``
+     - Block row in 16-sample units (``y0 = 16 * by``)
+
+Reference settings
+------------------
+
+Each reference has active settings and one pending copy of this form.
+The engine has no other registers that you can set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - After a core reset
+   * - ``scale_x``, ``scale_y``
+     - 16, 16
+     - Unconfigured
+   * - ``org_col``, ``org_row``
+     - 9, 13
+     - Unconfigured
+   * - ``fset``
+     - 2
+     - Unconfigured
+   * - Configured
+     - 1
+     - 0, for active and pending
+
+The settings used for a block and reference *r* are those of the last
+configuration of *r* before the block in the stream since the last core
+reset.
+
+Results
+=======
+
+The engine sends one 64-bit result for every block and every reference
+in its mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:48
+     - ``tag``
+     - The block's tag
+   * - 47:46
+     - ``ref``
+     - Reference
+   * - 45:36
+     - ``mv_x``
+     - Horizontal motion vector, two's complement, 1/16 sample of the
+       current picture
+   * - 35:26
+     - ``mv_y``
+     - Vertical motion vector, the same
+   * - 25
+     - ``none``
+     - No candidate. The motion vector is 0 and the cost ``16'hFFFF``.
+   * - 24:16
+     -
+     - Zero
+   * - 15:0
+     - ``cost``
+     - Cost of the refined candidate
+
+Refill
+======
+
+The engine requests one 128-bit word of a reference picture at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``rf_req_addr``
+     - 23:22
+     - Reference
+   * -
+     - 21:9
+     - Picture row
+   * -
+     - 8:0
+     - Picture word column
+   * - ``rf_data``
+     - 8\ *k* + 7 to 8\ *k*
+     - Sample 16 x word + *k* of that row, *k* from 0 to 15
+
+The fabric returns exactly one word on ``rf_data`` for each accepted
+request, in request order, and only after the request is accepted. It may
+hold ``rf_data_valid`` low, and the engine may hold ``rf_data_ready`` low.
+The engine never has more than 16 requests in flight.
+
+Ordering
+========
+
+Beats are processed in stream order. Results leave in block order and,
+within a block, in ascending reference order. A result with ``none`` set
+takes the same place as any other. Refill requests of one window move go
+out in row-major order (rows ascending, then word columns ascending), and
+moves are served one at a time in the order they become active.
+
+Where requests meet
+===================
+
+This section gives the outcome wherever two requests can meet on one
+address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Outcome
+   * - SAD read, refiner read and refill write on one bank pair
+     - The priority is SAD read, refiner read, write. A bank pair belongs to
+       one reference. Its refill and its reads never meet, because a new
+       window becomes active only after every earlier block has finished
+       with the reference, and a search starts only when the refill is
+       complete. The SAD array and the refiner never read one reference in
+       one cycle, because a search of a reference waits until earlier
+       reads of it have ended. A write therefore never waits.
+   * - A configuration of *r* while blocks that use *r* are in flight
+     - It goes to the pending copy, and the stream goes on. The pending copy
+       becomes active when (a) every block taken before the configuration
+       that uses *r* has written its result for *r* into the result queue,
+       and (b) *r* has no refill request queued or outstanding. Earlier
+       blocks keep the old settings to the end, and the refiner works from
+       its own copy of the settings taken when it starts a reference. A
+       block taken after the configuration starts its search of *r* only
+       when the configuration is active and the refill of *r* is complete.
+   * - A configuration of *r* while the pending copy of *r* is full
+     - The configuration waits in the input register until the pending
+       copy becomes active, and ``in_ready`` falls. The input register holds
+       two beats, so at most one beat after the configuration is taken
+       before ``in_ready`` falls. Nothing behind the configuration is
+       processed before it.
+   * - Configurations of different references
+     - Each reference has its own pending copy. They do not wait for each
+       other, except that window moves run one at a time.
+   * - A block header when both block buffers are in use
+     - The header waits and ``in_ready`` falls. A block buffer is freed
+       when the block's last search has ended and the refiner has copied
+       its cost samples for the block's last reference.
+   * - Two results in one cycle
+     - This cannot happen. The refiner is the only writer of the
+       four-entry result queue, with one write port, and it writes in the
+       order of its refine queue, which is the search order. When the queue
+       is full the refiner stops, and the back-pressure reaches
+       ``in_ready`` through the refine queue and the block buffers.
+   * - A beat of unknown type (0, or 3 to 15) outside a block
+     - It is taken and dropped.
+   * - A block with mask 0
+     - The header and its 16 rows are taken and dropped. No block buffer is
+       used and no result is sent.
+   * - A reference with no configuration
+     - The result has ``none`` set, in its place in the order, and no
+       window is read.
+   * - A reference whose candidates are all outside the window
+     - The result has ``none`` set.
+
+Host and fabric rules
+=====================
+
+The engine's behaviour is specified only while the host and the fabric
+keep these rules:
+
+* The host changes the picture behind reference *r* only while no block
+  that uses *r* is in flight (all their results received). It then sends a
+  configuration of *r* with ``newpic`` set before the next block that uses
+  *r*.
+* Scale factors are 8192 to 32768.
+* A window lies inside the picture, so ``org_row`` + 63 is at most 8191 and
+  ``org_col`` + 7 at most 511.
+* The host places each window so that the range it wants lies inside (see
+  the window placement rule of the design specification).
+* After a core reset the host starts with a packet's first beat.
+* The fabric returns the picture data of the address, one word for each
+  accepted request, in request order. On ``frst_n`` it drops every
+  outstanding request. On ``rst_n`` alone it keeps running and returns
+  every word it owes.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``frst_n`` the fabric domain. Both
+are asynchronous and active low, and both clocks run during a reset. A
+reset takes effect at the first edge of its domain's clock after it is
+asserted, and a transfer at that edge is lost with the rest of the state.
+From that edge until the reset has been released and synchronized, no
+port of that domain accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core domain (``clk``)
+     - Fabric domain (``fclk``)
+   * - ``rst_n`` alone
+     - Drops the block buffers, the refine queue, searches, refinements
+       and the result queue. Every window becomes invalid and every
+       reference unconfigured. ``in_ready`` and ``res_valid`` are low, and
+       a result on the port is withdrawn.
+     - Keeps running. A request on the port that is not yet accepted stays
+       there with the same address until it is accepted. The fabric side
+       counts the accepted requests whose words have not returned, and
+       takes and discards exactly that many words. No new request leaves
+       until the core is out of reset and the discard is complete.
+   * - ``frst_n`` alone
+     - Keeps running. Every reference whose refill was incomplete requests
+       its whole window again, and its next search waits for it. Results
+       are the same, only later.
+     - Clears. ``rf_req_valid`` and ``rf_data_ready`` are low. The fabric
+       drops its outstanding requests.
+   * - Both
+     - As for ``rst_n``
+     - As for ``frst_n``, with no words to discard
+
+Either reset clears both sides of both asynchronous FIFOs. While either
+reset or its copy in the other domain is asserted, and for three cycles
+after it (synchronizer depth plus one), every FIFO reader sees it empty
+and every writer sees it full.
+
+Minimum reset length
+--------------------
+
+Each reset input must stay low for at least 8 cycles of ``clk`` and 8 of
+``fclk``, whichever is longer. In ``func`` that is 8 ``fclk`` cycles
+(10 ns), and in ``shift`` 40 ns. The length is the sum of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles of the other clock
+     - Reason
+   * - 3
+     - The copy in the other domain passes two synchronizer flops and can
+       miss one edge
+   * - 1
+     - One edge with the copy asserted clears that side's FIFO pointers and
+       latches the count of words to discard
+   * - 3
+     - FIFO hold of synchronizer depth plus one
+   * - 1
+     - Margin for the asynchronous edge
+
+.. note::
+
+   These lengths are the planned ones. They are replaced by the
+   derivation from the RTL's own synchronizers and handshakes once those
+   are written.
+
+First cycle after a reset
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - After
+     - An access in the first cycle sees
+   * - ``rst_n``
+     - ``in_ready`` low. A beat on the input is held by the host and taken
+       when ``in_ready`` rises, by the fourth ``clk`` edge after ``rst_n``
+       rises, and it is decoded as a packet's first beat. ``res_valid`` is
+       low. On the fabric side, ``rf_data_ready`` can be high for words that
+       are being discarded, and ``rf_req_valid`` shows only a request held
+       from before the reset.
+   * - ``frst_n``
+     - ``rf_req_valid`` and ``rf_data_ready`` low until the synchronized
+       release and the FIFO hold have passed. A word on ``rf_data`` is not
+       taken then. The requests that follow are the refills of the
+       references left incomplete. The core ports are unaffected.
+   * - Both
+     - Both of the above, with no discard
+
+Test fabric
+===========
+
+The testbench and the reference model compute the picture data with the
+same function, ``pix(ref, pic, row, col)``. Arithmetic is unsigned 32-bit and wraps modulo
+2\ :sup:`32`. ``row`` is 0 to 8191, ``col`` is a sample column from 0 to
+8191, ``ref`` is 0 to 3 and ``pic`` is 0 to 65535::
+
+    h   = (row * 2654435761) ^ (col * 2246822519) ^ (ref * 3266489917) ^ (pic * 668265263)
+    h   = h ^ (h >> 15)
+    h   = h * 2246822519
+    h   = h ^ (h >> 13)
+    pix = (row * 5 + col * 3 + ref * 64 + pic * 32 + (h & 31)) & 255
+
+The fabric word for address {``ref``, ``row``, ``word``} holds
+``pix(ref, pic[ref], row, 16 * word + k)`` in bits 8\ *k* + 7 to 8\ *k*,
+for *k* from 0 to 15. ``pic[ref]`` is 0 when the testbench starts and
+changes only at a picture switch in the stimulus.

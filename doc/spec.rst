@@ -1,0 +1,952 @@
+=======================
+Gacrux-ME specification
+=======================
+
+Gacrux-ME is a motion estimation engine for VVC encoding with reference
+picture resampling. You send it 16x16 blocks of 8-bit luma on a 128-bit
+stream, and it searches each block against up to four references whose
+pictures can have another size than the current one. For every reference
+that a block names, the engine finds the best integer displacement in a
+window of 32x8 candidates, refines it to half a sample with the VVC
+interpolation filters, and sends one 64-bit result. The reference windows
+are held in eight SRAMs and refilled from the chip fabric on its own clock
+while other references are searched.
+
+The block is one flat module, ``gacrux_me``, built for ASAP7 with
+OpenROAD-flow-scripts at 1.06 GHz (``clk``, 0.943 ns) at the slow corner
+(0.63 V, 100 C). The fabric side runs on ``fclk`` at 800 MHz (1.25 ns),
+asynchronous to ``clk``. The ports, packets, protocols and resets are
+given in the interface specification (``doc/interface.rst``).
+
+Units
+=====
+
+The engine has five units and a small scheduler. A block enters through
+the unpacker, is searched reference by reference in the SAD array, and the
+best integer candidate of each reference goes to the refiner, which sends
+the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 42 12
+
+   * - Unit
+     - Modules
+     - Function
+     - Cells (estimate)
+   * - Unpacker and reference registers
+     - ``me_unpack``, ``me_refregs``, ``me_blkbuf``
+     - Decodes input beats, holds the active and pending settings of the
+       four references, and holds two 16x16 block buffers (ping-pong)
+     - 7,000
+   * - Position scaler
+     - ``me_scale``
+     - Maps block samples and candidates into each reference grid at
+       1/16 sample and checks candidates against the window
+     - 2,500
+   * - Window banks
+     - ``me_wbank``, four ``me_bankctl``, ``me_refill``, ``me_afifo``,
+       eight ``me_sram``
+     - Holds four 128x64-sample windows, arbitrates each bank pair, and
+       refills windows from the fabric on ``fclk``
+     - 4,000
+   * - Integer SAD array
+     - ``me_gather``, ``me_sadcol`` (``N_COL`` instances), ``me_best``
+     - Assembles scaled reference rows, computes ``N_COL`` candidate costs
+       a pass, and keeps the best candidate of each reference
+     - 28,500
+   * - Subpel refiner
+     - ``me_refine``, four ``me_fir8``, ``me_coef``, ``me_result``
+     - Filters the best candidate and its four half-sample neighbours,
+       costs them, and queues and sends the results
+     - 13,000
+   * - Scheduler
+     - ``me_sched``
+     - Orders searches, refinements, window moves and buffer release
+     - 500
+
+The wrappers ``me_sram``, ``me_icg``, ``me_sync`` and ``me_rstsync`` hold
+the SRAM macro, the clock gate, the synchronizer and the reset
+synchronizer. Every other module is plain logic. The estimates add up to
+about 55,000 cells at ``N_COL`` = 16 and 41,000 at 8.
+
+Pipelines
+---------
+
+Every stage is built for about 660 ps of logic at the slow corner (see
+`Stage budget`_). The unpacker takes beats into a skid register, so that
+``in_ready`` comes from a flop. A block row is written into a block buffer
+in the cycle after its beat is taken.
+
+A window read is issued in cycle *t* from the requester's flops. The SRAM
+captures it at the end of *t*, the bank pair's channel register captures
+the 256-bit data at the end of *t* + 1, and the data reaches the requester
+through a 4:1 reference multiplexer during *t* + 2.
+
+A SAD column takes the ``N_COL`` + 15 samples that the gather selects for
+one block row. Each column forms its 16 absolute differences and registers
+them. A carry-save tree then reduces them to a registered sum and carry
+pair, and the accumulate stage adds that pair to a 16-bit accumulator
+through one 3:2 level and one adder (about 420 ps). The accumulate is the
+only loop in the column, so the two extra register stages cost two cycles
+of latency a pass and nothing in throughput. A pipelined comparator tree
+picks the smallest of the ``N_COL`` costs at the end of a pass.
+
+Each refiner lane (``me_fir8``) makes eight tap products a cycle with
+radix-4 Booth recoding and sums them in a carry-save tree. In the
+horizontal pass a lane delivers one filtered sample a cycle. In the
+vertical pass the four lanes deliver 32 tap products a cycle, accumulated
+in transposed form. Each new horizontal row adds its tap to the partial
+sum of every output row that it reaches, so the last row read adds one tap
+and no output waits for eight rows.
+
+The carry-save trees, the comparators and the Booth recoding are the
+usual forms (Harris, Introduction to CMOS VLSI Design, Lecture 12:
+Datapath Functional Units).
+
+Function
+========
+
+This section defines the results exactly. They depend only on the input
+stream and the picture contents, never on timing. Positions follow the
+form of ITU-T H.266, clause 8.5.6.3.1, with zero scaling-window offsets.
+The formulas below are the definition for this engine.
+
+Notation
+--------
+
+``S`` is a scale factor (``scale_x`` for columns, ``scale_y`` for rows),
+16384 for 1:1. ``x0 = 16 * bx`` and ``y0 = 16 * by`` are the block's
+position in the current picture. Division is floor division and shifts are
+arithmetic, on signed values that can be negative. For a coordinate *h*
+of the current picture in half samples::
+
+    P(h, S)     = floor((h * S + 1024) / 2048)    reference position in 1/16 sample
+    int(h, S)   = P(h, S) >> 4
+    phase(h, S) = P(h, S) & 15
+    rint(X, S)  = (P(2 * X, S) + 8) >> 4          nearest reference sample to full sample X
+
+``ref[row][col]`` is a sample of the reference picture, and
+``cur[i][j]`` is sample *j* of row *i* of the block, with *i* and *j* from
+0 to 15.
+
+Window check
+------------
+
+A candidate at (``cx2``, ``cy2``) in half samples relative to the block is
+inside the window when its full 8-tap footprint is::
+
+    col_lo = int(2 * x0 + cx2, Sx) - 3
+    col_hi = int(2 * (x0 + 15) + cx2, Sx) + 4
+    row_lo = int(2 * y0 + cy2, Sy) - 3
+    row_hi = int(2 * (y0 + 15) + cy2, Sy) + 4
+
+    inside  if  col_lo >= 16 * org_col  and  col_hi <= 16 * org_col + 127
+           and  row_lo >= org_row       and  row_hi <= org_row + 63
+
+A candidate outside the window is skipped. Window slots alias modulo 64
+rows and 8 words, so a read outside the window would return samples of
+another part of the picture.
+
+Integer search
+--------------
+
+The candidates are ``dx`` from -16 to 15 and ``dy`` from -4 to 3, which is
+32x8 candidates. The cost of candidate (``dx``, ``dy``) is::
+
+    SAD(dx, dy) = sum over i, j of | cur[i][j] - ref[rint(y0 + i + dy, Sy)][rint(x0 + j + dx, Sx)] |
+
+It fits 16 bits (at most 65,280). A candidate takes part only if
+(``2 * dx``, ``2 * dy``) is inside the window. The best candidate has the
+smallest SAD among those that take part, and ties go to the first in
+raster order (``dy`` ascending, then ``dx`` ascending). If no candidate
+takes part, the result has the no-candidate flag set.
+
+Refinement
+----------
+
+The refiner evaluates five candidates in this order: the centre
+(``2 * dx``, ``2 * dy``), left (``2 * dx - 1``, ``2 * dy``), right
+(``2 * dx + 1``, ``2 * dy``), up (``2 * dx``, ``2 * dy - 1``) and down
+(``2 * dx``, ``2 * dy + 1``), where (``dx``, ``dy``) is the best integer
+candidate. The centre is always inside the window, because the integer
+search checked its full footprint. A neighbour that is not inside is
+skipped.
+
+For a candidate (``cx2``, ``cy2``) the prediction is computed at the 64
+samples with *i* and *j* in {0, 2, ..., 14}::
+
+    hx = 2 * (x0 + j) + cx2     xi = int(hx, Sx)     px = phase(hx, Sx)
+    hy = 2 * (y0 + i) + cy2     yi = int(hy, Sy)     py = phase(hy, Sy)
+
+    H(row) = sum over k = 0..7 of c[px][k] * ref[row][xi - 3 + k]
+    V      = (sum over k = 0..7 of c[py][k] * H(yi - 3 + k)) >> 6
+    pred   = clip(0, 255, (V + 32) >> 6)
+
+    cost   = 4 * sum over the 64 samples of | cur[i][j] - pred |
+
+``H`` is kept without a shift and fits 16 bits signed. ``c[p][k]`` is the
+coefficient table of the reference's filter set, the same set in both
+directions. The normal set and the two sets for scaled references (1.5x
+and 2x) are the luma interpolation filter tables of ITU-T H.266, clause
+8.5.6.3.2, indexed by the 1/16 phase *p* and applied to the samples at
+offsets -3 to +4. The filter is applied at every phase, phase 0 included.
+Note that phase 0 is a plain copy only in the normal set. In the 2x set,
+for example, phase 0 is (-4, 2, 20, 28, 20, 2, -4, 0).
+
+The result is the candidate with the smallest cost among the centre and
+the neighbours that are inside, and ties go to the earlier candidate in
+the order above. Its motion vector, in 1/16 sample of the current
+picture, is::
+
+    mv_x = 16 * dx + 8 * (cx2 - 2 * dx)
+    mv_y = 16 * dy + 8 * (cy2 - 2 * dy)
+
+Window placement
+----------------
+
+Every candidate and neighbour is inside the window exactly when the
+window contains the footprints of the left neighbour of ``dx = -16``, the
+right neighbour of ``dx = 15``, the up neighbour of ``dy = -4`` and the
+down neighbour of ``dy = 3``. With ``word(c) = floor(c / 16)`` this gives
+the origin rule::
+
+    word(int(2 * x0 + 61, Sx) + 4) - 7  <=  org_col  <=  word(int(2 * x0 - 33, Sx) - 3)
+    int(2 * y0 + 37, Sy) + 4 - 63      <=  org_row  <=  int(2 * y0 - 9, Sy) - 3
+
+You can place a window elsewhere, and the candidates that fall outside
+are then skipped. For the common ratios the rule gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Words spanned
+     - ``org_col``
+     - Rows spanned
+     - ``org_row``
+   * - 1:2
+     - 3
+     - ``floor(bx / 2) - 6`` to ``floor(bx / 2) - 1``
+     - 20
+     - ``y0 / 2 - 50`` to ``y0 / 2 - 6``
+   * - 1:1
+     - 5
+     - ``bx - 5`` to ``bx - 2``
+     - 31
+     - ``y0 - 41`` to ``y0 - 8``
+   * - 2:1
+     - 8
+     - ``2 * bx - 3`` only
+     - 54
+     - ``2 * y0 - 22`` to ``2 * y0 - 12``
+
+At exactly 2:1 the search and its taps span all eight words, so only one
+origin holds the whole range.
+
+Windows and banks
+=================
+
+Each reference owns a bank pair of two ``fakeram_256x128`` macros. The
+window row slot is the picture row modulo 64, and the word slot is the
+picture word column modulo 8. Bank 0 holds the even word slots and bank 1
+the odd ones, each at address ``row_slot * 4 + word_slot / 2``. A read of
+words *w* and *w* + 1 of one row therefore touches each bank once and
+returns 32 adjacent samples in one cycle.
+
+Bank schedule
+-------------
+
+In each cycle a bank pair serves one of a SAD read, a refiner read and a
+refill write, in that priority. Two rules of the scheduler keep the pairs
+free of conflicts, so the priority only decides cases that cannot occur:
+
+* A refill of reference *r* and reads of *r* never overlap. A new window
+  becomes active only when every earlier block has finished with *r*, and a
+  search of *r* starts only when the refill of *r* is complete.
+* The SAD array and the refiner never read the same reference in one
+  cycle. A search of *r* starts only when no earlier search or refinement
+  of *r* has window reads left.
+
+An assertion in ``me_wbank`` checks the second rule. Because of the
+first, a refill write never waits, and the refill rate is set by the
+fabric.
+
+Window moves
+------------
+
+A configuration packet goes to the reference's pending copy and becomes
+active by the rules of the interface specification. Activation starts a
+window move, which requests the words of the new window that the old one
+did not hold. A change of scale factor or filter set, a new picture or a
+first configuration requests all 512 words. Moves are served one at a time
+in activation order, and the requests of a move go out in row-major order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Move
+     - Words at 1:2
+     - Words at 1:1
+     - Words at 2:1
+   * - One block (16 samples) right
+     - 64 every second block
+     - 64
+     - 128
+   * - One block row down
+     - 64
+     - 128
+     - 256
+   * - Jump, new picture, scale or filter change
+     - 512
+     - 512
+     - 512
+
+Refill bandwidth
+----------------
+
+The fabric delivers at most one 128-bit word per ``fclk`` cycle, which is
+800 M words/s. The block keeps at most 16 requests in flight between its
+request generator and its bank write. It reaches the full fabric rate
+while the round trip of a request, from the generator to the bank write,
+is at most 16 ``fclk`` cycles, and above that it gets 16 words per round
+trip.
+
+In the workload of four 1:1 references with a one-word move a block, each
+block needs 4 x 64 = 256 words in 1,024 cycles (966 ns), which is 265 M
+words/s or a third of the fabric rate. A reference is free for its refill
+from the end of its refinement, about 470 cycles after its search starts,
+until its next search 1,024 cycles after that start, which leaves about
+550 cycles. Its 64 words take 64 ``fclk`` cycles (85 ``clk`` cycles) plus
+the round trip.
+
+Stall after a jump
+------------------
+
+A jump refills all 512 words. At the fabric rate that takes 512 ``fclk``
+cycles, 640 ns or 679 ``clk`` cycles, plus one round trip. The next
+search of that reference waits for it. Against the 550 free cycles of the
+workload, a jump of one reference therefore delays the engine by about 130
+cycles plus the round trip. When all four references jump at once, as at
+the start of a row of blocks, their moves run one after another, and the
+delay is about 1,400 cycles plus four round trips. Along a picture row
+of 240 blocks this costs about 0.6% of the throughput. With a round trip above 16 ``fclk`` cycles,
+each word takes a sixteenth of the round trip instead of one cycle.
+
+Throughput
+==========
+
+Search time
+-----------
+
+A pass evaluates ``N_COL`` horizontally adjacent candidates at one ``dy``
+over the 16 block rows. A reference takes 32 / ``N_COL`` passes for each
+of the 8 values of ``dy``. For each block row a pass reads the ``R`` word
+pairs that the row's ``N_COL`` + 15 scaled samples span, so a reference
+takes::
+
+    search cycles = 16 * (sum of R over the passes) = 128 * (32 / N_COL) * R    when R is the same for every pass
+
+``R`` depends on the horizontal ratio and the block position, and not on
+the vertical ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Horizontal ratio
+     - ``R`` at ``N_COL`` = 16
+     - Cycles at 16
+     - Cycles at 8
+   * - 1:2
+     - 1
+     - 256
+     - 512
+   * - 1:1
+     - 1
+     - 256
+     - 512
+   * - 1.25 and 1.5
+     - 2
+     - 512
+     - 896 to 1,024
+   * - 1.75
+     - 2 or 3
+     - 512 to 640
+     - 1,024
+   * - 2:1
+     - 2
+     - 512
+     - 1,024
+
+Refinement time
+---------------
+
+The refiner filters horizontally the rows that the vertical taps of its
+candidates need. The centre, up and down candidates share one set of
+horizontal samples because they have the same column positions, and the
+left and right candidates each need their own. With 8 columns a row, four
+lanes and 320 vertical outputs of 8 taps each, a reference takes::
+
+    refinement cycles = ceil(8 * (rows of centre, up and down + rows of left + rows of right) / 4) + 2560 / 32
+
+This depends only on the vertical ratio. At 1:1 the rows are 23, 22 and
+22, which gives 134 + 80 = 214 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vertical ratio
+     - 1:2
+     - 1:1
+     - 1.25
+     - 1.5
+     - 1.75
+     - 2:1
+   * - Refinement cycles
+     - 172
+     - 214
+     - 238
+     - 258
+     - 282
+     - 300
+
+The RTL must refine a reference in at most 256 cycles at 1:1 and at most
+512 at 2:1.
+
+Block interval
+--------------
+
+The scheduler searches the references of a block in ascending order and
+refines each one while the next is searched, across blocks too. A
+finished search keeps its best candidate until the two-entry refine queue
+has room, and a search starts only when its result is sure of a place.
+The block interval is therefore the larger of the block's total search
+cycles and its total refinement cycles. In addition, the search of a
+reference in one block cannot start before the refinement of that
+reference in the previous block has finished its reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Four references at ``N_COL`` = 16
+     - Search
+     - Refinement
+     - Block interval
+   * - 1:1
+     - 1,024
+     - 856
+     - 1,024
+   * - 2:1
+     - 2,048
+     - 1,200
+     - 2,048
+   * - 1:1 horizontal, 2:1 vertical
+     - 1,024
+     - 1,200
+     - 1,200
+
+The last row shows that mixed ratios can make the refiner the slower
+unit. The refine queue then fills and holds the SAD array back, and no
+result is lost.
+
+For four 1:1 references at ``N_COL`` = 16 the interval is 1,024 cycles,
+or 966 ns, which is 1.035 M blocks/s per engine. Four engines then take
+4 x 256 x 1.035 M = 1.060 G samples/s, against 2 x 3840 x 2160 x 60 =
+0.995 G samples/s for two 4K60 streams, a margin of 6.5%. At ``N_COL`` = 8
+the interval is 2,048 cycles and four engines take 0.53 G samples/s, which
+carries one such stream with four references or two with two references.
+
+Result latency
+==============
+
+A result leaves at most 16 cycles after the refiner's last window read for
+it, when ``res_ready`` is high and the result queue is empty, because mode
+decision schedules on it. Counted in clock edges from the edge at which the
+SRAM captures that read (edge 0), the edge that sets ``res_valid`` must be
+edge 16 or earlier. An assertion in ``me_refine`` holds this bound in every
+simulation.
+
+.. note::
+
+   The count below is the planned one. It is replaced by the count of the
+   RTL once the refiner's pipeline is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 1
+     - Channel register (SRAM read)
+   * - 2
+     - Refiner row register (transport through the reference multiplexer)
+   * - 3 to 8
+     - Horizontal samples of the last row (24 samples on four lanes)
+   * - 9 to 10
+     - Last-tap products
+   * - 11 to 12
+     - Lane pipeline (tree, rounding and clip)
+   * - 13
+     - Cost
+   * - 14
+     - Best-cost compare
+   * - 15
+     - Result queue and ``res_`` output flops
+
+The count is 15 edges, one inside the bound. The last row read needs at
+most 24 horizontal samples (three column groups of 8), so the six
+horizontal cycles are the worst case at every ratio.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, a 2:1 rectangle less its north-east corner of 40% of
+the width and 45% of the height. The mode-decision block sits in that
+notch. The size follows from the cells and macros at 47% starting
+utilization over the L-shaped core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area (um2)
+   * - Flops
+     - About 14,500 scan flops (``SDFHx1``, 1.350 x 0.270 um)
+     - 5,290
+   * - Other cells
+     - About 40,500 at an average of 0.10 um2 (7 sites)
+     - 4,050
+   * - Macros
+     - 8 x 16.72 x 84 um
+     - 11,240
+   * - Core
+     - 20,580 / 0.47
+     - 43,780
+
+An L of width 2 *H* and height *H* has an area of 0.82 x 2 *H*\ :sup:`2`,
+so *H* = 163.4 um. The bounding box is therefore about 327 x 163 um and
+the notch about 131 x 73 um. The west part is 196.1 um wide, and the east
+arm under the notch is 130.7 x 89.9 um. The floorplan script rounds these
+to the 0.054 um site and the 0.27 um row. The first synthesis count
+recomputes them.
+
+Note that the macros take a quarter of the core, so the standard cells
+alone fill only about 29% of the area beside them. The spare area is
+wiring room for the gather, which fans each read sample out to many
+columns near the macros, where padding and reserved tracks also take
+space.
+
+Macro row
+---------
+
+The eight macros stand in one row on the south edge of the west part,
+flush with the core edge, as four facing pairs. Each pair is one
+reference, with reference 0 at the west end. The macro pins lie on one
+long edge on M4, so the west macro of a pair is mirrored (MY) and the east
+one stays at R0, and both pin edges face the channel between them. A
+channel of 14 um gives its rows room for taps and holds the pair's bank
+controller, channel registers and hold buffers. The row is 8 x 16.72 +
+4 x 14 = 189.8 um long, which fits the 196.1 um west part with 6.3 um to
+spare, and 84 um high, which leaves 79.4 um above it.
+
+Placement of the units
+----------------------
+
+The placement follows the data flow from the macros up into the SAD
+array and east to the refiner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Contents
+     - Estimated fill
+   * - Channels (4 x 14 x 84 um)
+     - Bank controllers, channel registers, hold buffers
+     - About 30%
+   * - Gather band, just above the macros
+     - Read-word registers, reference selection for the SAD array and the
+       refiner, row assembly
+     - Together with the band above, about 42%
+   * - SAD band, above the gather band
+     - SAD columns west to east in column order, comparator tree at the
+       east end, unpacker, reference registers and block buffers at the
+       west end by the ``in_`` pins
+     -
+   * - East arm, near the inner corner
+     - Position scaler, scheduler, refiner, result queue by the ``res_``
+       pins
+     - About 23%, with refill
+   * - East arm, south-east
+     - Refill logic and both asynchronous FIFOs by the ``rf_`` pins
+     -
+
+The SAD columns stand in column order so that a gathered sample reaches
+its 16 columns over short wires. The block buffers drive the current
+block row east along the SAD band. The refiner takes its reads from the
+east end of the gather band and sits next to the ``res_`` pins on the
+notch, which keeps the 16-cycle tail short. The refill write bus runs
+west along the gather band with one register stage per bank pair. The
+fill figures are cell area over region area, using the unit estimates at
+an average of 0.17 um2 a cell.
+
+Pins
+----
+
+The ``in_`` pins and ``rst_n`` are spread along the west edge above the
+macro row. The ``rf_`` pins, ``fclk`` and ``frst_n`` are on the south edge
+of the east arm, which is 130.7 um long for 158 pins. The ``res_`` pins and
+``clk`` are on the two inner edges of the notch in the order given in the
+interface specification. The scan and test pins are on the north edge of
+the west part. Pins on west and east facing edges are on M4, and pins on
+north and south facing edges are on M5. No pin is on M6 or M7, because a
+quarter of those tracks are reserved.
+
+Clocks
+======
+
+``clk`` clocks everything except the fabric side of the refill path.
+``fclk`` clocks the ``rf_`` ports, the write side of the data FIFO and the
+read side of the request FIFO. There are no generated or divided clocks.
+The two clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``fclk``
+     - Case analysis
+   * - ``func``
+     - 0.943 ns
+     - 1.25 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 5.0 ns
+     - 5.0 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+The clock root enters at ``clk`` on the notch's west inner edge, near the
+inner corner, which is within about 60 um of the centre of the L. Clock
+gates are ``ICGx1_ASAP7_75t_R`` behind ``me_icg``, with the test enable on
+``scan_en``. They gate the block buffers, the SAD columns, the refiner
+lanes and the reference registers while those are idle. A gate enable
+comes straight from a flop, because it is due at the gate earlier by the
+insertion delay below the gate.
+
+The clocks cross only in ``me_afifo`` and in the reset copies, both
+through ``me_sync``. The Gray-coded pointers, and the FIFO storage that
+the reading side takes, are held to a maximum delay of 0.943 ns between
+the clocks. That keeps the
+bits of a pointer within one sampling period of each other, and it is the
+only timing exception between the clocks.
+
+The tree must have an insertion delay of at most 350 ps and a skew of at
+most 80 ps. The ``in_ready`` output sets a tighter target for the flops
+near the west edge (see `Port budgets`_).
+
+Resets
+------
+
+Each reset input is asynchronous and active low. It passes through
+``me_rstsync`` in its own domain, with asynchronous assertion and
+synchronous release on two ``DFFASRHQNx1`` flops. Its copy in the other
+domain is a plain two-flop ``me_sync`` of the raw input, synchronous on
+both edges, because an asynchronously asserted copy could reach the other
+domain's running logic between two of its flops. In ``test_mode`` every
+synchronized reset is replaced by its raw input. Every other flop has a
+synchronous reset or none, because ASAP7's scan flops have no asynchronous
+reset. The behaviour at the ports is given in the interface specification.
+
+Stage budget
+------------
+
+A core stage at the slow corner has this budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 943
+   * - Setup uncertainty
+     - -28
+   * - Clock to output
+     - -96
+   * - Setup
+     - -24
+   * - Skew
+     - -80
+   * - Clock-path derate
+     - -20
+   * - Left for logic and wire, before the 5% data derate
+     - 695
+   * - Logic and wire (695 / 1.05)
+     - 662
+
+Every stage is therefore sized to about 660 ps of logic.
+
+SRAM read path
+--------------
+
+The macro's only timing view is typical, with 218 ps from clock to output.
+It is derated by 10% to 240 ps. The channel register sits in the channel
+beside the macro pins, so the path has 943 - 28 - 80 - 20 - 24 - 240 =
+551 ps, or 525 ps after the data derate, for a wire of a few micrometres.
+On the input side, the address, enables and write data leave flops in the
+channel and must meet the macro's 50 ps setup. That leaves about 630 ps
+for the bank pair's priority selection and the wire from the requester.
+Timing figures that rest on this macro view are estimates.
+
+Port budgets
+------------
+
+A port flop sees the clock after the insertion delay, which counts
+against outputs and for inputs. With the 96 ps clock to output and the
+setup uncertainty of each clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Left for insertion and wire
+   * - ``in_ready`` output
+     - 470 ps
+     - 943 - 28 - 470 - 96 = 349 ps
+   * - ``res_`` outputs
+     - 330 ps
+     - 943 - 28 - 330 - 96 = 489 ps
+   * - ``rf_`` outputs
+     - 560 ps
+     - 1,250 - 38 - 560 - 96 = 556 ps
+
+The ``in_ready`` flop must see the clock within about 300 ps, which leaves
+room for its wire and derate, so the tree reaches the west edge early.
+Inputs go straight into flops next to their pins, with 943 - 28 - 470 - 24
+= 421 ps plus the insertion delay for ``in_``. Because the minimum input
+delay is zero, each input path needs hold buffering of about the insertion
+delay at its flop.
+
+The constraints assume that a modest buffer drives every input and that
+every output drives a load of a few femtofarads. They name the exact
+driving cell and load.
+
+Power grid
+==========
+
+The standard-cell rails are on M1 and M2. Straps run on M5 (vertical,
+over the macros too, where they join the macros' M4 supply stripes), M6
+(horizontal), M7 (vertical), M8 (horizontal) and M9 (vertical). M8 and M9
+carry only power, so they are wide and dense. No strap lies on a reserved
+M6 or M7 track. The kit allows M6 and M7 wires of 0.032 um or of at least
+0.160 um, and a wire wider than 0.032 um needs 0.072 um of spacing. A
+0.160 um strap therefore cannot fit between two reserved tracks 0.256 um
+apart, so an M6 or M7 strap is made of 0.032 um wires on the three free
+tracks between two reserved ones. The block's supply pins are its M9
+straps.
+
+Static drop must stay within 3% per rail (21 mV at the typical 0.7 V),
+with each SRAM at 5 mW. The block is one level, so the whole 3% is its own,
+measured from the modelled bumps. One SRAM at 5 mW draws 7.1 mA over 1,404
+um2, which is 3.6 W/mm2, so M8 and M9 are densest over the macro row. The
+cells' power comes from the activity of the workload run.
+
+The feed points model the chip's bumps at a 50 um pitch with 16 um square
+pads, ``VDD`` and ``VSS`` alternating in a checkerboard aligned with the
+south-west corner. Pad centres at 25 + 50 *k* um give 18 sites over the
+bounding box, of which 2 fall in the notch, which leaves 16 pads, 8 of each
+net. Eight of them lie over the macro row, so each ``VDD`` pad there feeds
+about two macros. The M9 straps of each net are at most 8 um apart, so at
+least two straps of a pad's net pass under every pad. Each such strap gets
+four feed points 4 um apart inside the pad, which models a pad with about
+eight points rather than a whole strap or a single point.
+
+Product rules
+=============
+
+Three rules are scripted from the installed kit at every build. They only
+add to the kit's rules, so the kit's decks still hold. A project script
+checks the routed database for all three and must report zero violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Rule
+     - How it is applied
+     - How it is checked
+   * - Clock nets above the last buffer level on M6 and M7 only
+     - After clock tree synthesis, every clock net whose loads are all
+       clock buffers gets the layer range M6 to M7 for global and detailed
+       routing
+     - Every wire of those nets is on M6 or M7. Only the via stacks down to
+       the buffers' own pins reach lower layers.
+   * - One site of padding each side of every cell with more than one
+       signal pin per site of width
+     - The script counts signal pins and sites of every cell in the LEF and
+       pads the cells over the limit before placement
+     - Every instance of a listed cell has a free site on each side
+   * - One in four M6 and M7 tracks left free over the whole outline
+     - Routing blockages cover every fourth track of each layer's grid,
+       over the macros too
+     - No routed shape of the block touches a reserved track. The
+       abstract's obstructions leave exactly the reserved tracks open.
+
+The padding test compares in integers (pins x 54 nm against the width in
+nm) and is strict. The densest cells of the installed library have exactly
+one signal pin per site (44 cells in each threshold flavour, for example
+``OAI33xp33``), and none has more, so the rule selects no cell today. The
+script still derives the list at every build, and the check still runs.
+
+Scan
+====
+
+Scan is full. Every flop except the two of each ``me_rstsync`` is on a
+chain. A chain stays within one clock domain, holds at most 1,000 flops and
+is ordered by placement. There are 16 chains. Chains 0 to 14 are on
+``clk`` and chain 15 is on ``fclk``. ASAP7's ``SDFHx1`` has only a QN
+output, so every flop inverts, and a chain of *n* flops delivers its input
+inverted *n* times. In ``shift``, ``test_mode`` replaces each synchronized
+reset with its raw input, so every reset flop can be controlled, and
+``scan_en`` opens every clock gate.
+
+The ``clk`` domain holds about 13,300 flops, within the 15,000 of its
+chains. The ``fclk`` domain holds about 1,200, of which 1,024 are the data
+FIFO's storage, which is more than one chain of 1,000 can take.
+
+.. note::
+
+   The flop count of each domain is taken from the first synthesis. If
+   the ``fclk`` domain holds more than 1,000 flops, chain 14 becomes a
+   second ``fclk`` chain and chains 0 to 13 stay on ``clk``. The choice is
+   recorded here with the count.
+
+Choice of N_COL
+===============
+
+``N_COL`` is the number of SAD candidate columns, and it moves the size
+most. It is 8 or 16 only. Both divide the 32 horizontal candidates into
+passes that start on a word boundary at 1:1 and 2:1, and at 8 every 1:1
+pass still fits in two adjacent words. Any other width starts some passes
+off a word boundary, so ``R`` becomes 2 even at 1:1. At 12, for example,
+the passes start at offsets 0, 12 and 8 in a word, a block takes 2,560
+cycles, and that is slower than 2,048 at 8.
+
+The estimates are 55,000 cells at 16 and 41,000 at 8. The first synthesis
+counts the design at 16, and ``N_COL`` is set to whichever of 8 and 16
+comes nearer 50,000 cells. With the two counts about 14,000 apart, 16 is
+kept while its count stays below about 57,000. The throughput goal is a
+block interval of at most 1,024 cycles at 16, and 2,048 at 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - First synthesis count at ``N_COL`` = 16
+     - Not yet counted (estimate 55,000)
+   * - Choice
+     - 16, until the count is in
+
+Verification
+============
+
+The reference model in ``model/`` is written in Python from this
+specification and the interface specification. It computes the results of
+the Function section bit for bit and generates the test cases into
+``tests/cases/<case>/`` as ``stim.hex`` and ``expect.hex``, each with a
+first comment line that names the command that generated it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``stim.hex`` op
+     - One 144-bit line, ``[143:136]`` op, ``[135:128]`` arg, ``[127:0]``
+       data
+   * - ``00``
+     - Send data as one input beat
+   * - ``01``
+     - Wait until every expected result before this point has arrived,
+       then set the test fabric's picture number of reference arg to
+       ``data[15:0]``
+   * - ``02``
+     - Segment end, where the reset runs can apply their reset
+   * - ``03``
+     - Send no beat for ``data[15:0]`` cycles
+   * - ``FF``
+     - End of stimulus
+
+``expect.hex`` holds one 64-bit result a line in output order. The line
+``FFFFFFFFFFFFFFFF`` marks a segment end. It cannot be a result, because a
+no-candidate result has a zero motion vector and every other result has a
+cost below ``16'hFFFF``.
+
+The self-checking testbench in ``tb/`` is written from the two
+specifications by an engineer other than the RTL's author. It drives the
+stream, answers refill requests with the test fabric of the interface
+specification, compares every result with ``expect.hex`` and prints its
+progress. Each run has a watchdog, and the runs together take under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Run
+     - Case
+     - What it shows
+   * - ``test=workload``
+     - ``workload``
+     - Four 1:1 references with a one-word move each block. Prints
+       ``FIGURE block_cycles N``, the mean interval between the first
+       results of consecutive blocks over at least eight blocks after the
+       first two. The goal is at most 1,024 at ``N_COL`` = 16. The run also
+       gives the activity for power.
+   * - ``test=ratios``
+     - ``ratios``
+     - 2:1, 1:2, 1.5 and 1.75 with their filter sets, and 1:1 horizontal
+       with 2:1 vertical, with best positions at odd rows
+   * - ``test=stream``
+     - ``stream``
+     - Unknown beats, mask-zero blocks, configurations while blocks are
+       in flight, a scale change at an unchanged origin, a new picture, a
+       mask with gaps, an unconfigured reference
+   * - ``test=edges``
+     - ``edges``
+     - Windows at origin 0 with skipped candidates, a 2:1 origin one word
+       off, a jump with the best at ``dx`` = 15, ties on a flat picture
+   * - ``test=single``
+     - ``single``
+     - Single-reference blocks alternating 2:1 and 1:1, then four
+       references at 1:1 horizontal and 2:1 vertical over several blocks
+   * - ``test=stalls``
+     - ``stream``
+     - Random stalls on every port, including a slow fabric
+   * - ``test=rst_core``
+     - ``resets``
+     - ``rst_n`` alone in mid-traffic and mid-refill, then a beat in the
+       first cycle after the reset
+   * - ``test=rst_fab``
+     - ``resets``
+     - ``frst_n`` alone in mid-refill, then a fabric access in the first
+       cycle after the reset. Every result is checked.
+   * - ``test=rst_both``
+     - ``resets``
+     - Both resets together in mid-traffic
+   * - ``test=rst_sweep``
+     - ``resets``
+     - Each reset alone and both together at their minimum length, from a
+       random start state, with the reset stepped through every cycle of a
+       refill transfer between the clocks
+
+Outside the testbench, project scripts simulate a shift through every
+scan chain and run a short four-state simulation in which no control
+output is unknown after reset. The RTL latency assertion is active in
+every run.
