@@ -35,6 +35,12 @@ module gacrux_me #(
   logic rst_f;
   logic crst_f;
 
+  // Port flops ahead of the reset masks
+  logic in_ready_q;
+  logic res_valid_q;
+  logic rf_req_valid_q;
+  logic rf_data_ready_q;
+
   // Unpacker to registers, scheduler and block buffers
   logic         cfg_valid;
   logic [1:0]   cfg_ref;
@@ -185,6 +191,14 @@ module gacrux_me #(
   assign frst_c = test_mode ? !frst_n : !frst_sync_n;
   assign crst_f = test_mode ? !rst_n : !rst_sync_n;
 
+  // Mask the handshake outputs with the synchronized resets. Those assert
+  // at once, while the port flops clear only on the next clock edge, so a
+  // port would otherwise offer a transfer in the first cycle of a reset.
+  assign in_ready = in_ready_q & rst_core_n;
+  assign res_valid = res_valid_q & rst_core_n;
+  assign rf_req_valid = rf_req_valid_q & rst_fabric_n;
+  assign rf_data_ready = rf_data_ready_q & rst_fabric_n;
+
   // Scan chains are stitched after synthesis
   assign scan_out = 16'd0;
 
@@ -194,7 +208,7 @@ module gacrux_me #(
     .rst_c       (rst_c),
     .in_data     (in_data),
     .in_valid    (in_valid),
-    .in_ready    (in_ready),
+    .in_ready    (in_ready_q),
     .pend_full   (pend_full),
     .cfg_valid   (cfg_valid),
     .cfg_ref     (cfg_ref),
@@ -390,7 +404,7 @@ module gacrux_me #(
     .bb_cp_row    (bb_cp_row),
     .bb_cp_data   (bb_cp_data),
     .res_data     (res_data),
-    .res_valid    (res_valid),
+    .res_valid    (res_valid_q),
     .res_ready    (res_ready)
   );
 
@@ -441,11 +455,11 @@ module gacrux_me #(
     .wr_word       (wr_word),
     .wr_data       (wr_data),
     .rf_req_addr   (rf_req_addr),
-    .rf_req_valid  (rf_req_valid),
+    .rf_req_valid  (rf_req_valid_q),
     .rf_req_ready  (rf_req_ready),
     .rf_data       (rf_data),
     .rf_data_valid (rf_data_valid),
-    .rf_data_ready (rf_data_ready)
+    .rf_data_ready (rf_data_ready_q)
   );
 
 endmodule
