@@ -39,7 +39,7 @@ interface's budget in the other direction.
      - 1
      - Asynchronous
      - West
-     - Held at 1 in ``shift``
+     - Bounded to 943 ps to its synchronizers
    * - ``in_data``
      - in
      - 128
@@ -87,7 +87,7 @@ interface's budget in the other direction.
      - 1
      - Asynchronous
      - South
-     - Held at 1 in ``shift``
+     - Bounded to 943 ps to its synchronizers
    * - ``rf_req_addr``
      - out
      - 24
@@ -141,17 +141,18 @@ interface's budget in the other direction.
      - 16
      - ``clk`` (bits 0 to 14), ``fclk`` (bit 15)
      - North
-     - 2.0 ns in ``shift``, 200 ps in ``func``
+     - 2.0 ns in ``shift``, not timed in ``func``
    * - ``scan_out``
      - out
      - 16
      - ``clk`` (bits 0 to 14), ``fclk`` (bit 15)
      - North
-     - 2.0 ns in ``shift``, 200 ps in ``func``
+     - 2.0 ns in ``shift``, not timed in ``func``
 
-Bit *n* of ``scan_in`` and ``scan_out`` is chain *n*. The ``func`` budget
-of the scan ports only keeps every endpoint constrained, because the
-chains do not shift in that mode.
+Bit *n* of ``scan_in`` and ``scan_out`` is chain *n*. The scan ports are
+not timed in ``func``, because ``scan_en`` is 0 there, so ``scan_in`` is
+never selected and ``scan_out`` carries no data. The budgets count from
+the mean arrival of the port's clock at the block's registers.
 
 Pin order at the notch
 ----------------------

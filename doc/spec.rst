@@ -647,8 +647,8 @@ bits of a pointer within one sampling period of each other, and it is the
 only timing exception between the clocks.
 
 The tree must have an insertion delay of at most 350 ps and a skew of at
-most 80 ps. The ``in_ready`` output sets a tighter target for the flops
-near the west edge (see `Port budgets`_).
+most 80 ps. Registers on port paths must also be clocked close to the mean
+arrival (see `Port budgets`_).
 
 Resets
 ------
@@ -707,32 +707,43 @@ Timing figures that rest on this macro view are estimates.
 Port budgets
 ------------
 
-A port flop sees the clock after the insertion delay, which counts
-against outputs and for inputs. With the 96 ps clock to output and the
-setup uncertainty of each clock:
+Port budgets count from the mean arrival of each clock at its registers,
+so the insertion delay cancels and only a port register's offset from
+that mean counts against the port. The sign-off clock check holds every
+register on a port path close to the mean (for ASAP7, within 5% of the
+period or 30 ps). With the 96 ps clock to output, 24 ps setup and the
+setup uncertainty of each clock, the ports leave this much for that
+offset, the wire and the derate:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
      - Outside
-     - Left for insertion and wire
+     - Left inside
    * - ``in_ready`` output
      - 470 ps
      - 943 - 28 - 470 - 96 = 349 ps
+   * - ``in_`` inputs
+     - 470 ps
+     - 943 - 28 - 470 - 24 = 421 ps
    * - ``res_`` outputs
      - 330 ps
      - 943 - 28 - 330 - 96 = 489 ps
+   * - ``res_ready`` input
+     - 330 ps
+     - 943 - 28 - 330 - 24 = 561 ps
    * - ``rf_`` outputs
      - 560 ps
      - 1,250 - 38 - 560 - 96 = 556 ps
+   * - ``rf_`` inputs
+     - 560 ps
+     - 1,250 - 38 - 560 - 24 = 628 ps
 
-The ``in_ready`` flop must see the clock within about 300 ps, which leaves
-room for its wire and derate, so the tree reaches the west edge early.
-Inputs go straight into flops next to their pins, with 943 - 28 - 470 - 24
-= 421 ps plus the insertion delay for ``in_``. Because the minimum input
-delay is zero, each input path needs hold buffering of about the insertion
-delay at its flop.
+The tightest is ``in_ready``, so its flop sits next to its pin. Every
+input goes straight into a flop next to its pin, and every output comes
+straight from one. Because the minimum delay outside is zero, an input
+needs hold buffering only for its register's offset above the mean.
 
 The constraints assume that a modest buffer drives every input and that
 every output drives a load of a few femtofarads. They name the exact
