@@ -1,0 +1,897 @@
+// Gacrux-ME top-level testbench
+
+`timescale 1ns/1ps
+
+module gacrux_me_tb;
+
+  localparam int STIM_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam logic [143:0] STIM_UNREAD = {8'hEE, 136'd0};
+  localparam logic [63:0] SEGMENT_MARK = 64'hFFFF_FFFF_FFFF_FFFF;
+  // A result never has bits 24:16 set, so this marks an entry that expect.hex did not fill.
+  localparam logic [63:0] EXPECT_UNREAD = 64'h0000_0000_01FF_0000;
+  localparam int CORE = 1;
+  localparam int FABRIC = 2;
+  localparam int BOTH = 3;
+  localparam int FCLK_ORIGIN_PS = 773;
+  localparam int EDGE_MARGIN_PS = 3;
+  localparam int MAX_ERRORS = 20;
+  localparam int HANG_CYCLES = 20000;
+  localparam int SCHEDULE_STREAM = 0;
+  localparam int INPUT_STREAM = 1;
+  localparam int FABRIC_STREAM = 2;
+  localparam int RESULT_STREAM = 3;
+
+  // Design ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [127:0] in_data = '0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [63:0] res_data;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic fclk = 1'b0;
+  logic frst_n = 1'b1;
+  logic [23:0] rf_req_addr;
+  logic rf_req_valid;
+  logic rf_req_ready = 1'b0;
+  logic [127:0] rf_data = '0;
+  logic rf_data_valid = 1'b0;
+  logic rf_data_ready;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  gacrux_me dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(in_data),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .res_data(res_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .fclk(fclk),
+    .frst_n(frst_n),
+    .rf_req_addr(rf_req_addr),
+    .rf_req_valid(rf_req_valid),
+    .rf_req_ready(rf_req_ready),
+    .rf_data(rf_data),
+    .rf_data_valid(rf_data_valid),
+    .rf_data_ready(rf_data_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string case_name = "workload";
+  string test_name = "normal";
+  int unsigned seed = 1;
+  real period_ns = 0.943;
+  real fclk_ns = 1.25;
+  longint clk_ps = 943;
+  longint clk_origin_ps = 471;
+  longint fclk_ps = 1250;
+  longint reset_ps = 10000;
+  longint max_cycles = 400000;
+  int in_gap_pct = 20;
+  int res_stall_pct = 20;
+  int req_stall_pct = 20;
+  int data_gap_pct = 20;
+  int latency_min = 2;
+  int latency_max = 16;
+  bit measure_blocks = 1'b0;
+  bit random_start = 1'b0;
+  bit junk_when_idle = 1'b1;
+  bit setup_done = 1'b0;
+
+  // Stimulus and expected results
+  logic [143:0] stim [STIM_DEPTH];
+  logic [63:0] expected [EXPECT_DEPTH];
+  int stim_items = 0;
+  int expect_items = 0;
+  int restart_item = -1;
+  int restart_expect = -1;
+  int results_after [EXPECT_DEPTH + 1];
+  logic [15:0] restart_picture [4];
+
+  // Reset control, written only by the reset schedule
+  bit scramble = 1'b0;
+  bit checking = 1'b0;
+  bit reset_active = 1'b0;
+  longint release_ps = 0;
+  int core_resets = 0;
+  int fabric_resets = 0;
+  int restarts = 0;
+  int resets_applied = 0;
+  bit hold_at_segment_end = 1'b0;
+  bit schedule_done = 1'b0;
+
+  // Shared status
+  int unsigned random_state [4];
+  int errors = 0;
+  bit concluded = 1'b0;
+  logic [15:0] picture [4] = '{16'd0, 16'd0, 16'd0, 16'd0};
+
+  // Input stream
+  int stim_index = 0;
+  int rows_left = 0;
+  int idle_left = 0;
+  int results_owed = 0;
+  int segment_beats = 0;
+  int beats_accepted = 0;
+  int idle_cycles = 0;
+  int segments_passed = 0;
+  int driver_restarts = 0;
+  bit presenting = 1'b0;
+  bit in_stalled = 1'b0;
+  bit stim_done = 1'b0;
+  bit at_segment_end = 1'b0;
+
+  // Configured windows of each reference, the latest first, and some from before the last core reset
+  int unsigned window_column [4][3];
+  int unsigned window_row [4][3];
+  int window_count [4] = '{0, 0, 0, 0};
+  int unsigned old_column [4][8];
+  int unsigned old_row [4][8];
+  int old_count [4] = '{0, 0, 0, 0};
+
+  // Refill fabric
+  logic [23:0] fabric_address [$];
+  longint fabric_due [$];
+  bit fabric_stale [$];
+  longint fabric_cycles = 0;
+  int stale_count = 0;
+  int requests_accepted = 0;
+  int words_returned = 0;
+  int stale_returned = 0;
+  int fresh_words = 0;
+  longint fresh_word_ps = 0;
+  int fabric_core_resets = 0;
+  int fabric_fabric_resets = 0;
+  int core_edges = 0;
+  bit request_lock = 1'b0;
+  bit held_pending = 1'b0;
+  logic [23:0] held_address = '0;
+  bit word_presented = 1'b0;
+  bit unsolicited = 1'b0;
+  bit request_stalled = 1'b0;
+  bit data_stalled = 1'b0;
+
+  // Result checker
+  int expect_index = 0;
+  int marks_passed = 0;
+  int results_received = 0;
+  int segment_received = 0;
+  int checker_restarts = 0;
+  bit res_stalled = 1'b0;
+  bit tag_seen = 1'b0;
+  logic [15:0] last_tag = '0;
+  longint block_start [$];
+
+  // Port rules on the core side
+  bit core_reset_seen = 1'b0;
+  bit result_held = 1'b0;
+  logic [63:0] held_result = '0;
+
+  // Port rules on the fabric side
+  bit fabric_reset_seen = 1'b0;
+  bit request_held = 1'b0;
+  logic [23:0] held_request = '0;
+
+  // Watchdog
+  longint watched_cycles = 0;
+  longint quiet_cycles = 0;
+  longint last_activity = -1;
+
+  // Time and random helpers
+
+  // Read $realtime into a variable first, because Verilator evaluates it as zero inside a product.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint core_cycle();
+    return (now_ps() - clk_origin_ps) / clk_ps;
+  endfunction
+
+  function automatic bit near_edge(input longint time_ps, input longint origin, input longint period);
+    longint phase;
+    phase = (((time_ps - origin) % period) + period) % period;
+    return phase < EDGE_MARGIN_PS || phase > period - EDGE_MARGIN_PS;
+  endfunction
+
+  function automatic bit last_core_edge_of_reset();
+    return reset_active && now_ps() + clk_ps > release_ps;
+  endfunction
+
+  function automatic bit near_any_edge(input longint time_ps);
+    return near_edge(time_ps, clk_origin_ps, clk_ps) || near_edge(time_ps, FCLK_ORIGIN_PS, fclk_ps);
+  endfunction
+
+  // Each process draws from its own stream, so that one process's draws never shift another's.
+  function automatic int unsigned next_random(input int stream);
+    int unsigned state;
+    state = random_state[stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    random_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic bit chance(input int stream, input int percent);
+    int unsigned draw;
+    draw = next_random(stream);
+    return (draw % 100) < percent;
+  endfunction
+
+  function automatic int pick(input int stream, input int low, input int high);
+    int unsigned draw;
+    draw = next_random(stream);
+    return low + int'(draw % (high - low + 1));
+  endfunction
+
+  function automatic logic [127:0] random_word(input int stream);
+    logic [127:0] word;
+    for (int k = 0; k < 4; k++) word[32*k +: 32] = next_random(stream);
+    return word;
+  endfunction
+
+  // Test fabric picture contents
+  function automatic logic [7:0] pix(input int unsigned reference, input int unsigned pic, input int unsigned row,
+                                     input int unsigned col);
+    logic [31:0] h;
+    logic [31:0] sum;
+    h = (row * 32'd2654435761) ^ (col * 32'd2246822519) ^ (reference * 32'd3266489917) ^ (pic * 32'd668265263);
+    h = h ^ (h >> 15);
+    h = h * 32'd2246822519;
+    h = h ^ (h >> 13);
+    sum = row * 5 + col * 3 + reference * 64 + pic * 32 + (h & 32'd31);
+    return sum[7:0];
+  endfunction
+
+  function automatic logic [127:0] fabric_word(input logic [23:0] address);
+    logic [127:0] word;
+    int unsigned reference;
+    int unsigned row;
+    int unsigned column;
+    reference = address[23:22];
+    row = address[21:9];
+    column = 16 * address[8:0];
+    for (int k = 0; k < 16; k++) word[8*k +: 8] = pix(reference, picture[reference], row, column + k);
+    return word;
+  endfunction
+
+  function automatic string describe(input logic [63:0] result);
+    return $sformatf("%016h (tag %04h ref %0d mv %0d,%0d none %0d cost %0d)", result, result[63:48], result[47:46],
+                     $signed(result[45:36]), $signed(result[35:26]), result[25], result[15:0]);
+  endfunction
+
+  // Verdict
+  task automatic conclude();
+    if (concluded) return;
+    concluded = 1'b1;
+    $display("summary: %0d beats, %0d results, %0d refill requests, %0d fabric words (%0d discarded), %0d resets, %0d errors",
+             beats_accepted, results_received, requests_accepted, words_returned, stale_returned, resets_applied, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  task automatic flag_error(input string text);
+    errors++;
+    $error("%s", text);
+    if (errors >= MAX_ERRORS) conclude();
+  endtask
+
+  task automatic stop_run(input string text);
+    errors++;
+    $display("%0.3f ns: %s", $realtime, text);
+    conclude();
+  endtask
+
+  // Set up the run
+  initial begin : setup
+    int unsigned picture_setting [4];
+    int stall_pct;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("fclk_ns=%f", fclk_ns));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    clk_ps = longint'(period_ns * 1000.0);
+    clk_origin_ps = clk_ps / 2;
+    fclk_ps = longint'(fclk_ns * 1000.0);
+    reset_ps = (8 * clk_ps > 8 * fclk_ps) ? 8 * clk_ps : 8 * fclk_ps;
+
+    // Choose stalls and resets for the test
+    if (test_name == "workload") begin
+      in_gap_pct = 0;
+      res_stall_pct = 0;
+      req_stall_pct = 10;
+      data_gap_pct = 10;
+      latency_min = 4;
+      latency_max = 12;
+      measure_blocks = 1'b1;
+      junk_when_idle = 1'b0;
+    end else if (test_name == "stalls") begin
+      in_gap_pct = 50;
+      res_stall_pct = 50;
+      req_stall_pct = 50;
+      data_gap_pct = 50;
+      latency_min = 1;
+      latency_max = 40;
+    end else if (test_name == "rst_both") begin
+      random_start = 1'b1;
+    end else if (test_name != "normal" && test_name != "rst_core" && test_name != "rst_fab" && test_name != "sweep") begin
+      stop_run($sformatf("unknown test '%s'", test_name));
+    end
+    if ($value$plusargs("stall=%d", stall_pct)) begin
+      in_gap_pct = stall_pct;
+      res_stall_pct = stall_pct;
+      req_stall_pct = stall_pct;
+      data_gap_pct = stall_pct;
+    end
+
+    // Load the case
+    for (int i = 0; i < STIM_DEPTH; i++) stim[i] = STIM_UNREAD;
+    for (int i = 0; i < EXPECT_DEPTH; i++) expected[i] = EXPECT_UNREAD;
+    $readmemh({"tests/cases/", case_name, "/stim.hex"}, stim);
+    $readmemh({"tests/cases/", case_name, "/expect.hex"}, expected);
+    while (stim_items < STIM_DEPTH && stim[stim_items] != STIM_UNREAD) stim_items++;
+    while (expect_items < EXPECT_DEPTH && expected[expect_items] != EXPECT_UNREAD) expect_items++;
+    if (stim_items == 0) stop_run($sformatf("tests/cases/%s/stim.hex holds no items", case_name));
+    if (stim[stim_items - 1][143:136] != 8'hFF) stop_run("stim.hex does not end with an end item");
+
+    // Find where a core reset restarts the stimulus
+    for (int r = 0; r < 4; r++) picture_setting[r] = 0;
+    for (int i = 0; i < stim_items && restart_item < 0; i++) begin
+      if (stim[i][143:136] == 8'h01) picture_setting[stim[i][129:128]] = stim[i][15:0];
+      if (stim[i][143:136] == 8'h02) restart_item = i + 1;
+    end
+    for (int r = 0; r < 4; r++) restart_picture[r] = 16'(picture_setting[r]);
+    for (int i = 0; i < expect_items && restart_expect < 0; i++) begin
+      if (expected[i] == SEGMENT_MARK) restart_expect = i + 1;
+    end
+    results_after[expect_items] = 0;
+    for (int i = expect_items - 1; i >= 0; i--) results_after[i] = results_after[i + 1] + (expected[i] != SEGMENT_MARK ? 1 : 0);
+    if ((test_name == "rst_core" || test_name == "rst_both" || test_name == "sweep") && (restart_item < 0 || restart_expect < 0))
+      stop_run($sformatf("test %s needs a case with two segments", test_name));
+
+    // Seed the random streams
+    for (int i = 0; i < 4; i++) begin
+      random_state[i] = (seed * 32'd2654435761) ^ (32'h5EED_0000 + i);
+      if (random_state[i] == 0) random_state[i] = 32'h5EED_0000 + i;
+      repeat (4) void'(next_random(i));
+    end
+
+    $display("gacrux_me_tb: case %s, test %s, seed %0d, clk %0d ps, fclk %0d ps, reset %0d ps", case_name, test_name, seed,
+             clk_ps, fclk_ps, reset_ps);
+    $display("gacrux_me_tb: %0d stimulus items, %0d expected results", stim_items, results_after[0]);
+    setup_done = 1'b1;
+  end
+
+  // Clocks
+  initial begin : core_clock
+    wait (setup_done);
+    #(clk_origin_ps / 1000.0);
+    forever begin
+      clk = 1'b1;
+      #((clk_ps / 2) / 1000.0);
+      clk = 1'b0;
+      #((clk_ps - clk_ps / 2) / 1000.0);
+    end
+  end
+
+  // Fabric clock, started at an odd offset from clk
+  initial begin : fabric_clock
+    wait (setup_done);
+    #(FCLK_ORIGIN_PS / 1000.0);
+    forever begin
+      fclk = 1'b1;
+      #((fclk_ps / 2) / 1000.0);
+      fclk = 1'b0;
+      #((fclk_ps - fclk_ps / 2) / 1000.0);
+    end
+  end
+
+  // Reset generation
+  function automatic string reset_name(input int kind);
+    if (kind == CORE) return "rst_n";
+    if (kind == FABRIC) return "frst_n";
+    return "rst_n and frst_n";
+  endfunction
+
+  task automatic apply_reset(input int kind, input bit restart, input string reason);
+    longint start_ps;
+
+    // Move both reset edges off the clock edges so that every process samples them alike
+    start_ps = now_ps();
+    while (near_any_edge(start_ps) || near_any_edge(start_ps + reset_ps)) begin
+      #0.001;
+      start_ps = now_ps();
+    end
+
+    release_ps = start_ps + reset_ps;
+    reset_active = 1'b1;
+    checking = 1'b1;
+    resets_applied++;
+    if (restart) restarts++;
+    if ((kind & CORE) != 0) begin
+      rst_n = 1'b0;
+      core_resets++;
+    end
+    if ((kind & FABRIC) != 0) begin
+      frst_n = 1'b0;
+      fabric_resets++;
+    end
+    $display("%0.3f ns: reset %0d, %s low for %0.3f ns, %s (%0d results in, %0d refill words outstanding)", $realtime,
+             resets_applied, reset_name(kind), reset_ps / 1000.0, reason, segment_received, fabric_address.size());
+    #(reset_ps / 1000.0);
+
+    if ((kind & CORE) != 0) rst_n = 1'b1;
+    if ((kind & FABRIC) != 0) frst_n = 1'b1;
+    scramble = 1'b0;
+    reset_active = 1'b0;
+  endtask
+
+  function automatic bit drained();
+    return stim_done && results_after[expect_index] == 0;
+  endfunction
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait for refill traffic, past a few accepted beats of the segment
+  task automatic wait_mid_refill(input int most_beats, input int most_delay);
+    int beats;
+    beats = segment_beats + pick(SCHEDULE_STREAM, 0, most_beats);
+    while (!((segment_beats >= beats && fabric_address.size() > 0) || at_segment_end || drained())) @(posedge fclk);
+    repeat (pick(SCHEDULE_STREAM, 0, most_delay)) @(posedge fclk);
+    while (!(fabric_address.size() > 0 || at_segment_end || drained())) @(posedge fclk);
+    if (fabric_address.size() == 0) $display("%0.3f ns: no refill is in progress for the next reset", $realtime);
+    #(pick(SCHEDULE_STREAM, 0, int'(fclk_ps)) / 1000.0);
+  endtask
+
+  // Wait until results of the segment are coming out
+  task automatic wait_mid_traffic();
+    while (!((segment_received >= 1 && segment_received < results_owed) || drained())) @(posedge clk);
+    wait_core_cycles(pick(SCHEDULE_STREAM, 0, 60));
+    #(pick(SCHEDULE_STREAM, 0, int'(clk_ps)) / 1000.0);
+  endtask
+
+  // Wait for the next word of a new refill, then step past it by offset_ps
+  task automatic wait_sweep_point(input longint offset_ps);
+    int words;
+    int waited;
+    words = fresh_words;
+    waited = 0;
+    while (fresh_words == words && waited < HANG_CYCLES / 2) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (fresh_words == words) $display("%0.3f ns: no refill word arrived, so this reset is not placed in a refill", $realtime);
+    else if (fresh_word_ps + offset_ps > now_ps()) #((fresh_word_ps + offset_ps - now_ps()) / 1000.0);
+  endtask
+
+  initial begin : reset_schedule
+    int kind;
+    wait (setup_done);
+    hold_at_segment_end = (test_name == "rst_core" || test_name == "rst_both");
+
+    // Start with both resets, under random inputs for a random start
+    scramble = random_start;
+    apply_reset(BOTH, 1'b0, random_start ? "initial, random inputs" : "initial");
+
+    if (test_name == "rst_core" || test_name == "rst_both") begin
+      kind = (test_name == "rst_core") ? CORE : BOTH;
+      wait_mid_refill(24, 400);
+      apply_reset(kind, 1'b1, "mid-refill in segment 1");
+      hold_at_segment_end = 1'b0;
+      wait_mid_traffic();
+      apply_reset(kind, 1'b1, "mid-traffic in segment 2");
+    end else if (test_name == "rst_fab") begin
+      for (int i = 0; i < 3; i++) begin
+        wait_mid_refill(24, 600);
+        apply_reset(FABRIC, 1'b0, "mid-refill");
+      end
+    end else if (test_name == "sweep") begin
+      // Step each kind of reset through about eight core and six fabric cycles after a refill word crosses
+      for (int i = 0; i < 36; i++) begin
+        kind = (i % 3 == 0) ? CORE : (i % 3 == 1) ? FABRIC : BOTH;
+        wait_sweep_point((i / 3) * 710);
+        apply_reset(kind, kind != FABRIC, $sformatf("sweep step %0d, %0d ps after a refill word", i, (i / 3) * 710));
+      end
+    end
+    schedule_done = 1'b1;
+  end
+
+  // Input stream
+  task automatic note_configuration(input int reference, input int unsigned column, input int unsigned row);
+    window_column[reference][2] = window_column[reference][1];
+    window_row[reference][2] = window_row[reference][1];
+    window_column[reference][1] = window_column[reference][0];
+    window_row[reference][1] = window_row[reference][0];
+    window_column[reference][0] = column;
+    window_row[reference][0] = row;
+    window_count[reference]++;
+  endtask
+
+  task automatic retire_configurations();
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 3 && k < window_count[r]; k++) begin
+        old_column[r][old_count[r] % 8] = window_column[r][k];
+        old_row[r][old_count[r] % 8] = window_row[r][k];
+        old_count[r]++;
+      end
+      window_count[r] = 0;
+    end
+  endtask
+
+  task automatic take_beat(input logic [127:0] beat);
+    beats_accepted++;
+    segment_beats++;
+    if (rows_left > 0) begin
+      rows_left--;
+    end else if (beat[127:124] == 4'h1) begin
+      note_configuration(int'(beat[121:120]), beat[72:64], beat[60:48]);
+    end else if (beat[127:124] == 4'h2) begin
+      rows_left = 16;
+      results_owed += $countones(beat[115:112]);
+    end
+  endtask
+
+  task automatic restart_stimulus();
+    stim_index = restart_item;
+    for (int r = 0; r < 4; r++) picture[r] = restart_picture[r];
+    rows_left = 0;
+    idle_left = 0;
+    results_owed = 0;
+    segment_beats = 0;
+    segments_passed = 1;
+    presenting = 1'b0;
+    stim_done = 1'b0;
+    at_segment_end = 1'b0;
+    retire_configurations();
+  endtask
+
+  task automatic advance_stimulus();
+    logic [143:0] item;
+    bit more;
+    if (idle_left > 0) begin
+      idle_left--;
+      idle_cycles++;
+      return;
+    end
+    more = 1'b1;
+    while (more) begin
+      item = stim[stim_index];
+      case (item[143:136])
+        8'h00: begin
+          more = 1'b0;
+          in_stalled = in_stalled ? chance(INPUT_STREAM, 50) : chance(INPUT_STREAM, in_gap_pct);
+          // Keep a beat waiting through every reset, so that one is offered in the first cycle after it
+          if (reset_active || !in_stalled) presenting = 1'b1;
+        end
+        8'h01: begin
+          if (item[135:130] != 0) flag_error($sformatf("stim.hex item %0d switches the picture of reference %0d", stim_index, item[135:128]));
+          if (segment_received >= results_owed) begin
+            picture[item[129:128]] = item[15:0];
+            $display("%0.3f ns: picture of reference %0d is now %0d", $realtime, item[129:128], item[15:0]);
+            stim_index++;
+          end else begin
+            more = 1'b0;
+          end
+        end
+        8'h02: begin
+          if (hold_at_segment_end) begin
+            at_segment_end = 1'b1;
+            more = 1'b0;
+          end else begin
+            segments_passed++;
+            $display("%0.3f ns: segment %0d sent", $realtime, segments_passed);
+            stim_index++;
+          end
+        end
+        8'h03: begin
+          idle_left = int'(item[15:0]);
+          stim_index++;
+          if (idle_left > 0) begin
+            idle_left--;
+            idle_cycles++;
+            more = 1'b0;
+          end
+        end
+        8'hFF: begin
+          stim_done = 1'b1;
+          more = 1'b0;
+        end
+        default: begin
+          flag_error($sformatf("stim.hex item %0d has unknown op %02h", stim_index, item[143:136]));
+          stim_done = 1'b1;
+          more = 1'b0;
+        end
+      endcase
+    end
+  endtask
+
+  always @(posedge clk) begin : drive_input
+    if (scramble && !last_core_edge_of_reset()) begin
+      in_valid <= chance(INPUT_STREAM, 50);
+      in_data <= random_word(INPUT_STREAM);
+    end else begin
+      if (restarts != driver_restarts) begin
+        driver_restarts = restarts;
+        restart_stimulus();
+      end else if (presenting && in_ready && rst_n) begin
+        take_beat(stim[stim_index][127:0]);
+        stim_index++;
+        presenting = 1'b0;
+      end
+
+      if (!presenting && !stim_done && !at_segment_end) advance_stimulus();
+      in_valid <= presenting;
+      if (presenting) in_data <= stim[stim_index][127:0];
+      else if (junk_when_idle) in_data <= random_word(INPUT_STREAM);
+    end
+  end
+
+  // Refill fabric
+  function automatic bit inside_window(input logic [23:0] address, input bit any_generation);
+    int unsigned reference;
+    int unsigned row;
+    int unsigned word;
+    reference = address[23:22];
+    row = address[21:9];
+    word = address[8:0];
+    // A configuration can wait in the input register behind a full pending copy, so the active window may be
+    // the third latest
+    for (int k = 0; k < 3 && k < window_count[reference]; k++) begin
+      if (word >= window_column[reference][k] && word <= window_column[reference][k] + 7 &&
+          row >= window_row[reference][k] && row <= window_row[reference][k] + 63) return 1'b1;
+    end
+    if (any_generation) begin
+      for (int k = 0; k < 8 && k < old_count[reference]; k++) begin
+        if (word >= old_column[reference][k] && word <= old_column[reference][k] + 7 &&
+            row >= old_row[reference][k] && row <= old_row[reference][k] + 63) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic take_request(input logic [23:0] address);
+    bit stale;
+    requests_accepted++;
+    stale = 1'b0;
+
+    // Allow requests that left before the core reset crossed its two-flop synchronizer, with one edge of margin,
+    // then only the request held on the port
+    if (request_lock) begin
+      if (core_edges <= 4) begin
+        stale = 1'b1;
+      end else if (held_pending && address == held_address) begin
+        stale = 1'b1;
+        held_pending = 1'b0;
+      end else begin
+        flag_error($sformatf("refill request %06h taken while the core is in reset or before its discard completed", address));
+      end
+    end
+
+    if (!inside_window(address, stale)) begin
+      if (window_count[address[23:22]] == 0 && !stale)
+        flag_error($sformatf("refill request %06h for reference %0d, which has no configuration", address, address[23:22]));
+      else
+        flag_error($sformatf("refill request %06h (reference %0d row %0d word %0d) lies outside the configured windows",
+                             address, address[23:22], address[21:9], address[8:0]));
+    end
+
+    fabric_address.push_back(address);
+    fabric_due.push_back(fabric_cycles + longint'(pick(FABRIC_STREAM, latency_min, latency_max)));
+    fabric_stale.push_back(stale);
+    if (stale) stale_count++;
+  endtask
+
+  always @(posedge fclk) begin : fabric
+    bit last_edge_of_reset;
+    bit requested;
+    fabric_cycles++;
+    last_edge_of_reset = reset_active && now_ps() + fclk_ps > release_ps;
+    if (scramble && !last_edge_of_reset) begin
+      rf_req_ready <= chance(FABRIC_STREAM, 50);
+      rf_data_valid <= chance(FABRIC_STREAM, 50);
+      rf_data <= random_word(FABRIC_STREAM);
+    end else begin
+      // Drop every outstanding request on the fabric's own reset
+      if (fabric_resets != fabric_fabric_resets) begin
+        fabric_fabric_resets = fabric_resets;
+        fabric_address.delete();
+        fabric_due.delete();
+        fabric_stale.delete();
+        stale_count = 0;
+        held_pending = 1'b0;
+        word_presented = 1'b0;
+      end
+
+      // Mark what the core reset leaves behind
+      if (core_resets != fabric_core_resets) begin
+        fabric_core_resets = core_resets;
+        for (int i = 0; i < fabric_stale.size(); i++) fabric_stale[i] = 1'b1;
+        stale_count = fabric_stale.size();
+        request_lock = 1'b1;
+        held_pending = 1'b0;
+        core_edges = 0;
+      end
+      if (request_lock && core_edges < 1000) core_edges++;
+
+      // Check the word offered in the first cycle after frst_n rose
+      if (unsolicited) begin
+        if (rf_data_ready && frst_n) flag_error("rf_data taken in the first fclk cycle after frst_n rose");
+        unsolicited = 1'b0;
+        word_presented = 1'b0;
+      end else if (word_presented && rf_data_ready && frst_n) begin
+        if (fabric_stale[0]) begin
+          stale_count--;
+          stale_returned++;
+        end else begin
+          fresh_words++;
+          fresh_word_ps = now_ps();
+        end
+        words_returned++;
+        void'(fabric_address.pop_front());
+        void'(fabric_due.pop_front());
+        void'(fabric_stale.pop_front());
+        word_presented = 1'b0;
+      end
+
+      // Take a request
+      requested = rf_req_valid && rf_req_ready && frst_n;
+      if (requested) take_request(rf_req_addr);
+      if (request_lock && core_edges == 4 && rf_req_valid && !requested && frst_n) begin
+        held_pending = 1'b1;
+        held_address = rf_req_addr;
+      end
+      if (request_lock && rst_n && core_edges > 4 && stale_count == 0 && !held_pending) request_lock = 1'b0;
+
+      // Offer the next word, held back during a core reset and offered again in the cycle after it
+      data_stalled = data_stalled ? chance(FABRIC_STREAM, 50) : chance(FABRIC_STREAM, data_gap_pct);
+      if (!word_presented && frst_n && fabric_address.size() > 0) begin
+        if (last_edge_of_reset || (rst_n && fabric_due[0] <= fabric_cycles && !data_stalled)) word_presented = 1'b1;
+      end
+      if (!frst_n && last_edge_of_reset) begin
+        word_presented = 1'b1;
+        unsolicited = 1'b1;
+      end
+      rf_data_valid <= word_presented;
+      if (unsolicited) rf_data <= random_word(FABRIC_STREAM);
+      else if (word_presented) rf_data <= fabric_word(fabric_address[0]);
+      else if (junk_when_idle) rf_data <= random_word(FABRIC_STREAM);
+
+      request_stalled = request_stalled ? chance(FABRIC_STREAM, 50) : chance(FABRIC_STREAM, req_stall_pct);
+      rf_req_ready <= !frst_n || last_edge_of_reset || !request_stalled;
+    end
+  end
+
+  // Result checker
+  task automatic check_result(input logic [63:0] result);
+    while (expect_index < expect_items && expected[expect_index] == SEGMENT_MARK && marks_passed < segments_passed) begin
+      expect_index++;
+      marks_passed++;
+    end
+    results_received++;
+    segment_received++;
+    if (expect_index >= expect_items) begin
+      flag_error($sformatf("case %s: result %s arrived after every expected result", case_name, describe(result)));
+    end else if (expected[expect_index] == SEGMENT_MARK) begin
+      flag_error($sformatf("case %s: result %s arrived beyond the end of the segment (entry %0d)", case_name,
+                           describe(result), expect_index));
+    end else if (result !== expected[expect_index]) begin
+      flag_error($sformatf("case %s: result entry %0d is %s, expected %s", case_name, expect_index, describe(result),
+                           describe(expected[expect_index])));
+      expect_index++;
+    end else begin
+      $display("%0.3f ns: result %0d ok, %s", $realtime, expect_index, describe(result));
+      expect_index++;
+    end
+    if (!tag_seen || result[63:48] != last_tag) block_start.push_back(core_cycle());
+    tag_seen = 1'b1;
+    last_tag = result[63:48];
+  endtask
+
+  always @(posedge clk) begin : check_results
+    if (scramble && !last_core_edge_of_reset()) begin
+      res_ready <= chance(RESULT_STREAM, 50);
+    end else begin
+      if (restarts != checker_restarts) begin
+        checker_restarts = restarts;
+        expect_index = restart_expect;
+        marks_passed = 1;
+        segment_received = 0;
+      end else if (res_valid && res_ready && rst_n) begin
+        check_result(res_data);
+      end
+      res_stalled = res_stalled ? chance(RESULT_STREAM, 50) : chance(RESULT_STREAM, res_stall_pct);
+      res_ready <= reset_active || !res_stalled;
+    end
+  end
+
+  // Port rules on the core side
+  always @(posedge clk) begin : core_port_rules
+    if (checking) begin
+      if ($isunknown({in_ready, res_valid})) flag_error("in_ready or res_valid is unknown");
+      if (core_reset_seen && (in_ready || res_valid)) flag_error("in_ready or res_valid high while rst_n is low");
+      if (result_held && rst_n && !core_reset_seen && !(res_valid && res_data == held_result))
+        flag_error($sformatf("res_valid or res_data changed before res_ready, held %s", describe(held_result)));
+    end
+    core_reset_seen = !rst_n;
+    result_held = rst_n && res_valid && !res_ready;
+    held_result = res_data;
+  end
+
+  // Port rules on the fabric side
+  always @(posedge fclk) begin : fabric_port_rules
+    if (checking) begin
+      if ($isunknown({rf_req_valid, rf_data_ready})) flag_error("rf_req_valid or rf_data_ready is unknown");
+      if (fabric_reset_seen && (rf_req_valid || rf_data_ready)) flag_error("rf_req_valid or rf_data_ready high while frst_n is low");
+      if (request_held && frst_n && !fabric_reset_seen && !(rf_req_valid && rf_req_addr == held_request))
+        flag_error($sformatf("rf_req_valid or rf_req_addr changed before rf_req_ready, held %06h", held_request));
+    end
+    fabric_reset_seen = !frst_n;
+    request_held = frst_n && rf_req_valid && !rf_req_ready;
+    held_request = rf_req_addr;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin : watchdog
+    longint activity;
+    activity = beats_accepted + results_received + requests_accepted + words_returned + idle_cycles + resets_applied;
+    watched_cycles++;
+    if (activity != last_activity) begin
+      last_activity = activity;
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+    if (quiet_cycles >= HANG_CYCLES)
+      stop_run($sformatf("watchdog: no transfer for %0d cycles, stimulus item %0d, %0d results still expected, %0d refill words outstanding",
+                         HANG_CYCLES, stim_index, results_after[expect_index], fabric_address.size()));
+    if (watched_cycles >= max_cycles) stop_run($sformatf("watchdog: time limit of %0d core cycles reached", max_cycles));
+  end
+
+  // End of run
+  initial begin : finish_run
+    real mean;
+    int intervals;
+    wait (setup_done);
+    wait (stim_done && schedule_done);
+    $display("%0.3f ns: stimulus sent, waiting for %0d results", $realtime, results_after[expect_index]);
+
+    // Wait for every expected result, then look for strays
+    while (results_after[expect_index] > 0) @(posedge clk);
+    wait_core_cycles(300);
+    if (segment_received != results_owed)
+      flag_error($sformatf("the stimulus asks for %0d results since the last restart, and %0d arrived", results_owed, segment_received));
+
+    // Report the block interval of the workload
+    if (measure_blocks) begin
+      intervals = block_start.size() - 3;
+      if (intervals < 8) begin
+        flag_error($sformatf("only %0d block intervals to measure, at least 8 are needed", intervals));
+      end else begin
+        mean = real'(block_start[block_start.size() - 1] - block_start[2]) / intervals;
+        $display("block interval over %0d blocks after the first two: %0.1f cycles", intervals, mean);
+        $display("FIGURE block_cycles %0.1f", mean);
+      end
+    end
+    conclude();
+  end
+
+endmodule
