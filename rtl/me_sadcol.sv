@@ -12,28 +12,33 @@ module me_sadcol (
   // Row sums stay below 16 x 255 = 4080, so 12 bits hold them exactly.
   localparam int W = 12;
   localparam int SIZE [7] = '{16, 11, 8, 6, 4, 3, 2};
+  localparam int FIRST [7] = '{0, 5, 8, 10, 12, 13, 14};
 
-  logic [7:0]   diff [16];
+  logic [7:0]   magnitude [16];
+  logic [15:0]  negative;
   logic [W-1:0] node [7][16];
   logic [W-1:0] row_sum;
   logic [W-1:0] row_carry;
+  logic [1:0]   row_fix;
   logic [15:0]  base;
   logic [15:0]  part_sum;
   logic [15:0]  part_carry;
 
-  // Register absolute differences
+  // Register each difference as its ones' complement magnitude and sign.
+  // A negative difference is stored one short, and its sign bit is added back
+  // below in a carry position that is otherwise always zero.
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
-      if (cur_row[8*j +: 8] > ref_row[8*j +: 8])
-        diff[j] <= cur_row[8*j +: 8] - ref_row[8*j +: 8];
-      else
-        diff[j] <= ref_row[8*j +: 8] - cur_row[8*j +: 8];
+      logic [8:0] diff;
+      diff = {1'b0, cur_row[8*j +: 8]} - {1'b0, ref_row[8*j +: 8]};
+      magnitude[j] <= diff[7:0] ^ {8{diff[8]}};
+      negative[j] <= diff[8];
     end
   end
 
-  // Reduce sixteen terms to two
+  // Reduce sixteen terms to two, adding one sign bit into the free low bit of each carry
   for (genvar j = 0; j < 16; j++) begin : g_leaf
-    assign node[0][j] = {{(W-8){1'b0}}, diff[j]};
+    assign node[0][j] = {{(W-8){1'b0}}, magnitude[j]};
   end
 
   for (genvar level = 0; level < 6; level++) begin : g_level
@@ -48,7 +53,7 @@ module me_sadcol (
       assign b = node[level][3*g+1];
       assign c = node[level][3*g+2];
       assign node[level+1][2*g] = a ^ b ^ c;
-      assign node[level+1][2*g+1] = {(a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]), 1'b0};
+      assign node[level+1][2*g+1] = {(a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]), negative[FIRST[level]+g]};
     end
 
     for (genvar t = 0; t < REST; t++) begin : g_pass
@@ -65,19 +70,21 @@ module me_sadcol (
     if (sum_valid) begin
       row_sum <= node[6][0];
       row_carry <= node[6][1];
+      row_fix <= negative[15:14];
     end else begin
       row_sum <= '0;
       row_carry <= '0;
+      row_fix <= '0;
     end
   end
 
-  // Accumulate through one 3:2 level
+  // Accumulate through one 3:2 level, the last two sign bits entering as carries
   assign base = acc_clear ? 16'd0 : cost;
   assign part_sum = base ^ {4'd0, row_sum} ^ {4'd0, row_carry};
-  assign part_carry = {(base[14:0] & {3'd0, row_sum}) | (base[14:0] & {3'd0, row_carry}) | ({3'd0, row_sum} & {3'd0, row_carry}), 1'b0};
+  assign part_carry = {(base[14:0] & {3'd0, row_sum}) | (base[14:0] & {3'd0, row_carry}) | ({3'd0, row_sum} & {3'd0, row_carry}), row_fix[0]};
 
   always_ff @(posedge clk) begin
-    cost <= part_sum + part_carry;
+    cost <= 16'(({part_sum, 1'b1} + {part_carry, row_fix[1]}) >> 1);
   end
 
 endmodule
