@@ -165,7 +165,7 @@ module me_refine (
       step <= 3'd0;
     end else if (intake) begin
       step <= step + 3'd1;
-      if (step == 3'd7) begin
+      if (step == 3'd3) begin
         intake <= 1'b0;
       end
     end
@@ -187,31 +187,38 @@ module me_refine (
   logic signed [31:0] sxw;
   logic signed [31:0] syw;
 
-  assign hx = {2'b00, e_bx, 5'd0} + {{11{e_dx[4]}}, e_dx, 1'b0} - 17'sd1;
-  assign hy = {2'b00, e_by, 5'd0} + {{13{e_dy[2]}}, e_dy, 1'b0} - 17'sd1;
-  assign sx_lo = {1'b0, e_sx[7:0]};
-  assign sx_hi = {1'b0, e_sx[15:8]};
-  assign sy_lo = {1'b0, e_sy[7:0]};
-  assign sy_hi = {1'b0, e_sy[15:8]};
+  assign hx = {2'b00, rq_bx, 5'd0} + {{11{rq_dx[4]}}, rq_dx, 1'b0} - 17'sd1;
+  assign hy = {2'b00, rq_by, 5'd0} + {{13{rq_dy[2]}}, rq_dy, 1'b0} - 17'sd1;
+  assign sx_lo = {1'b0, rq_sx[7:0]};
+  assign sx_hi = {1'b0, rq_sx[15:8]};
+  assign sy_lo = {1'b0, rq_sy[7:0]};
+  assign sy_hi = {1'b0, rq_sy[15:8]};
   assign sxw = {16'd0, e_sx};
   assign syw = {16'd0, e_sy};
 
   always_ff @(posedge clk) begin
-    mx_lo <= hx * sx_lo;
-    mx_hi <= hx * sx_hi;
-    my_lo <= hy * sy_lo;
-    my_hi <= hy * sy_hi;
+    if (take) begin
+      mx_lo <= hx * sx_lo;
+      mx_hi <= hx * sx_hi;
+      my_lo <= hy * sy_lo;
+      my_hi <= hy * sy_hi;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     nx0 <= 32'(mx_lo) + (32'(mx_hi) <<< 8) + 32'sd1024;
     ny0 <= 32'(my_lo) + (32'(my_hi) <<< 8) + 32'sd1024;
   end
 
-  // Step positions of the three groups and row sets
-  logic signed [31:0] px_e [3];
-  logic signed [31:0] px_o [3];
-  logic signed [31:0] py_e [3];
-  logic signed [31:0] py_o [3];
-  logic signed [31:0] px_end [3];
-  logic signed [31:0] py_end [3];
+  // Step positions of the three groups and row sets, four columns a cycle
+  // Only the low 21 bits of a numerator are stepped, which is exact for the
+  // stored phase and the low six bits of the integer position.
+  logic signed [31:0] px0 [3];
+  logic signed [31:0] py0 [3];
+  logic signed [31:0] px30 [3];
+  logic signed [31:0] py30 [3];
+  logic [20:0] ax [3][4];
+  logic [20:0] ay [3][4];
   logic [5:0] x6 [3][8];
   logic [3:0] xph [3][8];
   logic [5:0] y6 [3][8];
@@ -219,42 +226,45 @@ module me_refine (
   logic signed [16:0] xb;
   logic signed [16:0] yb;
 
+  for (genvar g = 0; g < 3; g++) begin : g_base
+    assign px0[g] = nx0 + sxw * g;
+    assign py0[g] = ny0 + syw * g;
+    assign px30[g] = nx0 + sxw * (g + 30);
+    assign py30[g] = ny0 + syw * (g + 30);
+  end
+
   always_ff @(posedge clk) begin
-    if (intake & (step == 3'd2)) begin
+    if (intake & (step == 3'd1)) begin
       for (int g = 0; g < 3; g++) begin
-        px_e[g] <= nx0 + sxw * g;
-        px_o[g] <= nx0 + sxw * (g + 4);
-        py_e[g] <= ny0 + syw * g;
-        py_o[g] <= ny0 + syw * (g + 4);
-        px_end[g] <= nx0 + sxw * (g + 30);
-        py_end[g] <= ny0 + syw * (g + 30);
+        for (int q = 0; q < 4; q++) begin
+          ax[g][q] <= 21'(nx0 + sxw * (g + 4 * q));
+          ay[g][q] <= 21'(ny0 + syw * (g + 4 * q));
+        end
       end
-    end else if (intake & (step >= 3'd3) & (step <= 3'd6)) begin
+    end else if (intake & (step == 3'd2)) begin
       for (int g = 0; g < 3; g++) begin
-        px_e[g] <= px_e[g] + (sxw <<< 3);
-        px_o[g] <= px_o[g] + (sxw <<< 3);
-        py_e[g] <= py_e[g] + (syw <<< 3);
-        py_o[g] <= py_o[g] + (syw <<< 3);
+        for (int q = 0; q < 4; q++) begin
+          ax[g][q] <= ax[g][q] + {e_sx, 4'd0};
+          ay[g][q] <= ay[g][q] + {e_sy, 4'd0};
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (intake & (step >= 3'd3) & (step <= 3'd6)) begin
+    if (intake & ((step == 3'd2) | (step == 3'd3))) begin
       for (int g = 0; g < 3; g++) begin
-        x6[g][2*(step-3)] <= px_e[g][20:15];
-        xph[g][2*(step-3)] <= px_e[g][14:11];
-        x6[g][2*(step-3)+1] <= px_o[g][20:15];
-        xph[g][2*(step-3)+1] <= px_o[g][14:11];
-        y6[g][2*(step-3)] <= py_e[g][20:15];
-        yph[g][2*(step-3)] <= py_e[g][14:11];
-        y6[g][2*(step-3)+1] <= py_o[g][20:15];
-        yph[g][2*(step-3)+1] <= py_o[g][14:11];
+        for (int q = 0; q < 4; q++) begin
+          x6[g][{step[0], 2'(q)}] <= ax[g][q][20:15];
+          xph[g][{step[0], 2'(q)}] <= ax[g][q][14:11];
+          y6[g][{step[0], 2'(q)}] <= ay[g][q][20:15];
+          yph[g][{step[0], 2'(q)}] <= ay[g][q][14:11];
+        end
       end
     end
-    if (intake & (step == 3'd3)) begin
-      xb <= px_e[0][31:15];
-      yb <= py_e[0][31:15];
+    if (intake & (step == 3'd1)) begin
+      xb <= px0[0][31:15];
+      yb <= py0[0][31:15];
     end
   end
 
@@ -285,10 +295,10 @@ module me_refine (
     logic signed [18:0] yl;
     logic signed [18:0] yh;
 
-    assign xi_lo = px_e[g][31:15];
-    assign xi_hi = px_end[g][31:15];
-    assign yi_lo = py_e[g][31:15];
-    assign yi_hi = py_end[g][31:15];
+    assign xi_lo = px0[g][31:15];
+    assign xi_hi = px30[g][31:15];
+    assign yi_lo = py0[g][31:15];
+    assign yi_hi = py30[g][31:15];
     assign xl = 19'(xi_lo) - 19'sd3;
     assign xh = 19'(xi_hi) + 19'sd4;
     assign yl = 19'(yi_lo) - 19'sd3;
@@ -298,7 +308,7 @@ module me_refine (
   end
 
   always_ff @(posedge clk) begin
-    if (intake & (step == 3'd3)) begin
+    if (intake & (step == 3'd1)) begin
       act_l <= cols_in[G_L] & rows_in[Y_M];
       act_r <= cols_in[G_R] & rows_in[Y_M];
       act_u <= cols_in[G_C] & rows_in[Y_U];
@@ -313,6 +323,8 @@ module me_refine (
   logic       lr_on;
   logic [1:0] su_id;
   logic       su_go;
+  logic       rd_take_pass;
+  logic       op_take_pass;
   logic       pb_valid;
   logic       pb_rd;
   logic       pb_op;
@@ -368,9 +380,9 @@ module me_refine (
   assign s_gfirst = s_isc ? G_C : (act_l ? G_L : G_R);
   assign s_glast = s_isc ? G_C : (act_r ? G_R : G_L);
   assign s_yf6 = y6[s_yfirst][s_nlo] - yb[5:0];
-  assign s_yl6 = y6[s_ylast][s_nhi] - yb[5:0];
+  assign s_yl6 = ((intake & (s_nhi == 3'd7)) ? ay[s_ylast][3][20:15] : y6[s_ylast][s_nhi]) - yb[5:0];
   assign s_xf6 = x6[s_gfirst][0] - xb[5:0];
-  assign s_xl6 = x6[s_glast][7] - xb[5:0];
+  assign s_xl6 = (intake ? ax[s_glast][3][20:15] : x6[s_glast][7]) - xb[5:0];
   assign s_rf = yb + {11'd0, s_yf6} - 17'sd3;
   assign s_rl = yb + {11'd0, s_yl6} + 17'sd4;
   assign s_cmin = xb + {11'd0, s_xf6} - 17'sd3;
@@ -381,7 +393,7 @@ module me_refine (
   assign s_b = (s_wmin < s_wcap) ? s_wmin : s_wcap;
 
   assign su_id = intake ? (lr_on ? 2'd0 : 2'd2) : ((pb_id == 2'd0) ? (split ? 2'd1 : 2'd2) : (pb_id + 2'd1));
-  assign su_go = (intake & (step == 3'd7)) | (pb_valid & pb_rd & pb_op & ~pb_final);
+  assign su_go = (intake & (step == 3'd3)) | (pb_valid & pb_rd & pb_op & ~pb_final);
 
   always_ff @(posedge clk) begin
     if (rst | take) begin
@@ -425,9 +437,9 @@ module me_refine (
   end
 
   // Window read sequencer
-  logic        rd_take_pass;
   logic        rs_act;
   logic        rs_final;
+  logic [1:0]  rs_id;
   logic [12:0] rs_row;
   logic [12:0] rs_rl;
   logic [8:0]  rs_b;
@@ -436,6 +448,8 @@ module me_refine (
   logic        rs_bhi;
   logic        rs_half;
   logic        rd_wait;
+  logic [1:0]  rd_pend;
+  logic        h_soon;
   logic        rd_done;
   logic        rd_issue;
   logic        rd_row_end;
@@ -460,28 +474,41 @@ module me_refine (
   logic        h_start;
   logic        final_go;
 
+  logic [12:0] r_row;
+  logic        r_two;
+  logic [8:0]  r_b;
+  logic        r_bhi;
+
+  // Take a new pass and issue its first read in the same cycle
   assign rd_take_pass = (state == ST_RUN) & ~rs_act & ~rd_done & pb_valid & ~pb_rd;
-  assign rd_last = rs_final & (rs_row == rs_rl);
-  assign rd_room = (~rd_wait | h_start) & (~rd_last | final_go);
-  assign rd_issue = rs_act & (rs_half | rd_room);
-  assign rd_row_end = rd_issue & (rs_half | ~rs_two);
+  assign r_row = rs_act ? rs_row : pb_rf;
+  assign r_two = rs_act ? rs_two : pb_two;
+  assign r_b = rs_act ? rs_b : pb_b;
+  assign r_bhi = rs_act ? rs_bhi : pb_bhi;
+  assign rd_last = rs_act & rs_final & (rs_row == rs_rl);
+  assign rd_wait = (rd_pend != 2'd0);
+  assign rd_room = ((rd_pend == 2'd0) | ((rd_pend == 2'd1) & (h_start | h_soon))) & (~rd_last | final_go);
+  assign rd_issue = (rs_act & rs_half) | ((rs_act | rd_take_pass) & ~rs_half & rd_room);
+  assign rd_row_end = rd_issue & (rs_half | ~r_two);
 
   always_ff @(posedge clk) begin
     if (rst | take) begin
       rs_act <= 1'b0;
       rs_half <= 1'b0;
-      rd_wait <= 1'b0;
+      rd_pend <= 2'd0;
       rd_done <= 1'b0;
     end else begin
-      rd_wait <= (rd_wait & ~h_start) | rd_row_end;
+      rd_pend <= rd_pend + {1'b0, rd_row_end} - {1'b0, h_start};
       if (rd_take_pass) begin
         rs_act <= 1'b1;
-        rs_half <= 1'b0;
-      end else if (rd_issue) begin
-        rs_half <= ~rs_half & rs_two;
-        if (rd_row_end & (rs_row == rs_rl)) begin
+      end
+      if (rd_issue) begin
+        rs_half <= ~rs_half & r_two;
+        if (rd_row_end & rd_last) begin
           rs_act <= 1'b0;
-          rd_done <= rs_final;
+          rd_done <= 1'b1;
+        end else if (rd_row_end & rs_act & (rs_row == rs_rl)) begin
+          rs_act <= 1'b0;
         end
       end
     end
@@ -489,15 +516,18 @@ module me_refine (
 
   always_ff @(posedge clk) begin
     if (rd_take_pass) begin
+      rs_id <= pb_id;
       rs_final <= pb_final;
-      rs_row <= pb_rf;
       rs_rl <= pb_rl;
       rs_b <= pb_b;
       rs_two <= pb_two;
       rs_bw <= pb_bw;
       rs_bhi <= pb_bhi;
-    end else if (rd_row_end) begin
-      rs_row <= rs_row + 13'd1;
+    end
+    if (rd_row_end) begin
+      rs_row <= r_row + 13'd1;
+    end else if (rd_take_pass) begin
+      rs_row <= pb_rf;
     end
   end
 
@@ -518,10 +548,10 @@ module me_refine (
 
   always_ff @(posedge clk) begin
     ref_rd_ref <= e_ref;
-    ref_rd_row <= rs_row;
-    ref_rd_word <= rs_half ? rs_bw : rs_b;
+    ref_rd_row <= r_row;
+    ref_rd_word <= rs_half ? rs_bw : r_b;
     rq1_half <= rs_half;
-    rq1_bhi <= rs_bhi;
+    rq1_bhi <= r_bhi;
     rq1_end <= rd_row_end;
     rq1_final <= rd_row_end & rd_last;
     rq2_half <= rq1_half;
@@ -567,7 +597,6 @@ module me_refine (
 
   // Operation sequencer
   op_t         op_mode;
-  logic        op_take_pass;
   logic        op_final;
   logic        op_isc;
   logic        op_ng2;
@@ -592,11 +621,17 @@ module me_refine (
   logic        v_issue;
   logic        v_lastc;
   logic [1:0]  v_len;
+  logic [1:0]  nx_k;
   logic        pass_end;
+  logic        v_next_h;
+  logic        land_now;
+  logic        land_soon;
+  logic        h_soon_next;
+  logic [1:0]  op_id;
   logic [12:0] tab_row;
   logic [12:0] tab_row_q;
 
-  assign op_take_pass = (state == ST_RUN) & (op_mode == OP_WAIT) & pb_valid & ~pb_op;
+  assign op_take_pass = (state == ST_RUN) & ((op_mode == OP_WAIT) | (pass_end & ~op_final)) & pb_valid & ~pb_op;
   assign h_start = (op_mode == OP_H) & (hc == 2'd0) & buf_full;
   assign h_issue = (op_mode == OP_H) & ((hc != 2'd0) | buf_full);
   assign h_lastc = (hc == {op_ng2, 1'b1});
@@ -605,7 +640,20 @@ module me_refine (
   assign v_len = (vc == 2'd0) ? nx_k : vk;
   assign v_lastc = (vc == v_len - 2'd1);
   assign pass_end = v_issue & v_lastc & (v_row == op_rl);
-  assign final_go = op_final & (((op_mode == OP_V) & v_issue & v_lastc & (v_row == op_rl - 13'd1)) | ((op_mode == OP_H) & (h_row == op_rl)));
+  assign v_next_h = (v_row != op_rl) & (h_row <= op_rl) & ~(op_final & (v_row == op_rl - 13'd2));
+
+  // Release the last read of the final pass once the row before it is in its
+  // vertical step, so that the result tail after that read stays short. A row
+  // of two reads starts one cycle earlier, since the tail runs from its second.
+  assign final_go = op_final & ((v_issue & v_lastc & (v_row == op_rl - 13'd2)) | (v_issue & rs_two & (v_len - vc == 2'd2) & (v_row == op_rl - 13'd2)) | ((op_mode == OP_V) & (v_row == op_rl - 13'd1)) | ((op_mode == OP_H) & (h_row == op_rl)));
+
+  // Predict that a two-cycle horizontal step starts within two cycles
+  // A read landing three cycles later then cannot overwrite samples that the
+  // step still needs, which removes the read bubble of a single-group pass.
+  assign land_now = buf_full | (rq3_v & rq3_end);
+  assign land_soon = land_now | (rq2_v & rq2_end);
+  assign h_soon_next = rs_act & (rs_id == pb_id) & pb_valid & ~pb_op & ~pb_ng2 & ~op_final & v_issue & (v_row == op_rl) & (((v_len - vc == 2'd1) & land_now) | ((v_len - vc == 2'd2) & land_soon));
+  assign h_soon = rs_act & (rs_id == op_id) & ~op_ng2 & (((op_mode == OP_H) & (hc == 2'd0) & land_soon) | (h_issue & (h_row == op_rf) & (hc == 2'd1) & land_soon) | (h_issue & (h_row == op_rf) & (hc == 2'd0) & rq2_v & rq2_end) | (v_issue & v_next_h & (v_len - vc == 2'd1) & land_now) | (v_issue & v_next_h & (v_len - vc == 2'd2) & land_soon)) | h_soon_next;
 
   always_ff @(posedge clk) begin
     if (rst | take) begin
@@ -634,7 +682,7 @@ module me_refine (
         if (v_lastc) begin
           if (v_row == op_rl) begin
             op_mode <= op_final ? OP_END : OP_WAIT;
-          end else if ((h_row <= op_rl) & ~(op_final & (v_row == op_rl - 13'd2))) begin
+          end else if (v_next_h) begin
             op_mode <= OP_H;
           end
         end
@@ -644,6 +692,7 @@ module me_refine (
 
   always_ff @(posedge clk) begin
     if (op_take_pass) begin
+      op_id <= pb_id;
       op_final <= pb_final;
       op_isc <= pb_isc;
       op_ng2 <= pb_ng2;
@@ -680,7 +729,6 @@ module me_refine (
   logic [2:0]  nx_n [4][3];
   logic [2:0]  nx_tap [4][3];
   logic [3:0]  nx_py [4][3];
-  logic [1:0]  nx_k;
   logic        cu_v [4][3];
   logic [1:0]  cu_t [4][3];
   logic [2:0]  cu_n [4][3];
