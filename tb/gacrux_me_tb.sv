@@ -451,11 +451,14 @@ module gacrux_me_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // Wait for refill traffic, past a few accepted beats of the segment
-  task automatic wait_mid_refill(input int most_beats, input int most_delay);
+  // Wait for refill traffic, past a few accepted beats and results of the segment
+  task automatic wait_mid_refill(input int most_beats, input int least_results, input int most_delay);
     int beats;
+    int results;
     beats = segment_beats + pick(SCHEDULE_STREAM, 0, most_beats);
-    while (!((segment_beats >= beats && fabric_address.size() > 0) || at_segment_end || drained())) @(posedge fclk);
+    results = segment_received + pick(SCHEDULE_STREAM, least_results, 2 * least_results);
+    while (!((segment_beats >= beats && segment_received >= results && fabric_address.size() > 0) || at_segment_end || drained()))
+      @(posedge fclk);
     repeat (pick(SCHEDULE_STREAM, 0, most_delay)) @(posedge fclk);
     while (!(fabric_address.size() > 0 || at_segment_end || drained())) @(posedge fclk);
     if (fabric_address.size() == 0) $display("%0.3f ns: no refill is in progress for the next reset", $realtime);
@@ -494,14 +497,14 @@ module gacrux_me_tb;
 
     if (test_name == "rst_core" || test_name == "rst_both") begin
       kind = (test_name == "rst_core") ? CORE : BOTH;
-      wait_mid_refill(24, 400);
+      wait_mid_refill(24, 2, 100);
       apply_reset(kind, 1'b1, "mid-refill in segment 1");
       hold_at_segment_end = 1'b0;
       wait_mid_traffic();
       apply_reset(kind, 1'b1, "mid-traffic in segment 2");
     end else if (test_name == "rst_fab") begin
       for (int i = 0; i < 3; i++) begin
-        wait_mid_refill(24, 600);
+        wait_mid_refill(24, 0, 600);
         apply_reset(FABRIC, 1'b0, "mid-refill");
       end
     end else if (test_name == "sweep") begin
@@ -876,6 +879,7 @@ module gacrux_me_tb;
 
     // Wait for every expected result, then look for strays
     while (results_after[expect_index] > 0) @(posedge clk);
+    for (int i = 0; i < 5000 && segment_received < results_owed; i++) @(posedge clk);
     wait_core_cycles(300);
     if (segment_received != results_owed)
       flag_error($sformatf("the stimulus asks for %0d results since the last restart, and %0d arrived", results_owed, segment_received));
