@@ -133,8 +133,8 @@ module me_gather #(
 
   logic                      column_clk;
   logic                      column_en;
-  logic                      column_sum;
-  logic                      column_clear;
+  logic                      column_end;
+  logic                      column_start;
   logic [16*N_COL-1:0]       cost;
 
   // Buffer one command
@@ -391,11 +391,8 @@ module me_gather #(
   // Run the columns
   assign column_en = stage_valid[4] || stage_valid[5] || stage_valid[6];
 
-  // Decode the column controls a cycle early, because each one drives every column.
-  always_ff @(posedge clk) begin
-    column_sum <= stage_valid[4] && stage_row_last[4];
-    column_clear <= stage_valid[5] && stage_row_last[5] && stage_row[5] == 4'd0;
-  end
+  assign column_end = stage_valid[4] && stage_row_last[4];
+  assign column_start = stage_valid[5] && stage_row_last[5] && stage_row[5] == 4'd0;
 
   me_icg u_gate_column (
     .clk     (clk),
@@ -413,8 +410,8 @@ module me_gather #(
       .clk       (column_clk),
       .cur_row   (bb_sad_data),
       .ref_row   (ref_row),
-      .sum_valid (column_sum),
-      .acc_clear (column_clear),
+      .row_end   (column_end),
+      .row_start (column_start),
       .cost      (cost[16*c +: 16])
     );
   end

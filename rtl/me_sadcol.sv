@@ -4,8 +4,8 @@ module me_sadcol (
   input  logic         clk,
   input  logic [127:0] cur_row,
   input  logic [127:0] ref_row,
-  input  logic         sum_valid,
-  input  logic         acc_clear,
+  input  logic         row_end,
+  input  logic         row_start,
   output logic [15:0]  cost
 );
 
@@ -20,6 +20,8 @@ module me_sadcol (
   logic [W-1:0] row_sum;
   logic [W-1:0] row_carry;
   logic [1:0]   row_fix;
+  logic         sum_valid;
+  logic         acc_clear;
   logic [15:0]  base;
   logic [15:0]  part_sum;
   logic [15:0]  part_carry;
@@ -63,6 +65,12 @@ module me_sadcol (
     for (genvar t = 2 * GROUPS + REST; t < 16; t++) begin : g_unused
       assign node[level+1][t] = '0;
     end
+  end
+
+  // Register the row controls in each column to keep their fanout local
+  always_ff @(posedge clk) begin
+    sum_valid <= row_end;
+    acc_clear <= row_start;
   end
 
   // Register the sum and carry pair
