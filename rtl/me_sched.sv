@@ -121,6 +121,9 @@ module me_sched (
   logic [3:0]       cur_bit;
   logic             cur_last;
   logic             cur_none;
+  logic             cmd_free;
+  logic [3:0]       cur_wait;
+  logic [3:0]       act_bit;
   logic             issue;
   logic             take;
   logic             release_slot;
@@ -143,6 +146,7 @@ module me_sched (
   end
 
   assign cur_bit = 4'd1 << cur_ref;
+  assign cur_wait = slot_wait[srch_ptr];
   assign cur_last = (cur_left & ~cur_bit) == 4'd0;
   assign cur_none = !ref_cfg[cur_ref];
 
@@ -162,9 +166,9 @@ module me_sched (
 
   // Issue when the command register frees and a job place is sure
   assign issue = cur_ready
-               & (!srch_valid | srch_ready)
+               & cmd_free
                & !job_valid[job_alloc_ptr]
-               & !slot_wait[srch_ptr][cur_ref]
+               & !(cur_wait[cur_ref])
                & (cur_none | (window_ready[cur_ref] & (hold[cur_ref] == 2'd0)));
 
   // Search command register
@@ -178,8 +182,12 @@ module me_sched (
     end
   end
 
+  // Load the fields whenever the register frees. Only the valid bit waits
+  // for the issue decision, which keeps that decision off the wide enables.
+  assign cmd_free = !srch_valid | srch_ready;
+
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (cmd_free) begin
       srch_none <= cur_none;
       srch_ref <= cur_ref;
       srch_buf <= srch_ptr;
@@ -234,26 +242,33 @@ module me_sched (
     end
   end
 
-  // Job contents, with the settings taken at issue
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      job_ref[job_alloc_ptr] <= cur_ref;
-      job_buf[job_alloc_ptr] <= srch_ptr;
-      job_last[job_alloc_ptr] <= cur_last;
-      job_sx[job_alloc_ptr] <= ref_sx[cur_ref];
-      job_sy[job_alloc_ptr] <= ref_sy[cur_ref];
-      job_org_col[job_alloc_ptr] <= ref_org_col[cur_ref];
-      job_org_row[job_alloc_ptr] <= ref_org_row[cur_ref];
-      job_fset[job_alloc_ptr] <= ref_fset[cur_ref];
-    end
-    if (issue) begin
-      job_none[job_alloc_ptr] <= cur_none;
-    end else if (done_valid) begin
-      job_none[job_done_ptr] <= done_none;
-    end
-    if (done_valid) begin
-      job_dx[job_done_ptr] <= done_dx;
-      job_dy[job_done_ptr] <= done_dy;
+  // Job contents, with the settings taken at issue. A free entry is
+  // written every cycle, so that only its valid bit waits for the issue.
+  for (genvar j = 0; j < 2; j++) begin : g_job
+    logic job_load;
+
+    assign job_load = !job_valid[j] & (job_alloc_ptr == 1'(j));
+
+    always_ff @(posedge clk) begin
+      if (job_load) begin
+        job_ref[j] <= cur_ref;
+        job_buf[j] <= srch_ptr;
+        job_last[j] <= cur_last;
+        job_sx[j] <= ref_sx[cur_ref];
+        job_sy[j] <= ref_sy[cur_ref];
+        job_org_col[j] <= ref_org_col[cur_ref];
+        job_org_row[j] <= ref_org_row[cur_ref];
+        job_fset[j] <= ref_fset[cur_ref];
+      end
+      if (job_load) begin
+        job_none[j] <= cur_none;
+      end else if (done_valid && job_done_ptr == 1'(j)) begin
+        job_none[j] <= done_none;
+      end
+      if (done_valid && job_done_ptr == 1'(j)) begin
+        job_dx[j] <= done_dx;
+        job_dy[j] <= done_dy;
+      end
     end
   end
 
@@ -308,12 +323,15 @@ module me_sched (
       end
 
       // A block accepted behind a pending configuration waits for it
-      for (int s = 0; s < 2; s++) begin
-        if (blk_start && blk_buf == 1'(s)) begin
-          slot_wait[s] <= blk_mask & pend_full & ~({3'b000, act_valid} << act_ref);
-        end else if (act_valid) begin
-          slot_wait[s][act_ref] <= 1'b0;
-        end
+      if (blk_start && !blk_buf) begin
+        slot_wait[0] <= blk_mask & pend_full & ~act_bit;
+      end else begin
+        slot_wait[0] <= slot_wait[0] & ~act_bit;
+      end
+      if (blk_start && blk_buf) begin
+        slot_wait[1] <= blk_mask & pend_full & ~act_bit;
+      end else begin
+        slot_wait[1] <= slot_wait[1] & ~act_bit;
       end
     end
   end
@@ -355,6 +373,8 @@ module me_sched (
       can_activate[r] = pend_full[r] & (before_count[r] == 3'd0) & rf_idle[r] & (hold[r] == 2'd0);
     end
   end
+
+  assign act_bit = {3'b000, act_valid} << act_ref;
 
   always_comb begin
     act_valid = can_activate != 4'd0;
