@@ -199,7 +199,7 @@ module gacrux_me #(
   assign rf_req_valid = rf_req_valid_q & rst_fabric_n;
   assign rf_data_ready = rf_data_ready_q & rst_fabric_n;
 
-  // Scan chains are stitched after synthesis
+  // Tie scan outputs until stitching
   assign scan_out = 16'd0;
 
   // Front end

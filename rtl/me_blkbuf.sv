@@ -58,7 +58,7 @@ module me_blkbuf (
     rows1[15] <= row_data;
   end
 
-  // Registered read ports
+  // Register both read ports
   always_ff @(posedge clk) begin
     bb_sad_data <= bb_sad_buf ? rows1[bb_sad_row] : rows0[bb_sad_row];
     bb_cp_data <= bb_cp_buf ? rows1[bb_cp_row] : rows0[bb_cp_row];

@@ -78,7 +78,7 @@ module me_refregs (
     logic [12:0] act_org_row_q;
     logic [1:0]  act_fset_q;
 
-    // Pending copy
+    // Write the pending copy
     always_ff @(posedge pend_clk) begin
       pend_sx_q <= cfg_sx;
       pend_sy_q <= cfg_sy;
@@ -88,7 +88,7 @@ module me_refregs (
       pend_newpic_q <= cfg_newpic;
     end
 
-    // Active settings
+    // Copy pending to active
     always_ff @(posedge act_clk) begin
       act_sx_q <= pend_sx_q;
       act_sy_q <= pend_sy_q;
@@ -109,7 +109,7 @@ module me_refregs (
     assign ref_org_row[r] = act_org_row_q;
     assign ref_fset[r] = act_fset_q;
 
-    // Pending and configured flags
+    // Track pending and configured flags
     always_ff @(posedge clk) begin
       if (rst_c) begin
         pend_full[r] <= 1'b0;
@@ -134,7 +134,7 @@ module me_refregs (
                     | (pend_fset[act_ref] != ref_fset[act_ref])
                     | pend_newpic[act_ref];
 
-  // Window move to the refill
+  // Send the move to the refill
   always_ff @(posedge clk) begin
     if (rst_c) begin
       mv_valid <= 1'b0;

@@ -128,11 +128,11 @@ module me_sched (
   logic             take;
   logic             release_slot;
 
-  // Free buffer for the unpacker
+  // Offer the free buffer
   assign free_valid = !slot_busy[alloc_ptr];
   assign free_buf = alloc_ptr;
 
-  // Next search of the oldest block with references left
+  // Pick the next reference of the oldest block
   assign cur_left = slot_left[srch_ptr];
   assign cur_ready = slot_busy[srch_ptr] & slot_loaded[srch_ptr] & (cur_left != 4'd0);
 
@@ -150,7 +150,7 @@ module me_sched (
   assign cur_last = (cur_left & ~cur_bit) == 4'd0;
   assign cur_none = !ref_cfg[cur_ref];
 
-  // References with a search or refinement that still reads the window
+  // Find references with window reads left
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       ref_reading[r] = rd_busy[r];
@@ -168,10 +168,10 @@ module me_sched (
   assign issue = cur_ready
                & cmd_free
                & !job_valid[job_alloc_ptr]
-               & !(cur_wait[cur_ref])
+               & !cur_wait[cur_ref]
                & (cur_none | (window_ready[cur_ref] & (hold[cur_ref] == 2'd0)));
 
-  // Search command register
+  // Set the command valid bit
   always_ff @(posedge clk) begin
     if (rst_c) begin
       srch_valid <= 1'b0;
@@ -200,7 +200,7 @@ module me_sched (
     end
   end
 
-  // Refine queue head
+  // Present the refine queue head
   assign rq_valid = job_valid[job_head_ptr] & job_done[job_head_ptr];
   assign rq_ref = job_ref[job_head_ptr];
   assign rq_buf = job_buf[job_head_ptr];
@@ -217,7 +217,7 @@ module me_sched (
   assign rq_none = job_none[job_head_ptr];
   assign take = rq_valid & rq_ready;
 
-  // Job flags and pointers
+  // Update job flags and pointers
   always_ff @(posedge clk) begin
     if (rst_c) begin
       job_valid <= 2'b00;
@@ -294,7 +294,7 @@ module me_sched (
     end
   end
 
-  // Block slots
+  // Update block slots
   always_ff @(posedge clk) begin
     if (rst_c) begin
       slot_busy <= 2'b00;
@@ -322,7 +322,7 @@ module me_sched (
         slot_busy[copy_buf[copy_rd_ptr]] <= 1'b0;
       end
 
-      // A block accepted behind a pending configuration waits for it
+      // Hold blocks behind a pending configuration
       if (blk_start && !blk_buf) begin
         slot_wait[0] <= blk_mask & pend_full & ~act_bit;
       end else begin
@@ -344,13 +344,15 @@ module me_sched (
     end
   end
 
-  // Blocks open per reference, and those ahead of the pending copy
+  // Count open blocks per reference
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       fin_hit[r] = fin_valid & (fin_ref == 2'(r));
     end
   end
 
+  // A configuration records how many open blocks precede it. Results of one
+  // reference finish in block order, so each finish counts one of them down.
   always_ff @(posedge clk) begin
     if (rst_c) begin
       open_count <= '0;
@@ -386,6 +388,7 @@ module me_sched (
     end
   end
 
+  // Count down the move hold
   always_ff @(posedge clk) begin
     if (rst_c) begin
       hold <= '0;

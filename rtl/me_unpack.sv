@@ -59,7 +59,7 @@ module me_unpack (
   logic         config_stall;
   logic         header_stall;
 
-  // Skid entries
+  // Store beats in the skid entries
   assign push = in_valid & in_ready;
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
@@ -72,7 +72,7 @@ module me_unpack (
     end
   end
 
-  // Ready from a flop, low in reset
+  // Register ready, low in reset
   always_ff @(posedge clk) begin
     if (rst_c) begin
       count <= 2'd0;
@@ -101,10 +101,10 @@ module me_unpack (
   assign config_stall = pend_full[head[121:120]];
   assign header_stall = !header_drop & !free_valid;
 
-  // Unknown beats fall through and are popped
+  // Pop every beat that need not wait
   assign pop = head_valid & !(is_config & config_stall) & !(is_header & header_stall);
 
-  // Configuration
+  // Pass configurations on
   assign cfg_valid = is_config & !config_stall;
   assign cfg_ref = head[121:120];
   assign cfg_sx = head[111:96];
@@ -114,7 +114,7 @@ module me_unpack (
   assign cfg_fset = (head[41:40] == 2'd3) ? 2'd0 : head[41:40];
   assign cfg_newpic = head[32];
 
-  // Block header
+  // Start a block
   assign blk_start = is_header & !header_drop & free_valid;
   assign blk_buf = free_buf;
   assign blk_mask = head[115:112];
@@ -122,7 +122,7 @@ module me_unpack (
   assign blk_bx = head[89:80];
   assign blk_by = head[73:64];
 
-  // Block rows
+  // Pass rows to the buffer
   assign row_valid = is_row & !rows_drop;
   assign row_buf = rows_buf;
   assign row_data = head;
