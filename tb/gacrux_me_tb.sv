@@ -154,6 +154,7 @@ module gacrux_me_tb;
   int fabric_core_resets = 0;
   int fabric_fabric_resets = 0;
   int core_edges = 0;
+  bit hold_in_core_reset = 1'b1;
   bit request_lock = 1'b0;
   bit held_pending = 1'b0;
   logic [23:0] held_address = '0;
@@ -732,6 +733,7 @@ module gacrux_me_tb;
         request_lock = 1'b1;
         held_pending = 1'b0;
         core_edges = 0;
+        hold_in_core_reset = chance(FABRIC_STREAM, 50);
       end
       if (request_lock && core_edges < 1000) core_edges++;
 
@@ -764,10 +766,12 @@ module gacrux_me_tb;
       end
       if (request_lock && rst_n && core_edges > 4 && stale_count == 0 && !held_pending) request_lock = 1'b0;
 
-      // Offer the next word, held back during a core reset and offered again in the cycle after it
+      // Offer the next word. During about half of the core resets the words are held back, so that one is offered in the
+      // first cycle after it, and during the rest they keep coming for the fabric side to discard.
       data_stalled = data_stalled ? chance(FABRIC_STREAM, 50) : chance(FABRIC_STREAM, data_gap_pct);
       if (!word_presented && frst_n && fabric_address.size() > 0) begin
-        if (last_edge_of_reset || (rst_n && fabric_due[0] <= fabric_cycles && !data_stalled)) word_presented = 1'b1;
+        if (last_edge_of_reset || ((rst_n || !hold_in_core_reset) && fabric_due[0] <= fabric_cycles && !data_stalled))
+          word_presented = 1'b1;
       end
       if (!frst_n && last_edge_of_reset) begin
         word_presented = 1'b1;
