@@ -115,7 +115,7 @@ module me_refine (
   logic [2:0] cp_n;
   logic       cp_v1;
   logic [2:0] cp_n1;
-  logic [7:0] cur [8][8];
+  logic [7:0][7:0][7:0] cur;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -217,12 +217,12 @@ module me_refine (
   logic signed [31:0] py0 [3];
   logic signed [31:0] px30 [3];
   logic signed [31:0] py30 [3];
-  logic [20:0] ax [3][4];
-  logic [20:0] ay [3][4];
-  logic [5:0] x6 [3][8];
-  logic [3:0] xph [3][8];
-  logic [5:0] y6 [3][8];
-  logic [3:0] yph [3][8];
+  logic [2:0][3:0][20:0] ax;
+  logic [2:0][3:0][20:0] ay;
+  logic [2:0][7:0][5:0] x6;
+  logic [2:0][7:0][3:0] xph;
+  logic [2:0][7:0][5:0] y6;
+  logic [2:0][7:0][3:0] yph;
   logic signed [16:0] xb;
   logic signed [16:0] yb;
 
@@ -724,20 +724,20 @@ module me_refine (
   // Plan the vertical operations of row tab_row
   // Output n of track t lives in accumulator slot t of lane (t + n) mod 4, so a
   // lane holds at most one open output of each track.
-  logic        nx_v [4][3];
-  logic [1:0]  nx_t [4][3];
-  logic [2:0]  nx_n [4][3];
-  logic [2:0]  nx_tap [4][3];
-  logic [3:0]  nx_py [4][3];
-  logic        cu_v [4][3];
-  logic [1:0]  cu_t [4][3];
-  logic [2:0]  cu_n [4][3];
-  logic [2:0]  cu_tap [4][3];
-  logic [3:0]  cu_py [4][3];
-  logic        pl_v [4][3];
-  logic [2:0]  pl_n [4][3];
-  logic [2:0]  pl_tap [4][3];
-  logic [3:0]  pl_py [4][3];
+  logic [3:0][2:0] nx_v;
+  logic [3:0][2:0][1:0] nx_t;
+  logic [3:0][2:0][2:0] nx_n;
+  logic [3:0][2:0][2:0] nx_tap;
+  logic [3:0][2:0][3:0] nx_py;
+  logic [3:0][2:0] cu_v;
+  logic [3:0][2:0][1:0] cu_t;
+  logic [3:0][2:0][2:0] cu_n;
+  logic [3:0][2:0][2:0] cu_tap;
+  logic [3:0][2:0][3:0] cu_py;
+  logic [3:0][2:0] pl_v;
+  logic [3:0][2:0][2:0] pl_n;
+  logic [3:0][2:0][2:0] pl_tap;
+  logic [3:0][2:0][3:0] pl_py;
 
   for (genvar l = 0; l < 4; l++) begin : g_plan
     for (genvar t = 0; t < 3; t++) begin : g_track
@@ -764,8 +764,8 @@ module me_refine (
   end
 
   // Pack each lane's operations in track order
-  logic [1:0] pk_t [4][3];
-  logic       pk_v [4][3];
+  logic [3:0][2:0][1:0] pk_t;
+  logic [3:0][2:0] pk_v;
 
   for (genvar l = 0; l < 4; l++) begin : g_pack
     assign pk_v[l][0] = pl_v[l][0] | pl_v[l][1] | pl_v[l][2];
@@ -810,7 +810,7 @@ module me_refine (
   // Filter lanes
   logic        lane_clk;
   logic        lane_en;
-  logic [15:0] hrow [2][2][8];
+  logic [1:0][1:0][7:0][15:0] hrow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -827,33 +827,33 @@ module me_refine (
     .gclk    (lane_clk)
   );
 
-  logic        m1_v [4];
-  logic        m1_h [4];
-  logic        m1_gs [4];
-  logic        m1_par [4];
-  logic        m1_hi [4];
-  logic [1:0]  m1_t [4];
-  logic [2:0]  m1_tap [4];
-  logic [2:0]  m1_n [4];
-  logic [2:0]  m1_c [4];
-  logic        m2_v [4];
-  logic        m2_h [4];
-  logic        m2_gs [4];
-  logic        m2_par [4];
-  logic        m2_hi [4];
-  logic [1:0]  m2_t [4];
-  logic [2:0]  m2_tap [4];
-  logic [2:0]  m2_n [4];
-  logic [2:0]  m2_c [4];
-  logic        m3_v [4];
-  logic [1:0]  m3_t [4];
-  logic [2:0]  m3_n [4];
-  logic [2:0]  m3_c [4];
-  logic        m4_v [4];
-  logic [2:0]  m4_c [4];
-  logic [63:0] m4_ad [4];
-  logic [22:0] acc [4][3][8];
-  logic [10:0] row_sad [4];
+  logic [3:0] m1_v;
+  logic [3:0] m1_h;
+  logic [3:0] m1_gs;
+  logic [3:0] m1_par;
+  logic [3:0] m1_hi;
+  logic [3:0][1:0] m1_t;
+  logic [3:0][2:0] m1_tap;
+  logic [3:0][2:0] m1_n;
+  logic [3:0][2:0] m1_c;
+  logic [3:0] m2_v;
+  logic [3:0] m2_h;
+  logic [3:0] m2_gs;
+  logic [3:0] m2_par;
+  logic [3:0] m2_hi;
+  logic [3:0][1:0] m2_t;
+  logic [3:0][2:0] m2_tap;
+  logic [3:0][2:0] m2_n;
+  logic [3:0][2:0] m2_c;
+  logic [3:0] m3_v;
+  logic [3:0][1:0] m3_t;
+  logic [3:0][2:0] m3_n;
+  logic [3:0][2:0] m3_c;
+  logic [3:0] m4_v;
+  logic [3:0][2:0] m4_c;
+  logic [3:0][63:0] m4_ad;
+  logic [3:0][2:0][7:0][22:0] acc;
+  logic [3:0][10:0] row_sad;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [1:0]   hg;
@@ -997,7 +997,7 @@ module me_refine (
   end
 
   // Accumulate the cost of each candidate
-  logic [13:0] sad [5];
+  logic [4:0][13:0] sad;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 5; c++) begin

@@ -13,7 +13,7 @@ module me_result (
 );
 
   // The output register is the head, so three more entries make a queue of four
-  logic [63:0] mem [3];
+  logic [2:0][63:0] mem;
   logic [1:0]  rd_ptr;
   logic [1:0]  wr_ptr;
   logic [1:0]  count;
