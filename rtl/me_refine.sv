@@ -78,8 +78,6 @@ module me_refine (
   logic [1:0]  e_ref;
   logic        e_buf;
   logic [15:0] e_tag;
-  logic [9:0]  e_bx;
-  logic [9:0]  e_by;
   logic [15:0] e_sx;
   logic [15:0] e_sy;
   logic [8:0]  e_oc;
@@ -87,7 +85,6 @@ module me_refine (
   logic [1:0]  e_fset;
   logic [4:0]  e_dx;
   logic [2:0]  e_dy;
-  logic        e_none;
 
   assign rq_ready = (state == ST_IDLE);
   assign take = rq_valid & rq_ready;
@@ -97,8 +94,6 @@ module me_refine (
       e_ref <= rq_ref;
       e_buf <= rq_buf;
       e_tag <= rq_tag;
-      e_bx <= rq_bx;
-      e_by <= rq_by;
       e_sx <= rq_sx;
       e_sy <= rq_sy;
       e_oc <= rq_org_col;
@@ -106,7 +101,6 @@ module me_refine (
       e_fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
       e_dx <= rq_dx;
       e_dy <= rq_dy;
-      e_none <= rq_none;
     end
   end
 
@@ -447,7 +441,6 @@ module me_refine (
   logic [8:0]  rs_bw;
   logic        rs_bhi;
   logic        rs_half;
-  logic        rd_wait;
   logic [1:0]  rd_pend;
   logic        h_soon;
   logic        rd_done;
@@ -486,7 +479,6 @@ module me_refine (
   assign r_b = rs_act ? rs_b : pb_b;
   assign r_bhi = rs_act ? rs_bhi : pb_bhi;
   assign rd_last = rs_act & rs_final & (rs_row == rs_rl);
-  assign rd_wait = (rd_pend != 2'd0);
   assign rd_room = ((rd_pend == 2'd0) | ((rd_pend == 2'd1) & (h_start | h_soon))) & (~rd_last | final_go);
   assign rd_issue = (rs_act & rs_half) | ((rs_act | rd_take_pass) & ~rs_half & rd_room);
   assign rd_row_end = rd_issue & (rs_half | ~r_two);
