@@ -4,13 +4,14 @@ module me_fir8 (
   input  logic         clk,
   input  logic [127:0] mcand,
   input  logic [63:0]  coef,
-  output logic [183:0] prod,
-  output logic [22:0]  sum
+  output logic [367:0] prod,
+  output logic [15:0]  sum_s,
+  output logic [15:0]  sum_c
 );
 
   logic [127:0] mcand_q;
   logic [63:0]  coef_q;
-  logic [183:0] prod_d;
+  logic [367:0] prod_d;
 
   // Register operands
   always_ff @(posedge clk) begin
@@ -63,36 +64,54 @@ module me_fir8 (
     assign s2 = c0 ^ s1 ^ c1;
     assign c2 = ((c0 & s1) | (c0 & c1) | (s1 & c1)) << 1;
 
-    assign prod_d[23*k +: 23] = s2 + c2;
+    assign prod_d[46*k +: 46] = {c2, s2};
   end
 
-  // Register products
+  // Register products in carry-save form
   always_ff @(posedge clk) begin
     prod <= prod_d;
   end
 
-  // Sum the eight products for the horizontal pass
-  logic [22:0] p [8];
-  logic [22:0] ts [6];
-  logic [22:0] tc [6];
+  // Reduce the sixteen product rows of the horizontal pass to two
+  logic [22:0] r [16];
+  logic [22:0] ts [14];
+  logic [22:0] tc [14];
 
-  for (genvar k = 0; k < 8; k++) begin : g_row
-    assign p[k] = prod[23*k +: 23];
+  for (genvar k = 0; k < 16; k++) begin : g_row
+    assign r[k] = prod[23*k +: 23];
   end
 
-  assign ts[0] = p[0] ^ p[1] ^ p[2];
-  assign tc[0] = ((p[0] & p[1]) | (p[0] & p[2]) | (p[1] & p[2])) << 1;
-  assign ts[1] = p[3] ^ p[4] ^ p[5];
-  assign tc[1] = ((p[3] & p[4]) | (p[3] & p[5]) | (p[4] & p[5])) << 1;
-  assign ts[2] = p[6] ^ p[7] ^ ts[0];
-  assign tc[2] = ((p[6] & p[7]) | (p[6] & ts[0]) | (p[7] & ts[0])) << 1;
-  assign ts[3] = tc[0] ^ ts[1] ^ tc[1];
-  assign tc[3] = ((tc[0] & ts[1]) | (tc[0] & tc[1]) | (ts[1] & tc[1])) << 1;
-  assign ts[4] = ts[2] ^ tc[2] ^ ts[3];
-  assign tc[4] = ((ts[2] & tc[2]) | (ts[2] & ts[3]) | (tc[2] & ts[3])) << 1;
-  assign ts[5] = tc[3] ^ ts[4] ^ tc[4];
-  assign tc[5] = ((tc[3] & ts[4]) | (tc[3] & tc[4]) | (ts[4] & tc[4])) << 1;
+  assign ts[0] = r[0] ^ r[1] ^ r[2];
+  assign tc[0] = ((r[0] & r[1]) | (r[0] & r[2]) | (r[1] & r[2])) << 1;
+  assign ts[1] = r[3] ^ r[4] ^ r[5];
+  assign tc[1] = ((r[3] & r[4]) | (r[3] & r[5]) | (r[4] & r[5])) << 1;
+  assign ts[2] = r[6] ^ r[7] ^ r[8];
+  assign tc[2] = ((r[6] & r[7]) | (r[6] & r[8]) | (r[7] & r[8])) << 1;
+  assign ts[3] = r[9] ^ r[10] ^ r[11];
+  assign tc[3] = ((r[9] & r[10]) | (r[9] & r[11]) | (r[10] & r[11])) << 1;
+  assign ts[4] = r[12] ^ r[13] ^ r[14];
+  assign tc[4] = ((r[12] & r[13]) | (r[12] & r[14]) | (r[13] & r[14])) << 1;
+  assign ts[5] = ts[0] ^ tc[0] ^ ts[1];
+  assign tc[5] = ((ts[0] & tc[0]) | (ts[0] & ts[1]) | (tc[0] & ts[1])) << 1;
+  assign ts[6] = tc[1] ^ ts[2] ^ tc[2];
+  assign tc[6] = ((tc[1] & ts[2]) | (tc[1] & tc[2]) | (ts[2] & tc[2])) << 1;
+  assign ts[7] = ts[3] ^ tc[3] ^ ts[4];
+  assign tc[7] = ((ts[3] & tc[3]) | (ts[3] & ts[4]) | (tc[3] & ts[4])) << 1;
+  assign ts[8] = ts[5] ^ tc[5] ^ ts[6];
+  assign tc[8] = ((ts[5] & tc[5]) | (ts[5] & ts[6]) | (tc[5] & ts[6])) << 1;
+  assign ts[9] = tc[6] ^ ts[7] ^ tc[7];
+  assign tc[9] = ((tc[6] & ts[7]) | (tc[6] & tc[7]) | (ts[7] & tc[7])) << 1;
+  assign ts[10] = ts[8] ^ tc[8] ^ ts[9];
+  assign tc[10] = ((ts[8] & tc[8]) | (ts[8] & ts[9]) | (tc[8] & ts[9])) << 1;
+  assign ts[11] = tc[9] ^ tc[4] ^ r[15];
+  assign tc[11] = ((tc[9] & tc[4]) | (tc[9] & r[15]) | (tc[4] & r[15])) << 1;
+  assign ts[12] = ts[10] ^ tc[10] ^ ts[11];
+  assign tc[12] = ((ts[10] & tc[10]) | (ts[10] & ts[11]) | (tc[10] & ts[11])) << 1;
+  assign ts[13] = ts[12] ^ tc[12] ^ tc[11];
+  assign tc[13] = ((ts[12] & tc[12]) | (ts[12] & tc[11]) | (tc[12] & tc[11])) << 1;
 
-  assign sum = ts[5] + tc[5];
+  // Keep the sum in carry-save form; the horizontal result fits in 16 bits
+  assign sum_s = ts[13][15:0];
+  assign sum_c = tc[13][15:0];
 
 endmodule

@@ -802,13 +802,24 @@ module me_refine (
   // Filter lanes
   logic        lane_clk;
   logic        lane_en;
-  logic [1:0][1:0][7:0][15:0] hrow;
+  logic [1:0][1:0][7:0][15:0] hrow_s;
+  logic [1:0][1:0][7:0][15:0] hrow_c;
+  logic [1:0][7:0][15:0] hrow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_en <= 1'b0;
     end else begin
       lane_en <= (state == ST_RUN) | take;
+    end
+  end
+
+  // Resolve both horizontal rows of the current vertical row for the issue stage
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < 8; k++) begin
+        hrow[g][k] = hrow_s[g][v_row[0]][k] + hrow_c[g][v_row[0]][k];
+      end
     end
   end
 
@@ -863,8 +874,9 @@ module me_refine (
     logic         op_gs;
     logic [127:0] mcand;
     logic [63:0]  coef;
-    logic [183:0] prod;
-    logic [22:0]  sum;
+    logic [367:0] prod;
+    logic [15:0]  sum_s;
+    logic [15:0]  sum_c;
     logic [2:0]   cand;
 
     // Select the operation of this cycle
@@ -895,7 +907,7 @@ module me_refine (
           mcand[16*k +: 16] = {8'd0, wide[8*k +: 8]};
           coef[8*k +: 8] = taps[63 - 8*k -: 8];
         end else begin
-          mcand[16*k +: 16] = hrow[op_gs][v_row[0]][k];
+          mcand[16*k +: 16] = hrow[op_gs][k];
           coef[8*k +: 8] = vtap;
         end
       end
@@ -906,7 +918,8 @@ module me_refine (
       .mcand (mcand),
       .coef  (coef),
       .prod  (prod),
-      .sum   (sum)
+      .sum_s (sum_s),
+      .sum_c (sum_c)
     );
 
     // Track the operation down the lane
@@ -952,11 +965,12 @@ module me_refine (
     // Store horizontal results or add the tap into the output row
     always_ff @(posedge clk) begin
       if (m2_v[l] & m2_h[l]) begin
-        hrow[m2_gs[l]][m2_par[l]][{m2_hi[l], 2'(l)}] <= sum[15:0];
+        hrow_s[m2_gs[l]][m2_par[l]][{m2_hi[l], 2'(l)}] <= sum_s;
+        hrow_c[m2_gs[l]][m2_par[l]][{m2_hi[l], 2'(l)}] <= sum_c;
       end
       if (m2_v[l] & ~m2_h[l]) begin
         for (int j = 0; j < 8; j++) begin
-          acc[l][m2_t[l]][j] <= ((m2_tap[l] == 3'd0) ? 23'd0 : acc[l][m2_t[l]][j]) + prod[23*j +: 23];
+          acc[l][m2_t[l]][j] <= ((m2_tap[l] == 3'd0) ? 23'd0 : acc[l][m2_t[l]][j]) + prod[46*j +: 23] + prod[46*j+23 +: 23];
         end
       end
     end
@@ -1054,13 +1068,13 @@ module me_refine (
   end
 
   // Wait out the lane pipeline after the last vertical operation
-  logic [4:0] tail;
+  logic [3:0] tail;
 
   always_ff @(posedge clk) begin
     if (rst | take) begin
-      tail <= 5'd0;
+      tail <= 4'd0;
     end else begin
-      tail <= {tail[3:0], pass_end & op_final};
+      tail <= {tail[2:0], pass_end & op_final};
     end
   end
 
