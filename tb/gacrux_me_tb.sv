@@ -21,6 +21,10 @@ module gacrux_me_tb;
   localparam int INPUT_STREAM = 1;
   localparam int FABRIC_STREAM = 2;
   localparam int RESULT_STREAM = 3;
+  localparam int INPUT_PORT = 0;
+  localparam int RESULT_PORT = 1;
+  localparam int REQUEST_PORT = 2;
+  localparam int DATA_PORT = 3;
 
   // Design ports
   logic clk = 1'b0;
@@ -78,10 +82,8 @@ module gacrux_me_tb;
   longint fclk_ps = 1250;
   longint reset_ps = 10000;
   longint max_cycles = 400000;
-  int in_gap_pct = 20;
-  int res_stall_pct = 20;
-  int req_stall_pct = 20;
-  int data_gap_pct = 20;
+  int stall_pct [4] = '{20, 20, 20, 20};
+  int long_hold = 0;
   int latency_min = 2;
   int latency_max = 16;
   bit measure_blocks = 1'b0;
@@ -113,6 +115,8 @@ module gacrux_me_tb;
 
   // Shared status
   int unsigned random_state [4];
+  bit stalled [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int hold_left [4] = '{0, 0, 0, 0};
   int errors = 0;
   bit concluded = 1'b0;
   logic [15:0] picture [4] = '{16'd0, 16'd0, 16'd0, 16'd0};
@@ -128,7 +132,6 @@ module gacrux_me_tb;
   int segments_passed = 0;
   int driver_restarts = 0;
   bit presenting = 1'b0;
-  bit in_stalled = 1'b0;
   bit stim_done = 1'b0;
   bit at_segment_end = 1'b0;
 
@@ -160,8 +163,6 @@ module gacrux_me_tb;
   logic [23:0] held_address = '0;
   bit word_presented = 1'b0;
   bit unsolicited = 1'b0;
-  bit request_stalled = 1'b0;
-  bit data_stalled = 1'b0;
 
   // Result checker
   int expect_index = 0;
@@ -169,7 +170,6 @@ module gacrux_me_tb;
   int results_received = 0;
   int segment_received = 0;
   int checker_restarts = 0;
-  bit res_stalled = 1'b0;
   bit tag_seen = 1'b0;
   logic [15:0] last_tag = '0;
   longint block_start [$];
@@ -245,6 +245,30 @@ module gacrux_me_tb;
     return word;
   endfunction
 
+  function automatic string port_name(input int port);
+    if (port == INPUT_PORT) return "in_valid";
+    if (port == RESULT_PORT) return "res_ready";
+    if (port == REQUEST_PORT) return "rf_req_ready";
+    return "rf_data_valid";
+  endfunction
+
+  // Decide whether a port stalls in its next cycle. Stalls come in bursts, and about one stalled cycle in 2000
+  // starts a long hold so that the queues behind the port fill up.
+  function automatic bit next_stall(input int port, input int stream);
+    int unsigned draw;
+    if (hold_left[port] > 0) begin
+      hold_left[port]--;
+      return 1'b1;
+    end
+    stalled[port] = stalled[port] ? chance(stream, 50) : chance(stream, stall_pct[port]);
+    draw = next_random(stream);
+    if (stalled[port] && long_hold > 0 && draw % 2000 == 0) begin
+      hold_left[port] = pick(stream, long_hold / 10, long_hold);
+      $display("%0.3f ns: %s held for %0d cycles", $realtime, port_name(port), hold_left[port]);
+    end
+    return stalled[port];
+  endfunction
+
   // Test fabric picture contents
   function automatic logic [7:0] pix(input int unsigned reference, input int unsigned pic, input int unsigned row,
                                      input int unsigned col);
@@ -301,7 +325,8 @@ module gacrux_me_tb;
   // Set up the run
   initial begin : setup
     int unsigned picture_setting [4];
-    int stall_pct;
+    int stall_setting;
+    int mode;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -315,19 +340,14 @@ module gacrux_me_tb;
 
     // Choose stalls and resets for the test
     if (test_name == "workload") begin
-      in_gap_pct = 0;
-      res_stall_pct = 0;
-      req_stall_pct = 10;
-      data_gap_pct = 10;
+      stall_pct = '{0, 0, 10, 10};
       latency_min = 4;
       latency_max = 12;
       measure_blocks = 1'b1;
       junk_when_idle = 1'b0;
     end else if (test_name == "stalls") begin
-      in_gap_pct = 50;
-      res_stall_pct = 50;
-      req_stall_pct = 50;
-      data_gap_pct = 50;
+      stall_pct = '{50, 50, 50, 50};
+      long_hold = 2500;
       latency_min = 1;
       latency_max = 40;
     end else if (test_name == "rst_both") begin
@@ -335,12 +355,10 @@ module gacrux_me_tb;
     end else if (test_name != "normal" && test_name != "rst_core" && test_name != "rst_fab" && test_name != "sweep") begin
       stop_run($sformatf("unknown test '%s'", test_name));
     end
-    if ($value$plusargs("stall=%d", stall_pct)) begin
-      in_gap_pct = stall_pct;
-      res_stall_pct = stall_pct;
-      req_stall_pct = stall_pct;
-      data_gap_pct = stall_pct;
-    end
+    if ($value$plusargs("stall=%d", stall_setting)) stall_pct = '{stall_setting, stall_setting, stall_setting, stall_setting};
+
+    // Run in test mode with scan disabled, where the raw resets replace the synchronized ones
+    if ($value$plusargs("test_mode=%d", mode)) test_mode = (mode != 0);
 
     // Load the case
     for (int i = 0; i < STIM_DEPTH; i++) stim[i] = STIM_UNREAD;
@@ -462,9 +480,12 @@ module gacrux_me_tb;
       @(posedge fclk);
     repeat (pick(SCHEDULE_STREAM, 0, most_delay)) @(posedge fclk);
     while (!(fabric_address.size() > 0 || at_segment_end || drained())) @(posedge fclk);
-    if (fabric_address.size() == 0) $display("%0.3f ns: no refill is in progress for the next reset", $realtime);
     #(pick(SCHEDULE_STREAM, 0, int'(fclk_ps)) / 1000.0);
   endtask
+
+  function automatic string refill_state();
+    return fabric_address.size() > 0 ? "mid-refill" : "with no refill in progress";
+  endfunction
 
   // Wait until results of the segment are coming out
   task automatic wait_mid_traffic();
@@ -498,15 +519,15 @@ module gacrux_me_tb;
 
     if (test_name == "rst_core" || test_name == "rst_both") begin
       kind = (test_name == "rst_core") ? CORE : BOTH;
-      wait_mid_refill(24, 2, 100);
-      apply_reset(kind, 1'b1, "mid-refill in segment 1");
+      wait_mid_refill(24, 2, 30);
+      apply_reset(kind, 1'b1, {refill_state(), " in segment 1"});
       hold_at_segment_end = 1'b0;
       wait_mid_traffic();
       apply_reset(kind, 1'b1, "mid-traffic in segment 2");
     end else if (test_name == "rst_fab") begin
       for (int i = 0; i < 3; i++) begin
         wait_mid_refill(24, 0, 600);
-        apply_reset(FABRIC, 1'b0, "mid-refill");
+        apply_reset(FABRIC, 1'b0, refill_state());
       end
     end else if (test_name == "sweep") begin
       // Step each kind of reset through about eight core and six fabric cycles after a refill word crosses
@@ -582,9 +603,8 @@ module gacrux_me_tb;
       case (item[143:136])
         8'h00: begin
           more = 1'b0;
-          in_stalled = in_stalled ? chance(INPUT_STREAM, 50) : chance(INPUT_STREAM, in_gap_pct);
           // Keep a beat waiting through every reset, so that one is offered in the first cycle after it
-          if (reset_active || !in_stalled) presenting = 1'b1;
+          if (!next_stall(INPUT_PORT, INPUT_STREAM) || reset_active) presenting = 1'b1;
         end
         8'h01: begin
           if (item[135:130] != 0) flag_error($sformatf("stim.hex item %0d switches the picture of reference %0d", stim_index, item[135:128]));
@@ -707,6 +727,7 @@ module gacrux_me_tb;
   always @(posedge fclk) begin : fabric
     bit last_edge_of_reset;
     bit requested;
+    bit data_stalled;
     fabric_cycles++;
     last_edge_of_reset = reset_active && now_ps() + fclk_ps > release_ps;
     if (scramble && !last_edge_of_reset) begin
@@ -768,7 +789,7 @@ module gacrux_me_tb;
 
       // Offer the next word. During about half of the core resets the words are held back, so that one is offered in the
       // first cycle after it, and during the rest they keep coming for the fabric side to discard.
-      data_stalled = data_stalled ? chance(FABRIC_STREAM, 50) : chance(FABRIC_STREAM, data_gap_pct);
+      data_stalled = next_stall(DATA_PORT, FABRIC_STREAM);
       if (!word_presented && frst_n && fabric_address.size() > 0) begin
         if (last_edge_of_reset || ((rst_n || !hold_in_core_reset) && fabric_due[0] <= fabric_cycles && !data_stalled))
           word_presented = 1'b1;
@@ -782,8 +803,7 @@ module gacrux_me_tb;
       else if (word_presented) rf_data <= fabric_word(fabric_address[0]);
       else if (junk_when_idle) rf_data <= random_word(FABRIC_STREAM);
 
-      request_stalled = request_stalled ? chance(FABRIC_STREAM, 50) : chance(FABRIC_STREAM, req_stall_pct);
-      rf_req_ready <= !frst_n || last_edge_of_reset || !request_stalled;
+      rf_req_ready <= !frst_n || last_edge_of_reset || !next_stall(REQUEST_PORT, FABRIC_STREAM);
     end
   end
 
@@ -825,8 +845,7 @@ module gacrux_me_tb;
       end else if (res_valid && res_ready && rst_n) begin
         check_result(res_data);
       end
-      res_stalled = res_stalled ? chance(RESULT_STREAM, 50) : chance(RESULT_STREAM, res_stall_pct);
-      res_ready <= reset_active || !res_stalled;
+      res_ready <= reset_active || !next_stall(RESULT_PORT, RESULT_STREAM);
     end
   end
 
