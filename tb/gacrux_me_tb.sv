@@ -607,7 +607,8 @@ module gacrux_me_tb;
           if (!next_stall(INPUT_PORT, INPUT_STREAM) || reset_active) presenting = 1'b1;
         end
         8'h01: begin
-          if (item[135:130] != 0) flag_error($sformatf("stim.hex item %0d switches the picture of reference %0d", stim_index, item[135:128]));
+          if (item[135:130] != 0)
+            flag_error($sformatf("stim.hex item %0d switches the picture of reference %0d", stim_index, item[135:128]));
           if (segment_received >= results_owed) begin
             picture[item[129:128]] = item[15:0];
             $display("%0.3f ns: picture of reference %0d is now %0d", $realtime, item[129:128], item[15:0]);
@@ -866,7 +867,8 @@ module gacrux_me_tb;
   always @(posedge fclk) begin : fabric_port_rules
     if (checking) begin
       if ($isunknown({rf_req_valid, rf_data_ready})) flag_error("rf_req_valid or rf_data_ready is unknown");
-      if (fabric_reset_seen && (rf_req_valid || rf_data_ready)) flag_error("rf_req_valid or rf_data_ready high while frst_n is low");
+      if (fabric_reset_seen && (rf_req_valid || rf_data_ready))
+        flag_error("rf_req_valid or rf_data_ready high while frst_n is low");
       if (request_held && frst_n && !fabric_reset_seen && !(rf_req_valid && rf_req_addr == held_request))
         flag_error($sformatf("rf_req_valid or rf_req_addr changed before rf_req_ready, held %06h", held_request));
     end
@@ -887,7 +889,7 @@ module gacrux_me_tb;
       quiet_cycles++;
     end
     if (quiet_cycles >= HANG_CYCLES)
-      stop_run($sformatf("watchdog: no transfer for %0d cycles, stimulus item %0d, %0d results still expected, %0d refill words outstanding",
+      stop_run($sformatf("watchdog: no transfer for %0d cycles, stimulus item %0d, %0d results still expected, %0d words outstanding",
                          HANG_CYCLES, stim_index, results_after[expect_index], fabric_address.size()));
     if (watched_cycles >= max_cycles) stop_run($sformatf("watchdog: time limit of %0d core cycles reached", max_cycles));
   end
@@ -905,7 +907,8 @@ module gacrux_me_tb;
     for (int i = 0; i < 5000 && segment_received < results_owed; i++) @(posedge clk);
     wait_core_cycles(300);
     if (segment_received != results_owed)
-      flag_error($sformatf("the stimulus asks for %0d results since the last restart, and %0d arrived", results_owed, segment_received));
+      flag_error($sformatf("the stimulus asks for %0d results since the last restart, and %0d arrived", results_owed,
+                           segment_received));
 
     // Report the block interval of the workload
     if (measure_blocks) begin
