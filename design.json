@@ -61,15 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +test=workload",
-      "+case=ratios +test=normal",
-      "+case=stream +test=normal",
-      "+case=edges +test=normal",
-      "+case=single +test=normal",
+      "+case=ratios",
+      "+case=stream",
+      "+case=edges",
+      "+case=single",
+      "+case=resets +test=rst_core +seed=4",
+      "+case=resets +test=rst_fab +seed=5",
+      "+case=resets +test=rst_both +seed=8 +verilator+rand+reset+2",
+      "+case=resets +test=sweep +seed=11",
       "+case=stream +test=stalls +seed=2",
-      "+case=resets +test=rst_core +seed=3",
-      "+case=ratios +test=rst_fab +seed=4",
-      "+case=resets +test=rst_both +seed=5",
-      "+case=resets +test=sweep +seed=6"
+      "+case=ratios +test=stalls +seed=4",
+      "+case=resets +test=rst_core +seed=5 +test_mode=1"
     ]
   },
   "spec": "doc/spec.rst",
