@@ -22,7 +22,8 @@ module me_sadcol (
   logic [1:0]   row_fix;
   logic         sum_valid;
   logic         acc_clear;
-  logic [15:0]  base;
+  logic [15:0]  row_total;
+  logic [15:0]  running;
   logic [15:0]  part_sum;
   logic [15:0]  part_carry;
 
@@ -86,13 +87,20 @@ module me_sadcol (
     end
   end
 
-  // Accumulate through one 3:2 level, the last two sign bits entering as carries
-  assign base = acc_clear ? 16'd0 : cost;
-  assign part_sum = base ^ {4'd0, row_sum} ^ {4'd0, row_carry};
-  assign part_carry = {(base[14:0] & {3'd0, row_sum}) | (base[14:0] & {3'd0, row_carry}) | ({3'd0, row_sum} & {3'd0, row_carry}), row_fix[0]};
+  // Accumulate through one 3:2 level, the last two sign bits entering as carries.
+  // The first row of a pass is summed on its own and selected last, so the clear,
+  // which reaches every column, stays off the adder path.
+  assign part_sum = cost ^ {4'd0, row_sum} ^ {4'd0, row_carry};
+  assign part_carry = {(cost[14:0] & {3'd0, row_sum}) | (cost[14:0] & {3'd0, row_carry}) | ({3'd0, row_sum} & {3'd0, row_carry}), row_fix[0]};
+  assign row_total = 16'(row_sum) + 16'(row_carry) + 16'(row_fix[0]) + 16'(row_fix[1]);
+  assign running = 16'(({part_sum, 1'b1} + {part_carry, row_fix[1]}) >> 1);
 
   always_ff @(posedge clk) begin
-    cost <= 16'(({part_sum, 1'b1} + {part_carry, row_fix[1]}) >> 1);
+    if (acc_clear) begin
+      cost <= row_total;
+    end else begin
+      cost <= running;
+    end
   end
 
 endmodule
