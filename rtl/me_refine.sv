@@ -138,10 +138,19 @@ module me_refine (
     bb_cp_row <= {(take ? 3'd0 : cp_n + 3'd1), 1'b0};
   end
 
-  always_ff @(posedge clk) begin
-    if (cp_v1) begin
+  for (genvar i = 0; i < 8; i++) begin : g_cur
+    logic row_clk;
+
+    me_icg u_icg (
+      .clk     (clk),
+      .en      (cp_v1 & (cp_n1 == 3'(i))),
+      .test_en (test_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       for (int j = 0; j < 8; j++) begin
-        cur[cp_n1][j] <= bb_cp_data[16*j +: 8];
+        cur[i][j] <= bb_cp_data[16*j +: 8];
       end
     end
   end
@@ -555,16 +564,41 @@ module me_refine (
   end
 
   // Land window words in the row buffer
-  always_ff @(posedge clk) begin
-    if (rq3_v & ~rq3_half) begin
-      rbuf[255:0] <= ref_rd_data;
-    end
-    if (rq3_v & rq3_half & rq3_bhi) begin
-      rbuf[511:256] <= ref_rd_data;
-    end
-    if (rq3_v & rq3_half & ~rq3_bhi) begin
-      rbuf[383:256] <= ref_rd_data[255:128];
-    end
+  logic rbuf_lo_clk;
+  logic rbuf_mid_clk;
+  logic rbuf_hi_clk;
+
+  me_icg u_rbuf_lo_icg (
+    .clk     (clk),
+    .en      (rq3_v & ~rq3_half),
+    .test_en (test_en),
+    .gclk    (rbuf_lo_clk)
+  );
+
+  me_icg u_rbuf_mid_icg (
+    .clk     (clk),
+    .en      (rq3_v & rq3_half),
+    .test_en (test_en),
+    .gclk    (rbuf_mid_clk)
+  );
+
+  me_icg u_rbuf_hi_icg (
+    .clk     (clk),
+    .en      (rq3_v & rq3_half & rq3_bhi),
+    .test_en (test_en),
+    .gclk    (rbuf_hi_clk)
+  );
+
+  always_ff @(posedge rbuf_lo_clk) begin
+    rbuf[255:0] <= ref_rd_data;
+  end
+
+  always_ff @(posedge rbuf_mid_clk) begin
+    rbuf[383:256] <= rq3_bhi ? ref_rd_data[127:0] : ref_rd_data[255:128];
+  end
+
+  always_ff @(posedge rbuf_hi_clk) begin
+    rbuf[511:384] <= ref_rd_data[255:128];
   end
 
   always_ff @(posedge clk) begin
@@ -858,11 +892,25 @@ module me_refine (
   logic [3:0][2:0][7:0][22:0] acc;
   logic [3:0][10:0] row_sad;
 
+  // Cut a 24-sample window at the first lane's offset, rounded down to four
+  // Samples of the four lanes lie at most 12 apart even at 2:1, so every lane's
+  // eight samples fall inside this window.
+  logic [1:0]   win_group;
+  logic [5:0]   win_off;
+  logic [511:0] win_shift;
+  logic [191:0] win;
+
+  assign win_group = hc[1] ? op_hg1 : op_hg0;
+  assign win_off = x6[win_group][{hc[0], 2'd0}] + op_off;
+  assign win_shift = rbuf >> {win_off[5:2], 5'd0};
+  assign win = win_shift[191:0];
+
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [1:0]   hg;
     logic [2:0]   col;
     logic [5:0]   off;
-    logic [511:0] wide;
+    logic [5:0]   rel;
+    logic [191:0] wide;
     logic [3:0]   phase;
     logic [63:0]  taps;
     logic [7:0]   vtap;
@@ -883,7 +931,8 @@ module me_refine (
     assign hg = hc[1] ? op_hg1 : op_hg0;
     assign col = {hc[0], 2'(l)};
     assign off = x6[hg][col] + op_off;
-    assign wide = rbuf >> {off, 3'd0};
+    assign rel = off - {win_off[5:2], 2'd0};
+    assign wide = win >> {rel[3:0], 3'd0};
     assign op_v = (vc == 2'd0) ? nx_v[l][0] : cu_v[l][vc];
     assign op_trk = (vc == 2'd0) ? nx_t[l][0] : cu_t[l][vc];
     assign op_n = (vc == 2'd0) ? nx_n[l][0] : cu_n[l][vc];
@@ -962,16 +1011,44 @@ module me_refine (
 
     assign cand = op_isc ? ((op_trk == 2'd0) ? C_U : ((op_trk == 2'd1) ? C_M : C_D)) : ((op_trk == 2'd0) ? C_L : C_R);
 
-    // Store horizontal results or add the tap into the output row
-    always_ff @(posedge clk) begin
-      if (m2_v[l] & m2_h[l]) begin
-        hrow_s[m2_gs[l]][m2_par[l]][{m2_hi[l], 2'(l)}] <= sum_s;
-        hrow_c[m2_gs[l]][m2_par[l]][{m2_hi[l], 2'(l)}] <= sum_c;
+    // Store horizontal results
+    for (genvar s = 0; s < 8; s++) begin : g_hslot
+      logic slot_clk;
+
+      me_icg u_icg (
+        .clk     (clk),
+        .en      (m2_v[l] & m2_h[l] & ({m2_gs[l], m2_par[l], m2_hi[l]} == 3'(s))),
+        .test_en (test_en),
+        .gclk    (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        hrow_s[s / 4][(s / 2) % 2][{1'(s % 2), 2'(l)}] <= sum_s;
+        hrow_c[s / 4][(s / 2) % 2][{1'(s % 2), 2'(l)}] <= sum_c;
       end
-      if (m2_v[l] & ~m2_h[l]) begin
-        for (int j = 0; j < 8; j++) begin
-          acc[l][m2_t[l]][j] <= ((m2_tap[l] == 3'd0) ? 23'd0 : acc[l][m2_t[l]][j]) + prod[46*j +: 23] + prod[46*j+23 +: 23];
-        end
+    end
+
+    // Add the tap into the output row
+    logic [7:0][22:0] acc_sum;
+
+    always_comb begin
+      for (int j = 0; j < 8; j++) begin
+        acc_sum[j] = ((m2_tap[l] == 3'd0) ? 23'd0 : acc[l][m2_t[l]][j]) + prod[46*j +: 23] + prod[46*j+23 +: 23];
+      end
+    end
+
+    for (genvar t = 0; t < 3; t++) begin : g_track
+      logic track_clk;
+
+      me_icg u_icg (
+        .clk     (clk),
+        .en      (m2_v[l] & ~m2_h[l] & (m2_t[l] == 2'(t))),
+        .test_en (test_en),
+        .gclk    (track_clk)
+      );
+
+      always_ff @(posedge track_clk) begin
+        acc[l][t] <= acc_sum;
       end
     end
 
