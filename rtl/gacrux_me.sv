@@ -1,7 +1,7 @@
 // Gacrux-ME motion estimation engine
 
 module gacrux_me #(
-  parameter int N_COL = 16
+  parameter int N_COL = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
