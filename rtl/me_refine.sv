@@ -89,19 +89,26 @@ module me_refine (
   assign rq_ready = (state == ST_IDLE);
   assign take = rq_valid & rq_ready;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      e_ref <= rq_ref;
-      e_buf <= rq_buf;
-      e_tag <= rq_tag;
-      e_sx <= rq_sx;
-      e_sy <= rq_sy;
-      e_oc <= rq_org_col;
-      e_or <= rq_org_row;
-      e_fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
-      e_dx <= rq_dx;
-      e_dy <= rq_dy;
-    end
+  logic take_clk;
+
+  me_icg u_take_icg (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    e_ref <= rq_ref;
+    e_buf <= rq_buf;
+    e_tag <= rq_tag;
+    e_sx <= rq_sx;
+    e_sy <= rq_sy;
+    e_oc <= rq_org_col;
+    e_or <= rq_org_row;
+    e_fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
+    e_dx <= rq_dx;
+    e_dy <= rq_dy;
   end
 
   // Copy the cost samples of even rows and columns
@@ -199,13 +206,11 @@ module me_refine (
   assign sxw = {16'd0, e_sx};
   assign syw = {16'd0, e_sy};
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      mx_lo <= hx * sx_lo;
-      mx_hi <= hx * sx_hi;
-      my_lo <= hy * sy_lo;
-      my_hi <= hy * sy_hi;
-    end
+  always_ff @(posedge take_clk) begin
+    mx_lo <= hx * sx_lo;
+    mx_hi <= hx * sx_hi;
+    my_lo <= hy * sy_lo;
+    my_hi <= hy * sy_hi;
   end
 
   always_ff @(posedge clk) begin
@@ -236,17 +241,30 @@ module me_refine (
     assign py30[g] = ny0 + syw * (g + 30);
   end
 
-  always_ff @(posedge clk) begin
-    if (intake & (step == 3'd1)) begin
-      for (int g = 0; g < 3; g++) begin
-        for (int q = 0; q < 4; q++) begin
+  logic first_clk;
+  logic step_clk;
+
+  me_icg u_first_icg (
+    .clk     (clk),
+    .en      (intake & (step == 3'd1)),
+    .test_en (test_en),
+    .gclk    (first_clk)
+  );
+
+  me_icg u_step_icg (
+    .clk     (clk),
+    .en      (intake & ((step == 3'd1) | (step == 3'd2))),
+    .test_en (test_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    for (int g = 0; g < 3; g++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (step == 3'd1) begin
           ax[g][q] <= 21'(nx0 + sxw * (g + 4 * q));
           ay[g][q] <= 21'(ny0 + syw * (g + 4 * q));
-        end
-      end
-    end else if (intake & (step == 3'd2)) begin
-      for (int g = 0; g < 3; g++) begin
-        for (int q = 0; q < 4; q++) begin
+        end else begin
           ax[g][q] <= ax[g][q] + {e_sx, 4'd0};
           ay[g][q] <= ay[g][q] + {e_sy, 4'd0};
         end
@@ -254,21 +272,32 @@ module me_refine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (intake & ((step == 3'd2) | (step == 3'd3))) begin
+  // Store the positions of columns 0 to 3, then 4 to 7
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic half_clk;
+
+    me_icg u_icg (
+      .clk     (clk),
+      .en      (intake & (step == 3'(h + 2))),
+      .test_en (test_en),
+      .gclk    (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
       for (int g = 0; g < 3; g++) begin
         for (int q = 0; q < 4; q++) begin
-          x6[g][{step[0], 2'(q)}] <= ax[g][q][20:15];
-          xph[g][{step[0], 2'(q)}] <= ax[g][q][14:11];
-          y6[g][{step[0], 2'(q)}] <= ay[g][q][20:15];
-          yph[g][{step[0], 2'(q)}] <= ay[g][q][14:11];
+          x6[g][4 * h + q] <= ax[g][q][20:15];
+          xph[g][4 * h + q] <= ax[g][q][14:11];
+          y6[g][4 * h + q] <= ay[g][q][20:15];
+          yph[g][4 * h + q] <= ay[g][q][14:11];
         end
       end
     end
-    if (intake & (step == 3'd1)) begin
-      xb <= px0[0][31:15];
-      yb <= py0[0][31:15];
-    end
+  end
+
+  always_ff @(posedge first_clk) begin
+    xb <= px0[0][31:15];
+    yb <= py0[0][31:15];
   end
 
   // Check each neighbour's footprint against the window
@@ -310,13 +339,11 @@ module me_refine (
     assign rows_in[g] = (yl >= win_y_lo) & (yh <= win_y_hi);
   end
 
-  always_ff @(posedge clk) begin
-    if (intake & (step == 3'd1)) begin
-      act_l <= cols_in[G_L] & rows_in[Y_M];
-      act_r <= cols_in[G_R] & rows_in[Y_M];
-      act_u <= cols_in[G_C] & rows_in[Y_U];
-      act_d <= cols_in[G_C] & rows_in[Y_D];
-    end
+  always_ff @(posedge first_clk) begin
+    act_l <= cols_in[G_L] & rows_in[Y_M];
+    act_r <= cols_in[G_R] & rows_in[Y_M];
+    act_u <= cols_in[G_C] & rows_in[Y_U];
+    act_d <= cols_in[G_C] & rows_in[Y_D];
   end
 
   // Pass plan
@@ -883,13 +910,13 @@ module me_refine (
   logic [3:0][2:0] m2_n;
   logic [3:0][2:0] m2_c;
   logic [3:0] m3_v;
-  logic [3:0][1:0] m3_t;
   logic [3:0][2:0] m3_n;
   logic [3:0][2:0] m3_c;
   logic [3:0] m4_v;
   logic [3:0][2:0] m4_c;
   logic [3:0][63:0] m4_ad;
   logic [3:0][2:0][7:0][22:0] acc;
+  logic [3:0][7:0][11:0] row_top;
   logic [3:0][10:0] row_sad;
 
   // Cut a 24-sample window at the first lane's offset, rounded down to four
@@ -1003,7 +1030,6 @@ module me_refine (
       m2_tap[l] <= m1_tap[l];
       m2_n[l] <= m1_n[l];
       m2_c[l] <= m1_c[l];
-      m3_t[l] <= m2_t[l];
       m3_n[l] <= m2_n[l];
       m3_c[l] <= m2_c[l];
       m4_c[l] <= m3_c[l];
@@ -1052,19 +1078,37 @@ module me_refine (
       end
     end
 
+    // Keep the rounding bits of a row as its last tap lands
+    // Bits below 11 cannot change (acc + 2048) >> 12, so only the top twelve
+    // bits are kept, and the accumulators need no second read port.
+    logic row_clk;
+
+    me_icg u_row_icg (
+      .clk     (clk),
+      .en      (m2_v[l] & ~m2_h[l] & (m2_tap[l] == 3'd7)),
+      .test_en (test_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      for (int j = 0; j < 8; j++) begin
+        row_top[l][j] <= acc_sum[j][22:11];
+      end
+    end
+
     // Round, clip and take absolute differences of a finished output row
     always_ff @(posedge clk) begin
       for (int j = 0; j < 8; j++) begin
-        logic [22:0] rnd;
+        logic [11:0] rnd;
         logic [7:0]  pred;
         logic [8:0]  diff;
-        rnd = acc[l][m3_t[l]][j] + 23'd2048;
-        if (rnd[22]) begin
+        rnd = row_top[l][j] + 12'd1;
+        if (rnd[11]) begin
           pred = 8'd0;
-        end else if (rnd[21:20] != 2'd0) begin
+        end else if (rnd[10:9] != 2'd0) begin
           pred = 8'd255;
         end else begin
-          pred = rnd[19:12];
+          pred = rnd[8:1];
         end
         diff = {1'b0, cur[m3_n[l]][j]} - {1'b0, pred};
         m4_ad[l][8*j +: 8] <= diff[8] ? 8'(-diff) : diff[7:0];
