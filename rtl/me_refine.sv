@@ -444,26 +444,33 @@ module me_refine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (su_go) begin
-      pb_id <= su_id;
-      pb_final <= s_isc & (~split | s_half);
-      pb_isc <= s_isc;
-      pb_ng2 <= ~s_isc & act_l & act_r;
-      pb_hg0 <= s_gfirst;
-      pb_hg1 <= G_R;
-      pb_tm <= s_isc ? {act_d, 1'b1, act_u} : {1'b0, act_r, act_l};
-      pb_gs1 <= ~s_isc & act_l;
-      pb_nlo <= s_nlo;
-      pb_nhi <= s_nhi;
-      pb_rf <= s_rf[12:0];
-      pb_rl <= s_rl[12:0];
-      pb_b <= s_b[8:0];
-      pb_two <= (s_wmax > s_b + 10'd1);
-      pb_bw <= (s_b + 10'd2 <= s_wcap) ? s_b[8:0] + 9'd2 : s_wcap[8:0];
-      pb_bhi <= (s_b + 10'd2 <= s_wcap);
-      pb_off <= 6'd61 - {s_b[1:0], 4'd0};
-    end
+  logic plan_clk;
+
+  me_icg u_plan_icg (
+    .clk     (clk),
+    .en      (su_go),
+    .test_en (test_en),
+    .gclk    (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    pb_id <= su_id;
+    pb_final <= s_isc & (~split | s_half);
+    pb_isc <= s_isc;
+    pb_ng2 <= ~s_isc & act_l & act_r;
+    pb_hg0 <= s_gfirst;
+    pb_hg1 <= G_R;
+    pb_tm <= s_isc ? {act_d, 1'b1, act_u} : {1'b0, act_r, act_l};
+    pb_gs1 <= ~s_isc & act_l;
+    pb_nlo <= s_nlo;
+    pb_nhi <= s_nhi;
+    pb_rf <= s_rf[12:0];
+    pb_rl <= s_rl[12:0];
+    pb_b <= s_b[8:0];
+    pb_two <= (s_wmax > s_b + 10'd1);
+    pb_bw <= (s_b + 10'd2 <= s_wcap) ? s_b[8:0] + 9'd2 : s_wcap[8:0];
+    pb_bhi <= (s_b + 10'd2 <= s_wcap);
+    pb_off <= 6'd61 - {s_b[1:0], 4'd0};
   end
 
   // Window read sequencer
@@ -542,16 +549,26 @@ module me_refine (
     end
   end
 
+  logic read_clk;
+
+  me_icg u_read_icg (
+    .clk     (clk),
+    .en      (rd_take_pass),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rs_id <= pb_id;
+    rs_final <= pb_final;
+    rs_rl <= pb_rl;
+    rs_b <= pb_b;
+    rs_two <= pb_two;
+    rs_bw <= pb_bw;
+    rs_bhi <= pb_bhi;
+  end
+
   always_ff @(posedge clk) begin
-    if (rd_take_pass) begin
-      rs_id <= pb_id;
-      rs_final <= pb_final;
-      rs_rl <= pb_rl;
-      rs_b <= pb_b;
-      rs_two <= pb_two;
-      rs_bw <= pb_bw;
-      rs_bhi <= pb_bhi;
-    end
     if (rd_row_end) begin
       rs_row <= r_row + 13'd1;
     end else if (rd_take_pass) begin
@@ -743,21 +760,33 @@ module me_refine (
     end
   end
 
+  logic pass_clk;
+
+  me_icg u_pass_icg (
+    .clk     (clk),
+    .en      (op_take_pass),
+    .test_en (test_en),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    op_id <= pb_id;
+    op_final <= pb_final;
+    op_isc <= pb_isc;
+    op_ng2 <= pb_ng2;
+    op_hg0 <= pb_hg0;
+    op_hg1 <= pb_hg1;
+    op_tm <= pb_tm;
+    op_gs1 <= pb_gs1;
+    op_nlo <= pb_nlo;
+    op_nhi <= pb_nhi;
+    op_rf <= pb_rf;
+    op_rl <= pb_rl;
+    op_off <= pb_off;
+  end
+
   always_ff @(posedge clk) begin
     if (op_take_pass) begin
-      op_id <= pb_id;
-      op_final <= pb_final;
-      op_isc <= pb_isc;
-      op_ng2 <= pb_ng2;
-      op_hg0 <= pb_hg0;
-      op_hg1 <= pb_hg1;
-      op_tm <= pb_tm;
-      op_gs1 <= pb_gs1;
-      op_nlo <= pb_nlo;
-      op_nhi <= pb_nhi;
-      op_rf <= pb_rf;
-      op_rl <= pb_rl;
-      op_off <= pb_off;
       h_row <= pb_rf;
       v_row <= pb_rf;
       tab_row <= pb_rf;
@@ -849,15 +878,22 @@ module me_refine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v_issue & (vc == 2'd0)) begin
-      vk <= nx_k;
-      cu_v <= nx_v;
-      cu_t <= nx_t;
-      cu_n <= nx_n;
-      cu_tap <= nx_tap;
-      cu_py <= nx_py;
-    end
+  logic vplan_clk;
+
+  me_icg u_vplan_icg (
+    .clk     (clk),
+    .en      (v_issue & (vc == 2'd0)),
+    .test_en (test_en),
+    .gclk    (vplan_clk)
+  );
+
+  always_ff @(posedge vplan_clk) begin
+    vk <= nx_k;
+    cu_v <= nx_v;
+    cu_t <= nx_t;
+    cu_n <= nx_n;
+    cu_tap <= nx_tap;
+    cu_py <= nx_py;
   end
 
   // Filter lanes
@@ -1081,16 +1117,16 @@ module me_refine (
     // Keep the rounding bits of a row as its last tap lands
     // Bits below 11 cannot change (acc + 2048) >> 12, so only the top twelve
     // bits are kept, and the accumulators need no second read port.
-    logic row_clk;
+    logic last_clk;
 
-    me_icg u_row_icg (
+    me_icg u_last_icg (
       .clk     (clk),
       .en      (m2_v[l] & ~m2_h[l] & (m2_tap[l] == 3'd7)),
       .test_en (test_en),
-      .gclk    (row_clk)
+      .gclk    (last_clk)
     );
 
-    always_ff @(posedge row_clk) begin
+    always_ff @(posedge last_clk) begin
       for (int j = 0; j < 8; j++) begin
         row_top[l][j] <= acc_sum[j][22:11];
       end
@@ -1248,6 +1284,7 @@ module me_refine (
   me_result u_result (
     .clk       (clk),
     .rst       (rst),
+    .test_en   (test_en),
     .in_valid  (push_res),
     .in_data   (res_word),
     .in_ready  (q_ready),

@@ -3,6 +3,7 @@
 module me_result (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   input  logic        in_valid,
   input  logic [63:0] in_data,
   output logic        in_ready,
@@ -43,18 +44,32 @@ module me_result (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_mem) begin
-      res_data <= mem[rd_ptr];
-    end else if (bypass) begin
-      res_data <= in_data;
-    end
+  logic head_clk;
+
+  me_icg u_head_icg (
+    .clk     (clk),
+    .en      (from_mem | bypass),
+    .test_en (test_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    res_data <= from_mem ? mem[rd_ptr] : in_data;
   end
 
   // Queue behind the head
-  always_ff @(posedge clk) begin
-    if (to_mem) begin
-      mem[wr_ptr] <= in_data;
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    logic entry_clk;
+
+    me_icg u_icg (
+      .clk     (clk),
+      .en      (to_mem & (wr_ptr == 2'(i))),
+      .test_en (test_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      mem[i] <= in_data;
     end
   end
 
