@@ -1,0 +1,96 @@
+# Gacrux-ME build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+ROOT := $(CURDIR)
+FLOW_WORK ?= $(ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+
+# The platform resets DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 is barred because it has no scan twin. The clock gates and reset
+# flops that me_icg and me_rstsync instantiate stay barred too, so repair can
+# never swap them for another size or Vt.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQN*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	PROJECT_ROOT=$(ROOT) \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	GACRUX_FUNC_SDC=$(ROOT)/constraints/func.sdc \
+	GACRUX_SHIFT_SDC=$(ROOT)/constraints/shift.sdc \
+	'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	$(FLOW_ARGS)
+
+RESULTS = $(FLOW_WORK)/results/asap7/gacrux_me/$(FLOW_VARIANT)
+LOGS = $(FLOW_WORK)/logs/asap7/gacrux_me/$(FLOW_VARIANT)
+REPORTS = $(FLOW_WORK)/reports/asap7/gacrux_me/$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place cts route finish ci-flow ci-checks check-floorplan place-report picture clean-flow
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Checks through global placement
+MODES = func shift
+PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+ci-flow:
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory ci-checks check-floorplan
+
+ci-checks:
+	mkdir -p $(REPORTS)
+	@for mode in $(MODES); do \
+		echo "ci_checks: $$mode"; $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
+			GACRUX_ODB=$(PLACED_ODB) GACRUX_SDC=$(ROOT)/constraints/$$mode.sdc \
+			> $(REPORTS)/ci_checks_$$mode.log 2>&1; \
+		grep '^ci_checks:' $(REPORTS)/ci_checks_$$mode.log; \
+		grep -q '^ci_checks: pass' $(REPORTS)/ci_checks_$$mode.log || exit 1; \
+	done
+
+check-floorplan:
+	mkdir -p $(REPORTS)
+	@$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		GACRUX_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb GACRUX_PLACED_ODB=$(PLACED_ODB) \
+		> $(REPORTS)/check_floorplan.log 2>&1; \
+	grep '^check_floorplan:' $(REPORTS)/check_floorplan.log; \
+	grep -q '^check_floorplan: pass' $(REPORTS)/check_floorplan.log
+
+# Placed timing, congestion and layout picture
+place-report:
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+		GACRUX_ODB=$(RESULTS)/3_place.odb GACRUX_CONGESTION_REPORT=$(REPORTS)/place_congestion.rpt \
+		> $(REPORTS)/place_report.log 2>&1
+	grep -E '^place_report:|GRT-0096|Total.*Overflow|^M[0-9] ' $(REPORTS)/place_report.log || true
+
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+PICTURE ?= $(FLOW_WORK)/$(FLOW_VARIANT)_place.png
+
+picture:
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/layout_dump.tcl RUN_LOG_NAME_STEM=layout_dump \
+		GACRUX_ODB=$(PICTURE_ODB) GACRUX_BOXES=$(REPORTS)/layout_boxes.txt > $(REPORTS)/layout_dump.log 2>&1
+	$(PYTHON_EXE) $(ROOT)/flow/layout_picture.py $(REPORTS)/layout_boxes.txt $(PICTURE)
+
+clean-flow:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_WORK)/objects/asap7/gacrux_me/$(FLOW_VARIANT)

@@ -1,0 +1,57 @@
+# Window-bank macro row
+
+set block [ord::get_db_block]
+
+# Find the bank macros
+# Each reference r owns u_wbank/u_bank<r> with u_even and u_odd, whatever
+# separator flattening left in the instance name.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {![regexp {u_wbank[./]u_bank([0-3])[./]u_(even|odd)[./]u_ram$} [$inst getName] -> ref side]} {
+        error "macros: [$inst getName] is not a window-bank SRAM"
+    }
+    dict set banks $ref $side $inst
+}
+if {[dict size $banks] != 4} {
+    error "macros: found [dict size $banks] bank pairs, expected 4"
+}
+
+# Spread the pairs along the west arm
+# The pair pitch takes the whole arm, so any width beyond the minimum goes into
+# the channels, where the SRAM pins and their hold buffers sit.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set west [$core xMin]
+set south [$core yMin]
+set arm_east 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] == [$core yMax]} {
+        set arm_east [expr {max($arm_east, [$box xMax])}]
+    }
+}
+set grid [expr {round(0.432 * $dbu)}]
+set macro_width [[[dict get $banks 0 even] getMaster] getWidth]
+set pitch [expr {(($arm_east - $west) / 4 / $grid) * $grid}]
+set channel [expr {$pitch - 2 * $macro_width}]
+set minimum [expr {round($::env(GACRUX_MACRO_CHANNEL) * $dbu)}]
+if {$channel < $minimum} {
+    error "macros: channel [expr {$channel / double($dbu)}] um is under the minimum"
+}
+puts "macros: pair pitch [expr {$pitch / double($dbu)}] um, channel [expr {$channel / double($dbu)}] um"
+
+# Place each pair facing its channel
+# The pins lie on the west edge of the macro, so the west one of a pair is
+# mirrored (MY) and the east one stays at R0. Both stand flush with the south
+# core edge, and the row of pairs starts at the west core edge.
+for {set ref 0} {$ref < 4} {incr ref} {
+    set x [expr {$west + $ref * $pitch}]
+    set even [dict get $banks $ref even]
+    set odd [dict get $banks $ref odd]
+    place_macro -macro_name [$even getName] -location [list [expr {$x / double($dbu)}] [expr {$south / double($dbu)}]] -orientation MY
+    set x [expr {$x + $pitch - $macro_width}]
+    place_macro -macro_name [$odd getName] -location [list [expr {$x / double($dbu)}] [expr {$south / double($dbu)}]] -orientation R0
+    $even setPlacementStatus FIRM
+    $odd setPlacementStatus FIRM
+}

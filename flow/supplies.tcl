@@ -1,0 +1,4 @@
+# Supply connections
+
+# Connect cells added by this step
+global_connect
