@@ -233,6 +233,18 @@ module me_refine (
   logic [2:0][7:0][3:0] yph;
   logic signed [16:0] xb;
   logic signed [16:0] yb;
+  logic [3:0][20:0] qx;
+  logic [3:0][20:0] qy;
+
+  // Form the column offsets 0, 4, 8 and 12 times the scale
+  assign qx[0] = 21'd0;
+  assign qx[1] = {e_sx, 2'd0};
+  assign qx[2] = {e_sx[15:0], 3'd0};
+  assign qx[3] = {e_sx, 2'd0} + {e_sx[15:0], 3'd0};
+  assign qy[0] = 21'd0;
+  assign qy[1] = {e_sy, 2'd0};
+  assign qy[2] = {e_sy[15:0], 3'd0};
+  assign qy[3] = {e_sy, 2'd0} + {e_sy[15:0], 3'd0};
 
   for (genvar g = 0; g < 3; g++) begin : g_base
     assign px0[g] = nx0 + sxw * g;
@@ -262,8 +274,8 @@ module me_refine (
     for (int g = 0; g < 3; g++) begin
       for (int q = 0; q < 4; q++) begin
         if (step == 3'd1) begin
-          ax[g][q] <= 21'(nx0 + sxw * (g + 4 * q));
-          ay[g][q] <= 21'(ny0 + syw * (g + 4 * q));
+          ax[g][q] <= 21'(px0[g]) + qx[q];
+          ay[g][q] <= 21'(py0[g]) + qy[q];
         end else begin
           ax[g][q] <= ax[g][q] + {e_sx, 4'd0};
           ay[g][q] <= ay[g][q] + {e_sy, 4'd0};
@@ -951,6 +963,7 @@ module me_refine (
   logic [3:0] m4_v;
   logic [3:0][2:0] m4_c;
   logic [3:0][63:0] m4_ad;
+  logic [3:0][7:0] m4_neg;
   logic [3:0][2:0][7:0][22:0] acc;
   logic [3:0][7:0][11:0] row_top;
   logic [3:0][10:0] row_sad;
@@ -1091,11 +1104,13 @@ module me_refine (
     end
 
     // Add the tap into the output row
+    // A row starts at 2048 instead of zero, which is the rounding offset of
+    // (V + 32) >> 6 carried through the division by 64.
     logic [7:0][22:0] acc_sum;
 
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        acc_sum[j] = ((m2_tap[l] == 3'd0) ? 23'd0 : acc[l][m2_t[l]][j]) + prod[46*j +: 23] + prod[46*j+23 +: 23];
+        acc_sum[j] = ((m2_tap[l] == 3'd0) ? 23'd2048 : acc[l][m2_t[l]][j]) + prod[46*j +: 23] + prod[46*j+23 +: 23];
       end
     end
 
@@ -1115,7 +1130,7 @@ module me_refine (
     end
 
     // Keep the rounding bits of a row as its last tap lands
-    // Bits below 11 cannot change (acc + 2048) >> 12, so only the top twelve
+    // Bits below 11 cannot change the rounded result, so only the top twelve
     // bits are kept, and the accumulators need no second read port.
     logic last_clk;
 
@@ -1138,7 +1153,7 @@ module me_refine (
         logic [11:0] rnd;
         logic [7:0]  pred;
         logic [8:0]  diff;
-        rnd = row_top[l][j] + 12'd1;
+        rnd = row_top[l][j];
         if (rnd[11]) begin
           pred = 8'd0;
         end else if (rnd[10:9] != 2'd0) begin
@@ -1147,14 +1162,15 @@ module me_refine (
           pred = rnd[8:1];
         end
         diff = {1'b0, cur[m3_n[l]][j]} - {1'b0, pred};
-        m4_ad[l][8*j +: 8] <= diff[8] ? 8'(-diff) : diff[7:0];
+        m4_ad[l][8*j +: 8] <= diff[7:0] ^ {8{diff[8]}};
+        m4_neg[l][j] <= diff[8];
       end
     end
 
     always_comb begin
       row_sad[l] = 11'd0;
       for (int j = 0; j < 8; j++) begin
-        row_sad[l] = row_sad[l] + {3'd0, m4_ad[l][8*j +: 8]};
+        row_sad[l] = row_sad[l] + {3'd0, m4_ad[l][8*j +: 8]} + {10'd0, m4_neg[l][j]};
       end
     end
   end
