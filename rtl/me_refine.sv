@@ -225,6 +225,8 @@ module me_refine (
   logic signed [31:0] py0 [3];
   logic signed [31:0] px30 [3];
   logic signed [31:0] py30 [3];
+  logic [2:0][20:0] gx;
+  logic [2:0][20:0] gy;
   logic [2:0][3:0][20:0] ax;
   logic [2:0][3:0][20:0] ay;
   logic [2:0][7:0][5:0] x6;
@@ -254,7 +256,6 @@ module me_refine (
   end
 
   logic first_clk;
-  logic step_clk;
 
   me_icg u_first_icg (
     .clk     (clk),
@@ -263,23 +264,20 @@ module me_refine (
     .gclk    (first_clk)
   );
 
-  me_icg u_step_icg (
-    .clk     (clk),
-    .en      (intake & ((step == 3'd1) | (step == 3'd2))),
-    .test_en (test_en),
-    .gclk    (step_clk)
-  );
+  // Keep each group's base sixteen columns on for the second half
+  always_ff @(posedge first_clk) begin
+    for (int g = 0; g < 3; g++) begin
+      gx[g] <= 21'(px0[g]) + {e_sx, 4'd0};
+      gy[g] <= 21'(py0[g]) + {e_sy, 4'd0};
+    end
+  end
 
-  always_ff @(posedge step_clk) begin
+  // Add the column offsets to the base of this half
+  always_comb begin
     for (int g = 0; g < 3; g++) begin
       for (int q = 0; q < 4; q++) begin
-        if (step == 3'd1) begin
-          ax[g][q] <= 21'(px0[g]) + qx[q];
-          ay[g][q] <= 21'(py0[g]) + qy[q];
-        end else begin
-          ax[g][q] <= ax[g][q] + {e_sx, 4'd0};
-          ay[g][q] <= ay[g][q] + {e_sy, 4'd0};
-        end
+        ax[g][q] = ((step == 3'd1) ? 21'(px0[g]) : gx[g]) + qx[q];
+        ay[g][q] = ((step == 3'd1) ? 21'(py0[g]) : gy[g]) + qy[q];
       end
     end
   end
@@ -290,7 +288,7 @@ module me_refine (
 
     me_icg u_icg (
       .clk     (clk),
-      .en      (intake & (step == 3'(h + 2))),
+      .en      (intake & (step == 3'(h + 1))),
       .test_en (test_en),
       .gclk    (half_clk)
     );
@@ -422,9 +420,9 @@ module me_refine (
   assign s_gfirst = s_isc ? G_C : (act_l ? G_L : G_R);
   assign s_glast = s_isc ? G_C : (act_r ? G_R : G_L);
   assign s_yf6 = y6[s_yfirst][s_nlo] - yb[5:0];
-  assign s_yl6 = ((intake & (s_nhi == 3'd7)) ? ay[s_ylast][3][20:15] : y6[s_ylast][s_nhi]) - yb[5:0];
+  assign s_yl6 = y6[s_ylast][s_nhi] - yb[5:0];
   assign s_xf6 = x6[s_gfirst][0] - xb[5:0];
-  assign s_xl6 = (intake ? ax[s_glast][3][20:15] : x6[s_glast][7]) - xb[5:0];
+  assign s_xl6 = x6[s_glast][7] - xb[5:0];
   assign s_rf = yb + {11'd0, s_yf6} - 17'sd3;
   assign s_rl = yb + {11'd0, s_yl6} + 17'sd4;
   assign s_cmin = xb + {11'd0, s_xf6} - 17'sd3;
