@@ -967,8 +967,8 @@ module me_refine (
   logic [3:0][10:0] row_sad;
 
   // Cut a 24-sample window at the first lane's offset, rounded down to four
-  // Samples of the four lanes lie at most 12 apart even at 2:1, so every lane's
-  // eight samples fall inside this window.
+  // Neighbouring columns lie 1 to 4 samples apart for scales from 1:2 to 2:1,
+  // so lane l starts between l and 3 + 4l samples into this window.
   logic [1:0]   win_group;
   logic [5:0]   win_off;
   logic [511:0] win_shift;
@@ -983,7 +983,10 @@ module me_refine (
     logic [1:0]   hg;
     logic [2:0]   col;
     logic [5:0]   off;
+    localparam int SHIFT_BITS = (l == 0) ? 2 : ((l == 1) ? 3 : 4);
+
     logic [5:0]   rel;
+    logic [SHIFT_BITS-1:0] shift;
     logic [191:0] wide;
     logic [3:0]   phase;
     logic [63:0]  taps;
@@ -1006,7 +1009,8 @@ module me_refine (
     assign col = {hc[0], 2'(l)};
     assign off = x6[hg][col] + op_off;
     assign rel = off - {win_off[5:2], 2'd0};
-    assign wide = win >> {rel[3:0], 3'd0};
+    assign shift = SHIFT_BITS'(rel - 6'(l));
+    assign wide = 192'(win[191:8*l] >> {shift, 3'd0});
     assign op_v = (vc == 2'd0) ? nx_v[l][0] : cu_v[l][vc];
     assign op_trk = (vc == 2'd0) ? nx_t[l][0] : cu_t[l][vc];
     assign op_n = (vc == 2'd0) ? nx_n[l][0] : cu_n[l][vc];
