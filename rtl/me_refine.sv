@@ -1149,7 +1149,23 @@ module me_refine (
       end
     end
 
-    // Round, clip and take absolute differences of a finished output row
+    // Pick the block row of the finished output
+    // Output n of track t sits in lane (t + n) mod 4, so lane l never sees rows
+    // 4k + l + 1 and selects from six rows only.
+    logic [1:0] back;
+    logic [7:0][7:0] cur_row;
+
+    assign back = 2'(l) - m3_n[l][1:0];
+
+    always_comb begin
+      case (back)
+        2'd0: cur_row = cur[{m3_n[l][2], 2'(l)}];
+        2'd1: cur_row = cur[{m3_n[l][2], 2'(l - 1)}];
+        default: cur_row = cur[{m3_n[l][2], 2'(l - 2)}];
+      endcase
+    end
+
+    // Clip and take absolute differences of a finished output row
     always_ff @(posedge clk) begin
       for (int j = 0; j < 8; j++) begin
         logic [11:0] rnd;
@@ -1163,7 +1179,7 @@ module me_refine (
         end else begin
           pred = rnd[8:1];
         end
-        diff = {1'b0, cur[m3_n[l]][j]} - {1'b0, pred};
+        diff = {1'b0, cur_row[j]} - {1'b0, pred};
         m4_ad[l][8*j +: 8] <= diff[7:0] ^ {8{diff[8]}};
         m4_neg[l][j] <= diff[8];
       end
