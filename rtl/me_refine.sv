@@ -85,6 +85,7 @@ module me_refine (
   logic [1:0]  e_fset;
   logic [4:0]  e_dx;
   logic [2:0]  e_dy;
+  logic [9:0]  e_by;
 
   assign rq_ready = (state == ST_IDLE);
   assign take = rq_valid & rq_ready;
@@ -109,6 +110,7 @@ module me_refine (
     e_fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
     e_dx <= rq_dx;
     e_dy <= rq_dy;
+    e_by <= rq_by;
   end
 
   // Copy the cost samples of even rows and columns
@@ -182,40 +184,56 @@ module me_refine (
   end
 
   // Multiply the first half-sample coordinates by the scale factors
+  // One multiplier serves both directions, x in the take cycle from the
+  // request and y in the first intake cycle from the stored entry.
   logic signed [16:0] hx;
   logic signed [16:0] hy;
-  logic signed [8:0]  sx_lo;
-  logic signed [8:0]  sx_hi;
-  logic signed [8:0]  sy_lo;
-  logic signed [8:0]  sy_hi;
-  logic signed [25:0] mx_lo;
-  logic signed [25:0] mx_hi;
-  logic signed [25:0] my_lo;
-  logic signed [25:0] my_hi;
+  logic signed [16:0] h_in;
+  logic [15:0] s_in;
+  logic signed [8:0]  s_lo;
+  logic signed [8:0]  s_hi;
+  logic signed [25:0] m_lo;
+  logic signed [25:0] m_hi;
+  logic signed [31:0] num;
   logic signed [31:0] nx0;
   logic signed [31:0] ny0;
   logic signed [31:0] sxw;
   logic signed [31:0] syw;
+  logic mult_clk;
+  logic nx_clk;
 
   assign hx = {2'b00, rq_bx, 5'd0} + {{11{rq_dx[4]}}, rq_dx, 1'b0} - 17'sd1;
-  assign hy = {2'b00, rq_by, 5'd0} + {{13{rq_dy[2]}}, rq_dy, 1'b0} - 17'sd1;
-  assign sx_lo = {1'b0, rq_sx[7:0]};
-  assign sx_hi = {1'b0, rq_sx[15:8]};
-  assign sy_lo = {1'b0, rq_sy[7:0]};
-  assign sy_hi = {1'b0, rq_sy[15:8]};
+  assign hy = {2'b00, e_by, 5'd0} + {{13{e_dy[2]}}, e_dy, 1'b0} - 17'sd1;
+  assign h_in = intake ? hy : hx;
+  assign s_in = intake ? e_sy : rq_sx;
+  assign s_lo = {1'b0, s_in[7:0]};
+  assign s_hi = {1'b0, s_in[15:8]};
   assign sxw = {16'd0, e_sx};
   assign syw = {16'd0, e_sy};
 
-  always_ff @(posedge take_clk) begin
-    mx_lo <= hx * sx_lo;
-    mx_hi <= hx * sx_hi;
-    my_lo <= hy * sy_lo;
-    my_hi <= hy * sy_hi;
+  me_icg u_mult_icg (
+    .clk     (clk),
+    .en      (take | (intake & (step == 3'd0))),
+    .test_en (test_en),
+    .gclk    (mult_clk)
+  );
+
+  always_ff @(posedge mult_clk) begin
+    m_lo <= h_in * s_lo;
+    m_hi <= h_in * s_hi;
   end
 
-  always_ff @(posedge clk) begin
-    nx0 <= 32'(mx_lo) + (32'(mx_hi) <<< 8) + 32'sd1024;
-    ny0 <= 32'(my_lo) + (32'(my_hi) <<< 8) + 32'sd1024;
+  assign num = 32'(m_lo) + (32'(m_hi) <<< 8) + 32'sd1024;
+
+  me_icg u_nx_icg (
+    .clk     (clk),
+    .en      (intake & (step == 3'd0)),
+    .test_en (test_en),
+    .gclk    (nx_clk)
+  );
+
+  always_ff @(posedge nx_clk) begin
+    nx0 <= num;
   end
 
   // Step positions of the three groups and row sets, four columns a cycle
@@ -256,6 +274,7 @@ module me_refine (
   end
 
   logic first_clk;
+  logic second_clk;
 
   me_icg u_first_icg (
     .clk     (clk),
@@ -264,10 +283,26 @@ module me_refine (
     .gclk    (first_clk)
   );
 
+  me_icg u_second_icg (
+    .clk     (clk),
+    .en      (intake & (step == 3'd2)),
+    .test_en (test_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    ny0 <= num;
+  end
+
   // Keep each group's base sixteen columns on for the second half
   always_ff @(posedge first_clk) begin
     for (int g = 0; g < 3; g++) begin
       gx[g] <= 21'(px0[g]) + {e_sx, 4'd0};
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    for (int g = 0; g < 3; g++) begin
       gy[g] <= 21'(py0[g]) + {e_sy, 4'd0};
     end
   end
@@ -277,27 +312,43 @@ module me_refine (
     for (int g = 0; g < 3; g++) begin
       for (int q = 0; q < 4; q++) begin
         ax[g][q] = ((step == 3'd1) ? 21'(px0[g]) : gx[g]) + qx[q];
-        ay[g][q] = ((step == 3'd1) ? 21'(py0[g]) : gy[g]) + qy[q];
+        ay[g][q] = ((step == 3'd2) ? 21'(py0[g]) : gy[g]) + qy[q];
       end
     end
   end
 
   // Store the positions of columns 0 to 3, then 4 to 7
+  // Rows follow columns by one cycle, since y shares the scale multiplier.
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic half_clk;
+    logic col_clk;
+    logic row_clk;
 
-    me_icg u_icg (
+    me_icg u_col_icg (
       .clk     (clk),
       .en      (intake & (step == 3'(h + 1))),
       .test_en (test_en),
-      .gclk    (half_clk)
+      .gclk    (col_clk)
     );
 
-    always_ff @(posedge half_clk) begin
+    me_icg u_row_icg (
+      .clk     (clk),
+      .en      (intake & (step == 3'(h + 2))),
+      .test_en (test_en),
+      .gclk    (row_clk)
+    );
+
+    always_ff @(posedge col_clk) begin
       for (int g = 0; g < 3; g++) begin
         for (int q = 0; q < 4; q++) begin
           x6[g][4 * h + q] <= ax[g][q][20:15];
           xph[g][4 * h + q] <= ax[g][q][14:11];
+        end
+      end
+    end
+
+    always_ff @(posedge row_clk) begin
+      for (int g = 0; g < 3; g++) begin
+        for (int q = 0; q < 4; q++) begin
           y6[g][4 * h + q] <= ay[g][q][20:15];
           yph[g][4 * h + q] <= ay[g][q][14:11];
         end
@@ -307,6 +358,9 @@ module me_refine (
 
   always_ff @(posedge first_clk) begin
     xb <= px0[0][31:15];
+  end
+
+  always_ff @(posedge second_clk) begin
     yb <= py0[0][31:15];
   end
 
@@ -349,7 +403,7 @@ module me_refine (
     assign rows_in[g] = (yl >= win_y_lo) & (yh <= win_y_hi);
   end
 
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge second_clk) begin
     act_l <= cols_in[G_L] & rows_in[Y_M];
     act_r <= cols_in[G_R] & rows_in[Y_M];
     act_u <= cols_in[G_C] & rows_in[Y_U];
@@ -420,7 +474,7 @@ module me_refine (
   assign s_gfirst = s_isc ? G_C : (act_l ? G_L : G_R);
   assign s_glast = s_isc ? G_C : (act_r ? G_R : G_L);
   assign s_yf6 = y6[s_yfirst][s_nlo] - yb[5:0];
-  assign s_yl6 = y6[s_ylast][s_nhi] - yb[5:0];
+  assign s_yl6 = ((intake & (s_nhi == 3'd7)) ? ay[s_ylast][3][20:15] : y6[s_ylast][s_nhi]) - yb[5:0];
   assign s_xf6 = x6[s_gfirst][0] - xb[5:0];
   assign s_xl6 = x6[s_glast][7] - xb[5:0];
   assign s_rf = yb + {11'd0, s_yf6} - 17'sd3;
