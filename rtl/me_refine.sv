@@ -1007,6 +1007,7 @@ module me_refine (
   logic [3:0] m2_hi;
   logic [3:0][1:0] m2_t;
   logic [3:0][2:0] m2_tap;
+  logic [3:0][2:0] m2_read;
   logic [3:0][2:0] m2_n;
   logic [3:0][2:0] m2_c;
   logic [3:0] m3_v;
@@ -1133,6 +1134,7 @@ module me_refine (
       m2_hi[l] <= m1_hi[l];
       m2_t[l] <= m1_t[l];
       m2_tap[l] <= m1_tap[l];
+      m2_read[l] <= (m1_tap[l] == 3'd0) ? 3'd0 : (3'd1 << m1_t[l]);
       m2_n[l] <= m1_n[l];
       m2_c[l] <= m1_c[l];
       m3_n[l] <= m2_n[l];
@@ -1160,13 +1162,21 @@ module me_refine (
     end
 
     // Add the tap into the output row
-    // A row starts at 2048 instead of zero, which is the rounding offset of
-    // (V + 32) >> 6 carried through the division by 64.
+    logic [7:0][22:0] acc_base;
     logic [7:0][22:0] acc_sum;
+
+    // Read the open row, or start a new one at 2048
+    // 2048 is the rounding offset of (V + 32) >> 6 carried through the division
+    // by 64. The one-hot read select is decoded a stage ahead.
+    always_comb begin
+      for (int j = 0; j < 8; j++) begin
+        acc_base[j] = ({23{m2_read[l][0]}} & acc[l][0][j]) | ({23{m2_read[l][1]}} & acc[l][1][j]) | ({23{m2_read[l][2]}} & acc[l][2][j]) | {11'd0, m2_read[l] == 3'd0, 11'd0};
+      end
+    end
 
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        acc_sum[j] = ((m2_tap[l] == 3'd0) ? 23'd2048 : acc[l][m2_t[l]][j]) + prod[46*j +: 23] + prod[46*j+23 +: 23];
+        acc_sum[j] = acc_base[j] + prod[46*j +: 23] + prod[46*j+23 +: 23];
       end
     end
 
