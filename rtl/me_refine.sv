@@ -1011,7 +1011,7 @@ module me_refine (
   logic [3:0][2:0] m2_n;
   logic [3:0][2:0] m2_c;
   logic [3:0] m3_v;
-  logic [3:0][2:0] m3_n;
+  logic [3:0][5:0] m3_pick;
   logic [3:0][2:0] m3_c;
   logic [3:0] m4_v;
   logic [3:0][2:0] m4_c;
@@ -1104,6 +1104,13 @@ module me_refine (
       .sum_c (sum_c)
     );
 
+    // Decode the block row that this output will need
+    logic [1:0] back;
+    logic [5:0] pick;
+
+    assign back = 2'(l) - m2_n[l][1:0];
+    assign pick = 6'd1 << (3 * m2_n[l][2] + ((back == 2'd3) ? 2'd2 : back));
+
     // Track the operation down the lane
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1137,7 +1144,7 @@ module me_refine (
       m2_read[l] <= (m1_tap[l] == 3'd0) ? 3'd0 : (3'd1 << m1_t[l]);
       m2_n[l] <= m1_n[l];
       m2_c[l] <= m1_c[l];
-      m3_n[l] <= m2_n[l];
+      m3_pick[l] <= pick;
       m3_c[l] <= m2_c[l];
       m4_c[l] <= m3_c[l];
     end
@@ -1215,18 +1222,14 @@ module me_refine (
 
     // Pick the block row of the finished output
     // Output n of track t sits in lane (t + n) mod 4, so lane l never sees rows
-    // 4k + l + 1 and selects from six rows only.
-    logic [1:0] back;
+    // 4k + l + 1 and selects from six rows only, one-hot from the stage ahead.
     logic [7:0][7:0] cur_row;
 
-    assign back = 2'(l) - m3_n[l][1:0];
-
     always_comb begin
-      case (back)
-        2'd0: cur_row = cur[{m3_n[l][2], 2'(l)}];
-        2'd1: cur_row = cur[{m3_n[l][2], 2'(l - 1)}];
-        default: cur_row = cur[{m3_n[l][2], 2'(l - 2)}];
-      endcase
+      cur_row = '0;
+      for (int k = 0; k < 6; k++) begin
+        cur_row = cur_row | ({64{m3_pick[l][k]}} & cur[{1'(k / 3), 2'(l - k % 3)}]);
+      end
     end
 
     // Clip and take absolute differences of a finished output row
