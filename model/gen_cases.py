@@ -317,6 +317,18 @@ def ratios():
     case.motion(0xF, 11, 7, 1, 2 * 2 + 1, 2 * 1)
     case.block(0xF, 11, 7, case.noise(), "noise")
 
+    # Drive every cost accumulator high and low, on a bright and on a dark part of the 1:2 reference
+    checker = np.indices((16, 16)).sum(axis=0) % 2 * 255
+    extremes = []
+    around(20, 10)
+    extremes.append(case.motion(0xF, 20, 10, 1, 2 * 3, 2 * -1, "bright reference at 1:2"))
+    extremes.append(case.block(0xF, 20, 10, np.zeros((16, 16)), "black"))
+    around(7, 13)
+    extremes.append(case.motion(0xF, 7, 13, 1, 2 * -4, 2 * 2, "dark reference at 1:2"))
+    extremes.append(case.block(0xF, 7, 13, np.full((16, 16), 255), "white"))
+    extremes.append(case.block(0xF, 7, 13, checker, "checkerboard"))
+    extremes.append(case.block(0xF, 7, 13, 255 - case.moved(0, 7, 13, 2 * 5, 2 * -2), "reference 0 inverted"))
+
     case.run()
     case.check_truth()
     for number, header in enumerate(case.headers):
@@ -338,6 +350,14 @@ def ratios():
     scales = {(case.configs_at(number, ref).scale_x, case.configs_at(number, ref).scale_y) for number, ref in half}
     require(len(scales) >= 5, "half-sample results at too few ratios")
     report(case, f"{len(half)} half-sample results over {len(scales)} ratio pairs")
+
+    # Show costs near both ends of the 16-bit range at every ratio
+    for ref in range(4):
+        costs = [trace.result.cost for trace in case.traces if trace.ref == ref and trace.result.none == 0]
+        sads = [case.trace(number, ref).search.sad for number in extremes]
+        require(min(costs) < 1024 and max(costs) >= 24576 and max(sads) >= 24576,
+                f"reference {ref} lacks small or large costs")
+        report(case, f"reference {ref} costs {min(costs)} to {max(costs)}, best SAD up to {max(sads)}")
 
     dx_values = {case.trace(number, ref).search.dx for number, (ref, _, _) in case.truth.items()}
     require(len(dx_values) >= 6, "too few distinct best dx")
@@ -459,6 +479,53 @@ def refinement_tie(case, ref, bx, by, first, second):
     raise CheckError("no refinement tie found")
 
 
+# Half-sample neighbours and the window edge that each one can touch
+EDGE_SIDES = {"left": (1, 0, 2), "right": (2, 1, 3), "top": (3, 0, 0), "bottom": (4, 1, 1)}
+
+
+def edge_block(case, ref, bx, by, scale, fset, side):
+    """Place a window so that a winning neighbour's footprint ends exactly on one of its edges."""
+    index, far, bound = EDGE_SIDES[side]
+    offset_x, offset_y = model.NEIGHBOURS[index]
+    x0 = 16 * bx
+    y0 = 16 * by
+    org_col, org_row = window_origin(bx, by, scale, scale)
+    horizontal = side in ("left", "right")
+    for dx, dy in ((9, 1), (-7, -2), (4, 2), (-12, 0), (12, -1), (-3, 1), (6, -3), (-10, 2), (2, 0), (-5, -1)):
+        cx2 = 2 * dx + offset_x
+        cy2 = 2 * dy + offset_y
+        edge = model.footprint(model.Config(ref, scale, scale, 0, 0), x0, y0, cx2, cy2)[bound]
+
+        # Put the window edge on the footprint edge
+        if horizontal:
+            if (edge + far) % 16:
+                continue
+            column = (edge + 1) // 16 - 8 if far else edge // 16
+            row = org_row
+        else:
+            column = org_col
+            row = edge - 63 if far else edge
+        if column < 0 or row < 0:
+            continue
+        config = model.Config(ref, scale, scale, column, row, fset)
+        if not (model.inside(config, x0, y0, cx2, cy2) and model.inside(config, x0, y0, 2 * dx, 2 * dy)):
+            continue
+
+        # Keep the block only when the model refines to the neighbour at the edge, ahead of every other candidate
+        case.configs[ref] = config
+        for _ in range(4):
+            samples = case.noisy(case.shifted(ref, bx, by, cx2, cy2), 1)
+            trace = case.probe(1 << ref, bx, by, samples)[0]
+            costs = [cost for cost in trace.costs if cost is not None]
+            if ((trace.search.dx, trace.search.dy) == (dx, dy) and trace.costs[index] == min(costs)
+                    and costs.count(min(costs)) == 1):
+                case.configure(ref, scale, scale, column, row, fset)
+                number = case.block(1 << ref, bx, by, samples,
+                                    f"reference {ref} moved ({cx2 / 2:g}, {cy2 / 2:g}), {side} neighbour on the window edge")
+                return number, (dx, dy, index, bound, far)
+    raise CheckError(f"no {side} neighbour on the window edge at scale {scale}")
+
+
 def edges():
     case = Case("edges", 0x4D00, seed=41)
 
@@ -508,6 +575,12 @@ def edges():
     case.place(1, 30, 12, SCALE_1_5, fset=SET_1_5X)
     case.block(0b0011, 30, 12, np.full((16, 16), 128), "flat")
 
+    # Let a neighbour on each window edge win, at 1:1 and at 2:1
+    edge_blocks = []
+    for ref, bx, by, scale, fset in ((0, 36, 14, SCALE_ONE, SET_NORMAL), (2, 18, 9, SCALE_TWO, SET_2X)):
+        for side in EDGE_SIDES:
+            edge_blocks.append((ref, side) + edge_block(case, ref, bx, by, scale, fset, side))
+
     case.run()
     case.check_truth()
 
@@ -545,6 +618,26 @@ def edges():
 
     require(case.trace(empty, 1).result.none == 1, "block {empty} must give none")
     report(case, f"block {empty} gives none for reference 1")
+
+    # Show each winning neighbour on its window edge
+    for ref, side, number, (dx, dy, index, bound, far) in edge_blocks:
+        config = case.configs_at(number, ref)
+        header = case.headers[number]
+        offset_x, offset_y = model.NEIGHBOURS[index]
+        cx2 = 2 * dx + offset_x
+        cy2 = 2 * dy + offset_y
+        found = model.footprint(config, 16 * header.bx, 16 * header.by, cx2, cy2)[bound]
+        if bound >= 2:
+            edge = 16 * config.org_col + (model.WINDOW_COLUMNS - 1 if far else 0)
+        else:
+            edge = config.org_row + (model.WINDOW_ROWS - 1 if far else 0)
+        trace = case.trace(number, ref)
+        require(found == edge, f"block {number} must put the {side} neighbour on the window edge")
+        require((trace.result.mv_x, trace.result.mv_y) == (8 * cx2, 8 * cy2), f"block {number} must keep the {side} neighbour")
+        costs = [cost for cost in trace.costs if cost is not None]
+        require(costs.count(trace.result.cost) == 1, f"block {number} must keep the {side} neighbour alone")
+        report(case, f"block {number} keeps the {side} neighbour on the edge at scale {config.scale_x}, "
+                     f"cost {trace.result.cost} against {sorted(costs)[1]}")
     return case
 
 
@@ -568,11 +661,40 @@ def single():
         dy = case.random.randrange(-3, 3)
         case.motion(0xF, 13 + step, 5, step, 2 * dx + (step % 2), 2 * dy)
 
+    # Move one window in every direction, up to and past its own size, and search where the window allows
+    sweeps = (
+        (3, 20, 8, SCALE_ONE, SET_NORMAL,
+         ((1, 0), (2, 0), (-3, 0), (0, 5), (0, -9), (1, 3), (-2, -4), (2, -6), (-1, 7), (0, 0), (7, 0), (-7, 0),
+          (0, 63), (0, -63), (8, 0), (-8, 0), (0, 64), (0, -64), (3, 40), (-3, -40))),
+        (0, 9, 6, SCALE_TWO, SET_2X, ((1, 0), (-2, 3), (0, -20), (1, 11), (0, 0))),
+        (1, 24, 9, SCALE_HALF, SET_NORMAL, ((-1, 2), (2, -5), (-1, 3))),
+    )
+    trials = ((3, 1), (-5, -2), (8, 0), (-10, 2), (12, -3), (-1, -4), (0, 0))
+    moves = []
+    searched = 0
+    for ref, bx, by, scale, fset, steps in sweeps:
+        config = case.place(ref, bx, by, scale, fset=fset)
+        for step_col, step_row in steps:
+            config = case.configure(ref, scale, scale, config.org_col + step_col, config.org_row + step_row, fset)
+            moves.append((step_col, step_row))
+            inside = [(dx, dy) for dx, dy in trials if model.inside(config, 16 * bx, 16 * by, 2 * dx, 2 * dy)]
+            if inside:
+                dx, dy = inside[searched % len(inside)]
+                case.motion(1 << ref, bx, by, ref, 2 * dx + searched % 2, 2 * dy)
+                searched += 1
+
     case.run()
     case.check_truth()
     masks = [header.mask for header in case.headers]
-    require(masks[:8] == [1 << ref for ref, _, _, _ in blocks] and masks[8:] == [0xF] * 4, "unexpected masks")
+    require(masks[:8] == [1 << ref for ref, _, _, _ in blocks] and masks[8:12] == [0xF] * 4, "unexpected masks")
     report(case, "blocks 0 to 7 use one reference each, 2:1 and 1:1 in turn, blocks 8 to 11 use four")
+
+    # Show moves in all eight directions, at the window size and past it, and one that moves nothing
+    directions = {(np.sign(step_col), np.sign(step_row)) for step_col, step_row in moves}
+    require(len(directions) == 9, "the window moves miss a direction")
+    require({(7, 0), (-7, 0), (0, 63), (0, -63), (8, 0), (-8, 0), (0, 64), (0, -64)} <= set(moves),
+            "the window moves miss a size limit")
+    report(case, f"{len(moves)} window moves in every direction, {searched} blocks searched after them")
     return case
 
 
@@ -587,6 +709,13 @@ def resets():
     for ref, mask, cx2, cy2 in ((0, 0xF, 2 * 5, 2 * -2), (1, 0xF, 2 * -3, 2 * 1), (2, 0b0110, 2 * 6 + 1, 2 * -1),
                                 (3, 0xF, 2 * -8, 2 * 3), (0, 0b1001, 2 * 12, 2 * -1 - 1)):
         case.motion(mask, 10, 4, ref, cx2, cy2)
+
+    # Move every window two blocks right and one down, so that the resets can meet partial refills
+    for ref, scale_x, scale_y, fset in ((0, SCALE_ONE, SCALE_ONE, SET_NORMAL), (1, SCALE_TWO, SCALE_TWO, SET_2X),
+                                        (2, SCALE_HALF, SCALE_HALF, SET_NORMAL), (3, SCALE_ONE, SCALE_TWO, SET_NORMAL)):
+        case.place(ref, 12, 5, scale_x, scale_y, fset=fset)
+    case.motion(0xF, 12, 5, 1, 2 * 4, 2 * -1)
+    case.motion(0xF, 12, 5, 3, 2 * -2 + 1, 2 * 2)
     case.segment_end()
 
     # Run a second segment that configures every reference again
@@ -598,11 +727,28 @@ def resets():
                                 (0, 0xF, 2 * 2 + 1, 2 * 0), (1, 0b0011, 2 * 14, 2 * -4)):
         case.motion(mask, 20, 7, ref, cx2, cy2)
 
+    # Move every window one block down and left
+    for ref, scale, fset in ((0, SCALE_1_5, SET_1_5X), (1, SCALE_ONE, SET_NORMAL), (2, SCALE_TWO, SET_2X),
+                             (3, SCALE_HALF, SET_NORMAL)):
+        case.place(ref, 19, 8, scale, fset=fset)
+    case.motion(0xF, 19, 8, 0, 2 * 6, 2 * 1)
+    case.motion(0xF, 19, 8, 2, 2 * -9, 2 * -2 - 1)
+
     case.run()
     case.check_truth()
     require(case.results.count(model.SEGMENT_MARK) == 1, "one segment mark expected")
     require(all(trace.result.none == 0 for trace in case.traces), "no result may be none")
-    report(case, "blocks 0 to 4 before the segment end, blocks 5 to 9 after it")
+
+    # Show that every move between blocks is a partial one
+    for number in (5, 12):
+        for ref in range(4):
+            old = case.configs_at(number - 1, ref)
+            new = case.configs_at(number, ref)
+            require((new.scale_x, new.scale_y, new.fset) == (old.scale_x, old.scale_y, old.fset)
+                    and (new.org_col, new.org_row) != (old.org_col, old.org_row)
+                    and abs(new.org_col - old.org_col) < 8 and abs(new.org_row - old.org_row) < 64,
+                    f"reference {ref} must move its window partly before block {number}")
+    report(case, "blocks 0 to 6 before the segment end, blocks 7 to 13 after it, with partial moves before blocks 5 and 12")
     return case
 
 

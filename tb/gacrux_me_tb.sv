@@ -136,8 +136,9 @@ module gacrux_me_tb;
   bit at_segment_end = 1'b0;
 
   // Configured windows of each reference, the latest first, and some from before the last core reset
-  int unsigned window_column [4][3];
-  int unsigned window_row [4][3];
+  localparam int WINDOW_HISTORY = 4;
+  int unsigned window_column [4][WINDOW_HISTORY];
+  int unsigned window_row [4][WINDOW_HISTORY];
   int window_count [4] = '{0, 0, 0, 0};
   int unsigned old_column [4][8];
   int unsigned old_row [4][8];
@@ -163,6 +164,42 @@ module gacrux_me_tb;
   logic [23:0] held_address = '0;
   bit word_presented = 1'b0;
   bit unsolicited = 1'b0;
+  longint last_word_cycle = -1000;
+
+  // Window moves that the refill owes, from the configurations taken since the last core reset
+  typedef struct packed {
+    logic whole;
+    logic [1:0] reference;
+    logic [8:0] old_column;
+    logic [12:0] old_row;
+    logic [8:0] new_column;
+    logic [12:0] new_row;
+  } move_t;
+
+  localparam int WINDOW_WORDS = 512;
+  // A word returned this many fclk cycles before a fabric reset may still be in the data FIFO, where the reset drops it
+  localparam int RECENT_WORD_CYCLES = 24;
+
+  bit configured [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [15:0] last_scale_x [4];
+  logic [15:0] last_scale_y [4];
+  logic [1:0] last_filter [4];
+  logic [8:0] last_column [4];
+  logic [12:0] last_row [4];
+  move_t moves_due [4][$];
+  // Slot 0 follows the running move, slot 1 the move that the last core reset cut off
+  localparam int RUNNING = 0;
+  localparam int INTERRUPTED = 1;
+  move_t followed [2];
+  bit following [2] = '{1'b0, 1'b0};
+  int followed_position [2] = '{0, 0};
+  bit may_be_whole [2] = '{1'b0, 1'b0};
+  bit head_may_be_whole [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit restart_optional = 1'b0;
+  int moves_queued = 0;
+  int moves_started = 0;
+  int moves_restarted = 0;
+  int requests_checked = 0;
 
   // Result checker
   int expect_index = 0;
@@ -542,10 +579,10 @@ module gacrux_me_tb;
 
   // Input stream
   task automatic note_configuration(input int reference, input int unsigned column, input int unsigned row);
-    window_column[reference][2] = window_column[reference][1];
-    window_row[reference][2] = window_row[reference][1];
-    window_column[reference][1] = window_column[reference][0];
-    window_row[reference][1] = window_row[reference][0];
+    for (int k = WINDOW_HISTORY - 1; k > 0; k--) begin
+      window_column[reference][k] = window_column[reference][k - 1];
+      window_row[reference][k] = window_row[reference][k - 1];
+    end
     window_column[reference][0] = column;
     window_row[reference][0] = row;
     window_count[reference]++;
@@ -553,7 +590,7 @@ module gacrux_me_tb;
 
   task automatic retire_configurations();
     for (int r = 0; r < 4; r++) begin
-      for (int k = 0; k < 3 && k < window_count[r]; k++) begin
+      for (int k = 0; k < WINDOW_HISTORY && k < window_count[r]; k++) begin
         old_column[r][old_count[r] % 8] = window_column[r][k];
         old_row[r][old_count[r] % 8] = window_row[r][k];
         old_count[r]++;
@@ -569,6 +606,7 @@ module gacrux_me_tb;
       rows_left--;
     end else if (beat[127:124] == 4'h1) begin
       note_configuration(int'(beat[121:120]), beat[72:64], beat[60:48]);
+      note_move(beat);
     end else if (beat[127:124] == 4'h2) begin
       rows_left = 16;
       results_owed += $countones(beat[115:112]);
@@ -670,6 +708,235 @@ module gacrux_me_tb;
     end
   end
 
+  // Refill order
+  function automatic bit move_covers(input move_t move, input int position);
+    int unsigned row;
+    int unsigned word;
+    if (move.whole) return 1'b1;
+    row = move.new_row + position / 8;
+    word = move.new_column + position % 8;
+    return !(word >= move.old_column && word <= move.old_column + 7 && row >= move.old_row && row <= move.old_row + 63);
+  endfunction
+
+  function automatic int next_position(input move_t move, input int position);
+    int next;
+    next = position;
+    while (next < WINDOW_WORDS && !move_covers(move, next)) next++;
+    return next;
+  endfunction
+
+  function automatic logic [23:0] move_address(input move_t move, input int position);
+    logic [12:0] row;
+    logic [8:0] word;
+    row = move.new_row + 13'(position / 8);
+    word = move.new_column + 9'(position % 8);
+    return {move.reference, row, word};
+  endfunction
+
+  function automatic move_t whole_move(input move_t move);
+    move_t copy;
+    copy = move;
+    copy.whole = 1'b1;
+    return copy;
+  endfunction
+
+  function automatic bit move_open(input move_t move, input int position, input bit either);
+    if (next_position(move, position) < WINDOW_WORDS) return 1'b1;
+    return either && next_position(whole_move(move), position) < WINDOW_WORDS;
+  endfunction
+
+  function automatic int words_left(input move_t move, input int position);
+    int count;
+    count = 0;
+    for (int i = position; i < WINDOW_WORDS; i++) count += move_covers(move, i);
+    return count;
+  endfunction
+
+  function automatic string move_text(input move_t move);
+    if (move.whole)
+      return $sformatf("whole window of reference %0d at row %0d word %0d", move.reference, move.new_row, move.new_column);
+    return $sformatf("move of reference %0d from row %0d word %0d to row %0d word %0d", move.reference, move.old_row,
+                     move.old_column, move.new_row, move.new_column);
+  endfunction
+
+  function automatic string address_text(input logic [23:0] address);
+    return $sformatf("%06h (reference %0d row %0d word %0d)", address, address[23:22], address[21:9], address[8:0]);
+  endfunction
+
+  // Queue the move that a configuration starts when it becomes active. The filter set is compared as sent, and no
+  // case changes it between 0 and 3 alone.
+  task automatic note_move(input logic [127:0] beat);
+    int reference;
+    move_t move;
+    reference = int'(beat[121:120]);
+    move.reference = beat[121:120];
+    move.old_column = last_column[reference];
+    move.old_row = last_row[reference];
+    move.new_column = beat[72:64];
+    move.new_row = beat[60:48];
+    move.whole = !configured[reference] || beat[111:96] != last_scale_x[reference] || beat[95:80] != last_scale_y[reference] ||
+                 beat[41:40] != last_filter[reference] || beat[32];
+    if (move.whole || move.new_column != move.old_column || move.new_row != move.old_row) begin
+      moves_due[reference].push_back(move);
+      moves_queued++;
+    end
+    configured[reference] = 1'b1;
+    last_scale_x[reference] = beat[111:96];
+    last_scale_y[reference] = beat[95:80];
+    last_filter[reference] = beat[41:40];
+    last_column[reference] = beat[72:64];
+    last_row[reference] = beat[60:48];
+  endtask
+
+  // Match a request with the next word of a followed move. A move that may have been restarted by a fabric reset
+  // turns into its whole window at the first request that only the whole window explains.
+  function automatic bit follow_move(input int slot, input logic [23:0] address);
+    int next;
+    next = next_position(followed[slot], followed_position[slot]);
+    if (next < WINDOW_WORDS && address == move_address(followed[slot], next)) begin
+      followed_position[slot] = next + 1;
+      return 1'b1;
+    end
+    if (may_be_whole[slot] && !followed[slot].whole) begin
+      next = next_position(whole_move(followed[slot]), followed_position[slot]);
+      if (next < WINDOW_WORDS && address == move_address(followed[slot], next)) begin
+        followed[slot].whole = 1'b1;
+        followed_position[slot] = next + 1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit slot_open(input int slot);
+    return following[slot] && move_open(followed[slot], followed_position[slot], may_be_whole[slot]);
+  endfunction
+
+  task automatic start_move(input move_t move, input int first, input bit either);
+    void'(moves_due[move.reference].pop_front());
+    followed[RUNNING] = move;
+    followed_position[RUNNING] = first;
+    may_be_whole[RUNNING] = either;
+    following[RUNNING] = 1'b1;
+    head_may_be_whole = '{1'b0, 1'b0, 1'b0, 1'b0};
+    restart_optional = 1'b0;
+    moves_started++;
+  endtask
+
+  task automatic check_refill_order(input logic [23:0] address, input bit stale);
+    bit matched;
+    int reference;
+    int first;
+    move_t move;
+    requests_checked++;
+    reference = int'(address[23:22]);
+
+    // Continue the move that a core reset cut off, with the requests that were already on their way
+    if (stale) begin
+      matched = following[INTERRUPTED] && follow_move(INTERRUPTED, address);
+      if (!matched) flag_error($sformatf("refill request %s after the core reset does not continue the move it cut off",
+                                         address_text(address)));
+      return;
+    end
+
+    // Continue the running move, which no other request may interrupt
+    if (following[RUNNING]) begin
+      if (follow_move(RUNNING, address)) return;
+      first = next_position(followed[RUNNING], followed_position[RUNNING]);
+      if (first < WINDOW_WORDS) begin
+        flag_error($sformatf("refill request %s where %s is due next, in the %s", address_text(address),
+                             address_text(move_address(followed[RUNNING], first)), move_text(followed[RUNNING])));
+        followed_position[RUNNING] = first + 1;
+        return;
+      end
+    end
+
+    // Start the next move of the reference, which after a fabric reset may ask for its whole window
+    if (moves_due[reference].size() > 0) begin
+      move = moves_due[reference][0];
+      first = next_position(move, 0);
+      if (address == move_address(move, first)) begin
+        start_move(move, first + 1, head_may_be_whole[reference] && !move.whole);
+        return;
+      end
+      if (head_may_be_whole[reference] && address == move_address(move, 0)) begin
+        start_move(whole_move(move), 1, 1'b0);
+        return;
+      end
+    end
+
+    // Repeat a move that ended just before a fabric reset
+    if (restart_optional && followed[RUNNING].reference == 2'(reference) && address == move_address(followed[RUNNING], 0)) begin
+      followed[RUNNING].whole = 1'b1;
+      followed_position[RUNNING] = 1;
+      may_be_whole[RUNNING] = 1'b0;
+      restart_optional = 1'b0;
+      moves_restarted++;
+      return;
+    end
+
+    if (moves_due[reference].size() == 0)
+      flag_error($sformatf("refill request %s, but reference %0d owes no window move", address_text(address), reference));
+    else
+      flag_error($sformatf("refill request %s, but the %s begins with %s", address_text(address), move_text(move),
+                           address_text(move_address(move, next_position(move, 0)))));
+  endtask
+
+  // Restart the running move as its whole window when a fabric reset finds it incomplete. A move that has not sent a
+  // request yet may already have started inside the engine, so the first move of each reference may also come whole.
+  task automatic note_fabric_reset();
+    int outstanding;
+    outstanding = fabric_address.size() - stale_count;
+    following[INTERRUPTED] = 1'b0;
+    restart_optional = 1'b0;
+    for (int r = 0; r < 4; r++) head_may_be_whole[r] = moves_due[r].size() > 0;
+    if (!following[RUNNING]) return;
+    if (next_position(followed[RUNNING], followed_position[RUNNING]) < WINDOW_WORDS || outstanding > 0) begin
+      $display("%0.3f ns: fabric reset with %0d words of the %s unrequested and %0d outstanding, so it restarts whole",
+               $realtime, words_left(followed[RUNNING], followed_position[RUNNING]), move_text(followed[RUNNING]), outstanding);
+      followed[RUNNING].whole = 1'b1;
+      followed_position[RUNNING] = 0;
+      may_be_whole[RUNNING] = 1'b0;
+      head_may_be_whole = '{1'b0, 1'b0, 1'b0, 1'b0};
+      moves_restarted++;
+    end else if (slot_open(RUNNING) || fabric_cycles - last_word_cycle <= RECENT_WORD_CYCLES) begin
+      restart_optional = 1'b1;
+    end
+  endtask
+
+  // Forget every window on a core reset, keeping the running move for the requests already on their way
+  task automatic note_core_reset();
+    following[INTERRUPTED] = slot_open(RUNNING);
+    followed[INTERRUPTED] = followed[RUNNING];
+    followed_position[INTERRUPTED] = followed_position[RUNNING];
+    may_be_whole[INTERRUPTED] = may_be_whole[RUNNING];
+    following[RUNNING] = 1'b0;
+    head_may_be_whole = '{1'b0, 1'b0, 1'b0, 1'b0};
+    restart_optional = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      moves_due[r].delete();
+      configured[r] = 1'b0;
+    end
+  endtask
+
+  function automatic int refill_words_owed();
+    int owed;
+    owed = 0;
+    if (following[RUNNING]) owed += words_left(followed[RUNNING], followed_position[RUNNING]);
+    for (int r = 0; r < 4; r++) begin
+      foreach (moves_due[r][i]) owed += words_left(moves_due[r][i], 0);
+    end
+    return owed;
+  endfunction
+
+  function automatic bit refill_due();
+    if (following[RUNNING] && next_position(followed[RUNNING], followed_position[RUNNING]) < WINDOW_WORDS) return 1'b1;
+    for (int r = 0; r < 4; r++) begin
+      if (moves_due[r].size() > 0) return 1'b1;
+    end
+    return fabric_address.size() > 0;
+  endfunction
+
   // Refill fabric
   function automatic bit inside_window(input logic [23:0] address, input bit any_generation);
     int unsigned reference;
@@ -678,9 +945,9 @@ module gacrux_me_tb;
     reference = address[23:22];
     row = address[21:9];
     word = address[8:0];
-    // A configuration can wait in the input register behind a full pending copy, so the active window may be
-    // the third latest
-    for (int k = 0; k < 3 && k < window_count[reference]; k++) begin
+    // Two configurations of one reference can wait in the input register behind its full pending copy, so the
+    // active window may be the fourth latest
+    for (int k = 0; k < WINDOW_HISTORY && k < window_count[reference]; k++) begin
       if (word >= window_column[reference][k] && word <= window_column[reference][k] + 7 &&
           row >= window_row[reference][k] && row <= window_row[reference][k] + 63) return 1'b1;
     end
@@ -719,6 +986,7 @@ module gacrux_me_tb;
                              address, address[23:22], address[21:9], address[8:0]));
     end
 
+    check_refill_order(address, stale);
     fabric_address.push_back(address);
     fabric_due.push_back(fabric_cycles + longint'(pick(FABRIC_STREAM, latency_min, latency_max)));
     fabric_stale.push_back(stale);
@@ -739,6 +1007,7 @@ module gacrux_me_tb;
       // Drop every outstanding request on the fabric's own reset
       if (fabric_resets != fabric_fabric_resets) begin
         fabric_fabric_resets = fabric_resets;
+        note_fabric_reset();
         fabric_address.delete();
         fabric_due.delete();
         fabric_stale.delete();
@@ -750,6 +1019,7 @@ module gacrux_me_tb;
       // Mark what the core reset leaves behind
       if (core_resets != fabric_core_resets) begin
         fabric_core_resets = core_resets;
+        note_core_reset();
         for (int i = 0; i < fabric_stale.size(); i++) fabric_stale[i] = 1'b1;
         stale_count = fabric_stale.size();
         request_lock = 1'b1;
@@ -771,6 +1041,7 @@ module gacrux_me_tb;
         end else begin
           fresh_words++;
           fresh_word_ps = now_ps();
+          last_word_cycle = fabric_cycles;
         end
         words_returned++;
         void'(fabric_address.pop_front());
@@ -906,6 +1177,14 @@ module gacrux_me_tb;
     while (results_after[expect_index] > 0) @(posedge clk);
     for (int i = 0; i < 5000 && segment_received < results_owed; i++) @(posedge clk);
     wait_core_cycles(300);
+
+    // Wait for the refill of every window configured, then check that none of its words was left out
+    for (int i = 0; i < 5000 && refill_due(); i++) @(posedge clk);
+    if (refill_due())
+      flag_error($sformatf("the refill still owes %0d requests of the configured windows, with %0d words outstanding",
+                           refill_words_owed(), fabric_address.size()));
+    $display("refill order: %0d moves queued, %0d started, %0d restarted by a fabric reset, %0d requests checked",
+             moves_queued, moves_started, moves_restarted, requests_checked);
     if (segment_received != results_owed)
       flag_error($sformatf("the stimulus asks for %0d results since the last restart, and %0d arrived", results_owed,
                            segment_received));
