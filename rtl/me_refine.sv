@@ -1083,15 +1083,18 @@ module me_refine (
     assign vtap = taps[63 - 8*op_tap -: 8];
 
     // Feed samples and taps, or a row of horizontal results and one tap
+    logic feed_h;
+    logic feed_0;
+    logic feed_1;
+
+    assign feed_h = (op_mode == OP_H);
+    assign feed_0 = ~feed_h & ~op_gs;
+    assign feed_1 = ~feed_h & op_gs;
+
     always_comb begin
       for (int k = 0; k < 8; k++) begin
-        if (op_mode == OP_H) begin
-          mcand[16*k +: 16] = {8'd0, wide[8*k +: 8]};
-          coef[8*k +: 8] = taps[63 - 8*k -: 8];
-        end else begin
-          mcand[16*k +: 16] = hrow[op_gs][k];
-          coef[8*k +: 8] = vtap;
-        end
+        mcand[16*k +: 16] = ({16{feed_h}} & {8'd0, wide[8*k +: 8]}) | ({16{feed_0}} & hrow[0][k]) | ({16{feed_1}} & hrow[1][k]);
+        coef[8*k +: 8] = feed_h ? taps[63 - 8*k -: 8] : vtap;
       end
     end
 
