@@ -76,20 +76,21 @@ check-floorplan:
 	grep -q '^check_floorplan: pass' $(REPORTS)/check_floorplan.log
 
 # Placed timing, congestion and layout picture
+REPORT_ODB ?= $(RESULTS)/3_place.odb
+
 place-report:
 	mkdir -p $(REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report \
-		GACRUX_ODB=$(RESULTS)/3_place.odb GACRUX_CONGESTION_REPORT=$(REPORTS)/place_congestion.rpt \
+		GACRUX_ODB=$(REPORT_ODB) GACRUX_CONGESTION_REPORT=$(REPORTS)/place_congestion.rpt \
 		> $(REPORTS)/place_report.log 2>&1
 	grep -E '^place_report:|GRT-0096|Total.*Overflow|^M[0-9] ' $(REPORTS)/place_report.log || true
 
-PICTURE_ODB ?= $(RESULTS)/3_place.odb
 PICTURE ?= $(FLOW_WORK)/$(FLOW_VARIANT)_place.png
 
 picture:
 	mkdir -p $(REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/layout_dump.tcl RUN_LOG_NAME_STEM=layout_dump \
-		GACRUX_ODB=$(PICTURE_ODB) GACRUX_BOXES=$(REPORTS)/layout_boxes.txt > $(REPORTS)/layout_dump.log 2>&1
+		GACRUX_ODB=$(REPORT_ODB) GACRUX_BOXES=$(REPORTS)/layout_boxes.txt > $(REPORTS)/layout_dump.log 2>&1
 	$(PYTHON_EXE) $(ROOT)/flow/layout_picture.py $(REPORTS)/layout_boxes.txt $(PICTURE)
 
 clean-flow:

@@ -11,27 +11,6 @@ proc verdict {name problems} {
     }
 }
 
-# Master that drives a clock net, looking through buffers
-proc clock_source {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set master [[$driver getInst] getMaster]
-        if {![regexp {^(BUF|CKBUF|HB)} [$master getName]]} {
-            return [$master getName]
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return ""
-}
-
 # Load the placed database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -52,29 +31,23 @@ verdict "$mode constraints read cleanly" $warnings
 
 # Find unconstrained endpoints
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1 by case
-# analysis, as the shift mode holds scan_en, so registers behind such a gate
-# are listed here although sign-off times them. Only those are set aside in
-# the shift mode, and counted.
+# analysis, so in the shift mode every register behind a gate, and each path
+# from one, would read as unconstrained although sign-off times them. The
+# check therefore runs with scan_en free in that mode, and the gates' own SE
+# pins, which the mode holds constant, are not counted.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
 tee -variable log -quiet {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
 set problems {}
-set gated 0
 foreach line [split [string trim $log] "\n"] {
     set line [string trim $line]
-    if {$line eq "" || [string match "Warning: There are *" $line]} continue
-    set name [string range $line 0 [expr {[string last / $line] - 1}]]
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    set driver ""
-    if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
-        set driver [clock_source [[$inst findITerm CLK] getNet]]
+    if {$line eq "" || [string match "Warning: There*" $line]} continue
+    if {$mode eq "shift" && [regexp {^(.*)/SE$} $line -> name]} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} continue
     }
-    if {$mode eq "shift" && [string match ICG* $driver]} {
-        incr gated
-    } else {
-        lappend problems $line
-    }
-}
-if {$gated} {
-    puts "ci_checks: $gated endpoints behind clock gates held open by case analysis"
+    lappend problems $line
 }
 verdict "$mode check_setup" $problems
 

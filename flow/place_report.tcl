@@ -27,6 +27,8 @@ report_checks -path_delay max -corner slow -group_path_count 3 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 1
 
 # Global route for congestion
+# A few congestion iterations are enough to locate the hot spots, and the
+# full 50 take far longer than the placement itself.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -allow_congestion -congestion_report_file $::env(GACRUX_CONGESTION_REPORT) -verbose
+global_route -allow_congestion -congestion_iterations 3 -congestion_report_file $::env(GACRUX_CONGESTION_REPORT) -verbose

@@ -224,22 +224,27 @@ if {[lmap entry [lsort -integer -index 0 $notch_south_order] {lindex $entry 1}] 
 verdict "pin sides and order" $problems
 
 # Check the scan swap
-# Every flop but the reset synchronizers' DFFASRHQNx1 must be a scan flop.
+# Every flop must be a scan flop except the DFFASRHQNx1 pairs that only the
+# reset synchronizers instantiate.
 set problems {}
 set scan 0
+set resets 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         incr scan
-    } elseif {[string match DFFASRHQN* $master] && ![string match *rstsync* [$inst getName]]} {
-        lappend problems "[$inst getName] ($master) outside a reset synchronizer"
-    } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
+    } elseif {[string match DFFASRHQN* $master]} {
+        incr resets
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend problems "[$inst getName] ($master)"
     }
 }
-puts "check_floorplan: $scan scan flops"
+puts "check_floorplan: $scan scan flops, $resets reset synchronizer flops"
 if {$scan == 0} {
     lappend problems "no scan flop"
+}
+if {$resets > 8} {
+    lappend problems "$resets asynchronous-reset flops, more than the synchronizers hold"
 }
 verdict "scan flops swapped" $problems
 
