@@ -61,10 +61,23 @@ set_output_delay {*}$fabric_arrival -max 560 [get_ports {rf_req_addr[*] rf_req_v
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {rf_req_addr[*] rf_req_valid rf_data_ready}]
 
 # Scan ports
-# The chains shift only in the shift mode, whose constraints time these ports;
-# in functional operation scan_in is never selected and scan_out carries no data.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains shift only in the shift mode. In functional operation the pins
+# keep the shift mode's share of the period (40%) on their own chain's clock,
+# so every port stays timed without an exception.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_arrival -max 377 [get_ports $core_scan_in]
+set_input_delay {*}$core_arrival -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_arrival -max 377 [get_ports $core_scan_out]
+set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric_arrival -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric_arrival -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[15]}]
 
 # Asynchronous resets
 # Each reset input enters me_rstsync in its own domain and me_sync in the other.
