@@ -283,6 +283,23 @@ def workload():
     return case
 
 
+def winner_block(case, ref, bx, by, index):
+    """Add a block whose refinement keeps one neighbour ahead of every other candidate."""
+    offset_x, offset_y = model.NEIGHBOURS[index]
+    for dx, dy in ((5, 1), (-7, -2), (10, 0), (-3, 2), (2, -1), (-11, 1), (8, -3), (-1, 0), (12, 2), (-5, -1), (0, 1),
+                   (7, -2), (-9, 0), (3, 2), (-13, -1), (13, 0)):
+        cx2 = 2 * dx + offset_x
+        cy2 = 2 * dy + offset_y
+        samples = case.noisy(case.shifted(ref, bx, by, cx2, cy2), 1)
+        trace = case.probe(1 << ref, bx, by, samples)[0]
+        if trace.search is None or (trace.search.dx, trace.search.dy) != (dx, dy):
+            continue
+        costs = [cost for cost in trace.costs if cost is not None]
+        if trace.costs[index] == min(costs) and costs.count(min(costs)) == 1:
+            return case.block(1 << ref, bx, by, samples, f"reference {ref} moved ({cx2 / 2:g}, {cy2 / 2:g})")
+    raise CheckError(f"neighbour {index} never wins at block ({bx}, {by})")
+
+
 def ratios():
     case = Case("ratios", 0x2B00, seed=23)
 
@@ -329,12 +346,38 @@ def ratios():
     extremes.append(case.block(0xF, 7, 13, checker, "checkerboard"))
     extremes.append(case.block(0xF, 7, 13, 255 - case.moved(0, 7, 13, 2 * 5, 2 * -2), "reference 0 inverted"))
 
+    # Use scale factors that are no multiple of 1/16, so that every phase occurs, with each neighbour winning and with
+    # candidates tied across rows
+    irregular = []
+    for ref, bx, by, scale_x, scale_y, fset in ((0, 13, 9, 20011, 12979, SET_1_5X), (2, 15, 8, 27001, 18917, SET_2X),
+                                                 (3, 22, 6, 12011, 21001, SET_NORMAL)):
+        case.place(ref, bx, by, scale_x, scale_y, fset=fset)
+        for index in range(1, 5):
+            irregular.append((winner_block(case, ref, bx, by, index), ref, index))
+        pairs = [((dx, dy), (dx + 1, dy + 1)) for dx in (-12, -14, 3, -10, 9, -6) for dy in (-2, 0, 1, -3)]
+        for _ in range(2):
+            samples, early, late = integer_tie(case, ref, bx, by, pairs)
+            case.block(1 << ref, bx, by, samples, f"tie of {early} and {late} across rows")
+            pairs.remove((early, late))
+
     case.run()
     case.check_truth()
     for number, header in enumerate(case.headers):
         for config in case.configs_seen[number]:
             require(config.scale_x != SCALE_TWO or config.org_col == 2 * header.bx - 3,
                     f"block {number} has a 2:1 origin off the rule")
+
+    # Show every phase and each neighbour winning at the irregular scales
+    for number, ref, index in irregular:
+        trace = case.trace(number, ref)
+        offset_x, offset_y = model.NEIGHBOURS[index]
+        require((trace.result.mv_x - 16 * trace.search.dx, trace.result.mv_y - 16 * trace.search.dy)
+                == (8 * offset_x, 8 * offset_y), f"block {number} must keep neighbour {index}")
+    phases = {model.sample_phase(2 * (16 * case.headers[number].bx + j) + 2 * case.trace(number, ref).search.dx - 1,
+                                 case.configs_at(number, ref).scale_x)
+              for number, ref, _ in irregular for j in range(0, 16, 2)}
+    require(len(phases) == 16, "the left neighbours miss a phase")
+    report(case, f"blocks {irregular[0][0]} to {irregular[-1][0] + 2} at irregular scales, left neighbour phases all 16")
 
     # Show an odd best row at vertical ratios 1/2, 1 and 2
     for scale in (SCALE_HALF, SCALE_ONE, SCALE_TWO):
@@ -479,25 +522,28 @@ def refinement_tie(case, ref, bx, by, first, second):
     raise CheckError("no refinement tie found")
 
 
-# Half-sample neighbours and the window edge that each one can touch
-EDGE_SIDES = {"left": (1, 0, 2), "right": (2, 1, 3), "top": (3, 0, 0), "bottom": (4, 1, 1)}
+# Window sides as (far side, index of the footprint bound)
+EDGE_SIDES = {"left": (0, 2), "right": (1, 3), "top": (0, 0), "bottom": (1, 1)}
+NEIGHBOUR_NAMES = ("centre", "left", "right", "up", "down")
 
 
-def edge_block(case, ref, bx, by, scale, fset, side):
-    """Place a window so that a winning neighbour's footprint ends exactly on one of its edges."""
-    index, far, bound = EDGE_SIDES[side]
+def edge_block(case, ref, bx, by, scale, fset, index, side):
+    """Place a window side on a winning neighbour's footprint, or as near as the centre allows."""
+    far, bound = EDGE_SIDES[side]
     offset_x, offset_y = model.NEIGHBOURS[index]
     x0 = 16 * bx
     y0 = 16 * by
     org_col, org_row = window_origin(bx, by, scale, scale)
-    horizontal = side in ("left", "right")
-    for dx, dy in ((9, 1), (-7, -2), (4, 2), (-12, 0), (12, -1), (-3, 1), (6, -3), (-10, 2), (2, 0), (-5, -1)):
+    anywhere = model.Config(ref, scale, scale, 0, 0)
+    for dx, dy in ((9, 1), (-7, -2), (4, 2), (-12, 0), (12, -1), (-3, 1), (6, -3), (-10, 2), (2, 0), (-5, -1),
+                   (7, 0), (-8, 1), (11, 2), (-1, -1), (5, 1), (-14, 0), (1, 2), (-6, -3), (10, 0), (3, -1)):
         cx2 = 2 * dx + offset_x
         cy2 = 2 * dy + offset_y
-        edge = model.footprint(model.Config(ref, scale, scale, 0, 0), x0, y0, cx2, cy2)[bound]
+        bounds = (model.footprint(anywhere, x0, y0, cx2, cy2)[bound], model.footprint(anywhere, x0, y0, 2 * dx, 2 * dy)[bound])
+        edge = max(bounds) if far else min(bounds)
 
-        # Put the window edge on the footprint edge
-        if horizontal:
+        # Put the window side on the outer of the two footprints
+        if bound >= 2:
             if (edge + far) % 16:
                 continue
             column = (edge + 1) // 16 - 8 if far else edge // 16
@@ -511,7 +557,7 @@ def edge_block(case, ref, bx, by, scale, fset, side):
         if not (model.inside(config, x0, y0, cx2, cy2) and model.inside(config, x0, y0, 2 * dx, 2 * dy)):
             continue
 
-        # Keep the block only when the model refines to the neighbour at the edge, ahead of every other candidate
+        # Keep the block only when the model refines to that neighbour, ahead of every other candidate
         case.configs[ref] = config
         for _ in range(4):
             samples = case.noisy(case.shifted(ref, bx, by, cx2, cy2), 1)
@@ -520,10 +566,10 @@ def edge_block(case, ref, bx, by, scale, fset, side):
             if ((trace.search.dx, trace.search.dy) == (dx, dy) and trace.costs[index] == min(costs)
                     and costs.count(min(costs)) == 1):
                 case.configure(ref, scale, scale, column, row, fset)
-                number = case.block(1 << ref, bx, by, samples,
-                                    f"reference {ref} moved ({cx2 / 2:g}, {cy2 / 2:g}), {side} neighbour on the window edge")
-                return number, (dx, dy, index, bound, far)
-    raise CheckError(f"no {side} neighbour on the window edge at scale {scale}")
+                text = f"{NEIGHBOUR_NAMES[index]} neighbour at the {side} side of the window"
+                number = case.block(1 << ref, bx, by, samples, f"reference {ref} moved ({cx2 / 2:g}, {cy2 / 2:g}), {text}")
+                return number, (dx, dy, index, side)
+    return None
 
 
 def edges():
@@ -563,6 +609,13 @@ def edges():
     for pairs, where in ((in_pass, "in one pass"), (across_passes, "across passes"), (across_rows, "across rows")):
         samples, early, late = integer_tie(case, 0, 30, 12, pairs)
         ties.append(case.block(0b0001, 30, 12, samples, f"tie of {early} and {late} {where}"))
+
+    # Tie each SAD column with the next one a row down, so that a change to either cost moves the result. Beside each
+    # other on one row, both candidates would refine to the same half sample between them.
+    for column in range(15):
+        pairs = [((dx, dy), (dx + 1, dy + 1)) for dx in (column, column - 16) for dy in (-1, 1, 0, -3, 2, -2, -4)]
+        samples, early, late = integer_tie(case, 0, 30, 12, pairs)
+        ties.append(case.block(0b0001, 30, 12, samples, f"tie of {early} and {late} in columns {column} and {column + 1}"))
     samples, position = refinement_tie(case, 0, 30, 12, 1, 2)
     refined = case.block(0b0001, 30, 12, samples, f"refinement tie of left and right at {position}")
 
@@ -575,11 +628,14 @@ def edges():
     case.place(1, 30, 12, SCALE_1_5, fset=SET_1_5X)
     case.block(0b0011, 30, 12, np.full((16, 16), 128), "flat")
 
-    # Let a neighbour on each window edge win, at 1:1 and at 2:1
+    # Let each neighbour win at each side of the window, at 1:1 and at 2:1
     edge_blocks = []
     for ref, bx, by, scale, fset in ((0, 36, 14, SCALE_ONE, SET_NORMAL), (2, 18, 9, SCALE_TWO, SET_2X)):
-        for side in EDGE_SIDES:
-            edge_blocks.append((ref, side) + edge_block(case, ref, bx, by, scale, fset, side))
+        for index in range(1, 5):
+            for side in EDGE_SIDES:
+                placed = edge_block(case, ref, bx, by, scale, fset, index, side)
+                if placed:
+                    edge_blocks.append((ref,) + placed)
 
     case.run()
     case.check_truth()
@@ -619,24 +675,34 @@ def edges():
     require(case.trace(empty, 1).result.none == 1, "block {empty} must give none")
     report(case, f"block {empty} gives none for reference 1")
 
-    # Show each winning neighbour on its window edge
-    for ref, side, number, (dx, dy, index, bound, far) in edge_blocks:
+    # Show each winning neighbour at its window side, on it wherever the centre allows and on it in its own direction
+    own = {1: "left", 2: "right", 3: "top", 4: "bottom"}
+    placed = {(case.configs_at(number, ref).scale_x, index, side) for ref, number, (_, _, index, side) in edge_blocks}
+    require(len([key for key in placed if key[0] == SCALE_ONE]) == 16, "every neighbour must meet every side at 1:1")
+    require({(SCALE_TWO, index, side) for index, side in own.items()} <= placed,
+            "every neighbour must meet its own side at 2:1")
+    for ref, number, (dx, dy, index, side) in edge_blocks:
+        far, bound = EDGE_SIDES[side]
         config = case.configs_at(number, ref)
         header = case.headers[number]
         offset_x, offset_y = model.NEIGHBOURS[index]
         cx2 = 2 * dx + offset_x
         cy2 = 2 * dy + offset_y
         found = model.footprint(config, 16 * header.bx, 16 * header.by, cx2, cy2)[bound]
+        centre = model.footprint(config, 16 * header.bx, 16 * header.by, 2 * dx, 2 * dy)[bound]
         if bound >= 2:
             edge = 16 * config.org_col + (model.WINDOW_COLUMNS - 1 if far else 0)
         else:
             edge = config.org_row + (model.WINDOW_ROWS - 1 if far else 0)
+        gap = abs(edge - found)
         trace = case.trace(number, ref)
-        require(found == edge, f"block {number} must put the {side} neighbour on the window edge")
-        require((trace.result.mv_x, trace.result.mv_y) == (8 * cx2, 8 * cy2), f"block {number} must keep the {side} neighbour")
+        name = NEIGHBOUR_NAMES[index]
+        require(edge in (found, centre) and gap <= 1, f"block {number} must put the {name} neighbour at the {side} side")
+        require(own[index] != side or gap == 0, f"block {number} must put the {name} neighbour on the {side} side")
+        require((trace.result.mv_x, trace.result.mv_y) == (8 * cx2, 8 * cy2), f"block {number} must keep the {name} neighbour")
         costs = [cost for cost in trace.costs if cost is not None]
-        require(costs.count(trace.result.cost) == 1, f"block {number} must keep the {side} neighbour alone")
-        report(case, f"block {number} keeps the {side} neighbour on the edge at scale {config.scale_x}, "
+        require(costs.count(trace.result.cost) == 1, f"block {number} must keep the {name} neighbour alone")
+        report(case, f"block {number} keeps the {name} neighbour {gap} from the {side} side at scale {config.scale_x}, "
                      f"cost {trace.result.cost} against {sorted(costs)[1]}")
     return case
 
