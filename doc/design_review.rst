@@ -10,9 +10,10 @@ carries the fix. Findings 1 to 13 come from that review. S1 to S6 come
 from a second reading of the fixed plan, and each was settled in the
 specification in the same way.
 
-The covering run is one of the testbench runs (``test=`` name), the RTL
-latency assertion, placed timing at the slow corner (SS), a sign-off check
-(``ir`` or ``slack``), or the first synthesis count.
+The covering run is one of the testbench runs, named by its plusargs as
+in the verification section of the specification, the RTL latency
+assertion, placed timing at the slow corner (SS), a sign-off check (``ir``
+or ``slack``), or the first synthesis count.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,9 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - One pending copy of the settings per reference, made active when
        earlier blocks have finished with the reference. ``in_ready`` falls
        only for a second pending configuration.
-     - ``test=workload``, ``FIGURE block_cycles`` at most 1,024
+     - ``case=workload,test=workload``. It measures 2,048 cycles at
+       ``N_COL`` = 8, which is the search time of four references, so the
+       moves cost nothing. The goal of 1,024 holds only at 16 and is open.
    * - 2
      - A configuration applied at once corrupts blocks in flight, and a
        scale change at the same origin reuses old samples
@@ -44,7 +47,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - High
      - Pending settings as in 1. A change of scale or filter set, or a new
        picture, refills the whole window.
-     - ``test=stream``
+     - ``case=stream``
    * - 3
      - A block buffer is freed before a lagging refiner has copied its
        cost samples
@@ -54,7 +57,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - High
      - A buffer is freed only when its last search has ended and the
        refiner has taken its copy.
-     - ``test=single``
+     - ``case=single``
    * - 4
      - Four lanes and a nine-row hold miss the 16-cycle result latency
      - At 1:1 the last row read leaves 24 horizontal and 32 vertical
@@ -62,8 +65,9 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
        20 cycles.
      - High
      - Transposed vertical accumulation, so the last row adds one tap. The
-       tail is 15 cycles, counted cycle by cycle.
-     - RTL latency assertion in every run, ``test=ratios``
+       tail as built is 13 cycles, and 14 at worst by analysis.
+     - RTL latency assertion (at most 15 cycles to the queue write) in
+       every run, ``case=ratios``
    * - 5
      - A SAD column does not close in one cycle
      - 96 ps clock to output, 100 ps sample spread, 220 ps absolute
@@ -79,9 +83,10 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
        three passes need two reads and a block takes 2,560 cycles, slower
        than 2,048 at 8.
      - High
-     - ``N_COL`` is 8 or 16, chosen by the first cell count. The goal is
-       1,024 cycles at 16 and 2,048 at 8.
-     - First synthesis count, ``test=workload``
+     - ``N_COL`` is 8 or 16, chosen by the first cell count. The count
+       chose 8, where a block takes 2,048 cycles. The goal of 1,024 holds
+       only at 16.
+     - First synthesis count, ``case=workload,test=workload``
    * - 7
      - A reset of one domain alone breaks both asynchronous FIFOs
      - ``rst_n`` alone with the fabric side's pointers at 13 and 4. The
@@ -93,7 +98,9 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
        sides of both FIFOs. Readers see empty and writers full during and
        just after it. The discard counter is on the fabric side, and the
        fabric drops its requests on ``frst_n``.
-     - ``test=rst_core``, ``test=rst_fab``, ``test=rst_sweep``
+     - ``case=resets,test=rst_core``, ``case=resets,test=rst_fab``,
+       ``case=resets,test=rst_both``, ``case=resets,test=sweep``,
+       ``case=resets,test=rst_core`` with ``test_mode=1``
    * - 8
      - Candidates and taps outside the window read aliased slots
      - Window at word 0 and row 64, block at x0 = 0 and y0 = 80. The
@@ -104,7 +111,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - Every candidate and neighbour is checked with its taps against the
        window, and those outside are skipped. A reference with none left
        sets the no-candidate flag. The origin rule is given per ratio.
-     - ``test=edges``
+     - ``case=edges``
    * - 9
      - After a jump the refiner can read slots that are still being
        refilled
@@ -114,14 +121,14 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - Medium
      - A search starts only when the whole window of its reference is
        complete.
-     - ``test=edges``
+     - ``case=edges``, ``case=single``
    * - 10
      - Blocks with mask 0 deadlock the stream
      - Two mask-zero blocks take both buffers, which are freed only when a
        search ends, so ``in_ready`` stays low.
      - High
      - A mask-zero block is taken and dropped with no buffer and no result.
-     - ``test=stream``
+     - ``case=stream``
    * - 11
      - Static drop over the SRAM row exceeds 3%
      - One SRAM at 5 mW is 3.6 W/mm2. Scaled from 2.7% at 1.6 W/mm2 with
@@ -144,7 +151,10 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
        finding 5 add 2,432 flops.
      - Medium
      - Refiner 13,000 and SAD array 28,500 cells, outline about 327 x 163
-       um.
+       um. The first count was far higher, 162,183 cells at ``N_COL`` = 16,
+       with the refiner at about 95,000 and the search at about 49,000.
+       ``N_COL`` is 8, and after the refiner was reduced to about 54,000
+       the design counts 128,379 cells.
      - First synthesis count
    * - S1
      - Old refill words mark a new window valid
@@ -154,7 +164,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - High
      - A configuration becomes active only when its reference has no
        refill request queued or outstanding.
-     - ``test=stream``, ``test=stalls``
+     - ``case=stream``, ``case=stream,test=stalls``
    * - S2
      - The refiner is slower than the search at 1:1 horizontal and 2:1
        vertical
@@ -164,7 +174,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - A search starts only when its result is sure of a place in the
        two-entry refine queue. The block interval is the slower of search
        and refinement.
-     - ``test=single``, ``test=ratios``
+     - ``case=single``, ``case=ratios``, ``case=ratios,test=stalls``
    * - S3
      - New settings become active while the refiner still filters the last
        row
@@ -173,7 +183,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - High
      - A block has finished with a reference only when its result is in
        the result queue. The refiner also keeps its own copy of the settings.
-     - ``test=stream``, ``test=workload``
+     - ``case=stream``, ``case=workload,test=workload``
    * - S4
      - The best integer position passes the window check with its taps
        outside
@@ -182,7 +192,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - High
      - An integer candidate takes part only if its full 8-tap footprint is
        inside, so the refinement's centre always is.
-     - ``test=edges``
+     - ``case=edges``
    * - S5
      - A reset copy that asserts asynchronously reaches running logic of the
        other domain
@@ -192,7 +202,7 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - The copy is a two-flop synchronizer of the raw reset, synchronous on
        both edges. Pointers are cleared only while it holds both sides
        blocked. The minimum reset length is 8 cycles of each clock.
-     - ``test=rst_sweep``
+     - ``case=resets,test=sweep``
    * - S6
      - A core reset withdraws a refill request that the fabric has not yet
        accepted
@@ -202,4 +212,4 @@ latency assertion, placed timing at the slow corner (SS), a sign-off check
      - The request stays in an ``fclk`` output register that the core reset
        does not clear until it is accepted, and its word is counted for
        discard.
-     - ``test=rst_core``, ``test=rst_sweep``
+     - ``case=resets,test=rst_core``, ``case=resets,test=sweep``

@@ -13,10 +13,13 @@ Ports
 =====
 
 The module header lists the ports in this order. Every input goes
-straight into a flop, except that a ready input can feed a little logic,
-and every output comes straight from a flop. The budget is the share of
-the clock period used outside the block. A ready signal carries its
-interface's budget in the other direction.
+straight into a flop, and a valid or ready input feeds only the little
+logic that enables it. Every output comes straight from a flop, except
+that the four handshake outputs (``in_ready``, ``res_valid``,
+``rf_req_valid`` and ``rf_data_ready``) pass one AND gate with the
+synchronized reset of their domain (see `Resets`_). The budget is the
+share of the clock period used outside the block. A ready signal carries
+its interface's budget in the other direction.
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +142,21 @@ interface's budget in the other direction.
    * - ``scan_in``
      - in
      - 16
-     - ``clk`` (bits 0 to 14), ``fclk`` (bit 15)
+     - ``clk`` (bits 0 to 13), ``fclk`` (bits 14 and 15)
      - North
-     - 2.0 ns in ``shift``, not timed in ``func``
+     - 2.0 ns in ``shift``, 40% of the period in ``func``
    * - ``scan_out``
      - out
      - 16
-     - ``clk`` (bits 0 to 14), ``fclk`` (bit 15)
+     - ``clk`` (bits 0 to 13), ``fclk`` (bits 14 and 15)
      - North
-     - 2.0 ns in ``shift``, not timed in ``func``
+     - 2.0 ns in ``shift``, 40% of the period in ``func``
 
-Bit *n* of ``scan_in`` and ``scan_out`` is chain *n*. The scan ports are
-not timed in ``func``, because ``scan_en`` is 0 there, so ``scan_in`` is
-never selected and ``scan_out`` carries no data. The budgets count from
+Bit *n* of ``scan_in`` and ``scan_out`` is chain *n*. In ``func``
+``scan_en`` is 0, so ``scan_in`` is never selected and ``scan_out``
+carries no data. The scan ports still keep the shift mode's 40% share of
+their chain clock's period there (377 ps on ``clk``, 500 ps on ``fclk``),
+so that every port is timed without an exception. The budgets count from
 the mean arrival of the port's clock at the block's registers.
 
 Pin order at the notch
@@ -345,14 +350,58 @@ request, in request order, and only after the request is accepted. It may
 hold ``rf_data_valid`` low, and the engine may hold ``rf_data_ready`` low.
 The engine never has more than 16 requests in flight.
 
+Requests reach ``fclk`` through a four-entry FIFO, which the engine fills
+with at most one request per ``clk`` cycle. The FIFO limits the rate to
+about 0.85 requests per ``fclk`` cycle. The 64 words of a one-word window
+step are measured at 75 ``fclk`` cycles.
+
+Window moves
+------------
+
+A configuration that becomes active starts a move of its reference's
+window. The move requests the whole window (512 words) when the reference
+was unconfigured, when ``scale_x``, ``scale_y`` or ``fset`` differ from
+the active settings (``fset`` 3 counts as 0), or when ``newpic`` is set.
+Otherwise it requests the words of the new window that the old one did
+not hold, and nothing if the origin is unchanged. The requests of a move
+go out in row-major order (rows ascending, then word columns ascending).
+Moves are served one at a time in the order they become active, so the
+requests of two moves never interleave.
+
+Requests after a reset
+----------------------
+
+A request that is on the port when ``rst_n`` falls stays there with its
+address until it is accepted. Until the ``fclk`` copy of ``rst_n``
+asserts, 2 to 3 ``fclk`` edges after ``rst_n`` falls, further requests of
+the move that the reset cut off can follow in their order. The engine
+takes and discards the words of all of them. After the reset every
+reference is unconfigured, so the next requests belong to the moves of new
+configurations.
+
+After ``frst_n`` the fabric has dropped every outstanding request. A move
+whose words have not all reached the window banks is requested again from
+its start, as the whole window at its new origin. Moves that were waiting
+are then served unchanged. The request order after a fabric reset is
+guaranteed only up to two points that depend on timing inside the engine:
+
+* The first move after the reset can come whole or as its partial move,
+  because the engine may have started it before any of its requests
+  reached the port.
+* A move whose last word was returned within 24 ``fclk`` cycles
+  before the reset may or may not be requested again as a whole window,
+  because that word may still have been in the data FIFO, which the reset
+  empties.
+
+Every other request follows the rules above exactly.
+
 Ordering
 ========
 
 Beats are processed in stream order. Results leave in block order and,
 within a block, in ascending reference order. A result with ``none`` set
-takes the same place as any other. Refill requests of one window move go
-out in row-major order (rows ascending, then word columns ascending), and
-moves are served one at a time in the order they become active.
+takes the same place as any other. Refill requests follow the order of
+`Window moves`_.
 
 Where requests meet
 ===================
@@ -438,11 +487,16 @@ Resets
 ======
 
 ``rst_n`` resets the core domain and ``frst_n`` the fabric domain. Both
-are asynchronous and active low, and both clocks run during a reset. A
-reset takes effect at the first edge of its domain's clock after it is
-asserted, and a transfer at that edge is lost with the rest of the state.
-From that edge until the reset has been released and synchronized, no
-port of that domain accepts a transfer.
+are asynchronous and active low, and both clocks must run during a reset.
+Each reset is synchronized in its own domain, where it asserts at once
+and is released 2 or 3 cycles after the input rises. A plain two-flop copy
+of each reset is taken into the other domain, where it asserts and
+releases 2 or 3 cycles of that domain's clock after the input changes. The
+handshake outputs of a domain are masked with its synchronized reset, so
+they are low from the moment its reset input falls until the release, and
+no port accepts a transfer while the logic behind it is in reset. In
+``test_mode`` the raw inputs replace the synchronized resets and the
+copies.
 
 .. list-table::
    :header-rows: 1
@@ -452,80 +506,107 @@ port of that domain accepts a transfer.
      - Core domain (``clk``)
      - Fabric domain (``fclk``)
    * - ``rst_n`` alone
-     - Drops the block buffers, the refine queue, searches, refinements
-       and the result queue. Every window becomes invalid and every
-       reference unconfigured. ``in_ready`` and ``res_valid`` are low, and
-       a result on the port is withdrawn.
-     - Keeps running. A request on the port that is not yet accepted stays
-       there with the same address until it is accepted. The fabric side
-       counts the accepted requests whose words have not returned, and
-       takes and discards exactly that many words. No new request leaves
-       until the core is out of reset and the discard is complete.
+     - Clears at the first ``clk`` edge. The block buffers, the refine
+       queue, searches, refinements and the result queue are dropped, and
+       so are the refill's moves and address tags. Every window becomes
+       invalid and every reference unconfigured. ``in_ready`` and
+       ``res_valid`` are low, and a result on the port is withdrawn.
+     - Keeps running. A request on the port stays there with its address
+       until it is accepted, and requests written before the reset can
+       follow until the copy of ``rst_n`` asserts. The fabric side counts
+       the accepted requests whose words have not returned. While the copy
+       is asserted, and afterwards until nothing is owed and no request is
+       on the port, it discards: ``rf_data_ready`` is high, every word
+       taken is dropped, and no new request is loaded.
    * - ``frst_n`` alone
-     - Keeps running. Every reference whose refill was incomplete requests
-       its whole window again, and its next search waits for it. Results
-       are the same, only later.
-     - Clears. ``rf_req_valid`` and ``rf_data_ready`` are low. The fabric
-       drops its outstanding requests.
+     - Keeps running. Words already in the data FIFO are written into the
+       banks for up to 3 cycles, until the copy of ``frst_n`` asserts. The
+       address tags are then cleared, the running move restarts as its
+       whole window, and waiting moves are kept. Results are the same, only
+       later.
+     - Clears at the first ``fclk`` edge. ``rf_req_valid``,
+       ``rf_data_ready``, the count of owed words and the discard are
+       cleared. The fabric drops its outstanding requests.
    * - Both
-     - As for ``rst_n``
-     - As for ``frst_n``, with no words to discard
+     - As for ``rst_n`` alone
+     - As for ``frst_n`` alone, with nothing to discard
 
-Either reset clears both sides of both asynchronous FIFOs. While either
-reset or its copy in the other domain is asserted, and for three cycles
-after it (synchronizer depth plus one), every FIFO reader sees it empty
-and every writer sees it full.
+Either reset clears both sides of both asynchronous FIFOs. A side is held
+blocked, with its reader seeing the FIFO empty and its writer full, while
+its own reset or the copy of the other reset is asserted, and for 3 of its
+own cycles after. A side clears its pointers at once on the copy of the
+other reset. On its own reset it clears them only when the copy of that
+reset has come back from the other domain, so that a running far side
+never sees a pointer jump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - FIFO side
+     - ``rst_n`` alone
+     - ``frst_n`` alone
+   * - Request FIFO, ``clk`` (writer)
+     - Full from the fall of ``rst_n``, cleared within about 7.5 ns
+     - Full and cleared when the copy of ``frst_n`` asserts
+   * - Request FIFO, ``fclk`` (reader)
+     - Runs until the copy of ``rst_n`` asserts, then empty and cleared
+     - Empty from the fall of ``frst_n``, cleared within about 7.8 ns
+   * - Data FIFO, ``fclk`` (writer)
+     - Runs until the copy of ``rst_n`` asserts, then full and cleared
+     - Full from the fall of ``frst_n``, cleared within about 7.8 ns
+   * - Data FIFO, ``clk`` (reader)
+     - Empty from the fall of ``rst_n``, cleared within about 7.5 ns
+     - Runs until the copy of ``frst_n`` asserts, then empty and cleared
 
 Minimum reset length
 --------------------
 
 Each reset input must stay low for at least 8 cycles of ``clk`` and 8 of
-``fclk``, whichever is longer. In ``func`` that is 8 ``fclk`` cycles
-(10 ns), and in ``shift`` 40 ns. The length is the sum of:
+``fclk``, whichever is longer. That is 10 ns in ``func`` and 40 ns in
+``shift``. The synchronizers need about 6.9 ns:
 
 .. list-table::
    :header-rows: 1
+   :widths: 76 24
 
-   * - Cycles of the other clock
-     - Reason
-   * - 3
-     - The copy in the other domain passes two synchronizer flops and can
-       miss one edge
-   * - 1
-     - One edge with the copy asserted clears that side's FIFO pointers and
-       latches the count of words to discard
-   * - 3
-     - FIFO hold of synchronizer depth plus one
-   * - 1
-     - Margin for the asynchronous edge
+   * - Path
+     - Worst time
+   * - The copy of a reset reaches the other domain and comes back, so
+       that the reset's own side can clear its pointers, up to 3 ``fclk``
+       and 3 ``clk`` cycles
+     - 6.58 ns
+   * - After ``frst_n``, the cleared ``fclk`` pointer reaches the ``clk``
+       side before that side's hold ends
+     - 6.89 ns
 
-.. note::
+First transfer after a reset
+----------------------------
 
-   These lengths are the planned ones. They are replaced by the
-   derivation from the RTL's own synchronizers and handshakes once those
-   are written.
-
-First cycle after a reset
--------------------------
+A synchronized reset is released 2 or 3 of its own cycles after its input
+rises, and the FIFO sides of that domain stay blocked for 3 cycles more.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - After
-     - An access in the first cycle sees
+     - What you see
    * - ``rst_n``
-     - ``in_ready`` low. A beat on the input is held by the host and taken
-       when ``in_ready`` rises, by the fourth ``clk`` edge after ``rst_n``
-       rises, and it is decoded as a packet's first beat. ``res_valid`` is
-       low. On the fabric side, ``rf_data_ready`` can be high for words that
-       are being discarded, and ``rf_req_valid`` shows only a request held
-       from before the reset.
+     - ``in_ready`` rises after the third or fourth ``clk`` edge after
+       ``rst_n`` rises. A beat that you hold on the input is taken at the
+       next edge and decoded as a packet's first beat. ``res_valid`` stays
+       low until a result is ready. The core side of the refill FIFOs
+       starts 5 or 6 ``clk`` cycles after ``rst_n`` rises. On the fabric
+       side, ``rf_data_ready`` stays high while words are discarded, and a
+       new request appears only after the discard, at the earliest 5 or 6
+       ``fclk`` cycles after ``rst_n`` rises.
    * - ``frst_n``
-     - ``rf_req_valid`` and ``rf_data_ready`` low until the synchronized
-       release and the FIFO hold have passed. A word on ``rf_data`` is not
-       taken then. The requests that follow are the refills of the
-       references left incomplete. The core ports are unaffected.
+     - ``rf_req_valid`` can rise 5 or 6 ``fclk`` cycles after ``frst_n``
+       rises, and ``rf_data_ready`` one cycle later. A word offered on
+       ``rf_data`` in the first cycle after the reset is not taken. The
+       requests that follow are those of `Requests after a reset`_. The
+       core ports are unaffected.
    * - Both
      - Both of the above, with no discard
 

@@ -68,7 +68,8 @@ the result.
 The wrappers ``me_sram``, ``me_icg``, ``me_sync`` and ``me_rstsync`` hold
 the SRAM macro, the clock gate, the synchronizer and the reset
 synchronizer. Every other module is plain logic. The estimates add up to
-about 55,000 cells at ``N_COL`` = 16 and 41,000 at 8.
+about 55,000 cells at ``N_COL`` = 16 and 41,000 at 8. The first synthesis
+counted far more, and ``N_COL`` is 8 (see `Choice of N_COL`_).
 
 Pipelines
 ---------
@@ -92,13 +93,40 @@ only loop in the column, so the two extra register stages cost two cycles
 of latency a pass and nothing in throughput. A pipelined comparator tree
 picks the smallest of the ``N_COL`` costs at the end of a pass.
 
+The search engine buffers one command behind the running one. Before its
+first read it multiplies the block corner by the scale factors, serially
+in 12 cycles, and then sweeps the positions of the first pass in
+ceil((``N_COL`` + 15) / 3) cycles, three positions a cycle. The first read
+is therefore issued 25 cycles after the command is accepted at
+``N_COL`` = 16, or 22 cycles at 8. A command accepted at least that long
+before the running command's last read follows that read with no idle
+cycle. The best candidate is ready 11 cycles after the last read at
+``N_COL`` = 8 (12 at 16).
+
+A pass reads every row for all of its columns, and a candidate outside the
+window is masked before the compare rather than skipped. Its reads can
+therefore land on aliased slots, but its cost never takes part, so they
+never change a result. A command for an unconfigured reference reads
+nothing and gives a no-candidate result (``dx`` = ``dy`` = 0, SAD
+``16'hFFFF``) in its place in the order. A search in which no candidate is
+inside the window gives the same result after its reads.
+
 Each refiner lane (``me_fir8``) makes eight tap products a cycle with
 radix-4 Booth recoding and sums them in a carry-save tree. In the
 horizontal pass a lane delivers one filtered sample a cycle. In the
 vertical pass the four lanes deliver 32 tap products a cycle, accumulated
 in transposed form. Each new horizontal row adds its tap to the partial
 sum of every output row that it reaches, so the last row read adds one tap
-and no output waits for eight rows.
+and no output waits for eight rows. The open output rows are held in 12
+accumulator rows, three in each lane.
+
+The refiner makes two passes over the window rows of a reference. The
+first filters the left and right neighbours together, and the second the
+centre, up and down candidates, which share their columns. A row takes one
+or two reads. When the vertical scale is below 1:1 (``scale_y`` < 16384),
+each pass is split into an upper and a lower half, because a vertical
+step below two rows would otherwise leave more than four output rows of
+one row set open at once.
 
 The carry-save trees, the comparators and the Booth recoding are the
 usual forms (Harris, Introduction to CMOS VLSI Design, Lecture 12:
@@ -144,9 +172,9 @@ inside the window when its full 8-tap footprint is::
     inside  if  col_lo >= 16 * org_col  and  col_hi <= 16 * org_col + 127
            and  row_lo >= org_row       and  row_hi <= org_row + 63
 
-A candidate outside the window is skipped. Window slots alias modulo 64
-rows and 8 words, so a read outside the window would return samples of
-another part of the picture.
+A candidate outside the window takes no part in the result. Window slots
+alias modulo 64 rows and 8 words, so its samples would come from another
+part of the picture.
 
 Integer search
 --------------
@@ -269,8 +297,7 @@ free of conflicts, so the priority only decides cases that cannot occur:
   of *r* has window reads left.
 
 An assertion in ``me_wbank`` checks the second rule. Because of the
-first, a refill write never waits, and the refill rate is set by the
-fabric.
+first, a refill write never waits.
 
 Window moves
 ------------
@@ -305,33 +332,35 @@ in activation order, and the requests of a move go out in row-major order.
 Refill bandwidth
 ----------------
 
-The fabric delivers at most one 128-bit word per ``fclk`` cycle, which is
-800 M words/s. The block keeps at most 16 requests in flight between its
-request generator and its bank write. It reaches the full fabric rate
-while the round trip of a request, from the generator to the bank write,
-is at most 16 ``fclk`` cycles, and above that it gets 16 words per round
-trip.
+The fabric can deliver one 128-bit word per ``fclk`` cycle, which is
+800 M words/s. The request generator writes at most one request per
+``clk`` cycle into the four-entry request FIFO. A freed entry is seen by
+the generator only after the read pointer has crossed back through its
+synchronizer, so the FIFO sets the rate. A one-word step of 64 words is
+measured at 75 ``fclk`` cycles (94 ns, 99 ``clk`` cycles), which is 0.85
+words a cycle. Eight entries would give 63 cycles. Four are kept, because
+the refill is far from limiting the workload below. At most 16 requests are
+in flight, which is the depth of the tag FIFO that pairs each returning
+word with its address.
 
 In the workload of four 1:1 references with a one-word move a block, each
-block needs 4 x 64 = 256 words in 1,024 cycles (966 ns), which is 265 M
-words/s or a third of the fabric rate. A reference is free for its refill
-from the end of its refinement, about 470 cycles after its search starts,
-until its next search 1,024 cycles after that start, which leaves about
-550 cycles. Its 64 words take 64 ``fclk`` cycles (85 ``clk`` cycles) plus
-the round trip.
+block needs 4 x 64 = 256 words in 2,048 cycles (1,931 ns) at ``N_COL`` = 8,
+which is about a sixth of the fabric rate. A reference is free for its
+refill from the end of its refinement, about 775 cycles after its search
+starts, until its next search 2,048 cycles after that start, which leaves
+about 1,270 cycles for a move of 99 cycles plus the round trip.
 
 Stall after a jump
 ------------------
 
-A jump refills all 512 words. At the fabric rate that takes 512 ``fclk``
-cycles, 640 ns or 679 ``clk`` cycles, plus one round trip. The next
-search of that reference waits for it. Against the 550 free cycles of the
-workload, a jump of one reference therefore delays the engine by about 130
-cycles plus the round trip. When all four references jump at once, as at
-the start of a row of blocks, their moves run one after another, and the
-delay is about 1,400 cycles plus four round trips. Along a picture row
-of 240 blocks this costs about 0.6% of the throughput. With a round trip above 16 ``fclk`` cycles,
-each word takes a sixteenth of the round trip instead of one cycle.
+A jump refills all 512 words, which takes about 600 ``fclk`` cycles
+(750 ns, 795 ``clk`` cycles) at the measured rate, plus the round trip.
+The next search of that reference waits for it. At ``N_COL`` = 8 a jump of
+one reference fits in its 1,270 free cycles and costs nothing. When all
+four references jump at once, as at the start of a row of blocks, their
+moves run one after another, and the last two references wait about 400
+cycles in all. Along a picture row of 240 blocks this is below 0.1% of the
+time.
 
 Throughput
 ==========
@@ -381,121 +410,131 @@ the vertical ratio.
 Refinement time
 ---------------
 
-The refiner filters horizontally the rows that the vertical taps of its
-candidates need. The centre, up and down candidates share one set of
-horizontal samples because they have the same column positions, and the
-left and right candidates each need their own. With 8 columns a row, four
-lanes and 320 vertical outputs of 8 taps each, a reference takes::
-
-    refinement cycles = ceil(8 * (rows of centre, up and down + rows of left + rows of right) / 4) + 2560 / 32
-
-This depends only on the vertical ratio. At 1:1 the rows are 23, 22 and
-22, which gives 134 + 80 = 214 cycles.
+The refinement time of a reference, from the refiner taking its entry to
+the result queue write, is measured in the testbench. It depends on both
+ratios and on whether a row needs one read or two.
 
 .. list-table::
    :header-rows: 1
 
-   * - Vertical ratio
-     - 1:2
-     - 1:1
-     - 1.25
-     - 1.5
-     - 1.75
-     - 2:1
-   * - Refinement cycles
-     - 172
-     - 214
-     - 238
-     - 258
-     - 282
-     - 300
+   * - Ratio, both directions unless stated
+     - Refinement cycles
+   * - 1:2
+     - 244 to 254
+   * - 1:1
+     - 250 to 255
+   * - 1.5
+     - 303 to 330
+   * - 1.75
+     - 355 to 360
+   * - 1:1 horizontal, 2:1 vertical
+     - 383
+   * - 2:1
+     - 390 to 391
 
-The RTL must refine a reference in at most 256 cycles at 1:1 and at most
-512 at 2:1.
+The figures at 1:2, 1.5, 1.75 and the mixed ratio were measured before the
+refiner was reduced in area, which added at most one cycle at 1:1 and 2:1.
+The refiner must take at most 256 cycles at 1:1 and at most 512 at 2:1,
+and it does.
 
 Block interval
 --------------
 
 The scheduler searches the references of a block in ascending order and
-refines each one while the next is searched, across blocks too. A
-finished search keeps its best candidate until the two-entry refine queue
-has room, and a search starts only when its result is sure of a place.
-The block interval is therefore the larger of the block's total search
-cycles and its total refinement cycles. In addition, the search of a
-reference in one block cannot start before the refinement of that
-reference in the previous block has finished its reads.
+refines each one while the next is searched, across blocks too. Searches
+in flight and results waiting for the refiner share two places, and a
+search starts only when its result is sure of one. The block interval is
+therefore the larger of the block's total search cycles and its total
+refinement cycles. In addition, the search of a reference in one block
+cannot start before the refinement of that reference in the previous
+block has finished its reads.
 
 .. list-table::
    :header-rows: 1
 
-   * - Four references at ``N_COL`` = 16
-     - Search
+   * - Four references
+     - Search at 8
+     - Search at 16
      - Refinement
-     - Block interval
+     - Interval at 8
+     - Interval at 16
    * - 1:1
+     - 2,048
      - 1,024
-     - 856
+     - 1,000 to 1,020
+     - 2,048
      - 1,024
    * - 2:1
+     - 4,096
      - 2,048
-     - 1,200
+     - 1,560 to 1,564
+     - 4,096
      - 2,048
    * - 1:1 horizontal, 2:1 vertical
+     - 2,048
      - 1,024
-     - 1,200
-     - 1,200
+     - 1,532
+     - 2,048
+     - 1,532
 
-The last row shows that mixed ratios can make the refiner the slower
-unit. The refine queue then fills and holds the SAD array back, and no
-result is lost.
+At ``N_COL`` = 8 the search is the slower unit at every ratio mix. At 16
+the mixed ratio makes the refiner the slower unit. The shared places then
+fill and hold the SAD array back, and no result is lost.
 
-For four 1:1 references at ``N_COL`` = 16 the interval is 1,024 cycles,
-or 966 ns, which is 1.035 M blocks/s per engine. Four engines then take
-4 x 256 x 1.035 M = 1.060 G samples/s, against 2 x 3840 x 2160 x 60 =
-0.995 G samples/s for two 4K60 streams, a margin of 6.5%. At ``N_COL`` = 8
-the interval is 2,048 cycles and four engines take 0.53 G samples/s, which
-carries one such stream with four references or two with two references.
+At ``N_COL`` = 8 a search takes 512 cycles for each 1:1 reference, and the
+workload run measures a block interval of 2,048 cycles for four 1:1
+references. That is 1,931 ns, or 0.518 M blocks/s per engine, and four
+engines take 4 x 256 x 0.518 M = 0.53 G samples/s. This carries one 4K60
+stream (3840 x 2160 x 60 = 0.498 G samples/s) with four references, not
+the two streams that the requirements name.
+
+The goal of 1,024 cycles a block holds only at ``N_COL`` = 16, where four
+engines take 1.060 G samples/s against 0.995 G samples/s for two 4K60
+streams, a margin of 6.5%. With ``N_COL`` = 8 the goal is open.
 
 Result latency
 ==============
 
-A result leaves at most 16 cycles after the refiner's last window read for
-it, when ``res_ready`` is high and the result queue is empty, because mode
-decision schedules on it. Counted in clock edges from the edge at which the
-SRAM captures that read (edge 0), the edge that sets ``res_valid`` must be
-edge 16 or earlier. An assertion in ``me_refine`` holds this bound in every
-simulation.
-
-.. note::
-
-   The count below is the planned one. It is replaced by the count of the
-   RTL once the refiner's pipeline is written.
+Mode decision schedules on the results, so a result must be valid on
+``res_data`` at most 16 cycles after the refiner's last window read for it,
+when ``res_ready`` is high and the result queue is empty. If that read is
+issued in cycle *T*, ``res_valid`` must be high by cycle *T* + 16. The
+tail as built is 13 cycles:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Register loaded
-   * - 1
-     - Channel register (SRAM read)
-   * - 2
-     - Refiner row register (transport through the reference multiplexer)
-   * - 3 to 8
-     - Horizontal samples of the last row (24 samples on four lanes)
-   * - 9 to 10
-     - Last-tap products
-   * - 11 to 12
-     - Lane pipeline (tree, rounding and clip)
-   * - 13
-     - Cost
-   * - 14
-     - Best-cost compare
-   * - 15
-     - Result queue and ``res_`` output flops
+   * - Cycle
+     - Step
+   * - *T*
+     - Last window read issued
+   * - *T* + 1
+     - Channel register
+   * - *T* + 2
+     - Data captured in the row buffer
+   * - *T* + 3, *T* + 4
+     - Horizontal issue, columns 0 to 3, then 4 to 7
+   * - *T* + 5, *T* + 6
+     - Lane stage 2, horizontal rows written
+   * - *T* + 7
+     - Vertical issue of the last tap
+   * - *T* + 8
+     - Lane products
+   * - *T* + 9
+     - Accumulate
+   * - *T* + 10
+     - Round, clip and absolute differences
+   * - *T* + 11
+     - Row sum into the cost
+   * - *T* + 12
+     - Compare, and write into the result queue
+   * - *T* + 13
+     - ``res_valid`` high
 
-The count is 15 edges, one inside the bound. The last row read needs at
-most 24 horizontal samples (three column groups of 8), so the six
-horizontal cycles are the worst case at every ratio.
+The testbench measures 13 cycles in every run, and analysis of the
+sequencer gives 14 as the worst case. An assertion in ``me_refine`` checks
+at every result queue write into an empty queue that at most 15 cycles have
+passed since *T*, which holds the bound of 16.
 
 Floorplan
 =========
@@ -530,9 +569,9 @@ utilization over the L-shaped core:
 An L of width 2 *H* and height *H* has an area of 0.82 x 2 *H*\ :sup:`2`,
 so *H* = 163.4 um. The bounding box is therefore about 327 x 163 um and
 the notch about 131 x 73 um. The west part is 196.1 um wide, and the east
-arm under the notch is 130.7 x 89.9 um. The floorplan script rounds these
-to the 0.054 um site and the 0.27 um row. The first synthesis count
-recomputes them.
+arm under the notch is 130.7 x 89.9 um. These figures rest on the
+estimates. The floorplan script computes the outline in the same way from
+the synthesized area and rounds its edges to the site and row grid.
 
 Note that the macros take a quarter of the core, so the standard cells
 alone fill only about 29% of the area beside them. The spare area is
@@ -661,7 +700,10 @@ both edges, because an asynchronously asserted copy could reach the other
 domain's running logic between two of its flops. In ``test_mode`` every
 synchronized reset is replaced by its raw input. Every other flop has a
 synchronous reset or none, because ASAP7's scan flops have no asynchronous
-reset. The behaviour at the ports is given in the interface specification.
+reset. The handshake outputs of each domain are masked with that domain's
+synchronized reset, which asserts at once, so they fall before the port
+flops have been cleared. The behaviour at the ports is given in the
+interface specification.
 
 Stage budget
 ------------
@@ -821,23 +863,23 @@ Scan
 
 Scan is full. Every flop except the two of each ``me_rstsync`` is on a
 chain. A chain stays within one clock domain, holds at most 1,000 flops and
-is ordered by placement. There are 16 chains. Chains 0 to 14 are on
-``clk`` and chain 15 is on ``fclk``. ASAP7's ``SDFHx1`` has only a QN
-output, so every flop inverts, and a chain of *n* flops delivers its input
-inverted *n* times. In ``shift``, ``test_mode`` replaces each synchronized
-reset with its raw input, so every reset flop can be controlled, and
-``scan_en`` opens every clock gate.
+is ordered by placement. There are 16 chains, one for each bit of
+``scan_in`` and ``scan_out``. ASAP7's ``SDFHx1`` has only a QN output, so
+every flop inverts, and a chain of *n* flops delivers its input inverted
+*n* times. In ``shift``, ``test_mode`` replaces each synchronized reset
+with its raw input, so every reset flop can be controlled, and ``scan_en``
+opens every clock gate.
 
-The ``clk`` domain holds about 13,300 flops, within the 15,000 of its
-chains. The ``fclk`` domain holds about 1,200, of which 1,024 are the data
-FIFO's storage, which is more than one chain of 1,000 can take.
+The ``fclk`` domain holds about 1,200 flops, of which 1,024 are the data
+FIFO's storage. That is more than one chain can take, so chains 14 and 15
+are on ``fclk`` and chains 0 to 13 on ``clk``.
 
 .. note::
 
-   The flop count of each domain is taken from the first synthesis. If
-   the ``fclk`` domain holds more than 1,000 flops, chain 14 becomes a
-   second ``fclk`` chain and chains 0 to 13 stay on ``clk``. The choice is
-   recorded here with the count.
+   The first synthesis at ``N_COL`` = 8 counts about 18,000 flops in the
+   ``clk`` domain, which does not fit 14 chains of 1,000. The scan plan is
+   open on this point. More chains need more scan ports than the 16 that
+   the plan fixes.
 
 Choice of N_COL
 ===============
@@ -850,11 +892,12 @@ off a word boundary, so ``R`` becomes 2 even at 1:1. At 12, for example,
 the passes start at offsets 0, 12 and 8 in a word, a block takes 2,560
 cycles, and that is slower than 2,048 at 8.
 
-The estimates are 55,000 cells at 16 and 41,000 at 8. The first synthesis
-counts the design at 16, and ``N_COL`` is set to whichever of 8 and 16
-comes nearer 50,000 cells. With the two counts about 14,000 apart, 16 is
-kept while its count stays below about 57,000. The throughput goal is a
-block interval of at most 1,024 cycles at 16, and 2,048 at 8.
+``N_COL`` is set to whichever of 8 and 16 comes nearer 50,000 cells in the
+first synthesis count. The estimates were 55,000 cells at 16 and 41,000
+at 8, but the complete RTL counted far more at both, mainly in the refiner
+and the block buffers. Both counts lie far above 50,000, so 8 is the
+nearer, and ``N_COL`` is 8. The run record "First synthesis count and the
+choice of N_COL" gives the run and the split by unit.
 
 .. list-table::
    :header-rows: 1
@@ -862,9 +905,16 @@ block interval of at most 1,024 cycles at 16, and 2,048 at 8.
    * - Item
      - Value
    * - First synthesis count at ``N_COL`` = 16
-     - Not yet counted (estimate 55,000)
+     - 162,183 cells, 31,336 um2
+   * - First synthesis count at ``N_COL`` = 8
+     - 147,188 cells, 29,244 um2
    * - Choice
-     - 16, until the count is in
+     - 8
+   * - Count at ``N_COL`` = 8 after the refiner was reduced in area
+     - 128,379 cells, 28,043 um2
+
+The areas include the eight macros (11,236 um2). With ``N_COL`` = 8 a
+block of four 1:1 references takes 2,048 cycles (see `Block interval`_).
 
 Verification
 ============
@@ -903,61 +953,80 @@ cost below ``16'hFFFF``.
 The self-checking testbench in ``tb/`` is written from the two
 specifications by an engineer other than the RTL's author. It drives the
 stream, answers refill requests with the test fabric of the interface
-specification, compares every result with ``expect.hex`` and prints its
-progress. Each run has a watchdog, and the runs together take under 40 s.
+specification, and prints its progress. Each run starts with both resets
+together and has a watchdog. Every reset that a run applies is 10 ns long,
+which is the larger of 8 ``clk`` and 8 ``fclk`` cycles. The testbench
+checks:
+
+* every result against ``expect.hex``, in order;
+* that a source holds valid and data until ready, that no handshake output
+  is unknown, and that none is high while its reset input is low;
+* that every refill request lies in a configured window and follows the
+  request order of the interface specification, including across resets;
+* that no request is taken while the core is in reset or its words are
+  being discarded, and that no word is taken in the first ``fclk`` cycle
+  after ``frst_n`` rises;
+* that every configured window has been requested in full at the end.
+
+The twelve runs are named by their plusargs. Runs without a ``test``
+setting stall every port in bursts about 20% of the time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 34 66
 
    * - Run
-     - Case
      - What it shows
-   * - ``test=workload``
-     - ``workload``
-     - Four 1:1 references with a one-word move each block. Prints
-       ``FIGURE block_cycles N``, the mean interval between the first
-       results of consecutive blocks over at least eight blocks after the
-       first two. The goal is at most 1,024 at ``N_COL`` = 16. The run also
-       gives the activity for power.
-   * - ``test=ratios``
-     - ``ratios``
-     - 2:1, 1:2, 1.5 and 1.75 with their filter sets, and 1:1 horizontal
-       with 2:1 vertical, with best positions at odd rows
-   * - ``test=stream``
-     - ``stream``
+   * - ``case=workload,test=workload``
+     - Four 1:1 references with a one-word move each block, 10% stalls on
+       the fabric ports only. Prints ``FIGURE block_cycles N``, the mean
+       interval between the first results of consecutive blocks over at
+       least eight blocks after the first two, and gives the activity for
+       power. It measures 2,048 at ``N_COL`` = 8.
+   * - ``case=ratios``
+     - 2:1, 1:2, 1.5 and 1.75 with their filter sets, 1:1 horizontal with
+       2:1 vertical, best positions at odd rows, scale factors that give
+       all 16 phases with each neighbour winning, and costs near both ends
+       of the 16-bit range
+   * - ``case=stream``
      - Unknown beats, mask-zero blocks, configurations while blocks are
        in flight, a scale change at an unchanged origin, a new picture, a
        mask with gaps, an unconfigured reference
-   * - ``test=edges``
-     - ``edges``
+   * - ``case=edges``
      - Windows at origin 0 with skipped candidates, a 2:1 origin one word
-       off, a jump with the best at ``dx`` = 15, ties on a flat picture
-   * - ``test=single``
-     - ``single``
-     - Single-reference blocks alternating 2:1 and 1:1, then four
-       references at 1:1 horizontal and 2:1 vertical over several blocks
-   * - ``test=stalls``
-     - ``stream``
-     - Random stalls on every port, including a slow fabric
-   * - ``test=rst_core``
-     - ``resets``
-     - ``rst_n`` alone in mid-traffic and mid-refill, then a beat in the
-       first cycle after the reset
-   * - ``test=rst_fab``
-     - ``resets``
-     - ``frst_n`` alone in mid-refill, then a fabric access in the first
-       cycle after the reset. Every result is checked.
-   * - ``test=rst_both``
-     - ``resets``
-     - Both resets together in mid-traffic
-   * - ``test=rst_sweep``
-     - ``resets``
-     - Each reset alone and both together at their minimum length, from a
-       random start state, with the reset stepped through every cycle of a
-       refill transfer between the clocks
+       off, a jump with the best at ``dx`` = 15, each neighbour winning at
+       each window side at 1:1 and 2:1, ties on a flat picture and 15
+       diagonal SAD ties that cover every column
+   * - ``case=single``
+     - Single-reference blocks alternating 2:1 and 1:1, four references at
+       1:1 horizontal and 2:1 vertical, and 28 window moves in every
+       direction, at and past the window size
+   * - ``case=resets,test=rst_core``
+     - ``rst_n`` alone in mid-refill and in mid-traffic, with a beat
+       offered in the first cycle after each reset
+   * - ``case=resets,test=rst_fab``
+     - ``frst_n`` alone three times in mid-refill, with a word offered in
+       the first ``fclk`` cycle after each reset
+   * - ``case=resets,test=rst_both``
+     - Both resets together in mid-refill and in mid-traffic, starting
+       from random register contents under random inputs
+   * - ``case=resets,test=sweep``
+     - 36 resets, 12 each of ``rst_n``, ``frst_n`` and both, placed 0 to
+       7.8 ns after a refill word in steps of 0.71 ns, which covers each
+       cycle of a transfer between the clocks
+   * - ``case=stream,test=stalls``
+     - 50% stalls on every port, with holds of 250 to 2,500 cycles
+   * - ``case=ratios,test=stalls``
+     - The same stalls on the ratio mix
+   * - ``case=resets,test=rst_core`` with ``test_mode=1``
+     - ``rst_n`` alone with the raw resets in place of the synchronized ones
 
-Outside the testbench, project scripts simulate a shift through every
-scan chain and run a short four-state simulation in which no control
-output is unknown after reset. The RTL latency assertion is active in
-every run.
+The twelve runs take 20.7 s of simulation together. They cover 98.8% of
+the RTL's lines and 96.6% of its branches, and they detect 28 of 30
+mutants of the whole RTL and 16 of 20 of the control logic, which passes
+the sign-off mutant check. The RTL assertions, among them the latency
+assertion, are active in every run.
+
+The scan shift simulation through every chain and the short four-state
+simulation after reset are separate project scripts, and neither is
+written yet.
