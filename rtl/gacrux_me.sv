@@ -194,10 +194,37 @@ module gacrux_me #(
   // Mask the handshake outputs with the synchronized resets. Those assert
   // at once, while the port flops clear only on the next clock edge, so a
   // port would otherwise offer a transfer in the first cycle of a reset.
-  assign in_ready = in_ready_q & rst_core_n;
-  assign res_valid = res_valid_q & rst_core_n;
-  assign rf_req_valid = rf_req_valid_q & rst_fabric_n;
-  assign rf_data_ready = rf_data_ready_q & rst_fabric_n;
+  // Each port group has a synchronizer of its own so that the mask is made
+  // next to its pins and not at the end of the core reset tree.
+  logic rst_in_n;
+  logic rst_res_n;
+  logic rst_rf_n;
+
+  me_rstsync u_rst_in (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_in_n)
+  );
+
+  me_rstsync u_rst_res (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_res_n)
+  );
+
+  me_rstsync u_rst_rf (
+    .clk       (fclk),
+    .rst_n_in  (frst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_rf_n)
+  );
+
+  assign in_ready = in_ready_q & rst_in_n;
+  assign res_valid = res_valid_q & rst_res_n;
+  assign rf_req_valid = rf_req_valid_q & rst_rf_n;
+  assign rf_data_ready = rf_data_ready_q & rst_rf_n;
 
   // Tie scan outputs until stitching
   assign scan_out = 16'd0;
