@@ -95,3 +95,32 @@ picture:
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_WORK)/objects/asap7/gacrux_me/$(FLOW_VARIANT)
+
+# Model, cases and bench
+SIGNOFF_CONFIG = signoff/gacrux_me.toml
+CASES_CHECK = build/cases-check
+
+.PHONY: test ci model-test cases cases-check bench-signoff early
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+cases:
+	python3 model/gen_cases.py tests/cases
+
+# The committed cases must be exactly what the generator writes today
+cases-check:
+	rm -rf $(CASES_CHECK)
+	python3 model/gen_cases.py $(CASES_CHECK)
+	diff -r $(CASES_CHECK) tests/cases
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-test
+
+# Constraints and taps of the placed database, in every mode and corner
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff-early
+
+test: model-test cases-check bench-signoff
+
+ci: test ci-flow early
