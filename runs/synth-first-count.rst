@@ -21,7 +21,7 @@ block interval of 2,048 cycles (``FIGURE block_cycles 2048``, bench run
 ``case=workload,test=workload``).
 
 The split by unit comes from a hierarchical synthesis of the same RTL at
-N_COL = 16 (variant ``hier``, which does not flatten and so counts about 13%
+N_COL = 16 (variant ``hier``, run by the same flow on the same day, which does not flatten and so counts about 13%
 more than the flat run):
 
 ====================  =========

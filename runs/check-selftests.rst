@@ -1,0 +1,58 @@
+Project checks seen to fail on bad inputs
+=========================================
+
+Each check that the project writes was run once on a deliberately broken
+input, which was not committed. These are the failures it printed.
+
+Placed-design checks (``flow/ci_checks.tcl``)
+---------------------------------------------
+
+* A misnamed port in a copy of the functional SDC::
+
+      ci_checks: FAIL func_misnamed constraints read cleanly: [WARNING STA-0366] port 'in_ready_n' not found
+
+* A database with one SRAM moved onto its neighbour, and one cell's VDD
+  disconnected::
+
+      ci_checks: FAIL macros placed legally: u_wbank.u_bank0.u_odd.u_ram overlaps u_wbank.u_bank1.u_even.u_ram
+      ci_checks: FAIL supply pins connected: _069483_/VDD
+
+Floorplan and scan check (``scripts/check_floorplan.tcl``)
+----------------------------------------------------------
+
+A floorplan with one macro turned to MY, a result pin moved to the west edge
+and ``MAX_ROUTING_LAYER`` set to M8::
+
+    check_floorplan: FAIL routing layers
+    check_floorplan: FAIL macro row: u_wbank.u_bank2.u_odd.u_ram is MY, not R0
+    check_floorplan: FAIL macro keep-outs
+    check_floorplan: FAIL pin sides and order
+
+Testbench
+---------
+
+* A corrupted expected result, a missing and an extra result, and a wrong
+  picture each end the run with a mismatch.
+* A copy of the bench that expects refill words in descending order fails the
+  workload run on the first request; a copy without the restart after a fabric
+  reset fails the ``rst_fab`` and ``sweep`` runs.
+* Temporary copies of the RTL with one fault each were caught: a step bit
+  flipped in the far-move test (request order), a neighbour footprint edge of
+  +6 in place of +4 (results at the window edge), an absolute-difference bit
+  flipped in SAD column 3 (column ties), a phase bit stuck at 0 and a row bit
+  stuck at 1 (irregular scale factors).
+
+Reference model (``model/test_model.py``)
+-----------------------------------------
+
+Each of the 24 test functions failed against a broken copy of the model, for
+example one coefficient changed, the position rounding offset 1024 changed
+to 1023, truncation in place of floor for negative positions, the tap margin
+of the window check changed from 3 to 2, and ``<`` changed to ``<=`` in the
+integer and refinement comparisons.
+
+Result latency assertion (``rtl/me_refine.sv``)
+-----------------------------------------------
+
+A copy of the refiner whose tail was lengthened to 17 cycles made the
+assertion fire.
