@@ -20,9 +20,9 @@ nearer and N_COL is set to 8 in ``rtl/gacrux_me.sv``. The search then takes
 block interval of 2,048 cycles (``FIGURE block_cycles 2048``, bench run
 ``case=workload,test=workload``).
 
-The split by unit comes from a hierarchical synthesis of the same RTL at
-N_COL = 16 (variant ``hier``, run by the same flow on the same day, which does not flatten and so counts about 13%
-more than the flat run):
+The split by unit comes from a hierarchical synthesis at N_COL = 16 (variant
+``hier``) of the RTL as it stood shortly before, with a larger refiner. It
+does not flatten, so it counts more cells than the flat runs:
 
 ====================  =========
 Unit                  Cells
