@@ -123,4 +123,14 @@ early:
 
 test: model-test cases-check bench-signoff
 
-ci: test ci-flow early
+ci: test ci-flow early check-vt
+
+# SLVT share of the placed or final database
+VT_ODB ?= $(PLACED_ODB)
+
+check-vt:
+	mkdir -p $(REPORTS)
+	@$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_vt.tcl RUN_LOG_NAME_STEM=check_vt \
+		GACRUX_ODB=$(VT_ODB) > $(REPORTS)/check_vt.log 2>&1; \
+	grep '^check_vt:' $(REPORTS)/check_vt.log; \
+	grep -q '^check_vt: pass' $(REPORTS)/check_vt.log

@@ -56,3 +56,12 @@ Result latency assertion (``rtl/me_refine.sv``)
 
 A copy of the refiner whose tail was lengthened to 17 cycles made the
 assertion fire.
+
+SLVT share (``scripts/check_vt.tcl``)
+-------------------------------------
+
+On the placed database of run r1 the share is 6.65% (9,239 of 138,941
+instances). With the limit lowered to 5% for the test the check fails::
+
+    check_vt: 138941 instances, LVT 41658, RVT 88044, SLVT 9239 (6.65%)
+    check_vt: FAIL SLVT share 6.65% over 5.00%
