@@ -5,8 +5,7 @@ module me_fir8 (
   input  logic [127:0] mcand,
   input  logic [63:0]  coef,
   output logic [367:0] prod,
-  output logic [15:0]  sum_s,
-  output logic [15:0]  sum_c
+  output logic [15:0]  sum
 );
 
   logic [127:0] mcand_q;
@@ -110,8 +109,7 @@ module me_fir8 (
   assign ts[13] = ts[12] ^ tc[12] ^ tc[11];
   assign tc[13] = ((ts[12] & tc[12]) | (ts[12] & tc[11]) | (tc[12] & tc[11])) << 1;
 
-  // Keep the sum in carry-save form; the horizontal result fits in 16 bits
-  assign sum_s = ts[13][15:0];
-  assign sum_c = tc[13][15:0];
+  // Resolve the sum, which fits in 16 bits
+  assign sum = ts[13][15:0] + tc[13][15:0];
 
 endmodule

@@ -85,7 +85,8 @@ module me_refine (
   logic [1:0]  e_fset;
   logic [4:0]  e_dx;
   logic [2:0]  e_dy;
-  logic [9:0]  e_by;
+  logic signed [16:0] e_hy;
+  logic        e_split;
 
   assign rq_ready = (state == ST_IDLE);
   assign take = rq_valid & rq_ready;
@@ -110,7 +111,8 @@ module me_refine (
     e_fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
     e_dx <= rq_dx;
     e_dy <= rq_dy;
-    e_by <= rq_by;
+    e_hy <= {2'b00, rq_by, 5'd0} + {{13{rq_dy[2]}}, rq_dy, 1'b0} - 17'sd1;
+    e_split <= (rq_sy < 16'd16384);
   end
 
   // Copy the cost samples of even rows and columns
@@ -184,17 +186,19 @@ module me_refine (
   end
 
   // Multiply the first half-sample coordinates by the scale factors
-  // One multiplier serves both directions, x in the take cycle from the
-  // request and y in the first intake cycle from the stored entry.
+  // x is multiplied in the take cycle from the request, and y in the first
+  // intake cycle from the stored entry.
   logic signed [16:0] hx;
-  logic signed [16:0] hy;
-  logic signed [16:0] h_in;
-  logic [15:0] s_in;
-  logic signed [8:0]  s_lo;
-  logic signed [8:0]  s_hi;
+  logic signed [8:0]  sx_lo;
+  logic signed [8:0]  sx_hi;
+  logic signed [8:0]  sy_lo;
+  logic signed [8:0]  sy_hi;
   logic signed [25:0] m_lo;
   logic signed [25:0] m_hi;
+  logic signed [25:0] my_lo;
+  logic signed [25:0] my_hi;
   logic signed [31:0] num;
+  logic signed [31:0] num_y;
   logic signed [31:0] nx0;
   logic signed [31:0] ny0;
   logic signed [31:0] sxw;
@@ -203,27 +207,27 @@ module me_refine (
   logic nx_clk;
 
   assign hx = {2'b00, rq_bx, 5'd0} + {{11{rq_dx[4]}}, rq_dx, 1'b0} - 17'sd1;
-  assign hy = {2'b00, e_by, 5'd0} + {{13{e_dy[2]}}, e_dy, 1'b0} - 17'sd1;
-  assign h_in = intake ? hy : hx;
-  assign s_in = intake ? e_sy : rq_sx;
-  assign s_lo = {1'b0, s_in[7:0]};
-  assign s_hi = {1'b0, s_in[15:8]};
+  assign sx_lo = {1'b0, rq_sx[7:0]};
+  assign sx_hi = {1'b0, rq_sx[15:8]};
+  assign sy_lo = {1'b0, e_sy[7:0]};
+  assign sy_hi = {1'b0, e_sy[15:8]};
   assign sxw = {16'd0, e_sx};
   assign syw = {16'd0, e_sy};
 
   me_icg u_mult_icg (
     .clk     (clk),
-    .en      (take | (intake & (step == 3'd0))),
+    .en      (take),
     .test_en (test_en),
     .gclk    (mult_clk)
   );
 
   always_ff @(posedge mult_clk) begin
-    m_lo <= h_in * s_lo;
-    m_hi <= h_in * s_hi;
+    m_lo <= hx * sx_lo;
+    m_hi <= hx * sx_hi;
   end
 
   assign num = 32'(m_lo) + (32'(m_hi) <<< 8) + 32'sd1024;
+  assign num_y = 32'(my_lo) + (32'(my_hi) <<< 8) + 32'sd1024;
 
   me_icg u_nx_icg (
     .clk     (clk),
@@ -234,6 +238,8 @@ module me_refine (
 
   always_ff @(posedge nx_clk) begin
     nx0 <= num;
+    my_lo <= e_hy * sy_lo;
+    my_hi <= e_hy * sy_hi;
   end
 
   // Step positions of the three groups and row sets, four columns a cycle
@@ -255,22 +261,41 @@ module me_refine (
   logic signed [16:0] yb;
   logic [3:0][20:0] qx;
   logic [3:0][20:0] qy;
+  logic [20:0] qx3;
+  logic [20:0] qy3;
+  logic [1:0][20:0] kx;
+  logic [1:0][20:0] ky;
+
+  // Register 12, 30 and 31 times the scales ahead of their use
+  always_ff @(posedge nx_clk) begin
+    qx3 <= {3'd0, e_sx, 2'd0} + {2'd0, e_sx, 3'd0};
+    qy3 <= {3'd0, e_sy, 2'd0} + {2'd0, e_sy, 3'd0};
+    kx[0] <= {e_sx, 5'd0} - {4'd0, e_sx, 1'd0};
+    kx[1] <= {e_sx, 5'd0} - {5'd0, e_sx};
+    ky[0] <= {e_sy, 5'd0} - {4'd0, e_sy, 1'd0};
+    ky[1] <= {e_sy, 5'd0} - {5'd0, e_sy};
+  end
 
   // Form the column offsets 0, 4, 8 and 12 times the scale
   assign qx[0] = 21'd0;
   assign qx[1] = {e_sx, 2'd0};
   assign qx[2] = {e_sx[15:0], 3'd0};
-  assign qx[3] = {e_sx, 2'd0} + {e_sx[15:0], 3'd0};
+  assign qx[3] = qx3;
   assign qy[0] = 21'd0;
   assign qy[1] = {e_sy, 2'd0};
   assign qy[2] = {e_sy[15:0], 3'd0};
-  assign qy[3] = {e_sy, 2'd0} + {e_sy[15:0], 3'd0};
+  assign qy[3] = qy3;
 
   for (genvar g = 0; g < 3; g++) begin : g_base
     assign px0[g] = nx0 + sxw * g;
     assign py0[g] = ny0 + syw * g;
-    assign px30[g] = nx0 + sxw * (g + 30);
-    assign py30[g] = ny0 + syw * (g + 30);
+    if (g < 2) begin : g_near
+      assign px30[g] = nx0 + {11'd0, kx[g]};
+      assign py30[g] = ny0 + {11'd0, ky[g]};
+    end else begin : g_far
+      assign px30[g] = nx0 + (sxw <<< 5);
+      assign py30[g] = ny0 + (syw <<< 5);
+    end
   end
 
   logic first_clk;
@@ -291,19 +316,36 @@ module me_refine (
   );
 
   always_ff @(posedge first_clk) begin
-    ny0 <= num;
+    ny0 <= num_y;
   end
 
   // Keep each group's base sixteen columns on for the second half
   always_ff @(posedge first_clk) begin
     for (int g = 0; g < 3; g++) begin
-      gx[g] <= 21'(px0[g]) + {e_sx, 4'd0};
+      gx[g] <= 21'(nx0) + 21'(e_sx * g) + {e_sx, 4'd0};
     end
   end
 
   always_ff @(posedge second_clk) begin
     for (int g = 0; g < 3; g++) begin
-      gy[g] <= 21'(py0[g]) + {e_sy, 4'd0};
+      gy[g] <= 21'(ny0) + 21'(e_sy * g) + {e_sy, 4'd0};
+    end
+  end
+
+  // Keep the integer row of column 7 for the plan of the first pass, which is
+  // made before that column's position is stored
+  logic [2:0][5:0] ylast6;
+  logic [2:0][20:0] ylast;
+
+  always_comb begin
+    for (int g = 0; g < 3; g++) begin
+      ylast[g] = 21'(ny0) + 21'(e_sy * g) + {e_sy, 4'd0} + qy3;
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    for (int g = 0; g < 3; g++) begin
+      ylast6[g] <= ylast[g][20:15];
     end
   end
 
@@ -376,10 +418,11 @@ module me_refine (
   logic act_u;
   logic act_d;
 
-  assign win_x_lo = {6'd0, e_oc, 4'd0};
-  assign win_x_hi = {6'd0, e_oc, 4'd0} + 19'sd127;
-  assign win_y_lo = {6'd0, e_or};
-  assign win_y_hi = {6'd0, e_or} + 19'sd63;
+  // Fold the tap reach of 3 before and 4 after into the window bounds
+  assign win_x_lo = {6'd0, e_oc, 4'd0} + 19'sd3;
+  assign win_x_hi = {6'd0, e_oc, 4'd0} + 19'sd123;
+  assign win_y_lo = {6'd0, e_or} + 19'sd3;
+  assign win_y_hi = {6'd0, e_or} + 19'sd59;
 
   for (genvar g = 0; g < 3; g++) begin : g_check
     logic signed [16:0] xi_lo;
@@ -395,19 +438,26 @@ module me_refine (
     assign xi_hi = px30[g][31:15];
     assign yi_lo = py0[g][31:15];
     assign yi_hi = py30[g][31:15];
-    assign xl = 19'(xi_lo) - 19'sd3;
-    assign xh = 19'(xi_hi) + 19'sd4;
-    assign yl = 19'(yi_lo) - 19'sd3;
-    assign yh = 19'(yi_hi) + 19'sd4;
+    assign xl = 19'(xi_lo);
+    assign xh = 19'(xi_hi);
+    assign yl = 19'(yi_lo);
+    assign yh = 19'(yi_hi);
     assign cols_in[g] = (xl >= win_x_lo) & (xh <= win_x_hi);
     assign rows_in[g] = (yl >= win_y_lo) & (yh <= win_y_hi);
   end
 
+  // Check columns a cycle ahead of rows, since x is known first
+  logic [2:0] cols_ok;
+
+  always_ff @(posedge first_clk) begin
+    cols_ok <= cols_in;
+  end
+
   always_ff @(posedge second_clk) begin
-    act_l <= cols_in[G_L] & rows_in[Y_M];
-    act_r <= cols_in[G_R] & rows_in[Y_M];
-    act_u <= cols_in[G_C] & rows_in[Y_U];
-    act_d <= cols_in[G_C] & rows_in[Y_D];
+    act_l <= cols_ok[G_L] & rows_in[Y_M];
+    act_r <= cols_ok[G_R] & rows_in[Y_M];
+    act_u <= cols_ok[G_C] & rows_in[Y_U];
+    act_d <= cols_ok[G_C] & rows_in[Y_D];
   end
 
   // Pass plan
@@ -440,7 +490,7 @@ module me_refine (
   logic       pb_bhi;
   logic [5:0] pb_off;
 
-  assign split = (e_sy < 16'd16384);
+  assign split = e_split;
   assign lr_on = act_l | act_r;
 
   // Work out the plan of pass su_id
@@ -474,7 +524,7 @@ module me_refine (
   assign s_gfirst = s_isc ? G_C : (act_l ? G_L : G_R);
   assign s_glast = s_isc ? G_C : (act_r ? G_R : G_L);
   assign s_yf6 = y6[s_yfirst][s_nlo] - yb[5:0];
-  assign s_yl6 = ((intake & (s_nhi == 3'd7)) ? ay[s_ylast][3][20:15] : y6[s_ylast][s_nhi]) - yb[5:0];
+  assign s_yl6 = ((intake & (s_nhi == 3'd7)) ? ylast6[s_ylast] : y6[s_ylast][s_nhi]) - yb[5:0];
   assign s_xf6 = x6[s_gfirst][0] - xb[5:0];
   assign s_xl6 = x6[s_glast][7] - xb[5:0];
   assign s_rf = yb + {11'd0, s_yf6} - 17'sd3;
@@ -484,7 +534,19 @@ module me_refine (
   assign s_wmin = s_cmin[13:4];
   assign s_wmax = s_cmax[13:4];
   assign s_wcap = {1'b0, e_oc} + 10'd6;
-  assign s_b = (s_wmin < s_wcap) ? s_wmin : s_wcap;
+
+  // Compare the first word with the window bounds in parallel
+  // The base is the first word when that lies below the cap, and the upper
+  // word pair fits when the first word is at least 2 below the cap.
+  logic s_low;
+  logic s_fit;
+  logic s_two;
+
+  assign s_low = (s_wmin < s_wcap);
+  assign s_fit = (s_wmin <= {1'b0, e_oc} + 10'd4);
+  assign s_two = s_low ? (s_wmax > s_wmin + 10'd1) : (s_wmax > s_wcap + 10'd1);
+
+  assign s_b = s_low ? s_wmin : s_wcap;
 
   assign su_id = intake ? (lr_on ? 2'd0 : 2'd2) : ((pb_id == 2'd0) ? (split ? 2'd1 : 2'd2) : (pb_id + 2'd1));
   assign su_go = (intake & (step == 3'd3)) | (pb_valid & pb_rd & pb_op & ~pb_final);
@@ -531,9 +593,9 @@ module me_refine (
     pb_rf <= s_rf[12:0];
     pb_rl <= s_rl[12:0];
     pb_b <= s_b[8:0];
-    pb_two <= (s_wmax > s_b + 10'd1);
-    pb_bw <= (s_b + 10'd2 <= s_wcap) ? s_b[8:0] + 9'd2 : s_wcap[8:0];
-    pb_bhi <= (s_b + 10'd2 <= s_wcap);
+    pb_two <= s_two;
+    pb_bw <= s_fit ? s_wmin[8:0] + 9'd2 : s_wcap[8:0];
+    pb_bhi <= s_fit;
     pb_off <= 6'd61 - {s_b[1:0], 4'd0};
   end
 
@@ -885,7 +947,15 @@ module me_refine (
   logic [3:0][2:0][2:0] pl_tap;
   logic [3:0][2:0][3:0] pl_py;
 
+  logic [3:0] plan_isc;
+
   for (genvar l = 0; l < 4; l++) begin : g_plan
+    // Copy the pass type for each lane, to keep its load small
+    (* keep *)
+    always_ff @(posedge pass_clk) begin
+      plan_isc[l] <= pb_isc;
+    end
+
     for (genvar t = 0; t < 3; t++) begin : g_track
       logic [1:0] cy;
       logic [2:0] n0;
@@ -895,7 +965,7 @@ module me_refine (
       logic       open0;
       logic       open1;
 
-      assign cy = op_isc ? 2'(t) : Y_M;
+      assign cy = plan_isc[l] ? 2'(t) : Y_M;
       assign n0 = 3'((l - t + 4) % 4);
       assign n1 = n0 + 3'd4;
       assign tap0 = tab_row[5:0] - y6[cy][n0] + 6'd3;
@@ -963,8 +1033,7 @@ module me_refine (
   // Filter lanes
   logic        lane_clk;
   logic        lane_en;
-  logic [1:0][1:0][7:0][15:0] hrow_s;
-  logic [1:0][1:0][7:0][15:0] hrow_c;
+  logic [1:0][1:0][7:0][15:0] hrow_q;
   logic [1:0][7:0][15:0] hrow;
 
   always_ff @(posedge clk) begin
@@ -975,14 +1044,9 @@ module me_refine (
     end
   end
 
-  // Resolve both horizontal rows of the current vertical row for the issue stage
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      for (int k = 0; k < 8; k++) begin
-        hrow[g][k] = hrow_s[g][v_row[0]][k] + hrow_c[g][v_row[0]][k];
-      end
-    end
-  end
+  // Pick both horizontal rows of the current vertical row
+  assign hrow[0] = hrow_q[0][v_row[0]];
+  assign hrow[1] = hrow_q[1][v_row[0]];
 
   me_icg u_icg (
     .clk     (clk),
@@ -1007,7 +1071,7 @@ module me_refine (
   logic [3:0] m2_hi;
   logic [3:0][1:0] m2_t;
   logic [3:0][2:0] m2_tap;
-  logic [3:0][2:0] m2_read;
+  logic [3:0][7:0][2:0] m2_read;
   logic [3:0][2:0] m2_n;
   logic [3:0][2:0] m2_c;
   logic [3:0] m3_v;
@@ -1020,27 +1084,73 @@ module me_refine (
   logic [3:0][2:0][7:0][22:0] acc;
   logic [3:0][7:0][11:0] row_top;
   logic [3:0][10:0] row_sad;
+  logic [3:0] m5_v;
+  logic [3:0][2:0] m5_c;
+  logic [3:0][10:0] m5_sad;
 
   // Cut a 24-sample window at the first lane's offset, rounded down to four
   // Neighbouring columns lie 1 to 4 samples apart for scales from 1:2 to 2:1,
   // so lane l starts between l and 3 + 4l samples into this window.
-  logic [1:0]   win_group;
-  logic [5:0]   win_off;
-  logic [511:0] win_shift;
-  logic [191:0] win;
+  // The window word, lane shifts and phases of a horizontal step are registered
+  // one cycle ahead, from the new pass plan or from the step that follows.
+  logic [1:0]        hs_hc;
+  logic [1:0]        hs_grp_pb;
+  logic [1:0]        hs_grp_op;
+  logic [5:0]        hs_woff_pb;
+  logic [5:0]        hs_woff_op;
+  logic [7:0][3:0]   win_word;
+  logic [3:0][3:0]   lane_shift;
+  logic [3:0][3:0]   lane_phase;
+  logic [191:0]      win;
 
-  assign win_group = hc[1] ? op_hg1 : op_hg0;
-  assign win_off = x6[win_group][{hc[0], 2'd0}] + op_off;
-  assign win_shift = rbuf >> {win_off[5:2], 5'd0};
-  assign win = win_shift[191:0];
+  assign hs_hc = h_lastc ? 2'd0 : hc + 2'd1;
+  assign hs_grp_pb = pb_hg0;
+  assign hs_grp_op = hs_hc[1] ? op_hg1 : op_hg0;
+  assign hs_woff_pb = x6[hs_grp_pb][0] + pb_off;
+  assign hs_woff_op = x6[hs_grp_op][{hs_hc[0], 2'd0}] + op_off;
+
+  // Copy the window word for each three samples of the window, to keep its
+  // load small
+  for (genvar i = 0; i < 8; i++) begin : g_word
+    logic [511:0] shifted;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (op_take_pass) begin
+        win_word[i] <= hs_woff_pb[5:2];
+      end else if (h_issue) begin
+        win_word[i] <= hs_woff_op[5:2];
+      end
+    end
+
+    assign shifted = rbuf >> {win_word[i], 5'd0};
+    assign win[24*i +: 24] = shifted[24*i +: 24];
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_hsel
+    logic [2:0] col_op;
+    logic [5:0] rel_pb;
+    logic [5:0] rel_op;
+
+    assign col_op = {hs_hc[0], 2'(l)};
+    assign rel_pb = x6[hs_grp_pb][l] + pb_off - {hs_woff_pb[5:2], 2'd0} - 6'(l);
+    assign rel_op = x6[hs_grp_op][col_op] + op_off - {hs_woff_op[5:2], 2'd0} - 6'(l);
+
+    always_ff @(posedge clk) begin
+      if (op_take_pass) begin
+        lane_shift[l] <= rel_pb[3:0];
+        lane_phase[l] <= xph[hs_grp_pb][l];
+      end else if (h_issue) begin
+        lane_shift[l] <= rel_op[3:0];
+        lane_phase[l] <= xph[hs_grp_op][col_op];
+      end
+    end
+  end
+
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    logic [1:0]   hg;
-    logic [2:0]   col;
-    logic [5:0]   off;
     localparam int SHIFT_BITS = (l == 0) ? 2 : ((l == 1) ? 3 : 4);
 
-    logic [5:0]   rel;
     logic [SHIFT_BITS-1:0] shift;
     logic [191:0] wide;
     logic [3:0]   phase;
@@ -1055,16 +1165,11 @@ module me_refine (
     logic [127:0] mcand;
     logic [63:0]  coef;
     logic [367:0] prod;
-    logic [15:0]  sum_s;
-    logic [15:0]  sum_c;
+    logic [15:0]  sum;
     logic [2:0]   cand;
 
     // Select the operation of this cycle
-    assign hg = hc[1] ? op_hg1 : op_hg0;
-    assign col = {hc[0], 2'(l)};
-    assign off = x6[hg][col] + op_off;
-    assign rel = off - {win_off[5:2], 2'd0};
-    assign shift = SHIFT_BITS'(rel - 6'(l));
+    assign shift = lane_shift[l][SHIFT_BITS-1:0];
     assign wide = 192'(win[191:8*l] >> {shift, 3'd0});
     assign op_v = (vc == 2'd0) ? nx_v[l][0] : cu_v[l][vc];
     assign op_trk = (vc == 2'd0) ? nx_t[l][0] : cu_t[l][vc];
@@ -1072,7 +1177,7 @@ module me_refine (
     assign op_tap = (vc == 2'd0) ? nx_tap[l][0] : cu_tap[l][vc];
     assign op_py = (vc == 2'd0) ? nx_py[l][0] : cu_py[l][vc];
     assign op_gs = (op_trk == 2'd1) & op_gs1;
-    assign phase = (op_mode == OP_H) ? xph[hg][col] : op_py;
+    assign phase = (op_mode == OP_H) ? lane_phase[l] : op_py;
 
     me_coef u_coef (
       .fset  (e_fset),
@@ -1103,8 +1208,7 @@ module me_refine (
       .mcand (mcand),
       .coef  (coef),
       .prod  (prod),
-      .sum_s (sum_s),
-      .sum_c (sum_c)
+      .sum   (sum)
     );
 
     // Decode the block row that this output will need
@@ -1121,11 +1225,13 @@ module me_refine (
         m2_v[l] <= 1'b0;
         m3_v[l] <= 1'b0;
         m4_v[l] <= 1'b0;
+        m5_v[l] <= 1'b0;
       end else begin
         m1_v[l] <= h_issue | (v_issue & op_v);
         m2_v[l] <= m1_v[l];
         m3_v[l] <= m2_v[l] & ~m2_h[l] & (m2_tap[l] == 3'd7);
         m4_v[l] <= m3_v[l];
+        m5_v[l] <= m4_v[l];
       end
     end
 
@@ -1144,12 +1250,12 @@ module me_refine (
       m2_hi[l] <= m1_hi[l];
       m2_t[l] <= m1_t[l];
       m2_tap[l] <= m1_tap[l];
-      m2_read[l] <= (m1_tap[l] == 3'd0) ? 3'd0 : (3'd1 << m1_t[l]);
       m2_n[l] <= m1_n[l];
       m2_c[l] <= m1_c[l];
       m3_pick[l] <= pick;
       m3_c[l] <= m2_c[l];
       m4_c[l] <= m3_c[l];
+      m5_c[l] <= m4_c[l];
     end
 
     assign cand = op_isc ? ((op_trk == 2'd0) ? C_U : ((op_trk == 2'd1) ? C_M : C_D)) : ((op_trk == 2'd0) ? C_L : C_R);
@@ -1166,8 +1272,17 @@ module me_refine (
       );
 
       always_ff @(posedge slot_clk) begin
-        hrow_s[s / 4][(s / 2) % 2][{1'(s % 2), 2'(l)}] <= sum_s;
-        hrow_c[s / 4][(s / 2) % 2][{1'(s % 2), 2'(l)}] <= sum_c;
+        hrow_q[s / 4][(s / 2) % 2][{1'(s % 2), 2'(l)}] <= sum;
+      end
+    end
+
+    // Decode the read select once for each column
+    // The copies keep each select's load small, and the keep attribute stops
+    // synthesis from merging them back into one flop.
+    for (genvar j = 0; j < 8; j++) begin : g_read
+      (* keep *)
+      always_ff @(posedge clk) begin
+        m2_read[l][j] <= (m1_tap[l] == 3'd0) ? 3'd0 : (3'd1 << m1_t[l]);
       end
     end
 
@@ -1180,7 +1295,7 @@ module me_refine (
     // by 64. The one-hot read select is decoded a stage ahead.
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        acc_base[j] = ({23{m2_read[l][0]}} & acc[l][0][j]) | ({23{m2_read[l][1]}} & acc[l][1][j]) | ({23{m2_read[l][2]}} & acc[l][2][j]) | {11'd0, m2_read[l] == 3'd0, 11'd0};
+        acc_base[j] = ({23{m2_read[l][j][0]}} & acc[l][0][j]) | ({23{m2_read[l][j][1]}} & acc[l][1][j]) | ({23{m2_read[l][j][2]}} & acc[l][2][j]) | {11'd0, m2_read[l][j] == 3'd0, 11'd0};
       end
     end
 
@@ -1255,11 +1370,16 @@ module me_refine (
       end
     end
 
+    // Sum the row, and register it ahead of the cost add
     always_comb begin
       row_sad[l] = 11'd0;
       for (int j = 0; j < 8; j++) begin
         row_sad[l] = row_sad[l] + {3'd0, m4_ad[l][8*j +: 8]} + {10'd0, m4_neg[l][j]};
       end
+    end
+
+    always_ff @(posedge clk) begin
+      m5_sad[l] <= row_sad[l];
     end
   end
 
@@ -1271,8 +1391,8 @@ module me_refine (
       logic [10:0] add;
       add = 11'd0;
       for (int l = 0; l < 4; l++) begin
-        if (m4_v[l] & (m4_c[l] == 3'(c))) begin
-          add = add | row_sad[l];
+        if (m5_v[l] & (m5_c[l] == 3'(c))) begin
+          add = add | m5_sad[l];
         end
       end
       if (take) begin
@@ -1329,13 +1449,13 @@ module me_refine (
   end
 
   // Wait out the lane pipeline after the last vertical operation
-  logic [3:0] tail;
+  logic [4:0] tail;
 
   always_ff @(posedge clk) begin
     if (rst | take) begin
-      tail <= 4'd0;
+      tail <= 5'd0;
     end else begin
-      tail <= {tail[2:0], pass_end & op_final};
+      tail <= {tail[3:0], pass_end & op_final};
     end
   end
 
@@ -1356,7 +1476,7 @@ module me_refine (
           end
         end
         ST_RUN: begin
-          if (tail[3]) begin
+          if (tail[4]) begin
             state <= ST_DONE;
           end
         end
