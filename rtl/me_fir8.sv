@@ -72,44 +72,40 @@ module me_fir8 (
   end
 
   // Reduce the sixteen product rows of the horizontal pass to two
+  // Three levels of 4:2 compressors replace six levels of full adders, so that
+  // the sum can also be resolved in this stage.
+  function automatic logic [45:0] compress(logic [22:0] a, logic [22:0] b, logic [22:0] c, logic [22:0] d);
+    logic [22:0] t;
+    logic [22:0] cin;
+    logic [22:0] total;
+    logic [22:0] carry;
+    t = a ^ b ^ c ^ d;
+    cin = ((a & b) | (a & c) | (b & c)) << 1;
+    total = t ^ cin;
+    carry = ((t & cin) | (~t & d)) << 1;
+    return {carry, total};
+  endfunction
+
   logic [22:0] r [16];
-  logic [22:0] ts [14];
-  logic [22:0] tc [14];
+  logic [22:0] l1 [8];
+  logic [22:0] l2 [4];
+  logic [22:0] l3 [2];
 
   for (genvar k = 0; k < 16; k++) begin : g_row
     assign r[k] = prod[23*k +: 23];
   end
 
-  assign ts[0] = r[0] ^ r[1] ^ r[2];
-  assign tc[0] = ((r[0] & r[1]) | (r[0] & r[2]) | (r[1] & r[2])) << 1;
-  assign ts[1] = r[3] ^ r[4] ^ r[5];
-  assign tc[1] = ((r[3] & r[4]) | (r[3] & r[5]) | (r[4] & r[5])) << 1;
-  assign ts[2] = r[6] ^ r[7] ^ r[8];
-  assign tc[2] = ((r[6] & r[7]) | (r[6] & r[8]) | (r[7] & r[8])) << 1;
-  assign ts[3] = r[9] ^ r[10] ^ r[11];
-  assign tc[3] = ((r[9] & r[10]) | (r[9] & r[11]) | (r[10] & r[11])) << 1;
-  assign ts[4] = r[12] ^ r[13] ^ r[14];
-  assign tc[4] = ((r[12] & r[13]) | (r[12] & r[14]) | (r[13] & r[14])) << 1;
-  assign ts[5] = ts[0] ^ tc[0] ^ ts[1];
-  assign tc[5] = ((ts[0] & tc[0]) | (ts[0] & ts[1]) | (tc[0] & ts[1])) << 1;
-  assign ts[6] = tc[1] ^ ts[2] ^ tc[2];
-  assign tc[6] = ((tc[1] & ts[2]) | (tc[1] & tc[2]) | (ts[2] & tc[2])) << 1;
-  assign ts[7] = ts[3] ^ tc[3] ^ ts[4];
-  assign tc[7] = ((ts[3] & tc[3]) | (ts[3] & ts[4]) | (tc[3] & ts[4])) << 1;
-  assign ts[8] = ts[5] ^ tc[5] ^ ts[6];
-  assign tc[8] = ((ts[5] & tc[5]) | (ts[5] & ts[6]) | (tc[5] & ts[6])) << 1;
-  assign ts[9] = tc[6] ^ ts[7] ^ tc[7];
-  assign tc[9] = ((tc[6] & ts[7]) | (tc[6] & tc[7]) | (ts[7] & tc[7])) << 1;
-  assign ts[10] = ts[8] ^ tc[8] ^ ts[9];
-  assign tc[10] = ((ts[8] & tc[8]) | (ts[8] & ts[9]) | (tc[8] & ts[9])) << 1;
-  assign ts[11] = tc[9] ^ tc[4] ^ r[15];
-  assign tc[11] = ((tc[9] & tc[4]) | (tc[9] & r[15]) | (tc[4] & r[15])) << 1;
-  assign ts[12] = ts[10] ^ tc[10] ^ ts[11];
-  assign tc[12] = ((ts[10] & tc[10]) | (ts[10] & ts[11]) | (tc[10] & ts[11])) << 1;
-  assign ts[13] = ts[12] ^ tc[12] ^ tc[11];
-  assign tc[13] = ((ts[12] & tc[12]) | (ts[12] & tc[11]) | (tc[12] & tc[11])) << 1;
+  for (genvar i = 0; i < 4; i++) begin : g_first
+    assign {l1[2*i+1], l1[2*i]} = compress(r[4*i], r[4*i+1], r[4*i+2], r[4*i+3]);
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_second
+    assign {l2[2*i+1], l2[2*i]} = compress(l1[4*i], l1[4*i+1], l1[4*i+2], l1[4*i+3]);
+  end
+
+  assign {l3[1], l3[0]} = compress(l2[0], l2[1], l2[2], l2[3]);
 
   // Resolve the sum, which fits in 16 bits
-  assign sum = ts[13][15:0] + tc[13][15:0];
+  assign sum = l3[0][15:0] + l3[1][15:0];
 
 endmodule
