@@ -886,6 +886,23 @@ module me_refine (
     end
   end
 
+  // Copy the horizontal mode for each lane, to keep its load small
+  logic       h_next;
+  logic [3:0] lane_h;
+
+  assign h_next = op_take_pass | (h_issue & ~(h_lastc & (h_row != op_rf))) | (v_issue & v_lastc & (v_row != op_rl) & v_next_h) | ((op_mode == OP_H) & ~h_issue);
+
+  for (genvar l = 0; l < 4; l++) begin : g_mode
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst | take) begin
+        lane_h[l] <= 1'b0;
+      end else begin
+        lane_h[l] <= h_next;
+      end
+    end
+  end
+
   logic pass_clk;
 
   me_icg u_pass_icg (
@@ -1177,7 +1194,7 @@ module me_refine (
     assign op_tap = (vc == 2'd0) ? nx_tap[l][0] : cu_tap[l][vc];
     assign op_py = (vc == 2'd0) ? nx_py[l][0] : cu_py[l][vc];
     assign op_gs = (op_trk == 2'd1) & op_gs1;
-    assign phase = (op_mode == OP_H) ? lane_phase[l] : op_py;
+    assign phase = lane_h[l] ? lane_phase[l] : op_py;
 
     me_coef u_coef (
       .fset  (e_fset),
@@ -1192,7 +1209,7 @@ module me_refine (
     logic feed_0;
     logic feed_1;
 
-    assign feed_h = (op_mode == OP_H);
+    assign feed_h = lane_h[l];
     assign feed_0 = ~feed_h & ~op_gs;
     assign feed_1 = ~feed_h & op_gs;
 
@@ -1528,6 +1545,13 @@ module me_refine (
       lat <= 6'd1;
     end else if (lat != 6'd63) begin
       lat <= lat + 6'd1;
+    end
+  end
+
+  // The lane copies must follow the sequencer's mode
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (lane_h == {4{op_mode == OP_H}});
     end
   end
 
