@@ -1111,20 +1111,33 @@ module me_refine (
   // The window word, lane shifts and phases of a horizontal step are registered
   // one cycle ahead, from the new pass plan or from the step that follows.
   logic [1:0]        hs_hc;
-  logic [1:0]        hs_grp_pb;
-  logic [1:0]        hs_grp_op;
-  logic [5:0]        hs_woff_pb;
-  logic [5:0]        hs_woff_op;
+  logic              hs_in;
+  logic [1:0]        hs_grp;
+  logic              hs_half;
+  logic [5:0]        hs_off;
+  logic [5:0]        hs_woff;
+  logic              hsel_clk;
   logic [7:0][3:0]   win_word;
   logic [3:0][3:0]   lane_shift;
   logic [3:0][3:0]   lane_phase;
   logic [191:0]      win;
 
+  // Load from the running pass on a horizontal step, else from the new plan
+  // A new pass is only taken outside horizontal steps, so the mode selects
+  // the source and the late take signal only enables the clock.
   assign hs_hc = h_lastc ? 2'd0 : hc + 2'd1;
-  assign hs_grp_pb = pb_hg0;
-  assign hs_grp_op = hs_hc[1] ? op_hg1 : op_hg0;
-  assign hs_woff_pb = x6[hs_grp_pb][0] + pb_off;
-  assign hs_woff_op = x6[hs_grp_op][{hs_hc[0], 2'd0}] + op_off;
+  assign hs_in = (op_mode == OP_H);
+  assign hs_grp = hs_in ? (hs_hc[1] ? op_hg1 : op_hg0) : pb_hg0;
+  assign hs_half = hs_in & hs_hc[0];
+  assign hs_off = hs_in ? op_off : pb_off;
+  assign hs_woff = x6[hs_grp][{hs_half, 2'd0}] + hs_off;
+
+  me_icg u_hsel_icg (
+    .clk     (clk),
+    .en      (op_take_pass | h_issue),
+    .test_en (test_en),
+    .gclk    (hsel_clk)
+  );
 
   // Copy the window word for each three samples of the window, to keep its
   // load small
@@ -1132,12 +1145,8 @@ module me_refine (
     logic [511:0] shifted;
 
     (* keep *)
-    always_ff @(posedge clk) begin
-      if (op_take_pass) begin
-        win_word[i] <= hs_woff_pb[5:2];
-      end else if (h_issue) begin
-        win_word[i] <= hs_woff_op[5:2];
-      end
+    always_ff @(posedge hsel_clk) begin
+      win_word[i] <= hs_woff[5:2];
     end
 
     assign shifted = rbuf >> {win_word[i], 5'd0};
@@ -1145,22 +1154,15 @@ module me_refine (
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_hsel
-    logic [2:0] col_op;
-    logic [5:0] rel_pb;
-    logic [5:0] rel_op;
+    logic [2:0] col;
+    logic [5:0] rel;
 
-    assign col_op = {hs_hc[0], 2'(l)};
-    assign rel_pb = x6[hs_grp_pb][l] + pb_off - {hs_woff_pb[5:2], 2'd0} - 6'(l);
-    assign rel_op = x6[hs_grp_op][col_op] + op_off - {hs_woff_op[5:2], 2'd0} - 6'(l);
+    assign col = {hs_half, 2'(l)};
+    assign rel = x6[hs_grp][col] + hs_off - {hs_woff[5:2], 2'd0} - 6'(l);
 
-    always_ff @(posedge clk) begin
-      if (op_take_pass) begin
-        lane_shift[l] <= rel_pb[3:0];
-        lane_phase[l] <= xph[hs_grp_pb][l];
-      end else if (h_issue) begin
-        lane_shift[l] <= rel_op[3:0];
-        lane_phase[l] <= xph[hs_grp_op][col_op];
-      end
+    always_ff @(posedge hsel_clk) begin
+      lane_shift[l] <= rel[3:0];
+      lane_phase[l] <= xph[hs_grp][col];
     end
   end
 
