@@ -106,6 +106,15 @@ module me_fir8 (
   assign {l3[1], l3[0]} = compress(l2[0], l2[1], l2[2], l2[3]);
 
   // Resolve the sum, which fits in 16 bits
-  assign sum = l3[0][15:0] + l3[1][15:0];
+  // The upper byte is added for both carries in parallel with the lower byte,
+  // which keeps the carry chain to eight bits.
+  logic [8:0] sum_lo;
+  logic [7:0] sum_hi0;
+  logic [7:0] sum_hi1;
+
+  assign sum_lo = {1'b0, l3[0][7:0]} + {1'b0, l3[1][7:0]};
+  assign sum_hi0 = l3[0][15:8] + l3[1][15:8];
+  assign sum_hi1 = l3[0][15:8] + l3[1][15:8] + 8'd1;
+  assign sum = {sum_lo[8] ? sum_hi1 : sum_hi0, sum_lo[7:0]};
 
 endmodule
