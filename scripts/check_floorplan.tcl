@@ -224,8 +224,8 @@ if {[lmap entry [lsort -integer -index 0 $notch_south_order] {lindex $entry 1}] 
 verdict "pin sides and order" $problems
 
 # Check the scan swap
-# Every flop must be a scan flop except the DFFASRHQNx1 pairs that only the
-# reset synchronizers instantiate.
+# Every flop must be a scan flop except the DFFASRHQNx1 pairs of the reset
+# synchronizers (instances u_rst_*), which stay off the chains.
 set problems {}
 set scan 0
 set resets 0
@@ -235,6 +235,9 @@ foreach inst [$block getInsts] {
         incr scan
     } elseif {[string match DFFASRHQN* $master]} {
         incr resets
+        if {![regexp {^u_rst_\w+\.u_(first|second)$} [$inst getName]]} {
+            lappend problems "[$inst getName] ($master) outside a reset synchronizer"
+        }
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend problems "[$inst getName] ($master)"
     }
@@ -242,9 +245,6 @@ foreach inst [$block getInsts] {
 puts "check_floorplan: $scan scan flops, $resets reset synchronizer flops"
 if {$scan == 0} {
     lappend problems "no scan flop"
-}
-if {$resets > 8} {
-    lappend problems "$resets asynchronous-reset flops, more than the synchronizers hold"
 }
 verdict "scan flops swapped" $problems
 
