@@ -65,7 +65,7 @@ or ``slack``), or the first synthesis count.
        20 cycles.
      - High
      - Transposed vertical accumulation, so the last row adds one tap. The
-       tail as built is 13 cycles, and 14 at worst by analysis.
+       tail as built is 14 cycles, and 15 at worst by analysis.
      - RTL latency assertion (at most 15 cycles to the queue write) in
        every run, ``case=ratios``
    * - 5

@@ -422,7 +422,7 @@ ratios and on whether a row needs one read or two.
    * - 1:2
      - 244 to 254
    * - 1:1
-     - 250 to 255
+     - 251 to 256
    * - 1.5
      - 303 to 330
    * - 1.75
@@ -430,10 +430,11 @@ ratios and on whether a row needs one read or two.
    * - 1:1 horizontal, 2:1 vertical
      - 383
    * - 2:1
-     - 390 to 391
+     - 391 to 392
 
 The figures at 1:2, 1.5, 1.75 and the mixed ratio were measured before the
-refiner was reduced in area, which added at most one cycle at 1:1 and 2:1.
+refiner was reduced in area and pipelined for placed timing, which added at
+most one cycle at 1:1 and 2:1. Note that 1:1 now uses the whole budget.
 The refiner must take at most 256 cycles at 1:1 and at most 512 at 2:1,
 and it does.
 
@@ -499,7 +500,7 @@ Mode decision schedules on the results, so a result must be valid on
 ``res_data`` at most 16 cycles after the refiner's last window read for it,
 when ``res_ready`` is high and the result queue is empty. If that read is
 issued in cycle *T*, ``res_valid`` must be high by cycle *T* + 16. The
-tail as built is 13 cycles:
+tail as built is 14 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +516,7 @@ tail as built is 13 cycles:
    * - *T* + 3, *T* + 4
      - Horizontal issue, columns 0 to 3, then 4 to 7
    * - *T* + 5, *T* + 6
-     - Lane stage 2, horizontal rows written
+     - Lane stage 2, horizontal sum added up and stored
    * - *T* + 7
      - Vertical issue of the last tap
    * - *T* + 8
@@ -525,14 +526,16 @@ tail as built is 13 cycles:
    * - *T* + 10
      - Round, clip and absolute differences
    * - *T* + 11
-     - Row sum into the cost
+     - Row sum registered
    * - *T* + 12
-     - Compare, and write into the result queue
+     - Row sum into the cost
    * - *T* + 13
+     - Compare, and write into the result queue
+   * - *T* + 14
      - ``res_valid`` high
 
-The testbench measures 13 cycles in every run, and analysis of the
-sequencer gives 14 as the worst case. An assertion in ``me_refine`` checks
+The testbench measures 14 cycles in every run, and analysis of the
+sequencer gives 15 as the worst case. An assertion in ``me_refine`` checks
 at every result queue write into an empty queue that at most 15 cycles have
 passed since *T*, which holds the bound of 16.
 
