@@ -534,8 +534,9 @@ tail as built is 14 cycles:
    * - *T* + 14
      - ``res_valid`` high
 
-The testbench measures 14 cycles in every run, and analysis of the
-sequencer gives 15 as the worst case. An assertion in ``me_refine`` checks
+A unit testbench of the refiner, which is not kept in the repository,
+measured 14 cycles in every run, and analysis of the sequencer gives 15 as
+the worst case. An assertion in ``me_refine`` checks
 at every result queue write into an empty queue that at most 15 cycles have
 passed since *T*, which holds the bound of 16.
 
