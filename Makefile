@@ -123,7 +123,7 @@ early:
 
 test: model-test cases-check bench-signoff
 
-ci: test ci-flow early check-vt
+ci: test ci-flow early check-vt xreset
 
 # SLVT share of the placed or final database
 VT_ODB ?= $(PLACED_ODB)
@@ -134,3 +134,18 @@ check-vt:
 		GACRUX_ODB=$(VT_ODB) > $(REPORTS)/check_vt.log 2>&1; \
 	grep '^check_vt:' $(REPORTS)/check_vt.log; \
 	grep -q '^check_vt: pass' $(REPORTS)/check_vt.log
+
+# Four-state reset simulation of the synthesized netlist (Icarus)
+# The kit ships Verilog models of the RVT cells only. The other flavours have
+# the same functions and pins, so a copy of the netlist is mapped onto them.
+XRESET = build/xreset
+XRESET_NETLIST ?= $(RESULTS)/1_2_yosys.v
+STDCELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+xreset:
+	mkdir -p $(XRESET)
+	sed -e 's/_ASAP7_75t_SL /_ASAP7_75t_R /g' -e 's/_ASAP7_75t_L /_ASAP7_75t_R /g' $(XRESET_NETLIST) > $(XRESET)/netlist.v
+	python3 scripts/icarus_models.py $(XRESET)/models.v $(STDCELL_MODELS) $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+	iverilog -g2012 -o $(XRESET)/xreset.vvp -s gacrux_me_xreset_tb tb/gacrux_me_xreset_tb.sv $(XRESET)/netlist.v $(XRESET)/models.v
+	vvp -n $(XRESET)/xreset.vvp $(XRESET_ARGS) | tee $(XRESET)/xreset.log
+	grep -q '^xreset: pass' $(XRESET)/xreset.log

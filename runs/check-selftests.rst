@@ -65,3 +65,17 @@ instances). With the limit lowered to 5% for the test the check fails::
 
     check_vt: 138941 instances, LVT 41658, RVT 88044, SLVT 9239 (6.65%)
     check_vt: FAIL SLVT share 6.65% over 5.00%
+
+Four-state reset simulation (``make xreset``)
+---------------------------------------------
+
+Icarus simulates the synthesized netlist of run r1 with the kit's cell
+models (copies without specify blocks, made by ``scripts/icarus_models.py``),
+holds both resets low for 10 ns and then checks the four handshake outputs at
+every core cycle for 200 cycles::
+
+    xreset: pass (in_ready 1 res_valid 0 rf_req_valid 0 rf_data_ready 1)
+
+With ``XRESET_ARGS=+no_reset`` no reset is applied, and the check fails::
+
+    xreset: FAIL at 11.000 ns: in_ready x res_valid x rf_req_valid x rf_data_ready x
