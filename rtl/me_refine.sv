@@ -88,7 +88,20 @@ module me_refine (
   logic signed [16:0] e_hy;
   logic        e_split;
 
-  assign rq_ready = (state == ST_IDLE);
+  // Take an entry only once it has been offered for a cycle, so that the
+  // x product starts from registered operands and not from the scheduler's
+  // entry select. The offered entry does not change until it is taken.
+  logic rq_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rq_seen <= 1'b0;
+    end else begin
+      rq_seen <= rq_valid & !take;
+    end
+  end
+
+  assign rq_ready = (state == ST_IDLE) & rq_seen;
   assign take = rq_valid & rq_ready;
 
   logic take_clk;
@@ -221,9 +234,20 @@ module me_refine (
     .gclk    (mult_clk)
   );
 
+  // Register the x operands of the offered entry
+  logic signed [16:0] hx_q;
+  logic signed [8:0]  sx_lo_q;
+  logic signed [8:0]  sx_hi_q;
+
+  always_ff @(posedge clk) begin
+    hx_q <= hx;
+    sx_lo_q <= sx_lo;
+    sx_hi_q <= sx_hi;
+  end
+
   always_ff @(posedge mult_clk) begin
-    m_lo <= hx * sx_lo;
-    m_hi <= hx * sx_hi;
+    m_lo <= hx_q * sx_lo_q;
+    m_hi <= hx_q * sx_hi_q;
   end
 
   assign num = 32'(m_lo) + (32'(m_hi) <<< 8) + 32'sd1024;
