@@ -50,13 +50,24 @@ and macro area that the resizer reports after detailed placement.
      - 8,886
      - not run
      - 30,294
+   * - ``r3``
+     - 825b81f
+     - detailed placement
+     - -73.4
+     - -10.3
+     - 0.0
+     - not run
+     - 7,682
+     - not run
+     - 30,158
 
 Records:
 
 * ``synth-first-count.rst``: the first cell count and the choice of N_COL.
 * ``place-r1.rst``: the first placement on the L-shaped floorplan, its worst
   paths, congestion and the fixes that followed.
+* ``place-r3.rst``: the refiner pipelined for placed timing, before and after.
 * ``check-selftests.rst``: each project check failing on a bad input.
-* ``layout-place-r1.png``: the placed layout of run r1, cells coloured by
+* ``layout-place-r1.png`` and ``layout-place-r3.png``: the placed layouts of runs r1 and r3, cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
   bank controllers dark blue; unnamed repair and synthesis cells grey).

@@ -9,7 +9,7 @@ sends one 64-bit result per block and reference. It is one flat block,
 in an L-shaped outline, built with OpenROAD-flow-scripts and the hook
 scripts in `flow/`.
 
-![Placed layout](runs/layout-place-r1.png)
+![Placed layout](runs/layout-place-r3.png)
 
 The design is **not signed off**. It has been placed on its floorplan, and
 the items still open are listed in `signoff/pending` and in the table below.
