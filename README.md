@@ -27,8 +27,8 @@ placement parasitics and ideal clocks.
 | Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | `make early` on run r1, c03e901 |
 | Hold | 8 ps uncertainty | not measured (no clock tree) | |
 | Clock insertion delay and skew | at most 350 ps and 80 ps | not measured (no clock tree) | |
-| SLVT share | at most 25% of instances | 6.65% | `make check-vt` on run r1 |
-| Starting utilization | 47% over the L-shaped core | 47.20% | `make check-floorplan` on run r1 |
+| SLVT share | at most 25% of instances | 5.80% | `make check-vt` on run r3 |
+| Starting utilization | 47% over the L-shaped core | 47.19% | `make check-floorplan` on run r3 |
 | Static IR drop | 3% per rail at 5 mW per SRAM | not measured | |
 | Signal layers | M1 to M7, M8 and M9 for power | MAX_ROUTING_LAYER M7, grid to M9 (not routed yet) | `make check-floorplan` on run r1 |
 | Product rules | three rules, zero violations on the routed database | reserved tracks blocked and padding rule applied at the floorplan; routed check not written yet | run r1 |
