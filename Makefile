@@ -123,7 +123,11 @@ early:
 
 test: model-test cases-check bench-signoff
 
-ci: test ci-flow early check-vt xreset
+CI_STEPS = model-test cases-check bench-signoff ci-flow early check-vt xreset
+
+# Make stops at the first step that fails, so reaching the recipe means all passed
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 # SLVT share of the placed or final database
 VT_ODB ?= $(PLACED_ODB)
