@@ -910,30 +910,6 @@ module me_refine (
     end
   end
 
-  // Copy the vertical step count one-hot for each lane, to keep its load small
-  logic [1:0] vc_next;
-  logic [3:0][2:0] lane_vc;
-
-  always_comb begin
-    vc_next = vc;
-    if (~op_take_pass & h_issue & h_lastc & (h_row != op_rf)) begin
-      vc_next = 2'd0;
-    end else if (~op_take_pass & ~h_issue & v_issue) begin
-      vc_next = v_lastc ? 2'd0 : vc + 2'd1;
-    end
-  end
-
-  for (genvar l = 0; l < 4; l++) begin : g_step
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst | take) begin
-        lane_vc[l] <= 3'b001;
-      end else begin
-        lane_vc[l] <= 3'b001 << vc_next;
-      end
-    end
-  end
-
   // Copy the horizontal mode for each lane, to keep its load small
   logic       h_next;
   logic [3:0] lane_h;
@@ -1136,11 +1112,11 @@ module me_refine (
   logic [3:0] m2_hi;
   logic [3:0][1:0] m2_t;
   logic [3:0][2:0] m2_tap;
-  logic [3:0][7:0][1:0][2:0] m2_read;
+  logic [3:0][7:0][2:0] m2_read;
   logic [3:0][2:0] m2_n;
   logic [3:0][2:0] m2_c;
   logic [3:0] m3_v;
-  logic [3:0][7:0][7:0] m3_row;
+  logic [3:0][5:0] m3_pick;
   logic [3:0][2:0] m3_c;
   logic [3:0] m4_v;
   logic [3:0][2:0] m4_c;
@@ -1238,11 +1214,11 @@ module me_refine (
     // Select the operation of this cycle
     assign shift = lane_shift[l][SHIFT_BITS-1:0];
     assign wide = 192'(win[191:8*l] >> {shift, 3'd0});
-    assign op_v = (lane_vc[l][0] & nx_v[l][0]) | (lane_vc[l][1] & cu_v[l][1]) | (lane_vc[l][2] & cu_v[l][2]);
-    assign op_trk = ({2{lane_vc[l][0]}} & nx_t[l][0]) | ({2{lane_vc[l][1]}} & cu_t[l][1]) | ({2{lane_vc[l][2]}} & cu_t[l][2]);
-    assign op_n = ({3{lane_vc[l][0]}} & nx_n[l][0]) | ({3{lane_vc[l][1]}} & cu_n[l][1]) | ({3{lane_vc[l][2]}} & cu_n[l][2]);
-    assign op_tap = ({3{lane_vc[l][0]}} & nx_tap[l][0]) | ({3{lane_vc[l][1]}} & cu_tap[l][1]) | ({3{lane_vc[l][2]}} & cu_tap[l][2]);
-    assign op_py = ({4{lane_vc[l][0]}} & nx_py[l][0]) | ({4{lane_vc[l][1]}} & cu_py[l][1]) | ({4{lane_vc[l][2]}} & cu_py[l][2]);
+    assign op_v = (vc == 2'd0) ? nx_v[l][0] : cu_v[l][vc];
+    assign op_trk = (vc == 2'd0) ? nx_t[l][0] : cu_t[l][vc];
+    assign op_n = (vc == 2'd0) ? nx_n[l][0] : cu_n[l][vc];
+    assign op_tap = (vc == 2'd0) ? nx_tap[l][0] : cu_tap[l][vc];
+    assign op_py = (vc == 2'd0) ? nx_py[l][0] : cu_py[l][vc];
     assign op_gs = (op_trk == 2'd1) & op_gs1;
     assign phase = lane_h[l] ? lane_phase[l] : op_py;
 
@@ -1319,6 +1295,7 @@ module me_refine (
       m2_tap[l] <= m1_tap[l];
       m2_n[l] <= m1_n[l];
       m2_c[l] <= m1_c[l];
+      m3_pick[l] <= pick;
       m3_c[l] <= m2_c[l];
       m4_c[l] <= m3_c[l];
       m5_c[l] <= m4_c[l];
@@ -1342,15 +1319,13 @@ module me_refine (
       end
     end
 
-    // Decode the read select once for each half of each column
+    // Decode the read select once for each column
     // The copies keep each select's load small, and the keep attribute stops
     // synthesis from merging them back into one flop.
     for (genvar j = 0; j < 8; j++) begin : g_read
-      for (genvar h = 0; h < 2; h++) begin : g_half
-        (* keep *)
-        always_ff @(posedge clk) begin
-          m2_read[l][j][h] <= (m1_tap[l] == 3'd0) ? 3'd0 : (3'd1 << m1_t[l]);
-        end
+      (* keep *)
+      always_ff @(posedge clk) begin
+        m2_read[l][j] <= (m1_tap[l] == 3'd0) ? 3'd0 : (3'd1 << m1_t[l]);
       end
     end
 
@@ -1363,8 +1338,7 @@ module me_refine (
     // by 64. The one-hot read select is decoded a stage ahead.
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        acc_base[j][11:0] = ({12{m2_read[l][j][0][0]}} & acc[l][0][j][11:0]) | ({12{m2_read[l][j][0][1]}} & acc[l][1][j][11:0]) | ({12{m2_read[l][j][0][2]}} & acc[l][2][j][11:0]) | {m2_read[l][j][0] == 3'd0, 11'd0};
-        acc_base[j][22:12] = ({11{m2_read[l][j][1][0]}} & acc[l][0][j][22:12]) | ({11{m2_read[l][j][1][1]}} & acc[l][1][j][22:12]) | ({11{m2_read[l][j][1][2]}} & acc[l][2][j][22:12]);
+        acc_base[j] = ({23{m2_read[l][j][0]}} & acc[l][0][j]) | ({23{m2_read[l][j][1]}} & acc[l][1][j]) | ({23{m2_read[l][j][2]}} & acc[l][2][j]) | {11'd0, m2_read[l][j] == 3'd0, 11'd0};
       end
     end
 
@@ -1407,22 +1381,17 @@ module me_refine (
       end
     end
 
-    // Pick the block row of the finished output a stage ahead
+    // Pick the block row of the finished output
     // Output n of track t sits in lane (t + n) mod 4, so lane l never sees rows
-    // 4k + l + 1 and selects from six rows only. The block rows are stable
-    // while a refinement runs, so the row can be registered before it is used.
+    // 4k + l + 1 and selects from six rows only, one-hot from the stage ahead.
     logic [7:0][7:0] cur_row;
 
-    always_ff @(posedge clk) begin
-      logic [7:0][7:0] row;
-      row = '0;
+    always_comb begin
+      cur_row = '0;
       for (int k = 0; k < 6; k++) begin
-        row = row | ({64{pick[k]}} & cur[{1'(k / 3), 2'(l - k % 3)}]);
+        cur_row = cur_row | ({64{m3_pick[l][k]}} & cur[{1'(k / 3), 2'(l - k % 3)}]);
       end
-      m3_row[l] <= row;
     end
-
-    assign cur_row = m3_row[l];
 
     // Clip and take absolute differences of a finished output row
     always_ff @(posedge clk) begin
@@ -1609,7 +1578,6 @@ module me_refine (
   always_ff @(posedge clk) begin
     if (~rst) begin
       assert (lane_h == {4{op_mode == OP_H}});
-      assert (lane_vc == {4{3'b001 << vc}});
     end
   end
 
