@@ -60,6 +60,16 @@ and macro area that the resizer reports after detailed placement.
      - 7,682
      - not run
      - 30,158
+   * - ``r4``
+     - 4f85c2e
+     - detailed placement
+     - -92.0
+     - -26.5
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
 
 Records:
 
@@ -67,6 +77,7 @@ Records:
 * ``place-r1.rst``: the first placement on the L-shaped floorplan, its worst
   paths, congestion and the fixes that followed.
 * ``place-r3.rst``: the refiner pipelined for placed timing, before and after.
+* ``place-r4.rst``: a refiner change that made placed timing worse, and its revert.
 * ``check-selftests.rst``: each project check failing on a bad input.
 * ``layout-place-r1.png`` and ``layout-place-r3.png``: the placed layouts of runs r1 and r3, cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
