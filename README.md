@@ -22,7 +22,7 @@ placement parasitics and ideal clocks.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -73.4 ps, TNS -10.3 ns (not yet within 5% of the period) | placed run r3, 825b81f |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -73.4 ps, TNS -10.3 ns, not yet within 5% of the period (run r4 of a later change read -92.0 ps, and that change was reverted; the present RTL has not been placed) | placed run r3, 825b81f |
 | Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r3, 825b81f |
 | Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | `make early` on run r1, c03e901 |
 | Hold | 8 ps uncertainty | not measured (no clock tree) | |
