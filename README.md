@@ -24,20 +24,20 @@ placement parasitics and ideal clocks.
 | --- | --- | --- | --- |
 | Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -73.4 ps, TNS -10.3 ns, not yet within 5% of the period (run r4 of a later change read -92.0 ps, and that change was reverted; the present RTL has not been placed) | placed run r3, 825b81f |
 | Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r3, 825b81f |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | `make early` on run r1, c03e901 |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | `make early` on run r1 (3237388), c03e901 |
 | Hold | 8 ps uncertainty | not measured (no clock tree) | |
 | Clock insertion delay and skew | at most 350 ps and 80 ps | not measured (no clock tree) | |
-| SLVT share | at most 25% of instances | 5.80% | `make check-vt` on run r3 |
-| Starting utilization | 47% over the L-shaped core | 47.19% | `make check-floorplan` on run r3 |
+| SLVT share | at most 25% of instances | 5.80% | `make check-vt` on run r3, 825b81f |
+| Starting utilization | 47% over the L-shaped core | 47.19% | `make check-floorplan` on run r3, 825b81f |
 | Static IR drop | 3% per rail at 5 mW per SRAM | not measured | |
-| Signal layers | M1 to M7, M8 and M9 for power | MAX_ROUTING_LAYER M7, grid to M9 (not routed yet) | `make check-floorplan` on run r1 |
-| Product rules | three rules, zero violations on the routed database | reserved tracks blocked and padding rule applied at the floorplan; routed check not written yet | run r1 |
-| Size | about 50,000 cells, N_COL 8 to 16 | 129,243 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r3; `runs/synth-first-count.rst` |
-| Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload` |
-| Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | bench, RTL assertion |
-| Function | bench, coverage 90%, mutants 85% / 70% | 12 runs pass; lines 98.8%, branches 96.6%; mutants 28 of 30 and 16 of 20 | `make test`, 0b7e187 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r1 |
-| Scan | full scan, chains of at most 1,000 flops | flops swapped for scan flops; chains not stitched, and about 18,500 core flops do not fit 14 chains of 1,000 | run r1 |
+| Signal layers | M1 to M7, M8 and M9 for power | MAX_ROUTING_LAYER M7, grid to M9 (not routed yet) | `make check-floorplan` on run r1, 3237388 |
+| Product rules | three rules, zero violations on the routed database | reserved tracks blocked and padding rule applied at the floorplan; routed check not written yet | run r1, 3237388 |
+| Size | about 50,000 cells, N_COL 8 to 16 | 129,243 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r3, 825b81f; `runs/synth-first-count.rst` |
+| Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload`, a3ab8d7 |
+| Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | RTL assertion in every bench run, a3ab8d7 |
+| Function | bench, coverage 90%, mutants 85% / 70% | 12 runs pass; lines 98.8%, branches 96.6%; mutants 28 of 30 and 16 of 20 | `make test`, a3ab8d7 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on the netlist of run r1, 0b7e187 |
+| Scan | full scan, chains of at most 1,000 flops | flops swapped for scan flops; chains not stitched, and about 18,500 core flops do not fit 14 chains of 1,000 | run r1, 3237388 |
 | Sign-off | SIGNOFF PASS | not run whole: no routed database yet | |
 
 What stays open is listed, with its figure, in `signoff/pending`.
