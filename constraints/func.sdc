@@ -17,8 +17,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls are held inactive in functional operation, which keeps the
 # clock gates enabled by their own enables and the reset synchronizers in use.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# The flow leaves them free, so that its hold repair also covers the shift
+# paths and the raw resets of the shift mode.
+if {![info exists ::gacrux_test_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -66,7 +70,7 @@ set_output_delay {*}$fabric_arrival -min 0 [get_ports {rf_req_addr[*] rf_req_val
 # so every port stays timed without an exception.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -74,10 +78,10 @@ set_input_delay {*}$core_arrival -max 377 [get_ports $core_scan_in]
 set_input_delay {*}$core_arrival -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_arrival -max 377 [get_ports $core_scan_out]
 set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric_arrival -max 500 [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric_arrival -max 500 [get_ports {scan_out[15]}]
-set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$fabric_arrival -max 500 [get_ports {scan_in[22] scan_in[23]}]
+set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[22] scan_in[23]}]
+set_output_delay {*}$fabric_arrival -max 500 [get_ports {scan_out[22] scan_out[23]}]
+set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[22] scan_out[23]}]
 
 # Asynchronous resets
 # Each reset input enters me_rstsync in its own domain and me_sync in the other.

@@ -44,12 +44,12 @@ set core_arrival [at_mean_arrival clk]
 set fabric_arrival [at_mean_arrival fclk]
 
 # Scan chains
-# Chains 0 to 14 shift on clk and chain 15 on fclk. The tester and the chip's
+# Chains 0 to 21 shift on clk and chains 22 and 23 on fclk. The tester and the chip's
 # scan routing get 2000 ps each way, 40% of the shift period, which still
 # leaves 3000 ps for the short path from a pin to its first or last flop.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -57,10 +57,10 @@ set_input_delay {*}$core_arrival -max 2000 [get_ports $core_scan_in]
 set_input_delay {*}$core_arrival -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_arrival -max 2000 [get_ports $core_scan_out]
 set_output_delay {*}$core_arrival -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric_arrival -max 2000 [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric_arrival -max 2000 [get_ports {scan_out[15]}]
-set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$fabric_arrival -max 2000 [get_ports {scan_in[22] scan_in[23]}]
+set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[22] scan_in[23]}]
+set_output_delay {*}$fabric_arrival -max 2000 [get_ports {scan_out[22] scan_out[23]}]
+set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[22] scan_out[23]}]
 
 # Functional ports keep their functional budgets
 set_input_delay {*}$core_arrival -max 470 [get_ports {in_data[*] in_valid}]

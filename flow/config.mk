@@ -9,7 +9,7 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export GACRUX_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 export GACRUX_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/shift.sdc
-export SDC_FILE = $(GACRUX_FUNC_SDC)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 export NUM_CORES ?= 8
 
 # Window-bank SRAM
@@ -50,9 +50,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_post.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.58
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
@@ -65,5 +65,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export MIN_CLK_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

@@ -55,3 +55,13 @@ for {set ref 0} {$ref < 4} {incr ref} {
     $even setPlacementStatus FIRM
     $odd setPlacementStatus FIRM
 }
+
+# Keep logic off the macro row
+# Only M5 to M7 cross the macros, and the channels carry every bank's read and
+# write buses north, so the placer keeps cells out of the whole band. The
+# blockage is soft, so repair and hold buffers can still be legalized into it.
+set macro_height [[[dict get $banks 0 even] getMaster] getHeight]
+set band_top [expr {$south + $macro_height + round(2 * $dbu)}]
+set band [odb::dbBlockage_create $block $west $south $arm_east $band_top]
+$band setSoft
+puts "macros: soft placement blockage over the macro row to [expr {$band_top / double($dbu)}] um"

@@ -92,7 +92,7 @@ set pitch [pitch_for [llength $names] [expr {$width - $notch_x - $margin}]]
 place_along $names M5 $notch_y -1 [expr {$notch_x + $pitch}] $pitch
 
 # Test pins on the north edge of the west arm
-set names [concat scan_en test_mode [bits scan_in 16] [bits scan_out 16]]
+set names [concat scan_en test_mode [bits scan_in 24] [bits scan_out 24]]
 set pitch [pitch_for [llength $names] [expr {$notch_x - 2 * $margin}]]
 set start [expr {$notch_x / 2 - $pitch * ([llength $names] - 1) / 2.0}]
 place_along $names M5 $height -1 $start $pitch

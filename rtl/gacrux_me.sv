@@ -21,8 +21,8 @@ module gacrux_me #(
   output logic         rf_data_ready,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [15:0]  scan_in,
-  output logic [15:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   // Resets
@@ -227,7 +227,7 @@ module gacrux_me #(
   assign rf_data_ready = rf_data_ready_q & rst_rf_n;
 
   // Tie scan outputs until stitching
-  assign scan_out = 16'd0;
+  assign scan_out = 24'd0;
 
   // Front end
   me_unpack u_unpack (

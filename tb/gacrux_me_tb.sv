@@ -45,8 +45,8 @@ module gacrux_me_tb;
   logic rf_data_ready;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
 
   gacrux_me dut (
     .clk(clk),

@@ -22,8 +22,8 @@ module gacrux_me_xreset_tb;
   logic         rf_data_ready;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
   integer       errors = 0;
   integer       cycle;
 

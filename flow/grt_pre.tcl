@@ -1,0 +1,4 @@
+# Global route preparation
+
+source $::env(FLOW_SCRIPTS)/padding.tcl
+source $::env(FLOW_SCRIPTS)/fastroute.tcl
