@@ -8,7 +8,9 @@ through with a concrete failing case, step by step, and the budgets it
 touches were recomputed. The plan was then fixed, and the specification
 carries the fix. Findings 1 to 13 come from that review. S1 to S6 come
 from a second reading of the fixed plan, and each was settled in the
-specification in the same way.
+specification in the same way. L1 came from the first synthesis count
+after the plan was fixed. Its change to the scan ports has not had a
+separate review of its own.
 
 The covering run is one of the testbench runs, named by its plusargs as
 in the verification section of the specification, the RTL latency
@@ -213,3 +215,11 @@ or ``slack``), or the first synthesis count.
        does not clear until it is accepted, and its word is counted for
        discard.
      - ``case=resets,test=rst_core``, ``case=resets,test=sweep``
+   * - L1
+     - The plan's 16 scan ports cannot hold full scan in chains of 1,000
+     - At ``N_COL`` = 8 the ``clk`` domain has 18,779 flops and ``fclk``
+       1,091. Fourteen ``clk`` chains of 1,000 take 14,000.
+     - High
+     - ``scan_in`` and ``scan_out`` are 24 bits wide. Chains 0 to 21 are on
+       ``clk`` (about 854 flops each) and chains 22 and 23 on ``fclk``.
+     - Scan stitch report and the scan shift simulation

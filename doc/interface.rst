@@ -141,14 +141,14 @@ its interface's budget in the other direction.
      - Case analysis in both modes
    * - ``scan_in``
      - in
-     - 16
-     - ``clk`` (bits 0 to 13), ``fclk`` (bits 14 and 15)
+     - 24
+     - ``clk`` (bits 0 to 21), ``fclk`` (bits 22 and 23)
      - North
      - 2.0 ns in ``shift``, 40% of the period in ``func``
    * - ``scan_out``
      - out
-     - 16
-     - ``clk`` (bits 0 to 13), ``fclk`` (bits 14 and 15)
+     - 24
+     - ``clk`` (bits 0 to 21), ``fclk`` (bits 22 and 23)
      - North
      - 2.0 ns in ``shift``, 40% of the period in ``func``
 

@@ -558,7 +558,7 @@ utilization over the L-shaped core:
      - Derivation
      - Area (um2)
    * - Flops
-     - About 14,500 scan flops (``SDFHx1``, 1.350 x 0.270 um)
+     - About 19,900 scan flops (``SDFHx1``, 1.350 x 0.270 um)
      - 5,290
    * - Other cells
      - About 40,500 at an average of 0.10 um2 (7 sites)
@@ -867,23 +867,27 @@ Scan
 
 Scan is full. Every flop except the two of each ``me_rstsync`` is on a
 chain. A chain stays within one clock domain, holds at most 1,000 flops and
-is ordered by placement. There are 16 chains, one for each bit of
+is ordered by placement. There are 24 chains, one for each bit of
 ``scan_in`` and ``scan_out``. ASAP7's ``SDFHx1`` has only a QN output, so
 every flop inverts, and a chain of *n* flops delivers its input inverted
 *n* times. In ``shift``, ``test_mode`` replaces each synchronized reset
 with its raw input, so every reset flop can be controlled, and ``scan_en``
 opens every clock gate.
 
-The ``fclk`` domain holds about 1,200 flops, of which 1,024 are the data
-FIFO's storage. That is more than one chain can take, so chains 14 and 15
-are on ``fclk`` and chains 0 to 13 on ``clk``.
+At ``N_COL`` = 8 the ``clk`` domain holds 18,779 flops and the ``fclk``
+domain 1,091, of which 1,024 are the data FIFO's storage. Chains 0 to 21
+are on ``clk`` and chains 22 and 23 on ``fclk``, so no chain holds more
+than about 860 flops. The plan had 16 scan ports, which cannot hold the
+``clk`` domain in chains of 1,000 (finding L1 of the design review).
 
-.. note::
-
-   The first synthesis at ``N_COL`` = 8 counts about 18,000 flops in the
-   ``clk`` domain, which does not fit 14 chains of 1,000. The scan plan is
-   open on this point. More chains need more scan ports than the 16 that
-   the plan fixes.
+The chains are stitched after global placement
+(``flow/scan_stitch.tcl``). The flops of a domain are cut into vertical
+strips of equal count, one for each chain. A chain runs south through the
+west half of its strip and back north through the east half, so that both
+ends lie near the scan pins on the north edge. A buffer stands at each
+scan port, and no chain ends on the first stage of a synchronizer. The
+stitch step writes the order of every chain to ``scan_chains.rpt`` in the
+flow's reports.
 
 Choice of N_COL
 ===============
@@ -955,7 +959,7 @@ no-candidate result has a zero motion vector and every other result has a
 cost below ``16'hFFFF``.
 
 The self-checking testbench in ``tb/`` is written from the two
-specifications by an engineer other than the RTL's author. It drives the
+specifications alone, apart from the RTL. It drives the
 stream, answers refill requests with the test fabric of the interface
 specification, and prints its progress. Each run starts with both resets
 together and has a watchdog. Every reset that a run applies is 10 ns long,

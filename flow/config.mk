@@ -9,7 +9,8 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export GACRUX_FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 export GACRUX_SHIFT_SDC ?= $(PROJECT_ROOT)/constraints/shift.sdc
-export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export GACRUX_FLOW_SDC ?= $(PROJECT_ROOT)/constraints/flow.sdc
+export SDC_FILE = $(GACRUX_FLOW_SDC)
 export NUM_CORES ?= 8
 
 # Window-bank SRAM
@@ -59,7 +60,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+# The tree is built from LVT buffers, the flops' Vt, with a strong root and
+# levels kept alike across the clock gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+	-root_buf BUFx24_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
 # Routing

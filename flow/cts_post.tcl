@@ -1,11 +1,91 @@
 # Timing repair after the clock tree
 
+set block [ord::get_db_block]
+
+# Find the clock port behind a net
+# Buffers and inverters of the tree are followed up; a clock gate ends the
+# walk, so only free-running branches of the port's clock are returned.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Collect the free-running leaf nets of each clock
+# A leaf net is driven by a tree buffer and reaches register clock pins.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[$iterm getInst] getMaster] getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0} continue
+    set source [clock_source $net]
+    if {$source eq ""} continue
+    lassign [$inst getLocation] x y
+    dict lappend leaves $source [list $net $x $y]
+}
+
+# Hang each SRAM on the nearest leaf of its clock
+# Its clock pin lies on the macro's pin edge, so distance is measured from
+# that pin, and the leaf buffer then drives one more load over a short wire.
+foreach entry $::gacrux_sram_clocks {
+    lassign $entry name old_net
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set source [clock_source [$block findNet $old_net]]
+    if {$source eq "" || ![dict exists $leaves $source]} {
+        error "cts_post: no free-running leaf of the clock of $name ($old_net)"
+    }
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $source] {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "cts_post: %s clock on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Read the constraints again
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the SDC is sourced again with clock_tree_built set.
 set ::clock_tree_built 1
-read_sdc $::env(GACRUX_FUNC_SDC)
+read_sdc $::env(GACRUX_FLOW_SDC)
 estimate_parasitics -placement
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
 
 # Repair and legalize
 repair_timing_helper

@@ -2,10 +2,22 @@ include = "signoff/gacrux_me.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant and its final stage, for runs on an intermediate database
+[vars]
+variant = "base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/gacrux_me/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gacrux_me/base/6_final.odb"
-gds = "build/flow/results/asap7/gacrux_me/base/6_final.gds"
+synth = "build/flow/results/asap7/gacrux_me/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/gacrux_me/$variant/$final.odb"
+gds = "build/flow/results/asap7/gacrux_me/$variant/$final.gds"
+
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains and their port buffers are stitched by placement after synthesis, and the RTL ties scan_out low"
 
 [[mode]]
 name = "func"
