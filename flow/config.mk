@@ -61,9 +61,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-# The tree is built from LVT buffers, the flops' Vt, with a strong root and
-# levels kept alike across the clock gates.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# The tree is built from LVT buffers, the flops' Vt, under a strong root.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-root_buf BUFx24_ASAP7_75t_L \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
@@ -75,3 +74,6 @@ export MIN_CLK_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

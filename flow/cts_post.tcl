@@ -35,10 +35,11 @@ foreach inst [$block getInsts] {
     if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {$net eq "NULL"} continue
     set sinks 0
     foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[$iterm getInst] getMaster] getName]]} {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
             incr sinks
         }
     }

@@ -144,28 +144,83 @@ proc order_chains {flops count} {
     return $chains
 }
 
-# Keep a synchronizer's first stage off the end of a chain
-# Its output would otherwise reach a port, outside the synchronizer.
+# Find a synchronizer's second stage
+# The first stage's QN reaches the second stage's D through an inverter.
 proc is_first_stage {inst} {
-    return [string match {*sync.stage\[0\]*} [$inst getName]]
+    return [regexp {sync[^.]*\.stage\[0\]} [$inst getName]]
+}
+
+proc second_stage {inst} {
+    set queue [list [[$inst findITerm QN] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                return $load
+            }
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach term [$load getITerms] {
+                    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                        lappend queue [$term getNet]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Follow each first stage by its own second stage
+# A first stage may then drive only the next flop, through its D and SI,
+# and never a port or an unrelated flop.
+proc pair_stages {chains} {
+    set moves 0
+    foreach first_entry [concat {*}$chains] {
+        set first [lindex $first_entry 0]
+        if {![is_first_stage $first]} continue
+        set second [second_stage $first]
+        if {$second eq ""} {
+            error "scan_stitch: no second stage after [$first getName]"
+        }
+        set from -1
+        for {set c 0} {$c < [llength $chains]} {incr c} {
+            set position [lsearch -exact -index 0 [lindex $chains $c] $second]
+            if {$position >= 0} {
+                set from $c
+                break
+            }
+        }
+        if {$from < 0} {
+            error "scan_stitch: [$second getName] is not a scan flop of this domain"
+        }
+        set entry [lindex $chains $from $position]
+        lset chains $from [lreplace [lindex $chains $from] $position $position]
+        for {set c 0} {$c < [llength $chains]} {incr c} {
+            set position [lsearch -exact -index 0 [lindex $chains $c] $first]
+            if {$position >= 0} {
+                lset chains $c [linsert [lindex $chains $c] [expr {$position + 1}] $entry]
+                break
+            }
+        }
+        incr moves
+    }
+    puts "scan_stitch: $moves synchronizer second stages placed after their first stages"
+    return $chains
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach domain {clk fclk} {
-    set chains [order_chains [dict get $domains $domain] [dict get $chain_count $domain]]
+    set chains [pair_stages [order_chains [dict get $domains $domain] [dict get $chain_count $domain]]]
     set index [dict get $chain_base $domain]
     foreach chain $chains {
         set length [llength $chain]
         if {$length > $chain_limit || $length == 0} {
             error "scan_stitch: chain $index holds $length flops"
         }
-        for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
-            if {![is_first_stage [lindex $chain $last 0]]} break
-        }
-        if {$last < 0} {
-            error "scan_stitch: chain $index holds only synchronizer first stages"
-        }
-        set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
         # Drive the first flop from its scan input through a port buffer
         set port [$block findBTerm "scan_in\[$index\]"]

@@ -294,6 +294,120 @@ foreach net [$block getNets] {
 }
 verdict "reserved M6 and M7 tracks" $problems
 
+# Check the scan chains
+# Each scan_in bit must reach its scan_out bit through SI pins only, with
+# buffers and inverters allowed between flops, every scan flop on exactly one
+# chain of at most 1,000 flops, one clock domain a chain, and every SE pin on
+# scan_en.
+set problems {}
+proc through_buffers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master]} {
+                if {$pin eq "SI"} {
+                    lappend found [list flop $inst]
+                }
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach term [$inst getITerms] {
+                    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                        lappend queue [$term getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+proc driver_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB|ICG)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+set on_chain [dict create]
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set length 0
+    set domains {}
+    set end ""
+    while {$net ne "NULL" && $length <= 20000} {
+        set next [through_buffers $net]
+        if {[llength $next] != 1} {
+            lappend problems "chain $index splits or stops after $length flops ([llength $next] successors)"
+            break
+        }
+        lassign [lindex $next 0] kind item
+        if {$kind eq "port"} {
+            set end $item
+            break
+        }
+        set name [$item getName]
+        if {[dict exists $on_chain $name]} {
+            lappend problems "$name on chains [dict get $on_chain $name] and $index"
+            break
+        }
+        dict set on_chain $name $index
+        incr length
+        set domain [driver_port [[$item findITerm CLK] getNet]]
+        if {$domain ni $domains} {
+            lappend domains $domain
+        }
+        if {[driver_port [[$item findITerm SE] getNet]] ne "scan_en"} {
+            lappend problems "$name SE not on scan_en"
+        }
+        set net [[$item findITerm QN] getNet]
+    }
+    if {$end ne "scan_out\[$index\]"} {
+        lappend problems "chain $index ends at '$end'"
+    }
+    if {$length > 1000} {
+        lappend problems "chain $index holds $length flops"
+    }
+    if {[llength $domains] != 1 || [lindex $domains 0] ni {clk fclk}} {
+        lappend problems "chain $index clocked from '$domains'"
+    }
+    puts "check_floorplan: chain $index, $length flops on $domains"
+    incr chains
+}
+if {[dict size $on_chain] != $scan} {
+    lappend problems "[dict size $on_chain] of $scan scan flops on chains"
+}
+if {$chains == 0} {
+    lappend problems "no scan chain"
+}
+verdict "scan chains" $problems
+
 # Report the verdict
 if {$failures} {
     puts "check_floorplan: FAIL ($failures checks)"
