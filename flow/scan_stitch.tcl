@@ -145,12 +145,18 @@ proc order_chains {flops count} {
 }
 
 # Find a synchronizer's second stage
-# The first stage's QN reaches the second stage's D through an inverter.
-proc is_first_stage {inst} {
-    return [regexp {sync[^.]*\.stage\[0\]} [$inst getName]]
+# Only me_sync has registers named stage, and synthesis numbers the bits of
+# all its stages in one index. A first stage is one whose QN reaches the D
+# of another stage register of the same instance through inverters or
+# buffers.
+proc sync_prefix {inst} {
+    if {[regexp {^(.*\.)?(u_[a-z_]+)\.stage\\?\[} [$inst getName] whole parent name]} {
+        return "$parent$name"
+    }
+    return ""
 }
 
-proc second_stage {inst} {
+proc next_stage {inst} {
     set queue [list [[$inst findITerm QN] getNet]]
     while {[llength $queue]} {
         set net [lindex $queue 0]
@@ -174,6 +180,18 @@ proc second_stage {inst} {
     return ""
 }
 
+proc second_stage {inst} {
+    set prefix [sync_prefix $inst]
+    if {$prefix eq ""} {
+        return ""
+    }
+    set next [next_stage $inst]
+    if {$next ne "" && [sync_prefix $next] eq $prefix} {
+        return $next
+    }
+    return ""
+}
+
 # Follow each first stage by its own second stage
 # A first stage may then drive only the next flop, through its D and SI,
 # and never a port or an unrelated flop.
@@ -181,11 +199,8 @@ proc pair_stages {chains} {
     set moves 0
     foreach first_entry [concat {*}$chains] {
         set first [lindex $first_entry 0]
-        if {![is_first_stage $first]} continue
         set second [second_stage $first]
-        if {$second eq ""} {
-            error "scan_stitch: no second stage after [$first getName]"
-        }
+        if {$second eq ""} continue
         set from -1
         for {set c 0} {$c < [llength $chains]} {incr c} {
             set position [lsearch -exact -index 0 [lindex $chains $c] $second]
