@@ -75,6 +75,32 @@ check-floorplan:
 	grep '^check_floorplan:' $(REPORTS)/check_floorplan.log; \
 	grep -q '^check_floorplan: pass' $(REPORTS)/check_floorplan.log
 
+# Hand-off views
+# Each Liberty corner and each mode's SDC is written in a session of its own.
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final.gds
+VIEWS ?= $(ROOT)/build/views
+VIEWS_SPEF ?= $(VIEWS)/gacrux_me_slow.spef
+VIEWS_SDC_DIR ?= $(ROOT)/constraints
+VIEWS_RUN = $(ORFS) run GACRUX_ODB=$(VIEWS_ODB) GACRUX_VIEWS=$(VIEWS) GACRUX_SPEF=$(VIEWS_SPEF) \
+	GACRUX_SDC_DIR=$(VIEWS_SDC_DIR) GACRUX_LEF=$(VIEWS)/gacrux_me.lef
+view_step = echo "views: $(2)"; $(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3) \
+	> $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(2).log; exit 1; }; \
+	grep -h -E '^(views_[a-z]+|check_lef_tracks): ' $(VIEWS)/work/$(2).log
+
+.PHONY: views
+
+views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	cp $(VIEWS_GDS) $(VIEWS)/gacrux_me.gds
+	@$(call view_step,views_lef.tcl,views_lef)
+	@$(call view_step,check_lef_tracks.py,check_lef_tracks)
+	@$(call view_step,views_misc.tcl,views_misc)
+	@for mode in $(MODES); do $(call view_step,views_misc.tcl,views_sdc_$$mode,GACRUX_MODE=$$mode); done
+	@for corner in slow fast; do $(call view_step,views_lib.tcl,views_lib_$$corner,GACRUX_CORNER=$$corner); done
+	@ls -l $(VIEWS)
+
 # Placed timing, congestion and layout picture
 REPORT_ODB ?= $(RESULTS)/3_place.odb
 

@@ -54,3 +54,40 @@ name = "rf_*"
 modes = ["shift"]
 input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.560]
+
+# Result bits that the format keeps at zero: bits 24 to 16, and the three low
+# bits of each motion vector, which is a multiple of a half sample
+[[allow]]
+what = "constant_output"
+names = ["res_data[16]", "res_data[17]", "res_data[18]", "res_data[19]", "res_data[20]", "res_data[21]", "res_data[22]", "res_data[23]", "res_data[24]", "res_data[26]", "res_data[27]", "res_data[28]", "res_data[36]", "res_data[37]", "res_data[38]"]
+reason = "the result format keeps bits 24 to 16 at zero, and both motion vectors are multiples of 8 in 1/16 sample"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.u_first", "u_rst_core.u_second", "u_rst_in.u_first", "u_rst_in.u_second", "u_rst_res.u_first", "u_rst_res.u_second", "u_sync_rst.stage"]
+modes = ["func"]
+reason = "the core reset input enters me_rstsync in clk and a two-flop me_sync in fclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["frst_n"]
+to = ["u_rst_fabric.u_first", "u_rst_fabric.u_second", "u_rst_rf.u_first", "u_rst_rf.u_second", "u_sync_frst.stage"]
+modes = ["func"]
+reason = "the fabric reset input enters me_rstsync in fclk and a two-flop me_sync in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_refill.u_data_fifo.wr_gray", "u_refill.u_data_fifo.rd_gray", "u_refill.u_req_fifo.wr_gray", "u_refill.u_req_fifo.rd_gray", "u_refill.u_data_fifo.wr_bin[3]", "u_refill.u_data_fifo.rd_bin[3]", "u_refill.u_req_fifo.wr_bin[2]", "u_refill.u_req_fifo.rd_bin[2]"]
+reason = "Gray-coded FIFO pointers into two-flop me_sync; synthesis merges each pointer's top Gray bit with the equal top bit of its binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sync_rst.stage", "u_sync_frst.stage"]
+reason = "each reset copy returns to its own domain through a two-flop me_sync, so that a FIFO side clears only once the other side has seen the reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_refill.u_data_fifo.g_entry[*].entry_q", "u_refill.u_req_fifo.g_entry[*].entry_q"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
