@@ -83,13 +83,23 @@ foreach entry $::gacrux_sram_clocks {
 # tree is built, so the SDC is sourced again with clock_tree_built set.
 set ::clock_tree_built 1
 read_sdc $::env(GACRUX_FLOW_SDC)
+
+# Hold test_mode low from here on
+# With it free, the shift mode's raw resets reach every flop under the
+# functional bound of one clk period, which no shift path has to meet. The
+# shift mode times them against its own period at sign-off.
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 
 # Repair and legalize
-repair_timing_helper
+# Setup repair is bounded to the worst fifth of the failing endpoints, since
+# most of the remaining loss is clock skew that the tree must fix. Hold is
+# repaired in full, shift paths included.
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
