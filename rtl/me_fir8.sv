@@ -5,7 +5,8 @@ module me_fir8 (
   input  logic [127:0] mcand,
   input  logic [63:0]  coef,
   output logic [367:0] prod,
-  output logic [15:0]  sum
+  output logic [15:0]  sum,
+  output logic [2:0]   carry
 );
 
   logic [127:0] mcand_q;
@@ -72,18 +73,16 @@ module me_fir8 (
   end
 
   // Reduce the sixteen product rows of the horizontal pass to two
-  // Three levels of 4:2 compressors replace six levels of full adders, so that
-  // the sum can also be resolved in this stage.
   function automatic logic [45:0] compress(logic [22:0] a, logic [22:0] b, logic [22:0] c, logic [22:0] d);
     logic [22:0] t;
     logic [22:0] cin;
     logic [22:0] total;
-    logic [22:0] carry;
+    logic [22:0] cout;
     t = a ^ b ^ c ^ d;
     cin = ((a & b) | (a & c) | (b & c)) << 1;
     total = t ^ cin;
-    carry = ((t & cin) | (~t & d)) << 1;
-    return {carry, total};
+    cout = ((t & cin) | (~t & d)) << 1;
+    return {cout, total};
   endfunction
 
   logic [22:0] r [16];
@@ -105,16 +104,17 @@ module me_fir8 (
 
   assign {l3[1], l3[0]} = compress(l2[0], l2[1], l2[2], l2[3]);
 
-  // Resolve the sum, which fits in 16 bits
-  // The upper byte is added for both carries in parallel with the lower byte,
-  // which keeps the carry chain to eight bits.
-  logic [8:0] sum_lo;
-  logic [7:0] sum_hi0;
-  logic [7:0] sum_hi1;
+  // Add each nibble of the sum alone and pass on its carry
+  // The sum fits in 16 bits, and the reader adds the three carries in at bits
+  // 4, 8 and 12. This keeps the carry chain of this stage to four bits.
+  for (genvar i = 0; i < 4; i++) begin : g_nibble
+    logic [4:0] part;
 
-  assign sum_lo = {1'b0, l3[0][7:0]} + {1'b0, l3[1][7:0]};
-  assign sum_hi0 = l3[0][15:8] + l3[1][15:8];
-  assign sum_hi1 = l3[0][15:8] + l3[1][15:8] + 8'd1;
-  assign sum = {sum_lo[8] ? sum_hi1 : sum_hi0, sum_lo[7:0]};
+    assign part = {1'b0, l3[0][4*i +: 4]} + {1'b0, l3[1][4*i +: 4]};
+    assign sum[4*i +: 4] = part[3:0];
+    if (i < 3) begin : g_carry
+      assign carry[i] = part[4];
+    end
+  end
 
 endmodule

@@ -82,7 +82,6 @@ module me_refine (
   logic [15:0] e_sy;
   logic [8:0]  e_oc;
   logic [12:0] e_or;
-  logic [1:0]  e_fset;
   logic [4:0]  e_dx;
   logic [2:0]  e_dy;
   logic signed [16:0] e_hy;
@@ -121,7 +120,6 @@ module me_refine (
     e_sy <= rq_sy;
     e_oc <= rq_org_col;
     e_or <= rq_org_row;
-    e_fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
     e_dx <= rq_dx;
     e_dy <= rq_dy;
     e_hy <= {2'b00, rq_by, 5'd0} + {{13{rq_dy[2]}}, rq_dy, 1'b0} - 17'sd1;
@@ -910,6 +908,30 @@ module me_refine (
     end
   end
 
+  // Copy the vertical step count one-hot for each lane, to keep its load small
+  logic [1:0] vc_next;
+  logic [3:0][2:0] lane_vc;
+
+  always_comb begin
+    vc_next = vc;
+    if (~op_take_pass & h_issue & h_lastc & (h_row != op_rf)) begin
+      vc_next = 2'd0;
+    end else if (~op_take_pass & ~h_issue & v_issue) begin
+      vc_next = v_lastc ? 2'd0 : vc + 2'd1;
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_step
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst | take) begin
+        lane_vc[l] <= 3'b001;
+      end else begin
+        lane_vc[l] <= 3'b001 << vc_next;
+      end
+    end
+  end
+
   // Copy the horizontal mode for each lane, to keep its load small
   logic       h_next;
   logic [3:0] lane_h;
@@ -1071,10 +1093,18 @@ module me_refine (
     cu_py <= nx_py;
   end
 
+  // Add three rows, with one extra bit into the free bit 0 of the carry
+  function automatic logic [21:0] add3(logic [10:0] a, logic [10:0] b, logic [10:0] c, logic bit0);
+    logic [10:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {majority[9:0], bit0, a ^ b ^ c};
+  endfunction
+
   // Filter lanes
   logic        lane_clk;
   logic        lane_en;
   logic [1:0][1:0][7:0][15:0] hrow_q;
+  logic [1:0][1:0][7:0][2:0] hrow_cy;
   logic [1:0][7:0][15:0] hrow;
 
   always_ff @(posedge clk) begin
@@ -1086,8 +1116,16 @@ module me_refine (
   end
 
   // Pick both horizontal rows of the current vertical row
-  assign hrow[0] = hrow_q[0][v_row[0]];
-  assign hrow[1] = hrow_q[1][v_row[0]];
+  // Each stored sum still lacks the carries out of its three lower nibbles,
+  // which are added in here, where the vertical issue leaves time.
+  for (genvar g = 0; g < 2; g++) begin : g_hrow
+    for (genvar k = 0; k < 8; k++) begin : g_sample
+      logic [2:0] cy;
+
+      assign cy = hrow_cy[g][v_row[0]][k];
+      assign hrow[g][k] = hrow_q[g][v_row[0]][k] + {3'd0, cy[2], 3'd0, cy[1], 3'd0, cy[0], 4'd0};
+    end
+  end
 
   me_icg u_icg (
     .clk     (clk),
@@ -1116,18 +1154,19 @@ module me_refine (
   logic [3:0][2:0] m2_n;
   logic [3:0][2:0] m2_c;
   logic [3:0] m3_v;
-  logic [3:0][5:0] m3_pick;
+  logic [3:0][7:0][7:0] m3_row;
   logic [3:0][2:0] m3_c;
   logic [3:0] m4_v;
   logic [3:0][2:0] m4_c;
   logic [3:0][63:0] m4_ad;
   logic [3:0][7:0] m4_neg;
   logic [3:0][2:0][7:0][22:0] acc;
+  logic [3:0][2:0][7:0] acc_cy;
   logic [3:0][7:0][11:0] row_top;
-  logic [3:0][10:0] row_sad;
-  logic [3:0] m5_v;
-  logic [3:0][2:0] m5_c;
-  logic [3:0][10:0] m5_sad;
+  logic [3:0][7:0] row_cy;
+  logic [3:0][4:0] m5_sel;
+  logic [3:0][10:0] m5_sum;
+  logic [3:0][10:0] m5_carry;
 
   // Cut a 24-sample window at the first lane's offset, rounded down to four
   // Neighbouring columns lie 1 to 4 samples apart for scales from 1:2 to 2:1,
@@ -1209,21 +1248,30 @@ module me_refine (
     logic [63:0]  coef;
     logic [367:0] prod;
     logic [15:0]  sum;
+    logic [2:0]   carry;
     logic [2:0]   cand;
 
     // Select the operation of this cycle
     assign shift = lane_shift[l][SHIFT_BITS-1:0];
     assign wide = 192'(win[191:8*l] >> {shift, 3'd0});
-    assign op_v = (vc == 2'd0) ? nx_v[l][0] : cu_v[l][vc];
-    assign op_trk = (vc == 2'd0) ? nx_t[l][0] : cu_t[l][vc];
-    assign op_n = (vc == 2'd0) ? nx_n[l][0] : cu_n[l][vc];
-    assign op_tap = (vc == 2'd0) ? nx_tap[l][0] : cu_tap[l][vc];
-    assign op_py = (vc == 2'd0) ? nx_py[l][0] : cu_py[l][vc];
+    assign op_v = (lane_vc[l][0] & nx_v[l][0]) | (lane_vc[l][1] & cu_v[l][1]) | (lane_vc[l][2] & cu_v[l][2]);
+    assign op_trk = ({2{lane_vc[l][0]}} & nx_t[l][0]) | ({2{lane_vc[l][1]}} & cu_t[l][1]) | ({2{lane_vc[l][2]}} & cu_t[l][2]);
+    assign op_n = ({3{lane_vc[l][0]}} & nx_n[l][0]) | ({3{lane_vc[l][1]}} & cu_n[l][1]) | ({3{lane_vc[l][2]}} & cu_n[l][2]);
+    assign op_tap = ({3{lane_vc[l][0]}} & nx_tap[l][0]) | ({3{lane_vc[l][1]}} & cu_tap[l][1]) | ({3{lane_vc[l][2]}} & cu_tap[l][2]);
+    assign op_py = ({4{lane_vc[l][0]}} & nx_py[l][0]) | ({4{lane_vc[l][1]}} & cu_py[l][1]) | ({4{lane_vc[l][2]}} & cu_py[l][2]);
     assign op_gs = (op_trk == 2'd1) & op_gs1;
     assign phase = lane_h[l] ? lane_phase[l] : op_py;
 
+    // Copy the filter set for each lane, to keep its load small
+    logic [1:0] fset;
+
+    (* keep *)
+    always_ff @(posedge take_clk) begin
+      fset <= (rq_fset == 2'd3) ? 2'd0 : rq_fset;
+    end
+
     me_coef u_coef (
-      .fset  (e_fset),
+      .fset  (fset),
       .phase (phase),
       .taps  (taps)
     );
@@ -1251,7 +1299,8 @@ module me_refine (
       .mcand (mcand),
       .coef  (coef),
       .prod  (prod),
-      .sum   (sum)
+      .sum   (sum),
+      .carry (carry)
     );
 
     // Decode the block row that this output will need
@@ -1268,13 +1317,13 @@ module me_refine (
         m2_v[l] <= 1'b0;
         m3_v[l] <= 1'b0;
         m4_v[l] <= 1'b0;
-        m5_v[l] <= 1'b0;
+        m5_sel[l] <= 5'd0;
       end else begin
         m1_v[l] <= h_issue | (v_issue & op_v);
         m2_v[l] <= m1_v[l];
         m3_v[l] <= m2_v[l] & ~m2_h[l] & (m2_tap[l] == 3'd7);
         m4_v[l] <= m3_v[l];
-        m5_v[l] <= m4_v[l];
+        m5_sel[l] <= {4'd0, m4_v[l]} << m4_c[l];
       end
     end
 
@@ -1295,10 +1344,8 @@ module me_refine (
       m2_tap[l] <= m1_tap[l];
       m2_n[l] <= m1_n[l];
       m2_c[l] <= m1_c[l];
-      m3_pick[l] <= pick;
       m3_c[l] <= m2_c[l];
       m4_c[l] <= m3_c[l];
-      m5_c[l] <= m4_c[l];
     end
 
     assign cand = op_isc ? ((op_trk == 2'd0) ? C_U : ((op_trk == 2'd1) ? C_M : C_D)) : ((op_trk == 2'd0) ? C_L : C_R);
@@ -1316,6 +1363,7 @@ module me_refine (
 
       always_ff @(posedge slot_clk) begin
         hrow_q[s / 4][(s / 2) % 2][{1'(s % 2), 2'(l)}] <= sum;
+        hrow_cy[s / 4][(s / 2) % 2][{1'(s % 2), 2'(l)}] <= carry;
       end
     end
 
@@ -1330,8 +1378,13 @@ module me_refine (
     end
 
     // Add the tap into the output row
+    // The add is split at bit 11, and the carry out of the lower part is kept
+    // beside the row and added into the upper part with the next tap. This
+    // halves the carry chain of the accumulate stage.
     logic [7:0][22:0] acc_base;
+    logic [7:0]       base_cy;
     logic [7:0][22:0] acc_sum;
+    logic [7:0]       sum_cy;
 
     // Read the open row, or start a new one at 2048
     // 2048 is the rounding offset of (V + 32) >> 6 carried through the division
@@ -1339,12 +1392,25 @@ module me_refine (
     always_comb begin
       for (int j = 0; j < 8; j++) begin
         acc_base[j] = ({23{m2_read[l][j][0]}} & acc[l][0][j]) | ({23{m2_read[l][j][1]}} & acc[l][1][j]) | ({23{m2_read[l][j][2]}} & acc[l][2][j]) | {11'd0, m2_read[l][j] == 3'd0, 11'd0};
+        base_cy[j] = |(m2_read[l][j] & {acc_cy[l][2][j], acc_cy[l][1][j], acc_cy[l][0][j]});
       end
     end
 
     always_comb begin
       for (int j = 0; j < 8; j++) begin
-        acc_sum[j] = acc_base[j] + prod[46*j +: 23] + prod[46*j+23 +: 23];
+        logic [22:0] a;
+        logic [22:0] b;
+        logic [22:0] bits;
+        logic [22:0] carries;
+        logic [11:0] low;
+        a = prod[46*j +: 23];
+        b = prod[46*j+23 +: 23];
+        bits = acc_base[j] ^ a ^ b;
+        carries = ((acc_base[j] & a) | (acc_base[j] & b) | (a & b)) << 1;
+        low = {1'b0, bits[10:0]} + {1'b0, carries[10:0]};
+        acc_sum[j][10:0] = low[10:0];
+        acc_sum[j][22:11] = bits[22:11] + carries[22:11] + {11'd0, base_cy[j]};
+        sum_cy[j] = low[11];
       end
     end
 
@@ -1360,12 +1426,14 @@ module me_refine (
 
       always_ff @(posedge track_clk) begin
         acc[l][t] <= acc_sum;
+        acc_cy[l][t] <= sum_cy;
       end
     end
 
     // Keep the rounding bits of a row as its last tap lands
     // Bits below 11 cannot change the rounded result, so only the top twelve
-    // bits are kept, and the accumulators need no second read port.
+    // bits and the carry still owed to them are kept, and the accumulators
+    // need no second read port.
     logic last_clk;
 
     me_icg u_last_icg (
@@ -1378,70 +1446,108 @@ module me_refine (
     always_ff @(posedge last_clk) begin
       for (int j = 0; j < 8; j++) begin
         row_top[l][j] <= acc_sum[j][22:11];
+        row_cy[l][j] <= sum_cy[j];
       end
     end
 
-    // Pick the block row of the finished output
+    // Register the block row of the finished output beside its top bits
     // Output n of track t sits in lane (t + n) mod 4, so lane l never sees rows
-    // 4k + l + 1 and selects from six rows only, one-hot from the stage ahead.
-    logic [7:0][7:0] cur_row;
-
-    always_comb begin
-      cur_row = '0;
+    // 4k + l + 1 and selects from six rows only. The block rows do not change
+    // while a refinement runs.
+    always_ff @(posedge clk) begin
+      logic [7:0][7:0] row;
+      row = '0;
       for (int k = 0; k < 6; k++) begin
-        cur_row = cur_row | ({64{m3_pick[l][k]}} & cur[{1'(k / 3), 2'(l - k % 3)}]);
+        row = row | ({64{pick[k]}} & cur[{1'(k / 3), 2'(l - k % 3)}]);
       end
+      m3_row[l] <= row;
     end
 
     // Clip and take absolute differences of a finished output row
+    // The rounded value is the top bits plus the owed carry. The carry is
+    // taken into the subtract as a borrow, and the clip cases, which depend
+    // on it only through the carry into bit 9, select the result after the
+    // subtract. A sample clipped to 255 gives the difference as ~cur with no
+    // increment, which has the same row sum.
     always_ff @(posedge clk) begin
       for (int j = 0; j < 8; j++) begin
-        logic [11:0] rnd;
-        logic [7:0]  pred;
+        logic [11:0] top;
+        logic        owed;
+        logic        borrow;
+        logic        wrap;
+        logic [2:0]  high;
+        logic        low_clip;
+        logic        high_clip;
+        logic        keep;
         logic [8:0]  diff;
-        rnd = row_top[l][j];
-        if (rnd[11]) begin
-          pred = 8'd0;
-        end else if (rnd[10:9] != 2'd0) begin
-          pred = 8'd255;
-        end else begin
-          pred = rnd[8:1];
-        end
-        diff = {1'b0, cur_row[j]} - {1'b0, pred};
-        m4_ad[l][8*j +: 8] <= diff[7:0] ^ {8{diff[8]}};
-        m4_neg[l][j] <= diff[8];
+        logic [7:0]  cur_j;
+        top = row_top[l][j];
+        owed = row_cy[l][j];
+        cur_j = m3_row[l][j];
+        borrow = owed & top[0];
+        wrap = borrow & (&top[8:1]);
+        high = top[11:9] + {2'd0, wrap};
+        low_clip = high[2];
+        high_clip = ~high[2] & (high[1:0] != 2'd0);
+        keep = ~low_clip & ~high_clip & ~wrap;
+        diff = {1'b0, cur_j} - {1'b0, top[8:1]} - {8'd0, borrow};
+        m4_ad[l][8*j +: 8] <= keep ? (diff[7:0] ^ {8{diff[8]}}) : (cur_j ^ {8{high_clip}});
+        m4_neg[l][j] <= keep & diff[8];
       end
     end
 
-    // Sum the row, and register it ahead of the cost add
-    always_comb begin
-      row_sad[l] = 11'd0;
-      for (int j = 0; j < 8; j++) begin
-        row_sad[l] = row_sad[l] + {3'd0, m4_ad[l][8*j +: 8]} + {10'd0, m4_neg[l][j]};
-      end
-    end
-
+    // Reduce the row to a sum and a carry, and register both
+    // Each 3:2 level leaves bit 0 of its carry free, which takes one sign bit
+    // of the differences, and the eighth sign bit enters as a row of its own.
+    // The row sum stays below 2048, so 11 bits lose nothing.
     always_ff @(posedge clk) begin
-      m5_sad[l] <= row_sad[l];
+      logic [7:0][10:0] ad;
+      logic [7:0]  neg;
+      logic [10:0] s1;
+      logic [10:0] c1;
+      logic [10:0] s2;
+      logic [10:0] c2;
+      logic [10:0] s3;
+      logic [10:0] c3;
+      logic [10:0] s4;
+      logic [10:0] c4;
+      logic [10:0] s5;
+      logic [10:0] c5;
+      logic [10:0] s6;
+      logic [10:0] c6;
+      for (int j = 0; j < 8; j++) begin
+        ad[j] = {3'd0, m4_ad[l][8*j +: 8]};
+      end
+      neg = m4_neg[l];
+      {c1, s1} = add3(ad[0], ad[1], ad[2], neg[0]);
+      {c2, s2} = add3(ad[3], ad[4], ad[5], neg[1]);
+      {c3, s3} = add3(ad[6], ad[7], {10'd0, neg[7]}, neg[2]);
+      {c4, s4} = add3(s1, c1, s2, neg[3]);
+      {c5, s5} = add3(c2, s3, c3, neg[4]);
+      {c6, s6} = add3(s4, c4, s5, neg[5]);
+      {m5_carry[l], m5_sum[l]} <= add3(s6, c6, c5, neg[6]);
     end
   end
 
   // Accumulate the cost of each candidate
+  // The lane sends each candidate's row sums as a sum and carry pair, with its
+  // candidate decoded one-hot a stage ahead.
   logic [4:0][13:0] sad;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 5; c++) begin
-      logic [10:0] add;
-      add = 11'd0;
+      logic [10:0] add_sum;
+      logic [10:0] add_carry;
+      add_sum = 11'd0;
+      add_carry = 11'd0;
       for (int l = 0; l < 4; l++) begin
-        if (m5_v[l] & (m5_c[l] == 3'(c))) begin
-          add = add | m5_sad[l];
-        end
+        add_sum = add_sum | ({11{m5_sel[l][c]}} & m5_sum[l]);
+        add_carry = add_carry | ({11{m5_sel[l][c]}} & m5_carry[l]);
       end
       if (take) begin
         sad[c] <= 14'd0;
       end else begin
-        sad[c] <= sad[c] + {3'd0, add};
+        sad[c] <= sad[c] + {3'd0, add_sum} + {3'd0, add_carry};
       end
     end
   end
@@ -1578,6 +1684,7 @@ module me_refine (
   always_ff @(posedge clk) begin
     if (~rst) begin
       assert (lane_h == {4{op_mode == OP_H}});
+      assert (lane_vc == {4{3'b001 << vc}});
     end
   end
 
