@@ -179,3 +179,31 @@ xreset:
 	iverilog -g2012 -o $(XRESET)/xreset.vvp -s gacrux_me_xreset_tb tb/gacrux_me_xreset_tb.sv $(XRESET)/netlist.v $(XRESET)/models.v
 	vvp -n $(XRESET)/xreset.vvp $(XRESET_ARGS) | tee $(XRESET)/xreset.log
 	grep -q '^xreset: pass' $(XRESET)/xreset.log
+
+# Full build and sign-off
+# Every stage is rebuilt from the checkout to GDS, then the sign-off command
+# runs on the final database and the project's own checks run after it. The
+# target fails if the command or any check failed.
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_CHECKS = check-floorplan check-vt check-rules check-clock scan-shift xreset
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: full signoff final-checks
+
+full:
+	$(ORFS) finish
+
+final-checks:
+	@status=0; \
+	for check in $(FINAL_CHECKS); do \
+		echo "final-checks: $$check"; \
+		$(MAKE) --no-print-directory $$check PLACED_ODB=$(FINAL_ODB) VT_ODB=$(FINAL_ODB) \
+			XRESET_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	done; \
+	exit $$status
+
+signoff: full
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status

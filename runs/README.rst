@@ -70,6 +70,36 @@ and macro area that the resizer reports after detailed placement.
      - not run
      - not run
      - not read
+   * - ``r5``
+     - 2d5e854
+     - detailed placement
+     - -72.1
+     - -21.3
+     - 0.0
+     - not run
+     - 181
+     - not run
+     - 30,725
+   * - ``r6``
+     - 847c1a2 (flow c56d8f4)
+     - detailed placement
+     - -41.9
+     - -2.2
+     - 0.0
+     - not run
+     - 25
+     - not run
+     - 30,792
+   * - ``r7``
+     - 354badf
+     - clock tree, stopped
+     - -506.8 (trial tree)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
 
 Records:
 
@@ -78,7 +108,15 @@ Records:
   paths, congestion and the fixes that followed.
 * ``place-r3.rst``: the refiner pipelined for placed timing, before and after.
 * ``place-r4.rst``: a refiner change that made placed timing worse, and its revert.
+* ``place-r5.rst``: the soft blockage over the macro row that removed the
+  congestion of run r3.
+* ``place-r6.rst``: the refiner's carry chains shortened, which meets the
+  placed timing target.
+* Run r7 stitched its chains before the synchronizer pairing worked
+  (354badf), so it was stopped at the clock tree and run r8 placed again
+  from its floorplan with 14d6da1. A trial tree on its placement showed the
+  raw-reset paths and the clock skew that 8c4ec64 deals with.
 * ``check-selftests.rst``: each project check failing on a bad input.
-* ``layout-place-r1.png`` and ``layout-place-r3.png``: the placed layouts of runs r1 and r3, cells coloured by
+* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
   bank controllers dark blue; unnamed repair and synthesis cells grey).
