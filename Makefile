@@ -180,6 +180,16 @@ xreset:
 	vvp -n $(XRESET)/xreset.vvp $(XRESET_ARGS) | tee $(XRESET)/xreset.log
 	grep -q '^xreset: pass' $(XRESET)/xreset.log
 
+# Scan shift simulation of the final netlist (Icarus)
+SCAN_SHIFT = build/scan-shift
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
+
+.PHONY: scan-shift
+
+scan-shift:
+	python3 scripts/scan_shift.py --work $(SCAN_SHIFT) --flow-home $(FLOW_HOME) $(SCAN_NETLIST) $(SCAN_CHAINS)
+
 # Full build and sign-off
 # Every stage is rebuilt from the checkout to GDS, then the sign-off command
 # runs on the final database and the project's own checks run after it. The

@@ -5,17 +5,31 @@ import re
 import sys
 
 # Copy each model without its specify block
-# The sequential models take their inputs through delayed_* nets that only
-# the specify block drives, so each such net is tied to its pin instead.
-def convert(text):
+# The sequential models take their inputs through delayed_* copies of their
+# pins that only the specify block drives, so each such copy is tied to its
+# pin. Other delayed_* nets (delayed_D__bar) have gates of their own.
+MODULE = re.compile(r"^\s*module\s+(\w+)\s*\((.*?)\)\s*;(.*?)^\s*endmodule\b", re.S | re.M)
+
+
+def convert_module(match):
+    text = match.group(0)
+    pins = {pin.strip() for pin in match.group(2).split(",")}
     text = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", text, flags=re.S | re.M)
-    def tie(match):
-        names = [name.strip() for name in match.group(1).split(",")]
-        lines = [match.group(0)]
+
+    def tie(wires):
+        names = [name.strip() for name in wires.group(1).split(",")]
+        lines = [wires.group(0)]
         for name in names:
-            lines.append(f"\tassign {name} = {name[len('delayed_'):]};")
+            pin = name[len("delayed_"):]
+            if pin in pins:
+                lines.append(f"\tassign {name} = {pin};")
         return "\n".join(lines)
+
     return re.sub(r"^\s*wire\s+(delayed_\w+(?:\s*,\s*delayed_\w+)*)\s*;", tie, text, flags=re.M)
+
+
+def convert(text):
+    return MODULE.sub(convert_module, text)
 
 
 def main():
