@@ -180,6 +180,28 @@ xreset:
 	vvp -n $(XRESET)/xreset.vvp $(XRESET_ARGS) | tee $(XRESET)/xreset.log
 	grep -q '^xreset: pass' $(XRESET)/xreset.log
 
+# Product rules and clock tree of the routed database
+RULES_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_PARASITICS ?= extracted
+
+.PHONY: check-rules check-clock
+
+check-rules:
+	mkdir -p $(REPORTS)
+	@$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_rules.tcl RUN_LOG_NAME_STEM=check_rules \
+		GACRUX_ODB=$(RULES_ODB) GACRUX_SDC=$(ROOT)/constraints/func.sdc > $(REPORTS)/check_rules.log 2>&1; \
+	grep '^check_rules:' $(REPORTS)/check_rules.log | tail -n 4; \
+	grep -q '^check_rules: pass' $(REPORTS)/check_rules.log
+
+check-clock:
+	mkdir -p $(REPORTS)
+	@$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
+		GACRUX_ODB=$(CLOCK_ODB) GACRUX_SDC=$(ROOT)/constraints/func.sdc GACRUX_PARASITICS=$(CLOCK_PARASITICS) \
+		> $(REPORTS)/check_clock.log 2>&1; \
+	grep '^check_clock:' $(REPORTS)/check_clock.log; \
+	grep -q '^check_clock: pass' $(REPORTS)/check_clock.log
+
 # Scan shift simulation of the final netlist (Icarus)
 SCAN_SHIFT = build/scan-shift
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
