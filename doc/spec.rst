@@ -594,7 +594,19 @@ one stays at R0, and both pin edges face the channel between them. A
 channel of 14 um gives its rows room for taps and holds the pair's bank
 controller, channel registers and hold buffers. The row is 8 x 16.72 +
 4 x 14 = 189.8 um long, which fits the 196.1 um west part with 6.3 um to
-spare, and 84 um high, which leaves 79.4 um above it.
+spare, and 84 um high, which leaves 79.4 um above it. The flow spreads
+the spare width of the west arm over the four channels, which come out at
+about 25 um.
+
+Only M5 to M7 cross the macros, and a quarter of the M6 and M7 tracks is
+reserved, so the read and write buses of every bank must leave their
+channel northwards. A soft placement blockage therefore covers the whole
+macro row up to 2 um above the macros. No cell is placed in the band by
+global placement, so the read mux of all eight banks stands above the row,
+where every layer is free. Repair and hold buffers can still be legalized
+into the channels. Placed run r3, without the blockage, overflowed by
+7,682 on M4 and M6 over the row, and run r5, with it, by 181 (runs
+record "Placed run r5").
 
 Placement of the units
 ----------------------
@@ -609,12 +621,12 @@ array and east to the refiner.
    * - Region
      - Contents
      - Estimated fill
-   * - Channels (4 x 14 x 84 um)
-     - Bank controllers, channel registers, hold buffers
-     - About 30%
+   * - Channels (4 x 25 x 84 um)
+     - Repair and hold buffers only
+     -
    * - Gather band, just above the macros
-     - Read-word registers, reference selection for the SAD array and the
-       refiner, row assembly
+     - Bank controllers, channel registers, read-word registers, reference
+       selection for the SAD array and the refiner, row assembly
      - Together with the band above, about 42%
    * - SAD band, above the gather band
      - SAD columns west to east in column order, comparator tree at the
@@ -692,6 +704,21 @@ only timing exception between the clocks.
 The tree must have an insertion delay of at most 350 ps and a skew of at
 most 80 ps. Registers on port paths must also be clocked close to the mean
 arrival (see `Port budgets`_).
+
+The tree is built by OpenROAD's tree builder from LVT buffers under a
+BUFx24 root, with the project's hooks around it. Before the build the
+eight SRAM clock pins are taken off the net, because the builder would
+give the macros a tree of their own. After the build each SRAM is hung on
+the nearest leaf net of the free-running register tree, the constraints
+are read again so that the port budgets follow the tree, and setup and
+hold are repaired. The builder sizes the tree with M6's wire resistance,
+because every net above the last buffer level routes on M6 and M7.
+
+The first full pass (run r8) did not meet the tree's limits. Each clock
+gate drives a large group of registers through a tree of its own, two or
+three levels deep, and the builder balances the free-running registers
+against the deepest gated branch with delay buffers, so the whole tree
+reaches that depth (see the run record of run r8).
 
 Resets
 ------
@@ -840,11 +867,12 @@ checks the routed database for all three and must report zero violations.
      - How it is applied
      - How it is checked
    * - Clock nets above the last buffer level on M6 and M7 only
-     - After clock tree synthesis, every clock net whose loads are all
-       clock buffers gets the layer range M6 to M7 for global and detailed
-       routing
-     - Every wire of those nets is on M6 or M7. Only the via stacks down to
-       the buffers' own pins reach lower layers.
+     - The last buffer level is the last clock buffer or inverter ahead of
+       a clocked cell (a register, clock gate or SRAM). Every clock net
+       that reaches no clocked cell gets the layer range M6 to M7 in global
+       routing, and the detailed router follows its guides.
+     - Every wire of those nets is on M6 or M7. Via stacks and short jogs
+       within 0.128 um of the net's own pins reach lower layers.
    * - One site of padding each side of every cell with more than one
        signal pin per site of width
      - The script counts signal pins and sites of every cell in the LEF and
