@@ -70,7 +70,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M2
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
