@@ -44,9 +44,10 @@ set core_arrival [at_mean_arrival clk]
 set fabric_arrival [at_mean_arrival fclk]
 
 # Scan chains
-# Chains 0 to 21 shift on clk and chains 22 and 23 on fclk. The tester and the chip's
-# scan routing get 2000 ps each way, 40% of the shift period, which still
-# leaves 3000 ps for the short path from a pin to its first or last flop.
+# Chains 0 to 21 shift on clk and chains 22 and 23 on fclk. The tester and
+# the chip's scan routing get 2000 ps each way, 40% of the shift period,
+# which leaves 3000 ps for up to about 480 um of wire between a pin and the
+# first or last flop of its chain.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 22} {incr chain} {

@@ -9,8 +9,8 @@ touches were recomputed. The plan was then fixed, and the specification
 carries the fix. Findings 1 to 13 come from that review. S1 to S6 come
 from a second reading of the fixed plan, and each was settled in the
 specification in the same way. L1 came from the first synthesis count
-after the plan was fixed. Its change to the scan ports has not had a
-separate review of its own.
+after the plan was fixed. Its change to the scan ports was then reviewed
+in the same way on its own, which found L2 and L3.
 
 The covering run is one of the testbench runs, named by its plusargs as
 in the verification section of the specification, the RTL latency
@@ -223,3 +223,24 @@ or ``slack``), or the first synthesis count.
      - ``scan_in`` and ``scan_out`` are 24 bits wide. Chains 0 to 21 are on
        ``clk`` (about 854 flops each) and chains 22 and 23 on ``fclk``.
      - Scan stitch report and the scan shift simulation
+   * - L2
+     - The shift-mode check of the placed design counts every scan flop's SE
+       pin as unconstrained once the chains are stitched
+     - The check frees ``scan_en`` in ``shift`` and forgave only the clock
+       gates' SE pins. About 19,870 ``SDFHx1`` SE pins have setup checks
+       and no clocked arrival.
+     - Medium
+     - The check also leaves out the scan flops' SE pins, which the mode
+       holds constant.
+     - ``make ci-checks``
+   * - L3
+     - Chain ends lie far from their pins
+     - All 50 test pins sat within 94 um at the middle of the north edge.
+       Chain 0's strip spans x = 0 to 11 um and its pins stood at 77 and
+       123 um. Strips in the east arm end at the notch's south edge, up to
+       about 480 um of wire from their pins.
+     - Low
+     - The pin pairs stand in chain order along the whole north edge. The
+       east-arm chains keep their long wires, which the port budgets cover
+       (about 150 ps of slack in ``func``, 2.6 ns in ``shift``).
+     - Scan shift simulation; sign-off ``slack``

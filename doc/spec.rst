@@ -910,10 +910,15 @@ than about 860 flops. The plan had 16 scan ports, which cannot hold the
 
 The chains are stitched after global placement
 (``flow/scan_stitch.tcl``). The flops of a domain are cut into vertical
-strips of equal count, one for each chain. A chain runs south through the
-west half of its strip and back north through the east half, so that both
-ends lie near the scan pins on the north edge. A buffer stands at each
-scan port, and no chain ends on the first stage of a synchronizer. The
+strips of equal count, one for each chain, from west to east in chain
+order. A chain runs south through the west half of its strip and back
+north through the east half. The pin pairs of the chains stand in the
+same order along the north edge of the west arm, so that a chain in the
+west arm starts and ends next to its pins. Strips in the east arm end at
+the notch's south edge, up to about 480 um of wire from their pins, which
+the port budgets of both modes still cover. A buffer stands at each scan
+port, and each synchronizer's first stage is followed in its chain by its
+own second stage, so that it drives nothing else. The
 stitch step writes the order of every chain to ``scan_chains.rpt`` in the
 flow's reports.
 

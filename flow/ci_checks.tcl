@@ -33,8 +33,9 @@ verdict "$mode constraints read cleanly" $warnings
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1 by case
 # analysis, so in the shift mode every register behind a gate, and each path
 # from one, would read as unconstrained although sign-off times them. The
-# check therefore runs with scan_en free in that mode, and the gates' own SE
-# pins, which the mode holds constant, are not counted.
+# check therefore runs with scan_en free in that mode, and the SE pins of
+# the gates and the scan flops, which the mode holds constant, are not
+# counted.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
@@ -45,7 +46,7 @@ foreach line [split [string trim $log] "\n"] {
     if {$line eq "" || [string match "Warning: There*" $line]} continue
     if {$mode eq "shift" && [regexp {^(.*)/SE$} $line -> name]} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-        if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} continue
+        if {$inst ne "NULL" && [regexp {^(ICG|SDFH)} [[$inst getMaster] getName]]} continue
     }
     lappend problems $line
 }

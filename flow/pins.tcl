@@ -92,7 +92,12 @@ set pitch [pitch_for [llength $names] [expr {$width - $notch_x - $margin}]]
 place_along $names M5 $notch_y -1 [expr {$notch_x + $pitch}] $pitch
 
 # Test pins on the north edge of the west arm
-set names [concat scan_en test_mode [bits scan_in 24] [bits scan_out 24]]
-set pitch [pitch_for [llength $names] [expr {$notch_x - 2 * $margin}]]
-set start [expr {$notch_x / 2 - $pitch * ([llength $names] - 1) / 2.0}]
-place_along $names M5 $height -1 $start $pitch
+# The chains are cut into strips from west to east in chain order, so each
+# chain's scan_in and scan_out stand side by side in that order along the
+# whole edge, next to their strip where it reaches the edge.
+set names [list scan_en test_mode]
+for {set chain 0} {$chain < 24} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set pitch [pitch_for [llength $names] [expr {$notch_x - 2 * $margin}] 100]
+place_along $names M5 $height -1 [expr {$margin + $pitch}] $pitch
