@@ -2,3 +2,17 @@
 
 source $::env(FLOW_SCRIPTS)/padding.tcl
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
+
+# Take the non-default rules off the clock nets
+# The tree builder gives its upper nets double spacing. Around the refiner,
+# where many clock gates' trees meet, run r8's global route could not remove
+# the overflow and dropped the rule one net at a time, rerunning all its
+# iterations after each.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "grt_pre: non-default rule taken off $ndr_nets nets"
