@@ -91,3 +91,25 @@ reason = "each reset copy returns to its own domain through a two-flop me_sync, 
 scheme = "qualified"
 from = ["u_refill.u_data_fifo.g_entry[*].entry_q", "u_refill.u_req_fifo.g_entry[*].entry_q"]
 reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
+# Scan ports: 40% of each mode's period on the chain's clock, the share
+# of the fabric chains in func rounded down to the core chains' 377 ps
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.377]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
