@@ -1062,12 +1062,18 @@ setting stall every port in bursts about 20% of the time.
    * - ``case=resets,test=rst_core`` with ``test_mode=1``
      - ``rst_n`` alone with the raw resets in place of the synchronized ones
 
-The twelve runs take 20.7 s of simulation together. They cover 98.8% of
-the RTL's lines and 96.6% of its branches, and they detect 28 of 30
+The twelve runs take about 17 s of simulation together. They cover 99.0%
+of the RTL's lines and 96.7% of its branches, and they detect 29 of 30
 mutants of the whole RTL and 16 of 20 of the control logic, which passes
-the sign-off mutant check. The RTL assertions, among them the latency
-assertion, are active in every run.
+the sign-off mutant check. The surviving mutant of the whole RTL drops the
+second stage of the synchronizer that returns the fabric reset copy, which
+only moves a pointer clear one ``fclk`` cycle earlier, well inside the
+minimum reset length, so no stimulus can show it. Of the control
+survivors, two load a refill-generation register in cycles where it is
+never read, and two (a SAD column's clock enable held on and a free-running
+wait counter) change only power or timing. The RTL assertions, among them
+the latency assertion, are active in every run.
 
-The scan shift simulation through every chain and the short four-state
-simulation after reset are separate project scripts, and neither is
-written yet.
+The scan shift simulation through every chain (``make scan-shift``) and
+the short four-state simulation after reset (``make xreset``) are separate
+project scripts.

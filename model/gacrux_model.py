@@ -375,7 +375,7 @@ def integer_search(reader, config, x0, y0, block):
     return best
 
 
-def predict(reader, config, x0, y0, cx2, cy2, i, j):
+def filter_sum(reader, config, x0, y0, cx2, cy2, i, j):
     taps = FILTER_SETS[config.fset & 3]
     hx = 2 * (x0 + j) + cx2
     hy = 2 * (y0 + i) + cy2
@@ -384,13 +384,18 @@ def predict(reader, config, x0, y0, cx2, cy2, i, j):
     taps_x = taps[sample_phase(hx, config.scale_x)]
     taps_y = taps[sample_phase(hy, config.scale_y)]
 
-    # Filter eight rows across, then down the column, with one shift in each pass
+    # Filter eight rows across, then down the column
     total = 0
     for k in range(8):
         samples = reader.line(row - 3 + k, col - 3, 8)
         across = sum(tap * sample for tap, sample in zip(taps_x, samples))
         total += taps_y[k] * across
-    down = total >> 6
+    return total
+
+
+def predict(reader, config, x0, y0, cx2, cy2, i, j):
+    # Shift once for each pass, then round and clip
+    down = filter_sum(reader, config, x0, y0, cx2, cy2, i, j) >> 6
     return min(255, max(0, (down + 32) >> 6))
 
 

@@ -707,6 +707,33 @@ def edges():
     return case
 
 
+def rounding_gap(case, number, ref, cx2, cy2, i, j):
+    """Signed distance of a filter sum from the nearest sum at which the rounded prediction steps."""
+    header = case.headers[number]
+    reader = model.Picture(ref, case.pictures_seen[number][ref])
+    total = model.filter_sum(reader, case.configs_at(number, ref), 16 * header.bx, 16 * header.by, cx2, cy2, i, j)
+    return total % 4096 - 2048
+
+
+def rounding_block(case, ref, bx, by, dx, dy, index):
+    """Add a block that the given neighbour of (dx, dy) wins alone."""
+    offset_x, offset_y = model.NEIGHBOURS[index]
+    cx2 = 2 * dx + offset_x
+    cy2 = 2 * dy + offset_y
+    shifted = case.shifted(ref, bx, by, cx2, cy2)
+
+    # Draw the noise again until the neighbour wins
+    for _ in range(8):
+        samples = case.noisy(shifted, 1)
+        trace = case.probe(1 << ref, bx, by, samples)[0]
+        costs = [cost for cost in trace.costs if cost is not None]
+        if ((trace.search.dx, trace.search.dy) == (dx, dy) and trace.costs[index] == min(costs)
+                and costs.count(min(costs)) == 1):
+            text = f"reference {ref} moved ({cx2 / 2:g}, {cy2 / 2:g}), sums near rounding steps"
+            return case.block(1 << ref, bx, by, samples, text)
+    raise CheckError(f"neighbour {index} of ({dx}, {dy}) never wins alone")
+
+
 def single():
     case = Case("single", 0x5E00, seed=53)
 
@@ -749,6 +776,16 @@ def single():
                 case.motion(1 << ref, bx, by, ref, 2 * dx + searched % 2, 2 * dy)
                 searched += 1
 
+    # Put a prediction of each winner close to a rounding step, in its first or last sample column, so that a small
+    # error in the low bits of the vertical sum moves the cost
+    rounding = []
+    for bx, by, choices in ((18, 9, ((-8, 1, 4), (11, 2, 4), (-3, -3, 4), (12, 0, 4))),
+                            (17, 9, ((-6, -3, 4), (8, 1, 4))), (16, 9, ((10, -3, 4),)),
+                            (18, 8, ((14, -1, 1), (4, -2, 2), (-4, -3, 0), (5, -1, 4)))):
+        case.place(2, bx, by, SCALE_TWO, fset=SET_2X)
+        for dx, dy, index in choices:
+            rounding.append((rounding_block(case, 2, bx, by, dx, dy, index), dx, dy, index))
+
     case.run()
     case.check_truth()
     masks = [header.mask for header in case.headers]
@@ -761,6 +798,21 @@ def single():
     require({(7, 0), (-7, 0), (0, 63), (0, -63), (8, 0), (-8, 0), (0, 64), (0, -64)} <= set(moves),
             "the window moves miss a size limit")
     report(case, f"{len(moves)} window moves in every direction, {searched} blocks searched after them")
+
+    # Show each winner's closest sum to a rounding step
+    for number, dx, dy, index in rounding:
+        trace = case.trace(number, 2)
+        offset_x, offset_y = model.NEIGHBOURS[index]
+        cx2 = 2 * dx + offset_x
+        cy2 = 2 * dy + offset_y
+        require((trace.result.mv_x, trace.result.mv_y) == (8 * cx2, 8 * cy2), f"block {number} must keep neighbour {index}")
+        gaps = {(i, j): rounding_gap(case, number, 2, cx2, cy2, i, j) for i in range(0, 16, 2) for j in (0, 14)}
+        gap, i, j = min((abs(gap), i, j) for (i, j), gap in gaps.items())
+        require(gap <= 16, f"block {number} has no sum near a rounding step")
+        side = "below" if gaps[(i, j)] < 0 else "above"
+        kept = "centre" if index == 0 else f"{NEIGHBOUR_NAMES[index]} neighbour"
+        report(case, f"block {number} keeps the {kept} with a sum {gap} {side} a rounding step "
+                     f"at row {i}, column {j}")
     return case
 
 

@@ -54,6 +54,17 @@ def test_normal_phase_zero_is_a_copy():
         assert model.predict(reader, config, x0, y0, 0, 0, i, j) == expected
 
 
+def test_two_shifts_round_like_one():
+    config = model.Config(1, 20011, 12979, 0, 0, 2)
+    reader = model.Picture(1, 3)
+    for i, j, cx2, cy2 in ((0, 0, 1, 0), (6, 14, -3, 5), (14, 2, 0, -1), (8, 8, 7, 7)):
+        total = model.filter_sum(reader, config, 96, 64, cx2, cy2, i, j)
+        expected = min(255, max(0, (total + 2048) >> 12))
+        assert model.predict(reader, config, 96, 64, cx2, cy2, i, j) == expected
+    for total in range(-8192, 8192):
+        assert ((total >> 6) + 32) >> 6 == (total + 2048) >> 12
+
+
 def test_set_three_is_normal():
     assert model.FILTER_SETS[3] is model.TAPS_NORMAL
 
