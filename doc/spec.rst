@@ -1070,8 +1070,9 @@ second stage of the synchronizer that returns the fabric reset copy, which
 only moves a pointer clear one ``fclk`` cycle earlier, well inside the
 minimum reset length, so no stimulus can show it. Of the control
 survivors, two load a refill-generation register in cycles where it is
-never read, and two (a SAD column's clock enable held on and a free-running
-wait counter) change only power or timing. The RTL assertions, among them
+never read. The other two (a SAD column's clock enable held on and a
+free-running wait counter) appear to change only power or timing, which
+has not been analysed. The RTL assertions, among them
 the latency assertion, are active in every run.
 
 The scan shift simulation through every chain (``make scan-shift``) and
