@@ -43,10 +43,14 @@ place:
 cts:
 	$(ORFS) cts
 
+# The project's own global route stage stands in for the stock one, which
+# stops on any overflow left after its incremental route.
 route:
+	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) route
 
-finish:
+finish: route
 	$(ORFS) finish
 
 # Checks through global placement
@@ -222,8 +226,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: full signoff final-checks
 
-full:
-	$(ORFS) finish
+full: finish
 
 final-checks:
 	@status=0; \

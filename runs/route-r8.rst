@@ -1,0 +1,101 @@
+Run r8: the first pass through clock tree and routing
+=====================================================
+
+Run ``r8`` took the RTL of commit 8c4ec64 (before the refiner change of
+run r6) through the whole flow in a checkout of its own, placed on eight
+threads from run r7's floorplan with the scan stitch of 14d6da1. The clock
+tree used the hooks of 8c4ec64. Global routing used ``flow/fastroute.tcl``,
+``flow/grt_pre.tcl`` and ``flow/global_route.tcl`` of commits 40b66aa,
+8914f49 and 5a55a6b, and detailed routing ran on ten threads with
+``DETAILED_ROUTE_END_ITERATION=2``, ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` and
+``SKIP_INCREMENTAL_REPAIR=1``, to reach a GDS within the session. Every
+one of these shortcuts is a reason for a miss below.
+
+Placement and scan
+------------------
+
+::
+
+    scan_stitch: 9 synchronizer second stages placed after their first stages
+    detailed place report_wns   wns max -71.14
+    detailed place report_tns   tns max -21465.94
+
+The 24 chains hold 853 or 854 flops on ``clk`` and 545 or 546 on
+``fclk``. The scan shift simulation passed on the netlist of the clock
+tree stage (954 cycles, every chain shifted its pattern through with the
+expected length and polarity). The crossings and structure checks of
+sign-off passed on the same database (``--only crossings,structure,size``
+with ``-D final=4_cts``).
+
+Clock tree
+----------
+
+::
+
+    cts_post: u_wbank.u_bank2.u_odd.u_ram clock on clknet_leaf_0_clk_regs, 9.7 um from its buffer
+    worst slack max -190.01      (after the tree, before repair)
+    worst slack min -102.95
+    [INFO RSZ-0046] Found 10277 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10709 hold buffers.
+    worst slack max -171.19      (after repair)
+    worst slack min -75.24
+
+A trial tree on run r7's placement showed two causes. The first was the
+raw-reset paths of the shift mode (-506.8 ps), which the flow's SDC had
+left in by freeing ``test_mode``; 8c4ec64 holds it low after the tree. The
+second is the tree itself. Each clock gate drives a large group of
+registers (up to 2,140 behind one refiner gate) through a tree of its own,
+two or three buffer levels deep, and the builder balances the free-running
+registers against the deepest gated branch with chains of delay buffers::
+
+    clkbuf_0_clk -> ... -> delaybuf_43 -> delaybuf_42 -> delaybuf_41 -> clkbuf_leaf_1_clk
+        -> u_gather.u_gate_word.u_icg -> clkbuf_0_... -> clkbuf_2_2__f_... -> clkbuf_leaf_0_...
+    clock arrival at the register 445.5 ps
+
+Register pairs on branches of different depth then differ by 130 ps (the
+worst setup path, ``m2_read`` into ``row_top``, -182.7 ps on the trial),
+and the hold repair had to add 10,709 buffers, 9,076 of them on scan
+paths. The fix is in the RTL and the tree: smaller clock gates, one for
+each group of about a hundred registers placed together, so that no gated
+branch needs its own multi-level tree.
+
+Global routing
+--------------
+
+The first global route held every clock net above the last buffer level to
+M6 and M7, as the product rule asks. It overflowed by about 182,000 after
+ten iterations, all around the refiner, where the trees of many clock gates
+crowd the one horizontal layer that the rule leaves them::
+
+    violation type: Horizontal congestion
+        srcs: net:clknet_0_u_refine.g_lane\[2\].g_hslot\[1\].slot_clk ...
+        comment: capacity:21 usage:202 overflow:181
+
+40b66aa lets clock nets use M2 to M7, which leaves the clock-layer rule
+open. The second route then kept 434 to 454 overflows after 10 iterations
+near the inner corner of the L, where the result pins and the refiner
+meet, and dropped the double-spacing rule of one clock net at a time,
+rerunning all its iterations after each. ``grt_pre.tcl`` now takes the rule
+off all 287 clock nets first, and ``global_route.tcl`` keeps the last
+overflow for the detailed router, because the stock stage stops on it::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1394900        496380           35.59%             4 /  0 / 69
+    M3             1760321        640907           36.41%             0 /  3 / 48
+    M4             1399729        403542           28.83%             2 /  0 / 65
+    M5             1369057        171725           12.54%             0 /  2 /  8
+    M6              832762         93369           11.21%             2 /  0 / 62
+    M7              830574         10380            1.25%             0 /  2 /  9
+    Total          7587343       1816303           23.94%             8 /  7 / 261
+    worst slack max -249.67      (global-route parasitics)
+    worst slack min -104.15
+    tns max -141973.22
+
+Detailed routing
+----------------
+
+A first detailed route with ten iterations on twelve threads needed up to
+47.6 GB, more than the machine's 47 GB, and a swap file of 16 GB was added
+outside the repository. Its first iteration ended with 39,330 violations
+after 18.7 minutes, and the second still had 30,421 at 70%, so it could
+not end within the session and was stopped.
