@@ -9,36 +9,38 @@ sends one 64-bit result per block and reference. It is one flat block,
 in an L-shaped outline, built with OpenROAD-flow-scripts and the hook
 scripts in `flow/`.
 
-![Placed layout](runs/layout-place-r3.png)
+![Placed layout](runs/layout-place-r5.png)
 
-The design is **not signed off**. It has been placed on its floorplan, and
-the items still open are listed in `signoff/pending` and in the table below.
+The design is **not signed off**. The RTL is frozen at 847c1a2 and meets
+placed timing. The first pass through clock tree and routing (run r8) used
+the RTL before the last refiner change and showed the misses that are
+listed in `signoff/pending` and in the table below.
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are described in `runs/`. Timing
-before the clock tree is at the slow corner (SS, 0.63 V, 100 C) with estimated
-placement parasitics and ideal clocks.
+before the clock tree is at the slow corner (SS, 0.63 V, 100 C) with
+estimated placement parasitics and ideal clocks.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -73.4 ps, TNS -10.3 ns, not yet within 5% of the period (run r4 of a later change read -92.0 ps, and that change was reverted; the present RTL has not been placed) | placed run r3, 825b81f |
-| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r3, 825b81f |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | `make early` on run r1 (3237388), c03e901 |
-| Hold | 8 ps uncertainty | not measured (no clock tree) | |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | not measured (no clock tree) | |
-| SLVT share | at most 25% of instances | 5.80% | `make check-vt` on run r3, 825b81f |
-| Starting utilization | 47% over the L-shaped core | 47.19% | `make check-floorplan` on run r3, 825b81f |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -41.9 ps, TNS -2.2 ns, within the placed target of -47 ps; after the clock tree and repair -171.2 ps, at global route -249.7 ps | placed run r6, 847c1a2; run r8, 8c4ec64 |
+| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r6, 847c1a2 |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass on the stitched placement | `make early`, 5a55a6b |
+| Hold | 8 ps uncertainty | -75.2 ps after the clock tree and 10,709 hold buffers | run r8, 8c4ec64 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | not met: about 445 to 480 ps of insertion and 130 ps between branches on a trial tree (see `runs/route-r8.rst`) | run r8 (trial on r7), 8c4ec64 |
+| SLVT share | at most 25% of instances | 4.91% | `make check-vt` on the CI placement of bae8493 |
+| Starting utilization | 47% over the L-shaped core | 47.23% | `make check-floorplan` on the CI placement of bae8493 |
 | Static IR drop | 3% per rail at 5 mW per SRAM | not measured | |
-| Signal layers | M1 to M7, M8 and M9 for power | MAX_ROUTING_LAYER M7, grid to M9 (not routed yet) | `make check-floorplan` on run r1, 3237388 |
-| Product rules | three rules, zero violations on the routed database | reserved tracks blocked and padding rule applied at the floorplan; routed check not written yet | run r1, 3237388 |
-| Size | about 50,000 cells, N_COL 8 to 16 | 129,243 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r3, 825b81f; `runs/synth-first-count.rst` |
-| Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload`, a3ab8d7 |
-| Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | RTL assertion in every bench run, a3ab8d7 |
-| Function | bench, coverage 90%, mutants 85% / 70% | 12 runs pass; lines 98.8%, branches 96.6%; mutants 28 of 30 and 16 of 20 | `make test`, a3ab8d7 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on the netlist of run r1, 0b7e187 |
-| Scan | full scan, chains of at most 1,000 flops | flops swapped for scan flops; chains not stitched, and about 18,500 core flops do not fit 14 chains of 1,000 | run r1, 3237388 |
-| Sign-off | SIGNOFF PASS | not run whole: no routed database yet | |
+| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r8 |
+| Product rules | three rules, zero violations on the routed database | padding and reserved tracks clean on the clock-tree database; clock nets not yet held to M6 and M7 (global route overflowed with the rule) | `make check-rules`, run r8 |
+| Size | about 50,000 cells, N_COL 8 to 16 | 130,115 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r6, 847c1a2; `runs/synth-first-count.rst` |
+| Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload`, 40d9805 |
+| Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run, 40d9805 |
+| Function | bench, coverage 90%, mutants 85% / 70% | 12 runs pass; lines 99.0%, branches 96.7%; mutants 29 of 30 and 16 of 20 | `make test`, 40d9805 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on the synthesized netlist, bae8493 |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on the clock-tree netlist of run r8 |
+| Sign-off | SIGNOFF PASS | not run whole; see `runs/route-r8.rst` | run r8 |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
@@ -52,8 +54,11 @@ sign-off and which the project neither wraps nor copies.
 | Command | What it does |
 | --- | --- |
 | `make test` | Model checks, the generated cases against their generator, and `signoff run --only lock,design,bench,coverage,mutants` |
-| `make ci` | `make test`, the flow through global placement with its placed-design checks, the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make synth`, `make floorplan`, `make place` | The ORFS stages into `build/flow/` (each stage saves its database) |
+| `make ci` | `make test`, the flow through global placement with scan stitching and its placed-design checks, the floorplan and scan chain check, `signoff run --early` on the placed database, the SLVT check and the four-state reset simulation |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The ORFS stages into `build/flow/` (each stage saves its database); `make route` runs the project's own global route stage |
+| `make signoff` | Rebuilds to GDS, runs the sign-off command and then the project's checks (`make final-checks`) |
+| `make check-rules`, `make check-clock`, `make scan-shift`, `make check-vt`, `make xreset` | The project's own checks of the product rules, clock insertion and skew, scan shift, SLVT share and four-state reset |
+| `make views` | The hand-off views in `build/views/` |
 | `make place-report`, `make picture` | Placed timing, congestion and the layout picture |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
@@ -67,7 +72,7 @@ The test command that CI runs is `make ci` (from `.ci/run`).
 | `tb/` | The self-checking testbench, written from the specification |
 | `model/` | The bit-exact reference model, its checks and the case generator |
 | `tests/cases/` | Stimulus and expected results made by the model |
-| `constraints/` | SDC of the functional and scan shift modes |
+| `constraints/` | SDC of the functional and scan shift modes, and the flow's own SDC |
 | `flow/`, `scripts/` | ORFS settings, hook scripts and the placed-design checks |
 | `signoff/` | The sign-off configuration, the locked limits and the open items |
 | `doc/` | Specification, interface and design review |
