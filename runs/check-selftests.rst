@@ -79,3 +79,57 @@ every core cycle for 200 cycles::
 With ``XRESET_ARGS=+no_reset`` no reset is applied, and the check fails::
 
     xreset: FAIL at 11.000 ns: in_ready x res_valid x rf_req_valid x rf_data_ready x
+
+Scan chain check (``scripts/check_floorplan.tcl``)
+--------------------------------------------------
+
+On a stitched test database with 16 chains of up to 1,340 flops (the chain
+limit lifted in the stitch for the test) the chain check fails on every
+chain over 1,000 flops, while the 24 chains of the flow pass::
+
+    check_floorplan: chain 0, 1339 flops on clk
+    check_floorplan: FAIL scan chains (14): {chain 0 holds 1339 flops} {chain 10 holds 1340 flops} ...
+
+Scan shift simulation (``make scan-shift``)
+-------------------------------------------
+
+In a copy of a stitched netlist, the SI of flop 700 of chain 5 was moved to
+the QN net of a chain 9 flop::
+
+    chain 5 clk: trace FAIL, reaches input scan_in[9] instead of scan_in[5]
+    scan_shift: fail (chains 5 of 16; 1340 scan flops on no chain, first u_blkbuf.bb_cp_data[33]$_DFF_P_)
+
+A copy with one SE tied low and one flop moved to ``fclk`` passes the trace
+and fails the simulation (``scan_shift: fail (chains 3, 11 of 16)``), and a
+report with a wrong length fails on the trace
+(``chain 2 ...: FAIL, traced 853 flops, report 852``).
+
+Product rules (``make check-rules``)
+------------------------------------
+
+ORFS's own gcd example, routed with the stock settings, follows neither the
+clock-layer rule nor the reserved tracks::
+
+    check_rules: fail (27 violations)
+
+A database with a crowded test cell abutted by an inverter fails the
+padding rule::
+
+    padding: padding_case_abut (CROWDEDx2) has _119559_ (INVx1_ASAP7_75t_R) on its west site
+
+Clock insertion and skew (``make check-clock``)
+-----------------------------------------------
+
+gcd's routed tree passes (insertion 81.0 ps, skew 2.8 ps). A trial tree of
+this design, with placement parasitics, fails::
+
+    check_clock: fail (clk insertion 600.8 ps over 350 ps, clk skew 185.6 ps over 80 ps, fclk insertion 443.7 ps over 350 ps, fclk skew 157.7 ps over 80 ps)
+
+Abstract tracks (``scripts/check_lef_tracks.py``)
+-------------------------------------------------
+
+The abstract of run r3's placed database passes. A copy with one M7
+obstruction widened over the reserved track at 0.272 um fails::
+
+    check_lef_tracks: M7 reserved track at 0.272 um is closed from 0.000 to 200.880 um along it
+    check_lef_tracks: FAIL (1 faults)
