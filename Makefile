@@ -50,8 +50,12 @@ route:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) route
 
+# The stock final report stops on the system obstructions (ODB-1111), so the
+# final database, DEF and netlist are written by the project's own script.
 finish: route
-	$(ORFS) finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_write.tcl RUN_LOG_NAME_STEM=6_final_write
+	$(ORFS) do-gds
 
 # Checks through global placement
 MODES = func shift
