@@ -332,7 +332,7 @@ proc through_buffers {net} {
     return $found
 }
 proc driver_port {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 4096} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
