@@ -99,3 +99,42 @@ A first detailed route with ten iterations on twelve threads needed up to
 outside the repository. Its first iteration ended with 39,330 violations
 after 18.7 minutes, and the second still had 30,421 at 70%, so it could
 not end within the session and was stopped.
+
+The detailed route that stands was made on ten threads with
+``DETAILED_ROUTE_END_ITERATION=2`` (iterations 0 to 2)::
+
+    [INFO DRT-0199]   Number of violations = 10382.      (after iteration 1)
+    [INFO DRT-0199]   Number of violations = 7991.       (after iteration 2)
+    [INFO DRT-0267] cpu time = 09:23:46, elapsed time = 01:02:20, memory = 44081.69 (MB), peak = 47786.59 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+The stock final report then stopped on the system obstructions
+(``ODB-1111``), so ``flow/final_write.tcl`` wrote the final database, DEF
+and netlist, and ``do-gds`` streamed the GDS from that DEF.
+
+Checks of the final database
+----------------------------
+
+The sign-off command ran in five groups side by side on the final
+database, each with its own output folder (``signoff run
+signoff/gacrux_me.toml -D variant=r8 --only GROUP``), and the project's
+scripts ran beside them::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  size         2 of 2 items passed
+    equiv: every item passed (compared with scan_en = 0)
+    antenna: passed (the kit has no antenna rules)
+    placement, grid, macros: every item passed
+    check_clock: clk 18793 sinks (8 macros), insertion 588.3 ps at u_wbank.u_bank1.u_even.u_ram/clk, earliest 401.5 ps
+    check_clock: clk skew 186.8 ps, 243.9 ps from the earliest early arrival (344.4 ps)
+    check_clock: fclk 1095 sinks (0 macros), insertion 401.6 ps, earliest 262.2 ps
+    check_clock: fail (clk insertion 588.3 ps over 350 ps, clk skew 186.8 ps over 80 ps, fclk insertion 401.6 ps over 350 ps, fclk skew 139.5 ps over 80 ps)
+    check_rules: clock layers 9767 violations
+    check_rules: padding 0 violations
+    check_rules: reserved tracks 0 violations
+    check_vt: 371018 instances, LVT 130427, RVT 218193, SLVT 22398 (6.04%)
+    check_floorplan: pass            (24 chains traced on the final database)
+    xreset: pass (in_ready 1 res_valid 0 rf_req_valid 0 rf_data_ready 1)   (final netlist)
+
+The instance count of the SLVT check includes the fill and tap cells.

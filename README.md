@@ -9,7 +9,7 @@ sends one 64-bit result per block and reference. It is one flat block,
 in an L-shaped outline, built with OpenROAD-flow-scripts and the hook
 scripts in `flow/`.
 
-![Placed layout](runs/layout-place-r5.png)
+![Routed layout of run r8](runs/layout-final-r8.png)
 
 The design is **not signed off**. The RTL is frozen at 847c1a2 and meets
 placed timing. The first pass through clock tree and routing (run r8) used
