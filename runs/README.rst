@@ -100,6 +100,16 @@ and macro area that the resizer reports after detailed placement.
      - not run
      - not run
      - not read
+   * - ``r8``
+     - 8c4ec64
+     - GDS (three detailed-route iterations)
+     - -171.2 after the tree, -249.7 at global route
+     - -142.0 at global route
+     - not read
+     - -75.2 after the tree, -104.2 at global route
+     - 261
+     - 7,991 (detailed router)
+     - not read
 
 Records:
 
@@ -116,7 +126,10 @@ Records:
   (354badf), so it was stopped at the clock tree and run r8 placed again
   from its floorplan with 14d6da1. A trial tree on its placement showed the
   raw-reset paths and the clock skew that 8c4ec64 deals with.
+* ``route-r8.rst``: the first pass through clock tree, routing and GDS,
+  and the checks of its final database.
+* ``rtl-freeze.rst``: the RTL freeze.
 * ``check-selftests.rst``: each project check failing on a bad input.
-* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, cells coloured by
+* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, and ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
   bank controllers dark blue; unnamed repair and synthesis cells grey).
