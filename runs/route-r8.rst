@@ -136,5 +136,30 @@ scripts ran beside them::
     check_vt: 371018 instances, LVT 130427, RVT 218193, SLVT 22398 (6.04%)
     check_floorplan: pass            (24 chains traced on the final database)
     xreset: pass (in_ready 1 res_valid 0 rf_req_valid 0 rf_data_ready 1)   (final netlist)
+    scan_shift: pass (24 chains, 19870 flops, 954 cycles)                   (final netlist)
+    PASS  gatesim      (24 of 24 items; the pending row was stale)
+    PASS  bench, coverage, mutants (RTL of 8c4ec64)
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 322 shorts: VDD to VSS to _000143_ to _001265_, _099837_ to res_data[4], ...
+    OPEN  rtl          4 of 6 items passed
+            fail outputs: 4 of 92 outputs differ from the RTL: res_data[0], res_data[1], res_data[33], res_data[34]
+            fail registers: 5119 of 19881 registers' next states differ from the RTL: u_gather.g_column[0].u_column.magnitude[1][0], ...
+            note: 455 registers of the RTL have no partner: u_gather.u_best.node_pos[3][14], ...
+            note: 257 registers of the final netlist have no partner: u_gather.g_column[0].u_column.magnitude[0][10], ...
 
 The instance count of the SLVT check includes the fill and tap cells.
+
+The LVS shorts, VDD to VSS among them, come from the violations that three
+detailed-route iterations left. The rtl check disagrees with gatesim, which
+runs every bench run on the same final netlist and passes, and with equiv,
+which proves the final netlist equal to the synthesized one. Hundreds of
+registers have no partner, first the SAD columns' magnitude registers and
+the comparator tree's node positions, so a fault in pairing the flattened
+two-dimensional register names is suspected. It has not been diagnosed.
+
+What was not run or did not finish
+----------------------------------
+
+The timing, drc, routing, power and ir checks had not ended when the
+session closed, so this run has no slack, DRC or IR figures of sign-off,
+and no whole ``signoff run`` completed. The views were written in part.
