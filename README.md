@@ -28,19 +28,20 @@ estimated placement parasitics and ideal clocks.
 | Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r6, 847c1a2 |
 | Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass on the stitched placement | `make early`, 5a55a6b |
 | Hold | 8 ps uncertainty | -75.2 ps after the clock tree and 10,709 hold buffers | run r8, 8c4ec64 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | not met: about 445 to 480 ps of insertion and 130 ps between branches on a trial tree (see `runs/route-r8.rst`) | run r8 (trial on r7), 8c4ec64 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | not met: clk 588.3 ps and 186.8 ps, fclk 401.6 ps and 139.5 ps (extracted, SS) | `make check-clock` on run r8, 8c4ec64 |
 | SLVT share | at most 25% of instances | 4.91% | `make check-vt` on the CI placement of bae8493 |
 | Starting utilization | 47% over the L-shaped core | 47.23% | `make check-floorplan` on the CI placement of bae8493 |
 | Static IR drop | 3% per rail at 5 mW per SRAM | not measured | |
 | Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r8 |
-| Product rules | three rules, zero violations on the routed database | padding and reserved tracks clean on the clock-tree database; clock nets not yet held to M6 and M7 (global route overflowed with the rule) | `make check-rules`, run r8 |
+| Product rules | three rules, zero violations on the routed database | padding 0, reserved tracks 0, clock layers 9,767 (clock nets not yet held to M6 and M7, since global routing overflowed with the rule) | `make check-rules` on run r8, 8c4ec64 |
 | Size | about 50,000 cells, N_COL 8 to 16 | 130,115 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r6, 847c1a2; `runs/synth-first-count.rst` |
 | Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload`, 40d9805 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run, 40d9805 |
 | Function | bench, coverage 90%, mutants 85% / 70% | 12 runs pass; lines 99.0%, branches 96.7%; mutants 29 of 30 and 16 of 20 | `make test`, 40d9805 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on the synthesized netlist, bae8493 |
-| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on the clock-tree netlist of run r8 |
-| Sign-off | SIGNOFF PASS | not run whole; see `runs/route-r8.rst` | run r8 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r8's final netlist, 8c4ec64 |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on run r8's final netlist, 8c4ec64 |
+| Routing and GDS | routed GDS, clean | GDS streamed after three detailed-route iterations with 7,991 violations; LVS 322 shorts | run r8, 8c4ec64 |
+| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, gatesim, bench, coverage and mutants pass; lvs and rtl fail; timing, drc, routing, power and ir did not finish | `signoff run --only` by group, run r8 |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
