@@ -160,6 +160,6 @@ two-dimensional register names is suspected. It has not been diagnosed.
 What was not run or did not finish
 ----------------------------------
 
-The timing, drc, routing, power and ir checks had not ended when the
+The timing, drc, routing and ir checks had not ended when the
 session closed, so this run has no slack, DRC or IR figures of sign-off,
 and no whole ``signoff run`` completed. The views were written in part.

@@ -41,7 +41,7 @@ estimated placement parasitics and ideal clocks.
 | Four-state reset | no unknown control output after reset | pass | `make xreset` on run r8's final netlist, 8c4ec64 |
 | Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on run r8's final netlist, 8c4ec64 |
 | Routing and GDS | routed GDS, clean | GDS streamed after three detailed-route iterations with 7,991 violations; LVS 322 shorts | run r8, 8c4ec64 |
-| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, gatesim, bench, coverage and mutants pass; lvs and rtl are open; timing, drc, routing, power and ir did not finish | `signoff run --only` by group, run r8 |
+| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, power, gatesim, bench, coverage and mutants pass; lvs and rtl are open; timing, drc, routing and ir did not finish | `signoff run --only` by group, run r8 |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
