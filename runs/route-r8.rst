@@ -160,6 +160,22 @@ two-dimensional register names is suspected. It has not been diagnosed.
 What was not run or did not finish
 ----------------------------------
 
-The timing, drc, routing and ir checks had not ended when the
-session closed, so this run has no slack, DRC or IR figures of sign-off,
-and no whole ``signoff run`` completed. The views were written in part.
+The timing group reported these misses before the session closed::
+
+    fail setup/func/SS: -0.22499 ns (at least 0), u_wbank.ref_straight[2]$_SDFF_PN0_/QN to u_refine.rbuf[257]$_DFF_P_/D; 1951 of 40976 endpoints miss
+    fail hold/func/FF: -0.096659 ns (at least 0), scan_in[22] to u_sync_rst.stage[0][0]$_DFF_P_/SI; 2016 of 40956 endpoints miss
+    fail removal/func/FF: -0.020886 ns (at least 0), frst_n to u_rst_rf.u_first/RESETN; 4 of 10 endpoints miss
+    fail slew/func/SS: 208 pins over; worst place26293/A 0.7479 ns (at most 0.32)
+
+and passed the parasitics and corners checks. The decks group reported 322
+LVS shorts and eight DRC rules broken, mostly on M4 near the inner corner
+of the L where global routing left its overflow::
+
+    fail rule/M4.AUX.3: 126 of 'M4 may not bend' at (242.17, 86.40) ...
+    fail rule/M4.S.2: 107 of 'Min. horizontal spacing between M4 : 40nm' at (236.80, 93.85) ...
+    fail rule/M4.S.1: 92 of 'Min. vertical spacing between M4 : 24nm' at (235.89, 89.88) ...
+
+The clocks, sdc, constrained, exceptions, routing and ir checks had not
+ended when the session closed, so no whole ``signoff run`` completed. The
+hand-off views were written in part (LEF, netlists, SPEF, both SDCs and
+the slow Liberty model).
