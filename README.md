@@ -24,10 +24,10 @@ estimated placement parasitics and ideal clocks.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -41.9 ps, TNS -2.2 ns, within the placed target of -47 ps; after the clock tree and repair -171.2 ps, at global route -249.7 ps | placed run r6, 847c1a2; run r8, 8c4ec64 |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -41.9 ps, TNS -2.2 ns, within the placed target of -47 ps; on the routed run r8 -225.0 ps in sign-off (-171.2 ps after the tree) | placed run r6, 847c1a2; run r8, 8c4ec64 |
 | Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r6, 847c1a2 |
 | Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass on the stitched placement | `make early`, 5a55a6b |
-| Hold | 8 ps uncertainty | -75.2 ps after the clock tree and 10,709 hold buffers | run r8, 8c4ec64 |
+| Hold | 8 ps uncertainty | -96.7 ps at FF in sign-off (-75.2 ps after the clock tree and 10,709 hold buffers) | run r8, 8c4ec64 |
 | Clock insertion delay and skew | at most 350 ps and 80 ps | not met: clk 588.3 ps and 186.8 ps, fclk 401.6 ps and 139.5 ps (extracted, SS) | `make check-clock` on run r8, 8c4ec64 |
 | SLVT share | at most 25% of instances | 4.91% | `make check-vt` on the CI placement of bae8493 |
 | Starting utilization | 47% over the L-shaped core | 47.23% | `make check-floorplan` on the CI placement of bae8493 |
@@ -41,7 +41,7 @@ estimated placement parasitics and ideal clocks.
 | Four-state reset | no unknown control output after reset | pass | `make xreset` on run r8's final netlist, 8c4ec64 |
 | Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on run r8's final netlist, 8c4ec64 |
 | Routing and GDS | routed GDS, clean | GDS streamed after three detailed-route iterations with 7,991 violations; LVS 322 shorts | run r8, 8c4ec64 |
-| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, power, gatesim, bench, coverage and mutants pass; lvs and rtl are open; timing, drc, routing and ir did not finish | `signoff run --only` by group, run r8 |
+| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, power, parasitics, corners, gatesim, bench, coverage and mutants pass; slack (setup -225.0 ps at SS, hold -96.7 ps at FF), electrical (208 slew misses), drc (8 rules), lvs (322 shorts) and rtl are open; clocks, sdc, routing and ir did not finish | `signoff run --only` by group, run r8 |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
