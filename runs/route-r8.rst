@@ -176,6 +176,8 @@ of the L where global routing left its overflow::
     fail rule/M4.S.1: 92 of 'Min. vertical spacing between M4 : 24nm' at (235.89, 89.88) ...
 
 The clocks, sdc, constrained, exceptions, routing and ir checks had not
-ended when the session closed, so no whole ``signoff run`` completed. The
-hand-off views were written in part (LEF, netlists, SPEF, both SDCs and
-the slow Liberty model).
+ended when the session closed, so no whole ``signoff run`` completed.
+
+``make views VIEWS_ODB=.../r8/6_final.odb`` wrote every hand-off view
+(GDS, LEF abstract, both netlists, SPEF, both SDCs and both Liberty
+models), and the abstract's read-back check passed.
