@@ -175,7 +175,9 @@ of the L where global routing left its overflow::
     fail rule/M4.S.2: 107 of 'Min. horizontal spacing between M4 : 40nm' at (236.80, 93.85) ...
     fail rule/M4.S.1: 92 of 'Min. vertical spacing between M4 : 24nm' at (235.89, 89.88) ...
 
-The clocks, sdc, constrained, exceptions, routing and ir checks had not
+The layout group passed ir (static, with the supplies ideal at the 53 VDD
+and 52 VSS pin shapes on M9) besides placement, grid, macros, antenna and
+power. The clocks, sdc, constrained, exceptions and routing checks had not
 ended when the session closed, so no whole ``signoff run`` completed.
 
 ``make views VIEWS_ODB=.../r8/6_final.odb`` wrote every hand-off view

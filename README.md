@@ -31,7 +31,7 @@ estimated placement parasitics and ideal clocks.
 | Clock insertion delay and skew | at most 350 ps and 80 ps | not met: clk 588.3 ps and 186.8 ps, fclk 401.6 ps and 139.5 ps (extracted, SS) | `make check-clock` on run r8, 8c4ec64 |
 | SLVT share | at most 25% of instances | 4.91% | `make check-vt` on the CI placement of bae8493 |
 | Starting utilization | 47% over the L-shaped core | 47.23% | `make check-floorplan` on the CI placement of bae8493 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | not measured | |
+| Static IR drop | 3% per rail at 5 mW per SRAM | sign-off `ir` passes (static, the supplies ideal at the 53 VDD and 52 VSS pin shapes on M9) | run r8, 8c4ec64 |
 | Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r8 |
 | Product rules | three rules, zero violations on the routed database | padding 0, reserved tracks 0, clock layers 9,767 (clock nets not yet held to M6 and M7, since global routing overflowed with the rule) | `make check-rules` on run r8, 8c4ec64 |
 | Size | about 50,000 cells, N_COL 8 to 16 | 130,115 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r6, 847c1a2; `runs/synth-first-count.rst` |
@@ -41,7 +41,7 @@ estimated placement parasitics and ideal clocks.
 | Four-state reset | no unknown control output after reset | pass | `make xreset` on run r8's final netlist, 8c4ec64 |
 | Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on run r8's final netlist, 8c4ec64 |
 | Routing and GDS | routed GDS, clean | GDS streamed after three detailed-route iterations with 7,991 violations; LVS 322 shorts | run r8, 8c4ec64 |
-| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, power, parasitics, corners, gatesim, bench, coverage and mutants pass; slack (setup -225.0 ps at SS, hold -96.7 ps at FF), electrical (208 slew misses), drc (8 rules), lvs (322 shorts) and rtl are open; clocks, sdc, routing and ir did not finish | `signoff run --only` by group, run r8 |
+| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, power, ir, parasitics, corners, gatesim, bench, coverage and mutants pass; slack (setup -225.0 ps at SS, hold -96.7 ps at FF), electrical (208 slew misses), drc (8 rules), lvs (322 shorts) and rtl are open; clocks, sdc, constrained, exceptions and routing did not finish | `signoff run --only` by group, run r8 |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
