@@ -38,7 +38,7 @@ export SETUP_SLACK_MARGIN = 0
 # Floorplan
 export GACRUX_UTILIZATION = 0.47
 export GACRUX_CORE_MARGIN = 2.16
-export GACRUX_MACRO_CHANNEL = 14
+export GACRUX_MACRO_CHANNEL = 18.144
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -61,6 +61,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export GACRUX_ICG_GROUP = 96
 # The tree is built from LVT buffers, the flops' Vt, under a strong root.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-root_buf BUFx24_ASAP7_75t_L \

@@ -17,9 +17,11 @@ if {[dict size $banks] != 4} {
     error "macros: found [dict size $banks] bank pairs, expected 4"
 }
 
-# Spread the pairs along the west arm
-# The pair pitch takes the whole arm, so any width beyond the minimum goes into
-# the channels, where the SRAM pins and their hold buffers sit.
+# Pack the pairs from the west end of the arm
+# Each channel gets the width that the flow sets, and the arm's spare width
+# stays open east of the row, under the inner corner. Every wire between
+# the west arm and the east arm crosses there, and a row that reached the
+# corner left only the 22 um between the macros and the notch (run r8).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set west [$core xMin]
@@ -33,13 +35,13 @@ foreach row [$block getRows] {
 }
 set grid [expr {round(0.432 * $dbu)}]
 set macro_width [[[dict get $banks 0 even] getMaster] getWidth]
-set pitch [expr {(($arm_east - $west) / 4 / $grid) * $grid}]
-set channel [expr {$pitch - 2 * $macro_width}]
-set minimum [expr {round($::env(GACRUX_MACRO_CHANNEL) * $dbu)}]
-if {$channel < $minimum} {
-    error "macros: channel [expr {$channel / double($dbu)}] um is under the minimum"
+set channel [expr {round($::env(GACRUX_MACRO_CHANNEL) * $dbu / $grid) * $grid}]
+set pitch [expr {2 * $macro_width + $channel}]
+set row_east [expr {$west + 4 * $pitch}]
+if {$row_east > $arm_east} {
+    error "macros: the row ends at [expr {$row_east / double($dbu)}] um, beyond the arm"
 }
-puts "macros: pair pitch [expr {$pitch / double($dbu)}] um, channel [expr {$channel / double($dbu)}] um"
+puts "macros: pair pitch [expr {$pitch / double($dbu)}] um, channel [expr {$channel / double($dbu)}] um, [expr {($arm_east - $row_east) / double($dbu)}] um open east of the row"
 
 # Place each pair facing its channel
 # The pins lie on the west edge of the macro, so the west one of a pair is
@@ -62,6 +64,6 @@ for {set ref 0} {$ref < 4} {incr ref} {
 # blockage is soft, so repair and hold buffers can still be legalized into it.
 set macro_height [[[dict get $banks 0 even] getMaster] getHeight]
 set band_top [expr {$south + $macro_height + round(2 * $dbu)}]
-set band [odb::dbBlockage_create $block $west $south $arm_east $band_top]
+set band [odb::dbBlockage_create $block $west $south $row_east $band_top]
 $band setSoft
 puts "macros: soft placement blockage over the macro row to [expr {$band_top / double($dbu)}] um"
