@@ -19,3 +19,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "cts_pre: [llength $::gacrux_sram_clocks] SRAM clock pins taken off the tree"
+
+# Split the large clock gates
+# A gate that drives thousands of registers needs a tree of its own, several
+# levels deep, and the builder then pads every free-running branch to match
+# it (run r8: 588 ps of insertion and 187 ps of skew). Gates of at most a
+# hundred nearby registers keep every gated branch one level deep.
+source $::env(FLOW_SCRIPTS)/icg_split.tcl
+
+# Buffer the wider enables and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
