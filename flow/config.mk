@@ -73,6 +73,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M2
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export GACRUX_CLOCK_LAYERS ?= M6-M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
