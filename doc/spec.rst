@@ -594,9 +594,14 @@ one stays at R0, and both pin edges face the channel between them. A
 channel of 14 um gives its rows room for taps and holds the pair's bank
 controller, channel registers and hold buffers. The row is 8 x 16.72 +
 4 x 14 = 189.8 um long, which fits the 196.1 um west part with 6.3 um to
-spare, and 84 um high, which leaves 79.4 um above it. The flow spreads
-the spare width of the west arm over the four channels, which come out at
-about 25 um.
+spare, and 84 um high, which leaves 79.4 um above it. The flow sets the
+channels to 18.1 um and packs the row from the west end, so that the
+west arm's spare width stays open east of the row, under the inner
+corner. Every wire between the two arms crosses the line below that
+corner. With the row reaching the corner (run r8, channels of 25 um), only
+the 22 um between the macros and the notch was open to M2 and M4 there,
+and that is where global routing overflowed and detailed routing left its
+violations.
 
 Only M5 to M7 cross the macros, and a quarter of the M6 and M7 tracks is
 reserved, so the read and write buses of every bank must leave their
@@ -621,7 +626,7 @@ array and east to the refiner.
    * - Region
      - Contents
      - Estimated fill
-   * - Channels (4 x 25 x 84 um)
+   * - Channels (4 x 18.1 x 84 um)
      - Repair and hold buffers only
      -
    * - Gather band, just above the macros
@@ -714,11 +719,17 @@ are read again so that the port budgets follow the tree, and setup and
 hold are repaired. The builder sizes the tree with M6's wire resistance,
 because every net above the last buffer level routes on M6 and M7.
 
-The first full pass (run r8) did not meet the tree's limits. Each clock
-gate drives a large group of registers through a tree of its own, two or
-three levels deep, and the builder balances the free-running registers
-against the deepest gated branch with delay buffers, so the whole tree
-reaches that depth (see the run record of run r8).
+A gate in the RTL can enable thousands of registers (2,140 behind one
+refiner gate). Given such a gate, the builder makes it a tree of its own,
+two or three levels deep, and pads every free-running branch with delay
+buffers to the depth of the deepest gated one, which is why the first full
+pass (run r8) missed both limits. Before the build, ``flow/icg_split.tcl``
+therefore splits every gate with more than 96 loads by placement. It
+halves the load list across the wider side of its bounding box until each
+group holds at most 96 loads, and gives each group a copy of the gate with
+the same clock, enable and test enable, placed at the group's centre.
+Every gated branch is then one level deep. The enables are buffered again
+and the copies legalized before the build.
 
 Resets
 ------
