@@ -1,5 +1,7 @@
 # Scan chain stitching by placement
 
+source $::env(FLOW_SCRIPTS)/reset_copies.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
