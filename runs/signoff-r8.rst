@@ -55,7 +55,7 @@ The misses, as the run reported them::
     fail bench_block_cycles: 2048 (at most 1024) (goals)
 
 The shift mode gave the same hold, removal and slew figures. The figures
-that the run wrote were setup slack -0.224992 ns, hold slack -0.096659 ns,
+that the run wrote to ``runs/signoff.csv`` (by ``--record``) were setup slack -0.224992 ns, hold slack -0.096659 ns,
 1,291 excepted of 82,172 timed endpoints, power 105.4 mW, wire length
 1,060,140 um, cell area 21,125 um2 and 128,932 synthesized cells.
 
