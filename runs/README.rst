@@ -110,6 +110,16 @@ and macro area that the resizer reports after detailed placement.
      - 261
      - 7,991 (detailed router)
      - not read
+   * - ``r9``
+     - 847c1a2
+     - detailed routing
+     - -37.3 placed, -56.1 after the tree, -64.2 at global route
+     - -1.5 placed, -8.7 at global route
+     - not read
+     - -60.4 after the tree, +9.4 at global route
+     - 0 (clock nets on M6 and M7)
+     - 8,838 after the second detailed-route iteration
+     - 30,712 placed
 
 Records:
 
@@ -128,8 +138,12 @@ Records:
   raw-reset paths and the clock skew that 8c4ec64 deals with.
 * ``route-r8.rst``: the first pass through clock tree, routing and GDS,
   and the checks of its final database.
+* ``signoff-r8.rst``: the first whole sign-off run, on run r8.
+* ``route-r9.rst``: the frozen RTL with the packed macro row and the clock
+  gate split, through global routing without overflow, and the clock tree
+  trials on its placement.
 * ``rtl-freeze.rst``: the RTL freeze.
 * ``check-selftests.rst``: each project check failing on a bad input.
-* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, and ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), cells coloured by
+* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), and ``layout-place-r9.png`` the placed layout of run r9, cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
   bank controllers dark blue; unnamed repair and synthesis cells grey).

@@ -11,10 +11,12 @@ scripts in `flow/`.
 
 ![Routed layout of run r8](runs/layout-final-r8.png)
 
-The design is **not signed off**. The RTL is frozen at 847c1a2 and meets
-placed timing. The first pass through clock tree and routing (run r8) used
-the RTL before the last refiner change and showed the misses that are
-listed in `signoff/pending` and in the table below.
+The design is **not signed off**. The RTL is frozen at 847c1a2. The first
+whole sign-off run (on run r8, the RTL before the last refiner change)
+completed and recorded every class of miss (`runs/signoff-r8.rst`). Run r9
+takes the frozen RTL through a global route without overflow
+(`runs/route-r9.rst`). What stays open is listed in `signoff/pending` and
+in the table below.
 
 ## Targets and measured results
 
@@ -24,24 +26,24 @@ estimated placement parasitics and ideal clocks.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -41.9 ps, TNS -2.2 ns, within the placed target of -47 ps; on the routed run r8 -225.0 ps in sign-off (-171.2 ps after the tree) | placed run r6, 847c1a2; run r8, 8c4ec64 |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -37.3 ps, TNS -1.5 ns (run r9), within the placed target of -47 ps; -64.2 ps and TNS -8.7 ns at global route of run r9; -225.0 ps in sign-off of the routed run r8 | run r9, 847c1a2 RTL; run r8, 8c4ec64 |
 | Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r6, 847c1a2 |
 | Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass on the stitched placement | `make early`, 5a55a6b |
-| Hold | 8 ps uncertainty | -96.7 ps at FF in sign-off (-75.2 ps after the clock tree and 10,709 hold buffers) | run r8, 8c4ec64 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | not met: clk 588.3 ps and 186.8 ps, fclk 401.6 ps and 139.5 ps (extracted, SS) | `make check-clock` on run r8, 8c4ec64 |
+| Hold | 8 ps uncertainty | +9.4 ps at global route of run r9 (16,022 hold buffers in all); -96.7 ps at FF in sign-off of run r8 | run r9; run r8, 8c4ec64 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | not met: clk 581.3 ps and 129.0 ps, fclk 539.4 ps and 206.5 ps (tree stage of run r9, placement parasitics, SS); clk 588.3 ps and 186.8 ps on run r8 (extracted) | `make check-clock` on runs r9 and r8 |
 | SLVT share | at most 25% of instances | 4.91% | `make check-vt` on the CI placement of bae8493 |
 | Starting utilization | 47% over the L-shaped core | 47.23% | `make check-floorplan` on the CI placement of bae8493 |
 | Static IR drop | 3% per rail at 5 mW per SRAM | sign-off `ir` passes (static, the supplies ideal at the 53 VDD and 52 VSS pin shapes on M9) | run r8, 8c4ec64 |
 | Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r8 |
-| Product rules | three rules, zero violations on the routed database | padding 0, reserved tracks 0, clock layers 9,767 (clock nets not yet held to M6 and M7, since global routing overflowed with the rule) | `make check-rules` on run r8, 8c4ec64 |
+| Product rules | three rules, zero violations on the routed database | run r8: padding 0, reserved tracks 0, clock layers 9,767; run r9 routes the clock nets above the last buffer level on M6 and M7 in global routing, without overflow | `make check-rules` on run r8, 8c4ec64; run r9 |
 | Size | about 50,000 cells, N_COL 8 to 16 | 130,115 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r6, 847c1a2; `runs/synth-first-count.rst` |
 | Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload`, 40d9805 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run, 40d9805 |
 | Function | bench, coverage 90%, mutants 85% / 70% | 12 runs pass; lines 99.0%, branches 96.7%; mutants 29 of 30 and 16 of 20 | `make test`, 40d9805 |
 | Four-state reset | no unknown control output after reset | pass | `make xreset` on run r8's final netlist, 8c4ec64 |
 | Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on run r8's final netlist, 8c4ec64 |
-| Routing and GDS | routed GDS, clean | GDS streamed after three detailed-route iterations with 7,991 violations; LVS 322 shorts | run r8, 8c4ec64 |
-| Sign-off | SIGNOFF PASS | not run whole. On run r8 structure, crossings, size, equiv, antenna, placement, grid, macros, power, ir, parasitics, corners, gatesim, bench, coverage and mutants pass; slack (setup -225.0 ps at SS, hold -96.7 ps at FF), electrical (208 slew misses), drc (8 rules), lvs (322 shorts) and rtl are open; clocks, sdc, constrained, exceptions and routing did not finish | `signoff run --only` by group, run r8 |
+| Routing and GDS | routed GDS, clean | run r8: GDS streamed after three detailed-route iterations with 7,991 violations, LVS 322 shorts; run r9: no global-route overflow | runs r8 and r9 |
+| Sign-off | SIGNOFF PASS | first whole run completed on run r8: 19 checks pass; slack, electrical, clocks, routing, drc, lvs, rtl and goals open (listed), and the stale open item for the record failed | `signoff run signoff/gacrux_me.toml -D variant=r8 -j 6 --record`, `runs/signoff-r8.rst` |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
