@@ -879,10 +879,12 @@ checks the routed database for all three and must report zero violations.
      - How it is checked
    * - Clock nets above the last buffer level on M6 and M7 only
      - The last buffer level is the last clock buffer or inverter ahead of
-       a clocked cell (a register, clock gate or SRAM). A clock net that
-       reaches no clocked cell is meant to get the layer range M6 to M7 in
-       global routing. Run r8 overflowed with that range, so the flow
-       lets clock nets use M2 to M7 for now and the rule is open.
+       a clocked cell (a register, clock gate or SRAM). Every clock net
+       that reaches no clocked cell gets the layer range M6 to M7 in global
+       routing (``GACRUX_CLOCK_LAYERS``), and the detailed router follows
+       its guides. Run r8 overflowed with that range while each clock gate
+       drove its own deep tree; with the gates split, run r9 routed
+       globally without overflow.
      - Every wire of those nets is on M6 or M7. Via stacks and short jogs
        within 0.128 um of the net's own pins reach lower layers.
    * - One site of padding each side of every cell with more than one
