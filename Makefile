@@ -45,14 +45,22 @@ cts:
 
 # The project's own global route stage stands in for the stock one, which
 # stops on any overflow left after its incremental route.
+GRT_SCRIPTS = $(ROOT)/flow/global_route.tcl $(ROOT)/flow/grt_pre.tcl $(ROOT)/flow/fastroute.tcl
+
 route:
 	$(ORFS) cts
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # The stock final report stops on the system obstructions (ODB-1111), so the
 # final database, DEF and netlist are written by the project's own script.
 finish: route
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ROOT)/flow/final_write.tcl $(ROOT)/flow/final_pre.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_write.tcl RUN_LOG_NAME_STEM=6_final_write
 	$(ORFS) do-gds
