@@ -94,6 +94,14 @@ report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 
+# A tree trial stops here
+# Trials of tree settings are judged on the tree itself and the slack before
+# repair, so they skip the repair that a flow run makes below.
+if {[info exists ::env(GACRUX_CTS_TRIAL)] && $::env(GACRUX_CTS_TRIAL)} {
+    puts "cts_post: tree trial, repair skipped"
+    return
+}
+
 # Repair and legalize
 # Setup repair is bounded to the worst fifth of the failing endpoints, since
 # most of the remaining loss is clock skew that the tree must fix. Hold is
