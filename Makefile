@@ -40,15 +40,22 @@ floorplan:
 place:
 	$(ORFS) place
 
+# The project's own clock tree stage stands in for the stock one.
+CTS_SCRIPTS = $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/icg_split.tcl
+
 cts:
-	$(ORFS) cts
+	$(ORFS) place
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
 
 # The project's own global route stage stands in for the stock one, which
 # stops on any overflow left after its incremental route.
 GRT_SCRIPTS = $(ROOT)/flow/global_route.tcl $(ROOT)/flow/grt_pre.tcl $(ROOT)/flow/fastroute.tcl
 
-route:
-	$(ORFS) cts
+route: cts
 	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.odb
 	$(ORFS) route
 

@@ -60,14 +60,18 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
-export GACRUX_ICG_GROUP = 96
-# The tree is built from LVT buffers, the flops' Vt, under a strong root.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-root_buf BUFx24_ASAP7_75t_L \
-	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# The project's own stage builds the tree (clock_tree.tcl). Gates drive at
+# most GACRUX_ICG_GROUP registers within GACRUX_LEAF_SPAN um (width plus
+# height), leaf buffers as many free-running registers, and every branch
+# buffer GACRUX_TREE_FANOUT sinks.
+export GACRUX_ICG_GROUP = 24
+export GACRUX_LEAF_GROUP = 24
+export GACRUX_LEAF_SPAN = 40
+export GACRUX_TREE_FANOUT = 10
+export GACRUX_GATE_CELL = ICGx3_ASAP7_75t_SL
+export GACRUX_LEAF_CELL = BUFx8_ASAP7_75t_SL
+export GACRUX_BRANCH_CELL = BUFx16f_ASAP7_75t_SL
+export GACRUX_ROOT_CELL = BUFx24_ASAP7_75t_SL
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -2,24 +2,26 @@
 
 set block [ord::get_db_block]
 set most $::env(GACRUX_ICG_GROUP)
+set span [expr {[info exists ::env(GACRUX_LEAF_SPAN)] ? round($::env(GACRUX_LEAF_SPAN) * [$block getDbUnitsPerMicron]) : 0}]
 
 # Cut a load list into compact groups
-# Each cut halves the list across the wider side of its bounding box, so
-# every group ends with between half of the limit and the limit itself.
-proc ::gacrux_split_loads {loads most} {
-    if {[llength $loads] <= $most} {
-        return [list $loads]
-    }
+# Each cut halves the list across the wider side of its bounding box, until
+# a group holds at most the limit and, where a span is given, its bounding
+# box is at most that span wide and high together.
+proc ::gacrux_split_loads {loads most {span 0}} {
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set xspan [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set yspan [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $most && ($span == 0 || $xspan + $yspan <= $span || [llength $loads] == 1)} {
+        return [list $loads]
+    }
     set axis [expr {$xspan >= $yspan ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set half [expr {[llength $sorted] / 2}]
     return [concat \
-        [::gacrux_split_loads [lrange $sorted 0 [expr {$half - 1}]] $most] \
-        [::gacrux_split_loads [lrange $sorted $half end] $most]]
+        [::gacrux_split_loads [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
+        [::gacrux_split_loads [lrange $sorted $half end] $most $span]]
 }
 
 # Find the clock gates and their loads
@@ -47,9 +49,9 @@ foreach gate $gates {
         lappend loads [list $iterm $x $y]
     }
     set largest [expr {max($largest, [llength $loads])}]
-    if {[llength $loads] <= $most} continue
-
-    set groups [::gacrux_split_loads $loads $most]
+    if {![llength $loads]} continue
+    set groups [::gacrux_split_loads $loads $most $span]
+    if {[llength $groups] == 1} continue
     set master [$gate getMaster]
     set index 0
     foreach group $groups {

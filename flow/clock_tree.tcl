@@ -1,0 +1,187 @@
+# Clock tree
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/padding.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_group $::env(GACRUX_LEAF_GROUP)
+set fanout $::env(GACRUX_TREE_FANOUT)
+set gate_master [$db findMaster $::env(GACRUX_GATE_CELL)]
+set leaf_master [$db findMaster $::env(GACRUX_LEAF_CELL)]
+set branch_master [$db findMaster $::env(GACRUX_BRANCH_CELL)]
+set root_master [$db findMaster $::env(GACRUX_ROOT_CELL)]
+foreach master [list $gate_master $leaf_master $branch_master $root_master] {
+    if {$master eq "NULL"} {
+        error "clock_tree: a tree cell named in the settings is not in the libraries"
+    }
+}
+
+# Split the clock gates
+# Every gate, and every copy, then drives at most GACRUX_ICG_GROUP registers
+# within GACRUX_LEAF_SPAN itself, at the same level as a leaf buffer.
+source $::env(FLOW_SCRIPTS)/icg_split.tcl
+
+# Helpers for the tree
+proc ::gacrux_centre {group} {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    return [list [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
+        [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]]
+}
+
+proc ::gacrux_pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Drive a group of sinks from a new buffer at their mean position
+# Each sink is {iterm x y}. The buffer's input pin is returned as a sink of
+# the level above.
+proc ::gacrux_drive {group master name} {
+    set block [ord::get_db_block]
+    lassign [::gacrux_centre $group] x y
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list [$buffer findITerm A] $x $y]
+}
+
+# Build the tree of each clock port
+# Registers and SRAMs on the port's own net get leaf buffers for groups of
+# GACRUX_LEAF_GROUP within GACRUX_LEAF_SPAN (an SRAM's clock pin loads as much as 40 flops, so each
+# has a buffer of its own). Leaf buffers and clock gates are then joined by
+# levels of branch buffers, GACRUX_TREE_FANOUT sinks each, grouped by
+# placement, so every register sits the same number of levels below the
+# port. A root buffer at the port drives the top of the tree.
+set gate_count 0
+foreach port {clk fclk} {
+    set bterm [$block findBTerm $port]
+    set root_net [$bterm getNet]
+    set registers {}
+    set srams {}
+    set gates {}
+    foreach iterm [$root_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "fakeram_256x128"} {
+            lappend srams [list $iterm {*}[::gacrux_pin_point $iterm]]
+        } elseif {[string match ICG* [$master getName]]} {
+            lappend gates [list $iterm {*}[::gacrux_pin_point $iterm]]
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers [list $iterm {*}[::gacrux_pin_point $iterm]]
+        } else {
+            error "clock_tree: unexpected load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $port"
+        }
+    }
+
+    # Size the gates for their groups
+    foreach gate $gates {
+        set inst [[lindex $gate 0] getInst]
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                error "clock_tree: gate [$inst getName] drives another gate, [[$iterm getInst] getName]"
+            }
+        }
+        $inst swapMaster $gate_master
+        incr gate_count
+    }
+
+    # Add the leaf buffers
+    set sinks $gates
+    set index 0
+    foreach group [::gacrux_split_loads $registers $leaf_group $span] {
+        lappend sinks [::gacrux_drive $group $leaf_master "clkleaf_${port}_$index"]
+        incr index
+    }
+    foreach sram $srams {
+        lappend sinks [::gacrux_drive [list $sram] $leaf_master "clkleaf_${port}_$index"]
+        incr index
+    }
+    puts "clock_tree: $port has [llength $registers] registers, [llength $srams] SRAMs and [llength $gates] gates, $index leaf buffers"
+
+    # Add the branch levels
+    set level 1
+    while {[llength $sinks] > $fanout} {
+        set above {}
+        set index 0
+        foreach group [::gacrux_split_loads $sinks $fanout] {
+            lappend above [::gacrux_drive $group $branch_master "clkbranch_${port}_${level}_$index"]
+            incr index
+        }
+        puts "clock_tree: $port level $level has [llength $above] branch buffers"
+        set sinks $above
+        incr level
+    }
+
+    # Add the root
+    # The centre buffer drives the top level, and a buffer at the port drives
+    # the centre buffer, so the port's own driver sees one short wire.
+    set centre [::gacrux_drive $sinks $root_master "clkroot_${port}_centre"]
+    set port_point {}
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set port_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set core [$block getCoreArea]
+    set px [expr {min(max([lindex $port_point 0], [$core xMin]), [$core xMax] - [$root_master getWidth])}]
+    set py [expr {min(max([lindex $port_point 1], [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+    set top [::gacrux_drive [list $centre] $root_master "clkroot_${port}_port"]
+    [$block findInst "clkroot_${port}_port"] setLocation $px $py
+    [lindex $top 0] connect $root_net
+    puts "clock_tree: $port has [expr {$level + 1}] buffer levels from the port to the leaves"
+}
+puts "clock_tree: $gate_count clock gates sized to $::env(GACRUX_GATE_CELL)"
+source $::env(FLOW_SCRIPTS)/supplies.tcl
+
+# Buffer the wider enables and legalize
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# Read the constraints again
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the SDC is sourced again with clock_tree_built set.
+set ::clock_tree_built 1
+read_sdc $::env(GACRUX_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Hold test_mode low from here on
+# With it free, the shift mode's raw resets reach every flop under the
+# functional bound of one clk period, which no shift path has to meet. The
+# shift mode times them against its own period at sign-off.
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair and legalize
+# A tree trial stops before the repair, so that tree settings are compared on
+# the tree and the slack it leaves. Setup repair is bounded to the worst fifth
+# of the failing endpoints, and hold is repaired in full, shift paths included.
+if {!([info exists ::env(GACRUX_CTS_TRIAL)] && $::env(GACRUX_CTS_TRIAL))} {
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4 -verbose
+    repair_timing -hold -hold_margin 10 -verbose
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+# Save the stage
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
