@@ -235,12 +235,23 @@ SCAN_CHAINS ?= $(REPORTS)/scan_chains.rpt
 scan-shift:
 	python3 scripts/scan_shift.py --work $(SCAN_SHIFT) --flow-home $(FLOW_HOME) $(SCAN_NETLIST) $(SCAN_CHAINS)
 
+# Lockstep simulation of the RTL against the final netlist (Verilator)
+# It stands in for the sign-off command's register comparison, which cannot
+# pair the RTL registers that synthesis replaced by constants.
+LOCKSTEP = build/lockstep
+LOCKSTEP_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: lockstep
+
+lockstep:
+	python3 scripts/lockstep.py --work $(LOCKSTEP) --flow-home $(FLOW_HOME) $(LOCKSTEP_NETLIST)
+
 # Full build and sign-off
 # Every stage is rebuilt from the checkout to GDS, then the sign-off command
 # runs on the final database and the project's own checks run after it. The
 # target fails if the command or any check failed.
 FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_CHECKS = check-floorplan check-vt check-rules check-clock scan-shift xreset
+FINAL_CHECKS = check-floorplan check-vt check-rules check-clock scan-shift xreset lockstep
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: full signoff final-checks

@@ -133,3 +133,17 @@ obstruction widened over the reserved track at 0.272 um fails::
 
     check_lef_tracks: M7 reserved track at 0.272 um is closed from 0.000 to 200.880 um along it
     check_lef_tracks: FAIL (1 faults)
+
+RTL against netlist (``make lockstep``)
+---------------------------------------
+
+The synthesized netlist of run r10 passes all eight bench runs (92 output
+bits compared on every clock edge, 265 s of Verilator compile). Two copies
+of it, each with one AND2 swapped for an OR2, fail in every run, while the
+bench alone still reports a pass on both::
+
+    rf_req_addr bit 18 first differs at 22.160 ns (24'h009001 RTL, 24'h049001 netlist)   (_129481_, u_refill.req_row[9])
+    res_data cost bits first differ in case ratios at 2495.773 ns                        (_128654_, u_refine.g_lane[0].carry[0])
+
+A missing netlist and the plusarg ``+verilator+rand+reset+2`` (which would
+start the two designs from different states) each give ``lockstep: fail``.
