@@ -217,6 +217,12 @@ def build_models(flow_home, work, instances, rtl_cells, netlist_modules):
         texts.append((source, text))
         defined.update(outputs)
 
+    # Keep the kit's model for resized clock gates
+    # The RTL's own gate (ICGx1) runs on the kit's model in both designs, and
+    # the tree stage only resizes it, so every ICG size shares that model.
+    if any(cell.startswith("ICGx") for cell in rtl_cells):
+        rtl_cells = rtl_cells | {cell for cell in instances.keys() if re.fullmatch(r"ICGx\d+_ASAP7_75t_R", cell)}
+
     # Swap in the two-state flops for every netlist flop that the RTL lacks
     swapped = []
     for index, (source, text) in enumerate(texts):
