@@ -693,7 +693,7 @@ The two clocks are asynchronous.
 
 The clock root enters at ``clk`` on the notch's west inner edge, near the
 inner corner, which is within about 60 um of the centre of the L. Clock
-gates are ``ICGx1_ASAP7_75t_R`` behind ``me_icg``, with the test enable on
+gates are ``ICGx1_ASAP7_75t_R`` behind ``me_icg`` (sized up by the tree stage), with the test enable on
 ``scan_en``. They gate the block buffers, the SAD columns, the refiner
 lanes and the reference registers while those are idle. A gate enable
 comes straight from a flop, because it is due at the gate earlier by the
@@ -710,26 +710,50 @@ The tree must have an insertion delay of at most 350 ps and a skew of at
 most 80 ps. Registers on port paths must also be clocked close to the mean
 arrival (see `Port budgets`_).
 
-The tree is built by OpenROAD's tree builder from LVT buffers under a
-BUFx24 root, with the project's hooks around it. Before the build the
-eight SRAM clock pins are taken off the net, because the builder would
-give the macros a tree of their own. After the build each SRAM is hung on
-the nearest leaf net of the free-running register tree, the constraints
-are read again so that the port budgets follow the tree, and setup and
-hold are repaired. The builder sizes the tree with M6's wire resistance,
-because every net above the last buffer level routes on M6 and M7.
+The project's own stage (``flow/clock_tree.tcl``) builds the tree from
+SLVT cells, level by level from the registers up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Drives
+   * - Gate
+     - ``ICGx3_ASAP7_75t_SL``
+     - at most 24 registers within 40 um (width plus height)
+   * - Leaf
+     - ``BUFx8_ASAP7_75t_SL``
+     - at most 24 free-running registers within 40 um, or one SRAM
+   * - Branch
+     - ``BUFx16f_ASAP7_75t_SL``
+     - at most 10 gates, leaves or branches
+   * - Root
+     - ``BUFx24_ASAP7_75t_SL``
+     - the top branches, from the centre of the registers, and a second
+       root buffer at the port, which drives the centre one
 
 A gate in the RTL can enable thousands of registers (2,140 behind one
-refiner gate). Given such a gate, the builder makes it a tree of its own,
-two or three levels deep, and pads every free-running branch with delay
-buffers to the depth of the deepest gated one, which is why the first full
-pass (run r8) missed both limits. Before the build, ``flow/icg_split.tcl``
-therefore splits every gate with more than 96 loads by placement. It
-halves the load list across the wider side of its bounding box until each
-group holds at most 96 loads, and gives each group a copy of the gate with
-the same clock, enable and test enable, placed at the group's centre.
-Every gated branch is then one level deep. The enables are buffered again
-and the copies legalized before the build.
+refiner gate), so ``flow/icg_split.tcl`` first splits every gate by
+placement. It halves the load list across the wider side of its bounding
+box until each group meets the limits above, and gives each group a copy
+of the gate with the same clock, enable and test enable, placed at the
+group's centre. Free-running registers are grouped the same way under
+leaf buffers, and each SRAM gets a leaf buffer of its own, because its
+clock pin loads 25 fF. Gates and leaves are then joined by branch levels,
+each buffer placed at the mean position of its sinks, so every register
+and SRAM sits the same number of levels below the port (five for ``clk``,
+three for ``fclk``). Gate and leaf delays differ by a few picoseconds.
+
+After the build the enables are buffered again, the new cells legalized,
+the constraints read again so that the port budgets follow the tree, and
+setup and hold repaired. The stage estimates clock wires with M6's
+resistance, because every net above the last buffer level routes on M6
+and M7. OpenROAD's tree builder, used up to run r10, put the gates on a
+tree of their own and padded the free-running branches with delay
+buffers to match, and missed both limits (562.6 ps and 150.7 ps, against
+305.4 ps and 67.9 ps for this stage on the same placement, see the run
+record of run r11).
 
 Resets
 ------

@@ -112,14 +112,34 @@ and macro area that the resizer reports after detailed placement.
      - not read
    * - ``r9``
      - 847c1a2
-     - detailed routing
+     - GDS
      - -37.3 placed, -56.1 after the tree, -64.2 at global route
      - -1.5 placed, -8.7 at global route
      - not read
      - -60.4 after the tree, +9.4 at global route
      - 0 (clock nets on M6 and M7)
-     - 8,838 after the second detailed-route iteration
+     - 1 (after 64 detailed-route iterations), GDS
      - 30,712 placed
+   * - ``r10``
+     - 847c1a2 (flow 304236c)
+     - global routing, detailed routing stopped
+     - -101.6 placed, -70.4 after the tree, -90.2 at global route
+     - -7.4 placed, -4.2 at global route
+     - not read
+     - -21.0 after the tree, +9.6 at global route
+     - 0
+     - not run
+     - not read
+   * - ``r11``
+     - 847c1a2 (r10's placement, tree 8baa6e3)
+     - GDS, whole sign-off run
+     - -13.0 after the tree, -19.1 at global route, -37.0 in sign-off
+     - -0.07 at global route, -0.60 in sign-off
+     - not read
+     - +10.0 after the tree and at global route, -3.5 at FF in sign-off
+     - 0
+     - 0 (detailed router), drc check passes
+     - 20,233 (sign-off)
 
 Records:
 
@@ -142,8 +162,12 @@ Records:
 * ``route-r9.rst``: the frozen RTL with the packed macro row and the clock
   gate split, through global routing without overflow, and the clock tree
   trials on its placement.
+* ``route-r11.rst``: runs r10 and r11, the clock tree trials on their
+  placement and the project's own clock tree stage, through GDS and the
+  final checks.
+* ``signoff-r11.rst``: the whole sign-off run on run r11.
 * ``rtl-freeze.rst``: the RTL freeze.
 * ``check-selftests.rst``: each project check failing on a bad input.
-* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), and ``layout-place-r9.png`` the placed layout of run r9, cells coloured by
+* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), ``layout-place-r9.png`` the placed layout of run r9 and ``layout-final-r11.png`` the routed layout of run r11, cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
   bank controllers dark blue; unnamed repair and synthesis cells grey).

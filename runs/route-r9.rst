@@ -128,3 +128,36 @@ overflow::
 
 The stage then repaired slew, setup (bounded to the worst fifth of the
 endpoints) and hold on global-route parasitics.
+
+Detailed routing and final checks
+---------------------------------
+
+Detailed routing on ten threads, every iteration included, went from
+50,447 violations after the first pass to 8,838, 6,182, 151 and 3, and
+then kept one violation through 64 iterations: an M2 spacing to an
+obstruction at (241.907, 149.571) on the notch edge. It took 1 h 11 min
+and peaked at 48.9 GB. Antenna checks found no violation, and the final
+stage streamed the GDS. The project's checks on the final database (``make
+final-checks``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-floorplan``
+     - pass
+   * - ``check-vt``
+     - pass, 25,038 SLVT of 374,391 instances (6.69%)
+   * - ``check-rules``
+     - fail, 3,877 clock-layer segments below M6 away from pins; padding 0 and reserved tracks 0
+   * - ``check-clock`` (extracted)
+     - fail, clk 526.4 ps and 125.3 ps, fclk 381.3 ps and 121.6 ps
+   * - ``scan-shift``
+     - pass, 24 chains, 20,420 flops, 980 shift cycles
+   * - ``xreset``
+     - pass
+
+The build folder of this run was on a machine that has since been
+replaced, so no report excerpts beyond these figures are kept, and no
+result of the whole sign-off run that was started on it was kept.

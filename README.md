@@ -9,41 +9,47 @@ sends one 64-bit result per block and reference. It is one flat block,
 in an L-shaped outline, built with OpenROAD-flow-scripts and the hook
 scripts in `flow/`.
 
-![Routed layout of run r8](runs/layout-final-r8.png)
+![Routed layout of run r11](runs/layout-final-r11.png)
 
-The design is **not signed off**. The RTL is frozen at 847c1a2. The first
-whole sign-off run (on run r8, the RTL before the last refiner change)
-completed and recorded every class of miss (`runs/signoff-r8.rst`). Run r9
-takes the frozen RTL through a global route without overflow
-(`runs/route-r9.rst`). What stays open is listed in `signoff/pending` and
-in the table below.
+The design is **not signed off**. The RTL is frozen at 847c1a2. Run r11
+takes it through the project's own clock tree stage, a clean detailed
+route and the GDS, and its whole sign-off run passes 19 checks, among them
+routing, drc and lvs (`runs/signoff-r11.rst`). Setup misses by 37.0 ps on
+48 endpoints, hold by 3.5 ps on one, 174 pins break the slew limit and
+429 clock pins the clock slew limit at TT. What stays open is listed in
+`signoff/pending` and in the table below.
 
 ## Targets and measured results
 
-Figures name the run that made them; runs are described in `runs/`. Timing
-before the clock tree is at the slow corner (SS, 0.63 V, 100 C) with
-estimated placement parasitics and ideal clocks.
+Figures name the run that made them; runs are described in `runs/`.
+Sign-off figures are from the whole run on run r11 (SS 0.63 V 100 C, TT,
+FF, extracted parasitics, 5% OCV). The project's own checks ran on run
+r11's final database.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | placed WNS -37.3 ps, TNS -1.5 ns (run r9), within the placed target of -47 ps; -64.2 ps and TNS -8.7 ns at global route of run r9; -225.0 ps in sign-off of the routed run r8 | run r9, 847c1a2 RTL; run r8, 8c4ec64 |
-| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | placed WNS 0.0 ps | placed run r6, 847c1a2 |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass on the stitched placement | `make early`, 5a55a6b |
-| Hold | 8 ps uncertainty | +9.4 ps at global route of run r9 (16,022 hold buffers in all); -96.7 ps at FF in sign-off of run r8 | run r9; run r8, 8c4ec64 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | not met: clk 581.3 ps and 129.0 ps, fclk 539.4 ps and 206.5 ps (tree stage of run r9, placement parasitics, SS); clk 588.3 ps and 186.8 ps on run r8 (extracted) | `make check-clock` on runs r9 and r8 |
-| SLVT share | at most 25% of instances | 4.91% | `make check-vt` on the CI placement of bae8493 |
-| Starting utilization | 47% over the L-shaped core | 47.23% | `make check-floorplan` on the CI placement of bae8493 |
-| Static IR drop | 3% per rail at 5 mW per SRAM | sign-off `ir` passes (static, the supplies ideal at the 53 VDD and 52 VSS pin shapes on M9) | run r8, 8c4ec64 |
-| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r8 |
-| Product rules | three rules, zero violations on the routed database | run r8: padding 0, reserved tracks 0, clock layers 9,767; run r9 routes the clock nets above the last buffer level on M6 and M7 in global routing, without overflow | `make check-rules` on run r8, 8c4ec64; run r9 |
-| Size | about 50,000 cells, N_COL 8 to 16 | 130,115 cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | synthesis of run r6, 847c1a2; `runs/synth-first-count.rst` |
-| Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload`, 40d9805 |
-| Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run, 40d9805 |
-| Function | bench, coverage 90%, mutants 85% / 70% | 12 runs pass; lines 99.0%, branches 96.7%; mutants 29 of 30 and 16 of 20 | `make test`, 40d9805 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r8's final netlist, 8c4ec64 |
-| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 854 flops; the shift simulation passes through every chain | `make scan-shift` on run r8's final netlist, 8c4ec64 |
-| Routing and GDS | routed GDS, clean | run r8: GDS streamed after three detailed-route iterations with 7,991 violations, LVS 322 shorts; run r9: no global-route overflow | runs r8 and r9 |
-| Sign-off | SIGNOFF PASS | first whole run completed on run r8: 19 checks pass; slack, electrical, clocks, routing, drc, lvs, rtl and goals open (listed), and the stale open item for the record failed | `signoff run signoff/gacrux_me.toml -D variant=r8 -j 6 --record`, `runs/signoff-r8.rst` |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | not met: -37.0 ps in sign-off, 48 of 43,073 endpoints, TNS -0.60 ns (refiner window word into a FIR operand register); -19.1 ps at global route | run r11, 8baa6e3 tree |
+| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | not read: the sign-off run reports the worst path over both clocks, which is on clk | run r11 |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r11 |
+| Hold | 8 ps uncertainty | not met: -3.5 ps at FF on one endpoint (input `rf_data_valid` into `u_refill.accept_q`) | run r11 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 289.5 ps and 60.4 ps, fclk 201.6 ps and 34.0 ps (extracted, SS) | `make check-clock` on run r11 |
+| Clock slew | 60 ps at TT (sign-off) | not met: 73.9 ps, 429 of 20,430 clock pins, under gates and leaf buffers of 24 registers | run r11 |
+| Signal slew | 0.32 ns (sign-off) | not met: 174 pins at SS, worst 0.418 ns | run r11 |
+| SLVT share | at most 25% of instances | 6.20% | `make check-vt` on run r11 |
+| Starting utilization | 47% over the L-shaped core | 47.23% | `make check-floorplan` on run r11 |
+| Static IR drop | 3% per rail at 5 mW per SRAM | sign-off `ir` passes | run r11 |
+| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r11 |
+| Product rules | three rules, zero violations on the routed database | not met: clock layers 205 (pin-access jogs below M6 on the 24 nets above the last buffer level); padding 0, reserved tracks 0 | `make check-rules` on run r11 |
+| Size | about 50,000 cells, N_COL 8 to 16 | 131,630 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | sign-off `size` on run r11; `runs/synth-first-count.rst` |
+| Throughput | 1,024 cycles a block, four 1:1 references (goal at N_COL = 16) | 2,048 cycles at N_COL = 8 (the specification's figure for that choice) | bench `case=workload,test=workload` |
+| Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run |
+| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants`, `gatesim` and `equiv` pass | run r11 |
+| RTL against netlist | the final netlist matches the RTL | sign-off `rtl`: outputs pass, 782 registers read as different behind 40 registers that synthesis made constant (a limit of the command, see `signoff/pending`); `make lockstep` passes eight bench runs in lockstep | run r11 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r11's final netlist |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 879 flops; the shift simulation passes through every chain (979 cycles) | `make scan-shift` on run r11's final netlist |
+| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc` and `lvs` pass | run r11 |
+| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes after 936be84 (it failed in the whole run on a stale name) | `signoff run --only crossings` on run r11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; failed crossings (fixed), routing, drc, lvs (stale open items only); open rtl, slack, clocks, electrical, goals | `signoff run signoff/gacrux_me.toml -D variant=r11 -j 8 --record`, `runs/signoff-r11.rst` |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
@@ -58,14 +64,22 @@ sign-off and which the project neither wraps nor copies.
 | --- | --- |
 | `make test` | Model checks, the generated cases against their generator, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci` | `make test`, the flow through global placement with scan stitching and its placed-design checks, the floorplan and scan chain check, `signoff run --early` on the placed database, the SLVT check and the four-state reset simulation |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The ORFS stages into `build/flow/` (each stage saves its database); `make route` runs the project's own global route stage |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The ORFS stages into `build/flow/` (each stage saves its database); `make cts` runs the project's own clock tree stage and `make route` its own global route stage |
+| `make eco` | The timing ECO on the routed database (extracted parasitics, repair, incremental route); the final stage then starts from its result |
 | `make signoff` | Rebuilds to GDS, runs the sign-off command and then the project's checks (`make final-checks`) |
-| `make check-rules`, `make check-clock`, `make scan-shift`, `make check-vt`, `make xreset` | The project's own checks of the product rules, clock insertion and skew, scan shift, SLVT share and four-state reset |
+| `make check-rules`, `make check-clock`, `make scan-shift`, `make check-vt`, `make xreset`, `make lockstep` | The project's own checks of the product rules, clock insertion and skew, scan shift, SLVT share, four-state reset, and the final netlist in lockstep with the RTL |
 | `make views` | The hand-off views in `build/views/` |
 | `make place-report`, `make picture` | Placed timing, congestion and the layout picture |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 The test command that CI runs is `make ci` (from `.ci/run`).
+
+The sign-off command's register comparison (check `rtl`) cannot pair RTL
+registers that synthesis replaced by constants, and reads the registers
+behind them as different. That item stays open with a reason starting
+`tool:` in `signoff/pending`, and `make lockstep`, which runs the final
+netlist beside the RTL under eight bench runs and compares every output
+on every clock edge, stands in for it.
 
 ## Where things are
 
