@@ -192,3 +192,38 @@ The clock-layer count fell from run r9's 3,877, and the own tree has 24
 nets above the last buffer level. Most jogs are 0.2 to 0.6 um, just beyond the two M6 pitches that the check
 allows around a pin. The whole sign-off run on this database is recorded
 in runs/signoff-r11.rst.
+
+Hand-off views
+--------------
+
+``make views FLOW_VARIANT=r11`` wrote the GDS, the LEF abstract, the
+netlists, the slow-corner SPEF, the SDC of both modes and a Liberty model
+for each corner, each corner in a session of its own. The abstract leaves
+every reserved track open::
+
+    views_lef: M6 789 reserved tracks from 0.016 um every 0.256 um, open 0.048 um each side
+    views_lef: M7 1577 reserved tracks from 0.016 um every 0.256 um, open 0.048 um each side
+    check_lef_tracks: pass
+
+Timing ECO trials
+-----------------
+
+Two ECO scripts were tried on copies of run r11's routed database, and
+neither is kept, so the sign-off misses of run r11 stand.
+
+The first (variant ``r11e``) extracted the parasitics with OpenRCX, read
+them at both corners, and started from the sign-off run's figures (setup
+-36.96 ps, hold -2.23 ps). With fill cells removed and a new global route,
+it repaired slew with a margin of a fifth (154 buffers on 101 nets), setup
+(27 threshold-voltage swaps, +5.1 ps) and hold (22 buffers, +5.1 ps), and
+unrouted the 296 nets whose pins had changed. Its incremental detailed
+route then reported 2,919,619 violations, small markers on M2 and M3 all
+over the die, at half of the first pass, after 11 minutes at 31.5 GB, and
+was stopped. The cause was not found.
+
+Since setup needed only threshold-voltage swaps, which leave outline,
+pins and wires as they are, the second (variant ``r11v``) repeated that
+repair alone, without a global route, with every move but the swap
+skipped and ``-match_cell_footprint``. repair_timing stopped with a
+segmentation fault after finding the 68 endpoints. An ECO stage on the
+routed database therefore stays open.

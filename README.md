@@ -65,7 +65,6 @@ sign-off and which the project neither wraps nor copies.
 | `make test` | Model checks, the generated cases against their generator, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci` | `make test`, the flow through global placement with scan stitching and its placed-design checks, the floorplan and scan chain check, `signoff run --early` on the placed database, the SLVT check and the four-state reset simulation |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | The ORFS stages into `build/flow/` (each stage saves its database); `make cts` runs the project's own clock tree stage and `make route` its own global route stage |
-| `make eco` | The timing ECO on the routed database (extracted parasitics, repair, incremental route); the final stage then starts from its result |
 | `make signoff` | Rebuilds to GDS, runs the sign-off command and then the project's checks (`make final-checks`) |
 | `make check-rules`, `make check-clock`, `make scan-shift`, `make check-vt`, `make xreset`, `make lockstep` | The project's own checks of the product rules, clock insertion and skew, scan shift, SLVT share, four-state reset, and the final netlist in lockstep with the RTL |
 | `make views` | The hand-off views in `build/views/` |
