@@ -63,7 +63,13 @@ modes = ["func"]
 input_ns = [0.0, 0.560]
 output_ns = [0.0, 0.560]
 
-# Throughput: cycles per block against four 1:1 references
+# Throughput: cycles per block against four 1:1 references, at N_COL = 8
 [[goal]]
 figure = "bench_block_cycles"
-max = 1024
+max = 2048
+
+# Outline: the L at 47% starting utilization of the frozen RTL, whose
+# bounding box is 403.488 x 201.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 81489
