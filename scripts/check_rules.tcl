@@ -42,9 +42,10 @@ foreach net [$block getNets] {
 puts "check_rules: $typed nets of signal type CLOCK lie outside the timer's clock network and are not checked"
 
 # Find the nets above the last buffer level
-# A net is a leaf net when one of its loads is a register or latch clock pin
-# (the Liberty's register clock, which also marks the SRAM clk pin) or a
-# clock gate. Every other clock net is above the last buffer level.
+# The last buffer level is the gates and buffers that drive register, latch
+# and SRAM clock pins (the Liberty's register clock, which also marks the
+# SRAM clk pin). A clock gate's clock pin is not a register clock in the
+# Liberty, so the nets that feed the gates lie above that level.
 set clocked [dict create]
 proc is_clocked {iterm} {
     upvar #0 clocked clocked
@@ -55,7 +56,7 @@ proc is_clocked {iterm} {
         if {![llength $port]} {
             error "no Liberty pin for $key"
         }
-        dict set clocked $key [expr {[string match ICG* [$master getName]] || [get_property [lindex $port 0] is_register_clock]}]
+        dict set clocked $key [get_property [lindex $port 0] is_register_clock]
     }
     return [dict get $clocked $key]
 }
