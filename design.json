@@ -62,7 +62,7 @@
     "plusargs": [
       "+case=workload +test=workload",
       "+case=ratios",
-      "+case=stream",
+      "+case=stream +test=newpic_hold",
       "+case=edges",
       "+case=single",
       "+case=resets +test=rst_core +seed=4",

@@ -49,7 +49,7 @@ or ``slack``), or the first synthesis count.
      - High
      - Pending settings as in 1. A change of scale or filter set, or a new
        picture, refills the whole window.
-     - ``case=stream``
+     - ``case=stream,test=newpic_hold``
    * - 3
      - A block buffer is freed before a lagging refiner has copied its
        cost samples
@@ -130,7 +130,7 @@ or ``slack``), or the first synthesis count.
        search ends, so ``in_ready`` stays low.
      - High
      - A mask-zero block is taken and dropped with no buffer and no result.
-     - ``case=stream``
+     - ``case=stream,test=newpic_hold``
    * - 11
      - Static drop over the SRAM row exceeds 3%
      - One SRAM at 5 mW is 3.6 W/mm2. Scaled from 2.7% at 1.6 W/mm2 with
@@ -166,7 +166,10 @@ or ``slack``), or the first synthesis count.
      - High
      - A configuration becomes active only when its reference has no
        refill request queued or outstanding.
-     - ``case=stream``, ``case=stream,test=stalls``
+     - ``case=stream,test=newpic_hold``, in which the fabric holds back
+       the last six words of the old picture of reference 1 until 300
+       ``fclk`` cycles after its new-picture configuration.
+       ``case=stream,test=stalls``
    * - S2
      - The refiner is slower than the search at 1:1 horizontal and 2:1
        vertical
@@ -185,7 +188,7 @@ or ``slack``), or the first synthesis count.
      - High
      - A block has finished with a reference only when its result is in
        the result queue. The refiner also keeps its own copy of the settings.
-     - ``case=stream``, ``case=workload,test=workload``
+     - ``case=stream,test=newpic_hold``, ``case=workload,test=workload``
    * - S4
      - The best integer position passes the window check with its taps
        outside

@@ -627,4 +627,6 @@ same function, ``pix(ref, pic, row, col)``. Arithmetic is unsigned 32-bit and wr
 The fabric word for address {``ref``, ``row``, ``word``} holds
 ``pix(ref, pic[ref], row, 16 * word + k)`` in bits 8\ *k* + 7 to 8\ *k*,
 for *k* from 0 to 15. ``pic[ref]`` is 0 when the testbench starts and
-changes only at a picture switch in the stimulus.
+changes only at a picture switch in the stimulus. A word carries the
+picture that was current when its request was taken, so a word that the
+fabric holds across a picture switch still holds the old picture.

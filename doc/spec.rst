@@ -1068,10 +1068,14 @@ setting stall every port in bursts about 20% of the time.
        2:1 vertical, best positions at odd rows, scale factors that give
        all 16 phases with each neighbour winning, and costs near both ends
        of the 16-bit range
-   * - ``case=stream``
+   * - ``case=stream,test=newpic_hold``
      - Unknown beats, mask-zero blocks, configurations while blocks are
        in flight, a scale change at an unchanged origin, a new picture, a
-       mask with gaps, an unconfigured reference
+       mask with gaps, an unconfigured reference, 20% stalls. The fabric
+       holds the last six old-picture words of a window move of reference 1
+       until 300 ``fclk`` cycles after its new-picture configuration, and
+       the run checks that the configuration waits for them and that the
+       first new result follows the whole new window
    * - ``case=edges``
      - Windows at origin 0 with skipped candidates, a 2:1 origin one word
        off, a jump with the best at ``dx`` = 15, each neighbour winning at

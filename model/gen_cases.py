@@ -430,9 +430,13 @@ def stream():
     new = case.configure(0, SCALE_TWO, SCALE_TWO, 9, 80, fset=SET_2X)
     scaled = case.motion(0b0001, 6, 3, 0, 2 * 5, 2 * -2, "scale changed at the same origin")
 
+    # Move the window of reference 1 one word right with no block behind it, so that its refill can still be running
+    # at the picture switch
+    last = case.configs[1]
+    case.configure(1, last.scale_x, last.scale_y, last.org_col + 1, last.org_row, last.fset)
+
     # Switch the picture behind reference 1
     case.switch_picture(1, 5)
-    last = case.configs[1]
     case.configure(1, last.scale_x, last.scale_y, last.org_col, last.org_row, last.fset, newpic=1)
     switched = case.motion(0b0010, 12, 6, 1, 2 * 7, 2 * 1, "new picture")
 

@@ -148,6 +148,8 @@ module gacrux_me_tb;
   logic [23:0] fabric_address [$];
   longint fabric_due [$];
   bit fabric_stale [$];
+  bit fabric_held [$];
+  logic [15:0] fabric_picture [$];
   longint fabric_cycles = 0;
   int stale_count = 0;
   int requests_accepted = 0;
@@ -200,6 +202,31 @@ module gacrux_me_tb;
   int moves_started = 0;
   int moves_restarted = 0;
   int requests_checked = 0;
+
+  // Old words held back across a new-picture configuration
+  localparam int HELD_WORDS = 6;
+  localparam int HOLD_CYCLES = 300;
+  localparam int HOLD_OFF = 0;
+  localparam int HOLD_ARMED = 1;
+  localparam int HOLD_ON = 2;
+  localparam int HOLD_RELEASED = 3;
+  localparam int HOLD_DONE = 4;
+  int hold_state = HOLD_OFF;
+  int hold_item = -1;
+  int hold_reference = 0;
+  move_t hold_move;
+  int held_outstanding = 0;
+  bit newpic_taken = 1'b0;
+  longint newpic_cycle = 0;
+  bit later_config_taken = 1'b0;
+  int beats_after_config = 0;
+  int ready_low_cycles = 0;
+  longint last_old_word_cycle = 0;
+  int new_words = 0;
+  bit new_request_seen = 1'b0;
+  bit watch_valid = 1'b0;
+  bit watch_done = 1'b0;
+  logic [15:0] watch_tag = '0;
 
   // Result checker
   int expect_index = 0;
@@ -319,7 +346,7 @@ module gacrux_me_tb;
     return sum[7:0];
   endfunction
 
-  function automatic logic [127:0] fabric_word(input logic [23:0] address);
+  function automatic logic [127:0] fabric_word(input logic [23:0] address, input logic [15:0] pic);
     logic [127:0] word;
     int unsigned reference;
     int unsigned row;
@@ -327,7 +354,7 @@ module gacrux_me_tb;
     reference = address[23:22];
     row = address[21:9];
     column = 16 * address[8:0];
-    for (int k = 0; k < 16; k++) word[8*k +: 8] = pix(reference, picture[reference], row, column + k);
+    for (int k = 0; k < 16; k++) word[8*k +: 8] = pix(reference, pic, row, column + k);
     return word;
   endfunction
 
@@ -389,7 +416,8 @@ module gacrux_me_tb;
       latency_max = 40;
     end else if (test_name == "rst_both") begin
       random_start = 1'b1;
-    end else if (test_name != "normal" && test_name != "rst_core" && test_name != "rst_fab" && test_name != "sweep") begin
+    end else if (test_name != "normal" && test_name != "rst_core" && test_name != "rst_fab" && test_name != "sweep" &&
+                 test_name != "newpic_hold") begin
       stop_run($sformatf("unknown test '%s'", test_name));
     end
     if ($value$plusargs("stall=%d", stall_setting)) stall_pct = '{stall_setting, stall_setting, stall_setting, stall_setting};
@@ -421,6 +449,12 @@ module gacrux_me_tb;
     for (int i = expect_items - 1; i >= 0; i--) results_after[i] = results_after[i + 1] + (expected[i] != SEGMENT_MARK ? 1 : 0);
     if ((test_name == "rst_core" || test_name == "rst_both" || test_name == "sweep") && (restart_item < 0 || restart_expect < 0))
       stop_run($sformatf("test %s needs a case with two segments", test_name));
+
+    // Find the last configuration of a reference that no block uses before its picture switch
+    if (test_name == "newpic_hold") begin
+      find_hold_configuration();
+      if (hold_item < 0) stop_run($sformatf("test %s needs a case with a window move just before a picture switch", test_name));
+    end
 
     // Seed the random streams
     for (int i = 0; i < 4; i++) begin
@@ -602,14 +636,20 @@ module gacrux_me_tb;
   task automatic take_beat(input logic [127:0] beat);
     beats_accepted++;
     segment_beats++;
+    note_hold_beat();
     if (rows_left > 0) begin
       rows_left--;
     end else if (beat[127:124] == 4'h1) begin
       note_configuration(int'(beat[121:120]), beat[72:64], beat[60:48]);
       note_move(beat);
+      note_hold_configuration(beat);
     end else if (beat[127:124] == 4'h2) begin
       rows_left = 16;
       results_owed += $countones(beat[115:112]);
+      if (newpic_taken && !watch_valid && beat[112 + hold_reference]) begin
+        watch_valid = 1'b1;
+        watch_tag = beat[111:96];
+      end
     end
   endtask
 
@@ -937,6 +977,132 @@ module gacrux_me_tb;
     return fabric_address.size() > 0;
   endfunction
 
+  // Old words across a new-picture configuration
+  task automatic find_hold_configuration();
+    int last_config [4];
+    int rows;
+    logic [143:0] item;
+    last_config = '{-1, -1, -1, -1};
+    rows = 0;
+    for (int i = 0; i < stim_items && hold_item < 0; i++) begin
+      item = stim[i];
+      if (item[143:136] == 8'h00) begin
+        if (rows > 0) begin
+          rows--;
+        end else if (item[127:124] == 4'h1) begin
+          last_config[item[121:120]] = i;
+        end else if (item[127:124] == 4'h2) begin
+          rows = 16;
+          for (int r = 0; r < 4; r++) if (item[112 + r]) last_config[r] = -1;
+        end
+      end else if (item[143:136] == 8'h01 && last_config[item[129:128]] >= 0) begin
+        hold_item = last_config[item[129:128]];
+        hold_reference = int'(item[129:128]);
+      end
+    end
+    if (hold_item >= 0)
+      $display("gacrux_me_tb: the move of stimulus item %0d is held back across the picture switch of reference %0d",
+               hold_item, hold_reference);
+  endtask
+
+  // Arm the hold at its move, then follow the new-picture configuration and the next configuration of the reference
+  task automatic note_hold_configuration(input logic [127:0] beat);
+    if (int'(beat[121:120]) != hold_reference) return;
+    if (stim_index == hold_item) begin
+      if (moves_due[hold_reference].size() == 0) begin
+        stop_run($sformatf("stimulus item %0d moves no window of reference %0d", hold_item, hold_reference));
+        return;
+      end
+      hold_move = moves_due[hold_reference][$];
+      hold_state = HOLD_ARMED;
+      $display("%0.3f ns: the last %0d words of the %s will be held back", $realtime, HELD_WORDS, move_text(hold_move));
+    end else if (hold_state != HOLD_OFF && beat[32] && !newpic_taken) begin
+      newpic_taken = 1'b1;
+      newpic_cycle = fabric_cycles;
+      $display("%0.3f ns: new-picture configuration of reference %0d taken with %0d old words outstanding", $realtime,
+               hold_reference, held_outstanding);
+      if (hold_state != HOLD_ON)
+        flag_error($sformatf("the new-picture configuration of reference %0d came before its old move had sent every request, so no old word is held",
+                             hold_reference));
+    end else if (newpic_taken && !later_config_taken && held_outstanding > 0) begin
+      later_config_taken = 1'b1;
+      $display("%0.3f ns: next configuration of reference %0d taken while the new-picture one waits", $realtime,
+               hold_reference);
+    end
+  endtask
+
+  // A configuration of a reference whose pending copy is full stops the stream one beat later at most
+  task automatic note_hold_beat();
+    if (!later_config_taken || held_outstanding == 0) return;
+    beats_after_config++;
+    if (beats_after_config == 2)
+      flag_error($sformatf("a second beat was taken after the next configuration of reference %0d with %0d old words outstanding, so its new-picture configuration became active too early",
+                           hold_reference, held_outstanding));
+  endtask
+
+  // Hold back the last words of the old move, and take no request of its reference while they are outstanding
+  task automatic hold_request(input logic [23:0] address, output bit held);
+    held = 1'b0;
+    if (int'(address[23:22]) == hold_reference) begin
+      if (hold_state == HOLD_ON || hold_state == HOLD_RELEASED)
+        flag_error($sformatf("refill request %s taken while %0d words of the old picture of reference %0d are outstanding, so its new-picture configuration became active too early",
+                             address_text(address), held_outstanding, hold_reference));
+      if (hold_state == HOLD_DONE && !new_request_seen) begin
+        new_request_seen = 1'b1;
+        $display("%0.3f ns: first request of the new window of reference %0d, %0d fclk cycles after the last old word",
+                 $realtime, hold_reference, fabric_cycles - last_old_word_cycle);
+      end
+    end
+    if (hold_state != HOLD_ARMED || !following[RUNNING] || followed[RUNNING] != hold_move) return;
+    if (words_left(followed[RUNNING], followed_position[RUNNING]) >= HELD_WORDS) return;
+    held = 1'b1;
+    held_outstanding++;
+    if (words_left(followed[RUNNING], followed_position[RUNNING]) == 0) begin
+      hold_state = HOLD_ON;
+      $display("%0.3f ns: holding back %0d words of picture %0d of reference %0d", $realtime, held_outstanding,
+               picture[hold_reference], hold_reference);
+    end
+  endtask
+
+  function automatic bit word_held();
+    return fabric_held[0] && hold_state != HOLD_RELEASED;
+  endfunction
+
+  task automatic release_held_words();
+    $display("%0.3f ns: releasing %0d old words of reference %0d, %0d fclk cycles after its new-picture configuration, in_ready low for %0d cycles",
+             $realtime, held_outstanding, hold_reference, fabric_cycles - newpic_cycle, ready_low_cycles);
+    if (!later_config_taken)
+      flag_error($sformatf("no later configuration of reference %0d was taken during the hold, so the stream stop was not checked",
+                           hold_reference));
+    hold_state = HOLD_RELEASED;
+  endtask
+
+  // Count the words of the new window once the last old word is in
+  task automatic note_word(input logic [23:0] address, input bit held);
+    if (held) begin
+      held_outstanding--;
+      if (held_outstanding == 0) begin
+        hold_state = HOLD_DONE;
+        last_old_word_cycle = fabric_cycles;
+        $display("%0.3f ns: last old word of reference %0d returned", $realtime, hold_reference);
+      end
+    end else if (hold_state == HOLD_DONE && int'(address[23:22]) == hold_reference) begin
+      new_words++;
+    end
+  endtask
+
+  // The first block of the reference after the new-picture configuration reads only the new window
+  task automatic check_hold_result(input logic [63:0] result);
+    if (!watch_valid || watch_done || int'(result[47:46]) != hold_reference || result[63:48] != watch_tag) return;
+    watch_done = 1'b1;
+    if (new_words < WINDOW_WORDS)
+      flag_error($sformatf("result %s arrived when %0d of the %0d words of the new window of reference %0d had returned, so old words made that window valid",
+                           describe(result), new_words, WINDOW_WORDS, hold_reference));
+    else
+      $display("%0.3f ns: block %04h searched reference %0d after all %0d words of its new window", $realtime, watch_tag,
+               hold_reference, new_words);
+  endtask
+
   // Refill fabric
   function automatic bit inside_window(input logic [23:0] address, input bit any_generation);
     int unsigned reference;
@@ -962,6 +1128,7 @@ module gacrux_me_tb;
 
   task automatic take_request(input logic [23:0] address);
     bit stale;
+    bit held;
     requests_accepted++;
     stale = 1'b0;
 
@@ -987,9 +1154,15 @@ module gacrux_me_tb;
     end
 
     check_refill_order(address, stale);
+    held = 1'b0;
+    if (!stale) hold_request(address, held);
+
+    // Answer with the picture of the time of the request, so that a word requested before a picture switch is old
     fabric_address.push_back(address);
     fabric_due.push_back(fabric_cycles + longint'(pick(FABRIC_STREAM, latency_min, latency_max)));
     fabric_stale.push_back(stale);
+    fabric_held.push_back(held);
+    fabric_picture.push_back(picture[address[23:22]]);
     if (stale) stale_count++;
   endtask
 
@@ -1011,6 +1184,9 @@ module gacrux_me_tb;
         fabric_address.delete();
         fabric_due.delete();
         fabric_stale.delete();
+        fabric_held.delete();
+        fabric_picture.delete();
+        held_outstanding = 0;
         stale_count = 0;
         held_pending = 1'b0;
         word_presented = 1'b0;
@@ -1042,11 +1218,14 @@ module gacrux_me_tb;
           fresh_words++;
           fresh_word_ps = now_ps();
           last_word_cycle = fabric_cycles;
+          note_word(fabric_address[0], fabric_held[0]);
         end
         words_returned++;
         void'(fabric_address.pop_front());
         void'(fabric_due.pop_front());
         void'(fabric_stale.pop_front());
+        void'(fabric_held.pop_front());
+        void'(fabric_picture.pop_front());
         word_presented = 1'b0;
       end
 
@@ -1059,11 +1238,15 @@ module gacrux_me_tb;
       end
       if (request_lock && rst_n && core_edges > 4 && stale_count == 0 && !held_pending) request_lock = 1'b0;
 
+      // Release the old words some time after the new-picture configuration
+      if (hold_state == HOLD_ON && newpic_taken && fabric_cycles - newpic_cycle >= HOLD_CYCLES) release_held_words();
+
       // Offer the next word. During about half of the core resets the words are held back, so that one is offered in the
       // first cycle after it, and during the rest they keep coming for the fabric side to discard.
       data_stalled = next_stall(DATA_PORT, FABRIC_STREAM);
       if (!word_presented && frst_n && fabric_address.size() > 0) begin
-        if (last_edge_of_reset || ((rst_n || !hold_in_core_reset) && fabric_due[0] <= fabric_cycles && !data_stalled))
+        if (last_edge_of_reset ||
+            ((rst_n || !hold_in_core_reset) && fabric_due[0] <= fabric_cycles && !data_stalled && !word_held()))
           word_presented = 1'b1;
       end
       if (!frst_n && last_edge_of_reset) begin
@@ -1072,7 +1255,7 @@ module gacrux_me_tb;
       end
       rf_data_valid <= word_presented;
       if (unsolicited) rf_data <= random_word(FABRIC_STREAM);
-      else if (word_presented) rf_data <= fabric_word(fabric_address[0]);
+      else if (word_presented) rf_data <= fabric_word(fabric_address[0], fabric_picture[0]);
       else if (junk_when_idle) rf_data <= random_word(FABRIC_STREAM);
 
       rf_req_ready <= !frst_n || last_edge_of_reset || !next_stall(REQUEST_PORT, FABRIC_STREAM);
@@ -1100,6 +1283,7 @@ module gacrux_me_tb;
       $display("%0.3f ns: result %0d ok, %s", $realtime, expect_index, describe(result));
       expect_index++;
     end
+    check_hold_result(result);
     if (!tag_seen || result[63:48] != last_tag) block_start.push_back(core_cycle());
     tag_seen = 1'b1;
     last_tag = result[63:48];
@@ -1148,6 +1332,11 @@ module gacrux_me_tb;
     held_request = rf_req_addr;
   end
 
+  // Count the cycles that the stream waits behind the held words
+  always @(posedge clk) begin : hold_stream
+    if (later_config_taken && held_outstanding > 0 && !in_ready) ready_low_cycles++;
+  end
+
   // Watchdog
   always @(posedge clk) begin : watchdog
     longint activity;
@@ -1188,6 +1377,9 @@ module gacrux_me_tb;
     if (segment_received != results_owed)
       flag_error($sformatf("the stimulus asks for %0d results since the last restart, and %0d arrived", results_owed,
                            segment_received));
+    if (hold_item >= 0 && !(hold_state == HOLD_DONE && watch_done))
+      flag_error($sformatf("the hold of reference %0d stopped at step %0d of %0d, and the block after it was %0s",
+                           hold_reference, hold_state, HOLD_DONE, watch_done ? "checked" : "not checked"));
 
     // Report the block interval of the workload
     if (measure_blocks) begin
