@@ -25,8 +25,6 @@ module me_best #(
 
   // A failed window check sets the key's top bit, so it loses to every candidate that passed.
   logic [16:0]     leaf_key [N_COL];
-  logic [16:0]     node_key [1:LEVELS][N_COL/2];
-  logic [3:0]      node_pos [1:LEVELS][N_COL/2];
   logic [LEVELS:1] pass_pipe;
   logic [LEVELS:1] none_pipe;
   logic            tree_clk;
@@ -64,25 +62,36 @@ module me_best #(
   end
 
   // Compare pairs, lower column on a tie
-  always_ff @(posedge tree_clk) begin
-    for (int n = 0; n < N_COL / 2; n++) begin
-      if (leaf_key[2*n+1] < leaf_key[2*n]) begin
-        node_key[1][n] <= leaf_key[2*n+1];
-        node_pos[1][n] <= 4'(2 * n + 1);
-      end else begin
-        node_key[1][n] <= leaf_key[2*n];
-        node_pos[1][n] <= 4'(2 * n);
-      end
-    end
-    for (int level = 2; level <= LEVELS; level++) begin
-      for (int n = 0; n < (N_COL >> level); n++) begin
-        if (node_key[level-1][2*n+1] < node_key[level-1][2*n]) begin
-          node_key[level][n] <= node_key[level-1][2*n+1];
-          node_pos[level][n] <= node_pos[level-1][2*n+1];
-        end else begin
-          node_key[level][n] <= node_key[level-1][2*n];
-          node_pos[level][n] <= node_pos[level-1][2*n];
+  // A node keeps only the column bits below its level, since the bits above
+  // are its own index in the level.
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    for (genvar n = 0; n < (N_COL >> level); n++) begin : g_node
+      logic [16:0]      node_key;
+      logic [level-1:0] node_pos;
+      logic [16:0]      even_key;
+      logic [16:0]      odd_key;
+      logic             odd;
+
+      if (level == 1) begin : g_leaf_pair
+        assign even_key = leaf_key[2*n];
+        assign odd_key = leaf_key[2*n+1];
+
+        always_ff @(posedge tree_clk) begin
+          node_pos <= odd;
         end
+      end else begin : g_node_pair
+        assign even_key = g_level[level-1].g_node[2*n].node_key;
+        assign odd_key = g_level[level-1].g_node[2*n+1].node_key;
+
+        always_ff @(posedge tree_clk) begin
+          node_pos <= odd ? {1'b1, g_level[level-1].g_node[2*n+1].node_pos} : {1'b0, g_level[level-1].g_node[2*n].node_pos};
+        end
+      end
+
+      assign odd = odd_key < even_key;
+
+      always_ff @(posedge tree_clk) begin
+        node_key <= odd ? odd_key : even_key;
       end
     end
   end
@@ -99,8 +108,8 @@ module me_best #(
   end
 
   // Merge the pass into the search
-  assign pass_key = node_key[LEVELS][0];
-  assign pass_dx = {pass_step, node_pos[LEVELS][0][LEVELS-1:0]} ^ 5'b10000;
+  assign pass_key = g_level[LEVELS].g_node[0].node_key;
+  assign pass_dx = {pass_step, g_level[LEVELS].g_node[0].node_pos} ^ 5'b10000;
   assign pass_dy_signed = pass_dy ^ 3'b100;
   assign take = pass_first || (pass_key < best_key);
   assign new_key = take ? pass_key : best_key;

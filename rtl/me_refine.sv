@@ -84,8 +84,9 @@ module me_refine (
   logic [12:0] e_or;
   logic [4:0]  e_dx;
   logic [2:0]  e_dy;
-  logic signed [16:0] e_hy;
+  logic signed [16:1] e_hy;
   logic        e_split;
+  logic signed [16:0] hy;
 
   // Take an entry only once it has been offered for a cycle, so that the
   // x product starts from registered operands and not from the scheduler's
@@ -112,6 +113,10 @@ module me_refine (
     .gclk    (take_clk)
   );
 
+  // Store half-sample coordinates without bit 0
+  // A coordinate 2n - 1 is always odd, so its bit 0 is written as a constant.
+  assign hy = {2'b00, rq_by, 5'd0} + {{13{rq_dy[2]}}, rq_dy, 1'b0} - 17'sd1;
+
   always_ff @(posedge take_clk) begin
     e_ref <= rq_ref;
     e_buf <= rq_buf;
@@ -122,7 +127,7 @@ module me_refine (
     e_or <= rq_org_row;
     e_dx <= rq_dx;
     e_dy <= rq_dy;
-    e_hy <= {2'b00, rq_by, 5'd0} + {{13{rq_dy[2]}}, rq_dy, 1'b0} - 17'sd1;
+    e_hy <= hy[16:1];
     e_split <= (rq_sy < 16'd16384);
   end
 
@@ -131,6 +136,7 @@ module me_refine (
   logic [2:0] cp_n;
   logic       cp_v1;
   logic [2:0] cp_n1;
+  logic [2:0] cp_row;
   logic [7:0][7:0][7:0] cur;
 
   always_ff @(posedge clk) begin
@@ -157,8 +163,10 @@ module me_refine (
   always_ff @(posedge clk) begin
     cp_n1 <= cp_n;
     bb_cp_buf <= take ? rq_buf : e_buf;
-    bb_cp_row <= {(take ? 3'd0 : cp_n + 3'd1), 1'b0};
+    cp_row <= take ? 3'd0 : cp_n + 3'd1;
   end
+
+  assign bb_cp_row = {cp_row, 1'b0};
 
   for (genvar i = 0; i < 8; i++) begin : g_cur
     logic row_clk;
@@ -200,8 +208,6 @@ module me_refine (
   // x is multiplied in the take cycle from the request, and y in the first
   // intake cycle from the stored entry.
   logic signed [16:0] hx;
-  logic signed [8:0]  sx_lo;
-  logic signed [8:0]  sx_hi;
   logic signed [8:0]  sy_lo;
   logic signed [8:0]  sy_hi;
   logic signed [25:0] m_lo;
@@ -218,8 +224,6 @@ module me_refine (
   logic nx_clk;
 
   assign hx = {2'b00, rq_bx, 5'd0} + {{11{rq_dx[4]}}, rq_dx, 1'b0} - 17'sd1;
-  assign sx_lo = {1'b0, rq_sx[7:0]};
-  assign sx_hi = {1'b0, rq_sx[15:8]};
   assign sy_lo = {1'b0, e_sy[7:0]};
   assign sy_hi = {1'b0, e_sy[15:8]};
   assign sxw = {16'd0, e_sx};
@@ -233,19 +237,19 @@ module me_refine (
   );
 
   // Register the x operands of the offered entry
-  logic signed [16:0] hx_q;
-  logic signed [8:0]  sx_lo_q;
-  logic signed [8:0]  sx_hi_q;
+  logic signed [16:1] hx_q;
+  logic [7:0]         sx_lo_q;
+  logic [7:0]         sx_hi_q;
 
   always_ff @(posedge clk) begin
-    hx_q <= hx;
-    sx_lo_q <= sx_lo;
-    sx_hi_q <= sx_hi;
+    hx_q <= hx[16:1];
+    sx_lo_q <= rq_sx[7:0];
+    sx_hi_q <= rq_sx[15:8];
   end
 
   always_ff @(posedge mult_clk) begin
-    m_lo <= hx_q * sx_lo_q;
-    m_hi <= hx_q * sx_hi_q;
+    m_lo <= $signed({hx_q, 1'b1}) * $signed({1'b0, sx_lo_q});
+    m_hi <= $signed({hx_q, 1'b1}) * $signed({1'b0, sx_hi_q});
   end
 
   assign num = 32'(m_lo) + (32'(m_hi) <<< 8) + 32'sd1024;
@@ -260,65 +264,69 @@ module me_refine (
 
   always_ff @(posedge nx_clk) begin
     nx0 <= num;
-    my_lo <= e_hy * sy_lo;
-    my_hi <= e_hy * sy_hi;
+    my_lo <= $signed({e_hy, 1'b1}) * sy_lo;
+    my_hi <= $signed({e_hy, 1'b1}) * sy_hi;
   end
 
   // Step positions of the three groups and row sets, four columns a cycle
-  // Only the low 21 bits of a numerator are stepped, which is exact for the
-  // stored phase and the low six bits of the integer position.
+  // Only bits 20:2 of a numerator are stepped, which is exact for the stored
+  // phase and the low six bits of the integer position. Every column offset
+  // is a multiple of four, so bits 1:0 never carry into the stored bits.
   logic signed [31:0] px0 [3];
   logic signed [31:0] py0 [3];
   logic signed [31:0] px30 [3];
   logic signed [31:0] py30 [3];
-  logic [2:0][20:0] gx;
-  logic [2:0][20:0] gy;
-  logic [2:0][3:0][20:0] ax;
-  logic [2:0][3:0][20:0] ay;
+  logic [2:0][20:2] gx;
+  logic [2:0][20:2] gy;
+  logic [2:0][3:0][20:2] ax;
+  logic [2:0][3:0][20:2] ay;
   logic [2:0][7:0][5:0] x6;
   logic [2:0][7:0][3:0] xph;
   logic [2:0][7:0][5:0] y6;
   logic [2:0][7:0][3:0] yph;
   logic signed [16:0] xb;
   logic signed [16:0] yb;
-  logic [3:0][20:0] qx;
-  logic [3:0][20:0] qy;
-  logic [20:0] qx3;
-  logic [20:0] qy3;
-  logic [1:0][20:0] kx;
-  logic [1:0][20:0] ky;
+  logic [3:0][20:2] qx;
+  logic [3:0][20:2] qy;
+  logic [19:2] qx3;
+  logic [19:2] qy3;
+  logic [20:1] kx30;
+  logic [20:1] ky30;
+  logic [20:0] kx31;
+  logic [20:0] ky31;
 
   // Register 12, 30 and 31 times the scales ahead of their use
+  // The low bits that are always zero are not stored.
   always_ff @(posedge nx_clk) begin
-    qx3 <= {3'd0, e_sx, 2'd0} + {2'd0, e_sx, 3'd0};
-    qy3 <= {3'd0, e_sy, 2'd0} + {2'd0, e_sy, 3'd0};
-    kx[0] <= {e_sx, 5'd0} - {4'd0, e_sx, 1'd0};
-    kx[1] <= {e_sx, 5'd0} - {5'd0, e_sx};
-    ky[0] <= {e_sy, 5'd0} - {4'd0, e_sy, 1'd0};
-    ky[1] <= {e_sy, 5'd0} - {5'd0, e_sy};
+    qx3 <= 18'(e_sx) + {1'b0, e_sx, 1'b0};
+    qy3 <= 18'(e_sy) + {1'b0, e_sy, 1'b0};
+    kx30 <= {e_sx, 4'd0} - {4'd0, e_sx};
+    ky30 <= {e_sy, 4'd0} - {4'd0, e_sy};
+    kx31 <= {e_sx, 5'd0} - {5'd0, e_sx};
+    ky31 <= {e_sy, 5'd0} - {5'd0, e_sy};
   end
 
   // Form the column offsets 0, 4, 8 and 12 times the scale
-  assign qx[0] = 21'd0;
-  assign qx[1] = {e_sx, 2'd0};
-  assign qx[2] = {e_sx[15:0], 3'd0};
-  assign qx[3] = qx3;
-  assign qy[0] = 21'd0;
-  assign qy[1] = {e_sy, 2'd0};
-  assign qy[2] = {e_sy[15:0], 3'd0};
-  assign qy[3] = qy3;
+  assign qx[0] = 19'd0;
+  assign qx[1] = {3'd0, e_sx};
+  assign qx[2] = {2'd0, e_sx, 1'b0};
+  assign qx[3] = {1'b0, qx3};
+  assign qy[0] = 19'd0;
+  assign qy[1] = {3'd0, e_sy};
+  assign qy[2] = {2'd0, e_sy, 1'b0};
+  assign qy[3] = {1'b0, qy3};
 
   for (genvar g = 0; g < 3; g++) begin : g_base
     assign px0[g] = nx0 + sxw * g;
     assign py0[g] = ny0 + syw * g;
-    if (g < 2) begin : g_near
-      assign px30[g] = nx0 + {11'd0, kx[g]};
-      assign py30[g] = ny0 + {11'd0, ky[g]};
-    end else begin : g_far
-      assign px30[g] = nx0 + (sxw <<< 5);
-      assign py30[g] = ny0 + (syw <<< 5);
-    end
   end
+
+  assign px30[0] = nx0 + {11'd0, kx30, 1'b0};
+  assign py30[0] = ny0 + {11'd0, ky30, 1'b0};
+  assign px30[1] = nx0 + {11'd0, kx31};
+  assign py30[1] = ny0 + {11'd0, ky31};
+  assign px30[2] = nx0 + (sxw <<< 5);
+  assign py30[2] = ny0 + (syw <<< 5);
 
   logic first_clk;
   logic second_clk;
@@ -344,30 +352,36 @@ module me_refine (
   // Keep each group's base sixteen columns on for the second half
   always_ff @(posedge first_clk) begin
     for (int g = 0; g < 3; g++) begin
-      gx[g] <= 21'(nx0) + 21'(e_sx * g) + {e_sx, 4'd0};
+      logic [20:0] base;
+      base = 21'(nx0) + 21'(e_sx * g) + {e_sx, 4'd0};
+      gx[g] <= base[20:2];
     end
   end
 
   always_ff @(posedge second_clk) begin
     for (int g = 0; g < 3; g++) begin
-      gy[g] <= 21'(ny0) + 21'(e_sy * g) + {e_sy, 4'd0};
+      logic [20:0] base;
+      base = 21'(ny0) + 21'(e_sy * g) + {e_sy, 4'd0};
+      gy[g] <= base[20:2];
     end
   end
 
   // Keep the integer row of column 7 for the plan of the first pass, which is
   // made before that column's position is stored
-  logic [2:0][5:0] ylast6;
-  logic [2:0][20:0] ylast;
+  // The last row set of a plan is never the upper one, so only the middle and
+  // lower row sets are kept, at index 0 and 1.
+  logic [1:0][5:0] ylast6;
+  logic [1:0][20:0] ylast;
 
   always_comb begin
-    for (int g = 0; g < 3; g++) begin
-      ylast[g] = 21'(ny0) + 21'(e_sy * g) + {e_sy, 4'd0} + qy3;
+    for (int i = 0; i < 2; i++) begin
+      ylast[i] = 21'(ny0) + 21'(e_sy * (i + 1)) + {e_sy, 4'd0} + {qy3, 2'd0};
     end
   end
 
   always_ff @(posedge second_clk) begin
-    for (int g = 0; g < 3; g++) begin
-      ylast6[g] <= ylast[g][20:15];
+    for (int i = 0; i < 2; i++) begin
+      ylast6[i] <= ylast[i][20:15];
     end
   end
 
@@ -375,8 +389,8 @@ module me_refine (
   always_comb begin
     for (int g = 0; g < 3; g++) begin
       for (int q = 0; q < 4; q++) begin
-        ax[g][q] = ((step == 3'd1) ? 21'(px0[g]) : gx[g]) + qx[q];
-        ay[g][q] = ((step == 3'd2) ? 21'(py0[g]) : gy[g]) + qy[q];
+        ax[g][q] = ((step == 3'd1) ? px0[g][20:2] : gx[g]) + qx[q];
+        ay[g][q] = ((step == 3'd2) ? py0[g][20:2] : gy[g]) + qy[q];
       end
     end
   end
@@ -499,18 +513,17 @@ module me_refine (
   logic       pb_isc;
   logic       pb_ng2;
   logic [1:0] pb_hg0;
-  logic [1:0] pb_hg1;
   logic [2:0] pb_tm;
   logic       pb_gs1;
-  logic [2:0] pb_nlo;
-  logic [2:0] pb_nhi;
+  logic       pb_nlo;
+  logic       pb_nhi;
   logic [12:0] pb_rf;
   logic [12:0] pb_rl;
   logic [8:0] pb_b;
   logic       pb_two;
   logic [8:0] pb_bw;
   logic       pb_bhi;
-  logic [5:0] pb_off;
+  logic [5:4] pb_off;
 
   assign split = e_split;
   assign lr_on = act_l | act_r;
@@ -546,7 +559,7 @@ module me_refine (
   assign s_gfirst = s_isc ? G_C : (act_l ? G_L : G_R);
   assign s_glast = s_isc ? G_C : (act_r ? G_R : G_L);
   assign s_yf6 = y6[s_yfirst][s_nlo] - yb[5:0];
-  assign s_yl6 = ((intake & (s_nhi == 3'd7)) ? ylast6[s_ylast] : y6[s_ylast][s_nhi]) - yb[5:0];
+  assign s_yl6 = ((intake & (s_nhi == 3'd7)) ? ylast6[s_ylast[1]] : y6[s_ylast][s_nhi]) - yb[5:0];
   assign s_xf6 = x6[s_gfirst][0] - xb[5:0];
   assign s_xl6 = x6[s_glast][7] - xb[5:0];
   assign s_rf = yb + {11'd0, s_yf6} - 17'sd3;
@@ -607,18 +620,19 @@ module me_refine (
     pb_isc <= s_isc;
     pb_ng2 <= ~s_isc & act_l & act_r;
     pb_hg0 <= s_gfirst;
-    pb_hg1 <= G_R;
     pb_tm <= s_isc ? {act_d, 1'b1, act_u} : {1'b0, act_r, act_l};
     pb_gs1 <= ~s_isc & act_l;
-    pb_nlo <= s_nlo;
-    pb_nhi <= s_nhi;
+    // Keep bit 2 of the first and last columns, which are 0 or 4 and 3 or 7
+    pb_nlo <= s_nlo[2];
+    pb_nhi <= s_nhi[2];
     pb_rf <= s_rf[12:0];
     pb_rl <= s_rl[12:0];
     pb_b <= s_b[8:0];
     pb_two <= s_two;
     pb_bw <= s_fit ? s_wmin[8:0] + 9'd2 : s_wcap[8:0];
     pb_bhi <= s_fit;
-    pb_off <= 6'd61 - {s_b[1:0], 4'd0};
+    // Keep bits 5:4 of 61 less 16 times the base word, whose low bits are always 1101
+    pb_off <= 2'd3 - s_b[1:0];
   end
 
   // Window read sequencer
@@ -819,14 +833,13 @@ module me_refine (
   logic        op_isc;
   logic        op_ng2;
   logic [1:0]  op_hg0;
-  logic [1:0]  op_hg1;
   logic [2:0]  op_tm;
   logic        op_gs1;
-  logic [2:0]  op_nlo;
-  logic [2:0]  op_nhi;
+  logic        op_nlo;
+  logic        op_nhi;
   logic [12:0] op_rf;
   logic [12:0] op_rl;
-  logic [5:0]  op_off;
+  logic [5:4]  op_off;
   logic [12:0] h_row;
   logic [1:0]  hc;
   logic [1:0]  hwait;
@@ -964,7 +977,6 @@ module me_refine (
     op_isc <= pb_isc;
     op_ng2 <= pb_ng2;
     op_hg0 <= pb_hg0;
-    op_hg1 <= pb_hg1;
     op_tm <= pb_tm;
     op_gs1 <= pb_gs1;
     op_nlo <= pb_nlo;
@@ -994,19 +1006,20 @@ module me_refine (
 
   // Plan the vertical operations of row tab_row
   // Output n of track t lives in accumulator slot t of lane (t + n) mod 4, so a
-  // lane holds at most one open output of each track.
+  // lane holds at most one open output of each track. The plan keeps only bit 2
+  // of n, since its low bits follow from the lane and the track.
   logic [3:0][2:0] nx_v;
-  logic [3:0][2:0][1:0] nx_t;
-  logic [3:0][2:0][2:0] nx_n;
+  logic [3:0][1:0][1:0] nx_t;
+  logic [3:0][2:0] nx_hi;
   logic [3:0][2:0][2:0] nx_tap;
   logic [3:0][2:0][3:0] nx_py;
   logic [3:0][2:0] cu_v;
-  logic [3:0][2:0][1:0] cu_t;
-  logic [3:0][2:0][2:0] cu_n;
+  logic [3:0][1:0][1:0] cu_t;
+  logic [3:0][2:0] cu_hi;
   logic [3:0][2:0][2:0] cu_tap;
   logic [3:0][2:0][3:0] cu_py;
   logic [3:0][2:0] pl_v;
-  logic [3:0][2:0][2:0] pl_n;
+  logic [3:0][2:0] pl_hi;
   logic [3:0][2:0][2:0] pl_tap;
   logic [3:0][2:0][3:0] pl_py;
 
@@ -1033,10 +1046,10 @@ module me_refine (
       assign n1 = n0 + 3'd4;
       assign tap0 = tab_row[5:0] - y6[cy][n0] + 6'd3;
       assign tap1 = tab_row[5:0] - y6[cy][n1] + 6'd3;
-      assign open0 = op_tm[t] & (tap0 < 6'd8) & (op_nlo == 3'd0);
-      assign open1 = op_tm[t] & (tap1 < 6'd8) & (op_nhi == 3'd7);
+      assign open0 = op_tm[t] & (tap0 < 6'd8) & ~op_nlo;
+      assign open1 = op_tm[t] & (tap1 < 6'd8) & op_nhi;
       assign pl_v[l][t] = open0 | open1;
-      assign pl_n[l][t] = open1 ? n1 : n0;
+      assign pl_hi[l][t] = open1;
       assign pl_tap[l][t] = open1 ? tap1[2:0] : tap0[2:0];
       assign pl_py[l][t] = open1 ? yph[cy][n1] : yph[cy][n0];
     end
@@ -1055,15 +1068,19 @@ module me_refine (
     assign pk_t[l][2] = 2'd2;
   end
 
+  // Register the plan, with the tracks of the first two operations only
+  // The third operation of a lane is always on track 2.
   always_ff @(posedge clk) begin
     tab_row_q <= tab_row;
     for (int l = 0; l < 4; l++) begin
       for (int k = 0; k < 3; k++) begin
         nx_v[l][k] <= pk_v[l][k];
-        nx_t[l][k] <= pk_t[l][k];
-        nx_n[l][k] <= pl_n[l][pk_t[l][k]];
+        nx_hi[l][k] <= pl_hi[l][pk_t[l][k]];
         nx_tap[l][k] <= pl_tap[l][pk_t[l][k]];
         nx_py[l][k] <= pl_py[l][pk_t[l][k]];
+      end
+      for (int k = 0; k < 2; k++) begin
+        nx_t[l][k] <= pk_t[l][k];
       end
     end
     if (pk_v[0][2] | pk_v[1][2] | pk_v[2][2] | pk_v[3][2]) begin
@@ -1088,7 +1105,7 @@ module me_refine (
     vk <= nx_k;
     cu_v <= nx_v;
     cu_t <= nx_t;
-    cu_n <= nx_n;
+    cu_hi <= nx_hi;
     cu_tap <= nx_tap;
     cu_py <= nx_py;
   end
@@ -1165,7 +1182,7 @@ module me_refine (
   logic [3:0][7:0][11:0] row_top;
   logic [3:0][7:0] row_cy;
   logic [3:0][4:0] m5_sel;
-  logic [3:0][10:0] m5_sum;
+  logic [3:0][9:0]  m5_sum;
   logic [3:0][10:0] m5_carry;
 
   // Cut a 24-sample window at the first lane's offset, rounded down to four
@@ -1187,12 +1204,13 @@ module me_refine (
 
   // Load from the running pass on a horizontal step, else from the new plan
   // A new pass is only taken outside horizontal steps, so the mode selects
-  // the source and the late take signal only enables the clock.
+  // the source and the late take signal only enables the clock. The second
+  // group of a two-group pass is always the right one.
   assign hs_hc = h_lastc ? 2'd0 : hc + 2'd1;
   assign hs_in = (op_mode == OP_H);
-  assign hs_grp = hs_in ? (hs_hc[1] ? op_hg1 : op_hg0) : pb_hg0;
+  assign hs_grp = hs_in ? (hs_hc[1] ? G_R : op_hg0) : pb_hg0;
   assign hs_half = hs_in & hs_hc[0];
-  assign hs_off = hs_in ? op_off : pb_off;
+  assign hs_off = {(hs_in ? op_off : pb_off), 4'b1101};
   assign hs_woff = x6[hs_grp][{hs_half, 2'd0}] + hs_off;
 
   me_icg u_hsel_icg (
@@ -1255,8 +1273,8 @@ module me_refine (
     assign shift = lane_shift[l][SHIFT_BITS-1:0];
     assign wide = 192'(win[191:8*l] >> {shift, 3'd0});
     assign op_v = (lane_vc[l][0] & nx_v[l][0]) | (lane_vc[l][1] & cu_v[l][1]) | (lane_vc[l][2] & cu_v[l][2]);
-    assign op_trk = ({2{lane_vc[l][0]}} & nx_t[l][0]) | ({2{lane_vc[l][1]}} & cu_t[l][1]) | ({2{lane_vc[l][2]}} & cu_t[l][2]);
-    assign op_n = ({3{lane_vc[l][0]}} & nx_n[l][0]) | ({3{lane_vc[l][1]}} & cu_n[l][1]) | ({3{lane_vc[l][2]}} & cu_n[l][2]);
+    assign op_trk = ({2{lane_vc[l][0]}} & nx_t[l][0]) | ({2{lane_vc[l][1]}} & cu_t[l][1]) | {lane_vc[l][2], 1'b0};
+    assign op_n = {(lane_vc[l][0] & nx_hi[l][0]) | (lane_vc[l][1] & cu_hi[l][1]) | (lane_vc[l][2] & cu_hi[l][2]), 2'(l) - op_trk};
     assign op_tap = ({3{lane_vc[l][0]}} & nx_tap[l][0]) | ({3{lane_vc[l][1]}} & cu_tap[l][1]) | ({3{lane_vc[l][2]}} & cu_tap[l][2]);
     assign op_py = ({4{lane_vc[l][0]}} & nx_py[l][0]) | ({4{lane_vc[l][1]}} & cu_py[l][1]) | ({4{lane_vc[l][2]}} & cu_py[l][2]);
     assign op_gs = (op_trk == 2'd1) & op_gs1;
@@ -1499,7 +1517,8 @@ module me_refine (
     // Reduce the row to a sum and a carry, and register both
     // Each 3:2 level leaves bit 0 of its carry free, which takes one sign bit
     // of the differences, and the eighth sign bit enters as a row of its own.
-    // The row sum stays below 2048, so 11 bits lose nothing.
+    // The row sum stays below 2048, so 11 bits lose nothing. Every row into
+    // the last level is zero in bit 10, and bit 10 of the sum row is dropped.
     always_ff @(posedge clk) begin
       logic [7:0][10:0] ad;
       logic [7:0]  neg;
@@ -1515,6 +1534,8 @@ module me_refine (
       logic [10:0] c5;
       logic [10:0] s6;
       logic [10:0] c6;
+      logic [10:0] s7;
+      logic [10:0] c7;
       for (int j = 0; j < 8; j++) begin
         ad[j] = {3'd0, m4_ad[l][8*j +: 8]};
       end
@@ -1525,7 +1546,9 @@ module me_refine (
       {c4, s4} = add3(s1, c1, s2, neg[3]);
       {c5, s5} = add3(c2, s3, c3, neg[4]);
       {c6, s6} = add3(s4, c4, s5, neg[5]);
-      {m5_carry[l], m5_sum[l]} <= add3(s6, c6, c5, neg[6]);
+      {c7, s7} = add3(s6, c6, c5, neg[6]);
+      m5_carry[l] <= c7;
+      m5_sum[l] <= s7[9:0];
     end
   end
 
@@ -1541,7 +1564,7 @@ module me_refine (
       add_sum = 11'd0;
       add_carry = 11'd0;
       for (int l = 0; l < 4; l++) begin
-        add_sum = add_sum | ({11{m5_sel[l][c]}} & m5_sum[l]);
+        add_sum = add_sum | ({11{m5_sel[l][c]}} & {1'b0, m5_sum[l]});
         add_carry = add_carry | ({11{m5_sel[l][c]}} & m5_carry[l]);
       end
       if (take) begin

@@ -68,9 +68,9 @@ module me_scale #(
   logic [4:0]          pass_index;
   logic [15:0]         step_sx;
   logic [17:0]         step_3sx;
-  logic [20:0]         span_sx;
-  logic [12:0]         col_lo;
-  logic [13:0]         col_hi;
+  logic [20:1]         span_sx;
+  logic [12:4]         col_lo;
+  logic [13:4]         col_hi;
   logic signed [31:0]  cmd_base;
   logic signed [31:0]  pass_base;
   logic signed [31:0]  sweep_acc;
@@ -196,13 +196,16 @@ module me_scale #(
   end
 
   // Load the sweep with a new command
+  // NSEL - 1 is even, so bit 0 of the span is zero. The column limits are
+  // 16 x origin + 3 and 16 x (origin + 7) + 12, and only their word parts
+  // are stored.
   always_ff @(posedge clk) begin
     if (sweep_load) begin
       step_sx <= next_sx;
       step_3sx <= 18'(next_sx) + 18'({next_sx, 1'b0});
-      span_sx <= 21'(next_sx) * 21'(NSEL - 1);
-      col_lo <= {next_org_col, 4'd3};
-      col_hi <= {next_org_col, 4'd0} + 14'd124;
+      span_sx <= 20'(next_sx) * 20'((NSEL - 1) / 2);
+      col_lo <= next_org_col;
+      col_hi <= {1'b0, next_org_col} + 10'd7;
       cmd_base <= next_hbase;
     end
   end
@@ -240,8 +243,8 @@ module me_scale #(
     logic                above_lo;
     logic                below_hi;
     assign limit = num[j][31:13];
-    assign above_lo = limit >= $signed({5'd0, col_lo, 1'b1});
-    assign below_hi = limit < $signed({4'd0, col_hi, 1'b1});
+    assign above_lo = limit >= $signed({5'd0, col_lo, 4'd3, 1'b1});
+    assign below_hi = limit < $signed({4'd0, col_hi, 4'd12, 1'b1});
     assign word_low = num[j][20:18] - pass_base[20:18];
     assign entry[j] = {below_hi, above_lo, word_low, num[j][17:14]};
   end
@@ -263,7 +266,7 @@ module me_scale #(
   end
 
   // Publish the plan of the swept pass
-  assign span_end = pass_base + 32'(span_sx);
+  assign span_end = pass_base + 32'({span_sx, 1'b0});
   assign word_span = span_end[20:18] - pass_base[20:18];
 
   always_ff @(posedge clk) begin
