@@ -28,7 +28,7 @@ RESULTS = $(FLOW_WORK)/results/asap7/gacrux_me/$(FLOW_VARIANT)
 LOGS = $(FLOW_WORK)/logs/asap7/gacrux_me/$(FLOW_VARIANT)
 REPORTS = $(FLOW_WORK)/reports/asap7/gacrux_me/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts route finish ci-flow ci-checks check-floorplan place-report picture clean-flow
+.PHONY: synth floorplan place cts route eco finish ci-flow ci-checks check-floorplan place-report picture clean-flow
 
 # Flow stages
 synth:
@@ -41,7 +41,7 @@ place:
 	$(ORFS) place
 
 # The project's own clock tree stage stands in for the stock one.
-CTS_SCRIPTS = $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/icg_split.tcl
+CTS_SCRIPTS = $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/icg_split.tcl $(ROOT)/flow/tree_report.tcl
 
 cts:
 	$(ORFS) place
@@ -49,6 +49,10 @@ cts:
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/tree_report.tcl RUN_LOG_NAME_STEM=4_2_tree_report \
+		GACRUX_ODB=$(RESULTS)/4_1_cts.odb > $(REPORTS)/tree_report.log 2>&1
+	grep '^tree_report:' $(REPORTS)/tree_report.log
 	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
 
 # The project's own global route stage stands in for the stock one, which
@@ -62,12 +66,23 @@ route: cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
+# The ECO stage swaps threshold-voltage twins on the routed database, which
+# keeps every wire, and stands in for the stock 5_route.odb.
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/eco.tcl
+	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
+	grep '^eco:' $(REPORTS)/eco.log
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
 # The stock final report stops on the system obstructions (ODB-1111), so the
 # final database, DEF and netlist are written by the project's own script.
-finish: route
+finish: eco
 	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ROOT)/flow/final_write.tcl $(ROOT)/flow/final_pre.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(ROOT)/flow/final_write.tcl $(ROOT)/flow/final_pre.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_write.tcl RUN_LOG_NAME_STEM=6_final_write
 	$(ORFS) do-gds

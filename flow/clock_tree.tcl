@@ -10,11 +10,10 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_group $::env(GACRUX_LEAF_GROUP)
 set fanout $::env(GACRUX_TREE_FANOUT)
-set gate_master [$db findMaster $::env(GACRUX_GATE_CELL)]
-set leaf_master [$db findMaster $::env(GACRUX_LEAF_CELL)]
+set leaf_master [$db findMaster [lindex $::env(GACRUX_LEAF_LADDER) 0]]
 set branch_master [$db findMaster $::env(GACRUX_BRANCH_CELL)]
 set root_master [$db findMaster $::env(GACRUX_ROOT_CELL)]
-foreach master [list $gate_master $leaf_master $branch_master $root_master] {
+foreach master [list $leaf_master $branch_master $root_master] {
     if {$master eq "NULL"} {
         error "clock_tree: a tree cell named in the settings is not in the libraries"
     }
@@ -85,7 +84,7 @@ foreach port {clk fclk} {
         }
     }
 
-    # Size the gates for their groups
+    # Check the gates
     foreach gate $gates {
         set inst [[lindex $gate 0] getInst]
         foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -93,7 +92,6 @@ foreach port {clk fclk} {
                 error "clock_tree: gate [$inst getName] drives another gate, [[$iterm getInst] getName]"
             }
         }
-        $inst swapMaster $gate_master
         incr gate_count
     }
 
@@ -141,13 +139,51 @@ foreach port {clk fclk} {
     [lindex $top 0] connect $root_net
     puts "clock_tree: $port has [expr {$level + 1}] buffer levels from the port to the leaves"
 }
-puts "clock_tree: $gate_count clock gates sized to $::env(GACRUX_GATE_CELL)"
+puts "clock_tree: $gate_count clock gates"
 source $::env(FLOW_SCRIPTS)/supplies.tcl
 
-# Buffer the wider enables and legalize
+# Size the leaf drivers to their loads
+# Each gate and leaf buffer takes the smallest cell of its ladder whose worst
+# clock-pin slew at the slow corner stays within GACRUX_LEAF_SLEW (ps). The
+# estimate gives leaf nets the signal wire model, since the router takes
+# them on every layer, and upper nets the M6 clock model.
 set_wire_rc -clock -layer M6
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+set target $::env(GACRUX_LEAF_SLEW)
+set ladders [dict create gate $::env(GACRUX_GATE_LADDER) leaf $::env(GACRUX_LEAF_LADDER)]
+set sized [dict create]
+set unmet 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set kind gate
+        set output GCLK
+    } elseif {[string match clkleaf_* $name]} {
+        set kind leaf
+        set output Y
+    } else {
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects [sta::find_pin $name/$output]] -filter "direction==input"]
+    foreach cell [dict get $ladders $kind] {
+        replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$cell] 0]
+        set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        if {$worst <= $target} break
+    }
+    if {$worst > $target} {
+        incr unmet
+    }
+    dict incr sized $cell
+}
+dict for {cell count} $sized {
+    puts "clock_tree: $count leaf drivers sized to $cell"
+}
+puts "clock_tree: $unmet leaf drivers above $target ps at their largest size"
+
+# Buffer the wider enables and legalize
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement
 
@@ -173,8 +209,8 @@ report_worst_slack -min
 # the tree and the slack it leaves. Setup repair is bounded to the worst fifth
 # of the failing endpoints, and hold is repaired in full, shift paths included.
 if {!([info exists ::env(GACRUX_CTS_TRIAL)] && $::env(GACRUX_CTS_TRIAL))} {
-    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4 -verbose
-    repair_timing -hold -hold_margin 10 -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_passes 4 -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
     detailed_placement
     check_placement -verbose
     global_connect

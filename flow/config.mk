@@ -33,11 +33,17 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Repairs before routing work to margins over the estimates: setup 20 ps and
+# slew and capacitance 20%, against run r11's sign-off, which read setup
+# 18 ps and signal slew up to 30% worse than its global-route estimates.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Floorplan
-export GACRUX_UTILIZATION = 0.47
+# The die is frozen at 47% starting utilization of the frozen RTL.
+export GACRUX_DIE_WIDTH = 403.488
 export GACRUX_CORE_MARGIN = 2.16
 export GACRUX_MACRO_CHANNEL = 18.144
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
@@ -68,8 +74,12 @@ export GACRUX_ICG_GROUP = 24
 export GACRUX_LEAF_GROUP = 24
 export GACRUX_LEAF_SPAN = 40
 export GACRUX_TREE_FANOUT = 10
-export GACRUX_GATE_CELL = ICGx3_ASAP7_75t_SL
-export GACRUX_LEAF_CELL = BUFx8_ASAP7_75t_SL
+# Gates and leaf buffers are then sized to their loads, each to the smallest
+# cell of its ladder that keeps its clock pins within GACRUX_LEAF_SLEW ps at
+# the slow corner on placement estimates.
+export GACRUX_GATE_LADDER = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
+export GACRUX_LEAF_LADDER = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export GACRUX_LEAF_SLEW = 45
 export GACRUX_BRANCH_CELL = BUFx16f_ASAP7_75t_SL
 export GACRUX_ROOT_CELL = BUFx24_ASAP7_75t_SL
 
@@ -84,3 +94,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+
+# Routed-database ECO
+# Threshold-voltage swaps on extracted parasitics close setup and hold to
+# these margins (ps) without touching a wire.
+export GACRUX_ECO_SETUP_MARGIN = 5
+export GACRUX_ECO_HOLD_MARGIN = 5

@@ -20,7 +20,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
@@ -28,10 +28,11 @@ global_route -end_incremental -allow_congestion \
 
 # Repair timing
 # Setup repair is bounded, because most of what the tree leaves is skew, and
-# hold is repaired in full.
+# hold is repaired in full. The setup margin covers the gap between these
+# estimates and the extracted layout.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 4 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_passes 4 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

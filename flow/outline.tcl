@@ -23,28 +23,22 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set utilization $::env(GACRUX_UTILIZATION)
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-puts "outline: cells $cell_area um2 ($scan_flops scan flops), macros $macro_area um2, core needed $needed um2"
+puts "outline: cells $cell_area um2 ($scan_flops scan flops), macros $macro_area um2"
 
-# Solve for the die width
-# The die is W by H = W/2 less a north-east notch of 0.4 W by 0.45 H, and the
-# core is that L inset by the margin m on every edge, so its area is
-#   (W - 2m)(0.55 H - 2m) + (0.6 W - 2m)(0.45 H) = 0.41 W^2 - 3 m W + 4 m^2
-# and W = (3m + sqrt(9m^2 - 1.64 (4m^2 - A))) / 0.82 for a core area A.
+# Take the frozen die width
+# The outline was fixed at 47% starting utilization of the frozen RTL (run
+# r11), so a later synthesis changes the utilization and not the outline.
 set margin $::env(GACRUX_CORE_MARGIN)
-set width [expr {(3 * $margin + sqrt(9 * $margin ** 2 - 1.64 * (4 * $margin ** 2 - $needed))) / 0.82}]
+set width $::env(GACRUX_DIE_WIDTH)
 
-# Widen to hold the macro row
+# Check that the macro row fits
 # The eight macros stand in the south strip of the west arm with one channel a
 # pair, so the west arm's core must be at least that wide.
 set macro_master [[ord::get_db] findMaster fakeram_256x128]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set row_width [expr {8 * $macro_width + 4 * $::env(GACRUX_MACRO_CHANNEL)}]
-set min_width [expr {($row_width + 2 * $margin) / 0.6}]
-if {$width < $min_width} {
-    puts "outline: width $width um raised to $min_width um for the macro row"
-    set width $min_width
+if {0.6 * $width - 2 * $margin < $row_width} {
+    error "outline: the west arm of a $width um die cannot hold the macro row of $row_width um"
 }
 
 # Snap to the grids
