@@ -31,6 +31,18 @@ and ``MAX_ROUTING_LAYER`` set to M8::
 Testbench
 ---------
 
+* A copy of the RTL whose scheduler lets a configuration become active while
+  refill words of its reference are outstanding (``rf_idle`` dropped from the
+  activation condition) fails the run ``case=stream,test=newpic_hold``. The
+  RTL's own assertion in ``me_refill`` stops it first. With that assertion
+  also removed from the copy, the testbench's checks fail::
+
+      a second beat was taken after the next configuration of reference 1 with 6 old words outstanding, so its new-picture configuration became active too early
+      ... arrived when 194 of the 512 words of the new window of reference 1 had returned, so old words made that window valid
+      BENCH FAIL (5 errors)
+
+  The runs ``case=stream`` and ``case=stream,test=stalls`` pass on that copy.
+
 * A corrupted expected result, a missing and an extra result, and a wrong
   picture each end the run with a mismatch.
 * A copy of the bench that expects refill words in descending order fails the
@@ -116,6 +128,15 @@ A database with a crowded test cell abutted by an inverter fails the
 padding rule::
 
     padding: padding_case_abut (CROWDEDx2) has _119559_ (INVx1_ASAP7_75t_R) on its west site
+
+With the last buffer level defined as the gates and buffers that drive
+register and SRAM clock pins (64dc36f onwards), the
+nets into the clock gates count as above it. Run r11's routed database,
+which passed the clock-layer rule under the older definition apart from 205
+jogs on 24 nets, then fails on 160 nets::
+
+    check_rules: 160 of 1512 clock nets are above the last buffer level
+    check_rules: clock layers 1774 violations
 
 Clock insertion and skew (``make check-clock``)
 -----------------------------------------------
