@@ -721,10 +721,10 @@ SLVT cells, level by level from the registers up:
      - Cell
      - Drives
    * - Gate
-     - ``ICGx3_ASAP7_75t_SL``
+     - ``ICGx2`` to ``ICGx5`` (``_ASAP7_75t_SL``), sized to its load
      - at most 24 registers within 40 um (width plus height)
    * - Leaf
-     - ``BUFx8_ASAP7_75t_SL``
+     - ``BUFx4f`` to ``BUFx16f`` (``_ASAP7_75t_SL``), sized to its load
      - at most 24 free-running registers within 40 um, or one SRAM
    * - Branch
      - ``BUFx16f_ASAP7_75t_SL``
@@ -745,6 +745,16 @@ clock pin loads 25 fF. Gates and leaves are then joined by branch levels,
 each buffer placed at the mean position of its sinks, so every register
 and SRAM sits the same number of levels below the port (five for ``clk``,
 three for ``fclk``). Gate and leaf delays differ by a few picoseconds.
+
+Each gate and leaf buffer is then sized to the smallest cell of its ladder
+that keeps its clock pins within 45 ps of slew at SS on placement
+estimates (``GACRUX_LEAF_SLEW``). Sign-off holds clock pins to 60 ps at
+TT. Run r11 gave every gate ``ICGx3`` and every leaf ``BUFx8``, and its
+gates with the widest groups read 73.9 ps at TT once extracted. On the
+same placement, the sized tree reads at most 45.3 ps at TT on placement
+estimates, where run r11's tree read 66.0 ps. The tree stage writes that
+figure (``tree_report:`` in ``build/flow/reports/.../tree_report.log``),
+so tree settings are compared there before routing.
 
 After the build the enables are buffered again, the new cells legalized,
 the constraints read again so that the port budgets follow the tree, and
@@ -903,11 +913,12 @@ checks the routed database for all three and must report zero violations.
      - How it is applied
      - How it is checked
    * - Clock nets above the last buffer level on M6 and M7 only
-     - The last buffer level is the last clock buffer or inverter ahead of
-       a clocked cell (a register, clock gate or SRAM). Every clock net
-       that reaches no clocked cell gets the layer range M6 to M7 in global
-       routing (``GACRUX_CLOCK_LAYERS``), and the detailed router follows
-       its guides. Run r8 overflowed with that range while each clock gate
+     - The last buffer level is the gates and buffers that drive register,
+       latch and SRAM clock pins. Every clock net that drives none of those
+       pins is above it, the nets into the clock gates among them. Each such
+       net gets the layer range M6 to M7 in global routing
+       (``GACRUX_CLOCK_LAYERS``), and the detailed router follows its
+       guides. Run r8 overflowed with that range while each clock gate
        drove its own deep tree; with the gates split, run r9 routed
        globally without overflow.
      - Every wire of those nets is on M6 or M7. Via stacks and short jogs

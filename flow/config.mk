@@ -33,12 +33,14 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# Repairs before routing work to margins over the estimates: setup 20 ps and
-# slew and capacitance 20%, against run r11's sign-off, which read setup
-# 18 ps and signal slew up to 30% worse than its global-route estimates.
+# Repairs before routing work to margins over the estimates. On run r11,
+# 45 of the 48 endpoints that missed setup at sign-off were within 30 ps at
+# global route, and 12 of the 13 nets over the slew limit within 30% of it,
+# while extracted capacitance ran at most 15% over the estimate on nine nets
+# in ten (runs/closure-r12.rst).
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # Floorplan
