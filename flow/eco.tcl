@@ -134,40 +134,33 @@ proc swap {inst step} {
     return 1
 }
 
-# Swap cells faster on failing setup paths
-# Each pass moves every cell of each failing path one flavour faster, where
-# the cell's own hold slack keeps the hold margin. Passes stop when no path
-# is left or no swap is possible.
-set faster 0
-for {set pass 1} {$pass <= 6} {incr pass} {
-    set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin_setup]
-    if {![llength $ends]} break
-    set swaps 0
-    foreach inst [collect_insts $ends] {
-        if {[pin_slack $inst min] < $margin_hold + 5} continue
-        incr swaps [swap $inst 1]
+# Swap the cells of failing paths
+# Each pass moves every cell of each path under the margin one flavour
+# (step), where the cell's own slack on the other side keeps its guard.
+# Passes stop when no path is left or no swap is possible.
+proc swap_passes {delay margin step guard_side guard passes} {
+    set total 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set ends [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+        if {![llength $ends]} break
+        set swaps 0
+        foreach inst [collect_insts $ends] {
+            if {[pin_slack $inst $guard_side] < $guard} continue
+            incr swaps [swap $inst $step]
+        }
+        incr total $swaps
+        report_state "$delay pass $pass, [llength $ends] endpoints, $swaps swaps"
+        if {!$swaps} break
     }
-    incr faster $swaps
-    report_state "setup pass $pass, [llength $ends] endpoints, $swaps swaps"
-    if {!$swaps} break
+    return $total
 }
 
-# Swap cells slower on failing hold paths
-# Each cell of a failing hold path goes one flavour slower where its own setup
-# slack keeps twice the setup margin.
-set slower 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin_hold]
-    if {![llength $ends]} break
-    set swaps 0
-    foreach inst [collect_insts $ends] {
-        if {[pin_slack $inst max] < 2 * $margin_setup + 10} continue
-        incr swaps [swap $inst -1]
-    }
-    incr slower $swaps
-    report_state "hold pass $pass, [llength $ends] endpoints, $swaps swaps"
-    if {!$swaps} break
-}
+# Close setup faster, then hold slower
+# A faster cell keeps 5 ps over the hold margin, and a slower one twice the
+# setup margin and 10 ps.
+set faster [swap_passes max $margin_setup 1 min [expr {$margin_hold + 5}] 6]
+set slower [swap_passes min $margin_hold -1 max [expr {2 * $margin_setup + 10}] 4]
+
 # Swap the drivers of slow transitions faster
 # The drivers of the pins over their slew limit go to the fastest twin whose
 # own hold slack keeps the hold margin.
