@@ -269,6 +269,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_CHECKS = check-floorplan check-vt check-rules check-clock scan-shift xreset lockstep
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
 .PHONY: full signoff final-checks
 
@@ -285,6 +286,6 @@ final-checks:
 
 signoff: full
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
