@@ -71,8 +71,9 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/eco.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl
 	mkdir -p $(REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > $(REPORTS)/eco_extract.log 2>&1 || { tail -20 $(REPORTS)/eco_extract.log; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 	grep '^eco:' $(REPORTS)/eco.log
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -7,18 +7,12 @@ set db [ord::get_db]
 set margin_setup $::env(GACRUX_ECO_SETUP_MARGIN)
 set margin_hold $::env(GACRUX_ECO_HOLD_MARGIN)
 
-# Extract the routed parasitics
-# Cut resistances are the platform's own figures (setRC.tcl), which the
-# technology LEF leaves out. The one rule set serves both corners.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[$db getTech] findLayer $layer] setResistance $ohms
-}
-set spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-if {!([info exists ::env(GACRUX_ECO_KEEP_SPEF)] && $::env(GACRUX_ECO_KEEP_SPEF) && [file exists $spef])} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-}
+# Read the routed parasitics
+# They come from eco_extract.tcl, run in a session of its own, because the
+# extractor re-encodes every wire of the database it runs on (7,012 short
+# end pieces became 18,505 on run r12), and 21 of those pieces were then
+# missing from the GDS at sign-off.
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
