@@ -79,8 +79,8 @@ reason = "the fabric reset input enters me_rstsync in fclk and a two-flop me_syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_refill.u_data_fifo.wr_gray", "u_refill.u_data_fifo.rd_gray", "u_refill.u_req_fifo.wr_gray", "u_refill.u_req_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers into two-flop me_sync"
+from = ["u_refill.u_data_fifo.wr_gray", "u_refill.u_data_fifo.rd_gray", "u_refill.u_req_fifo.wr_gray", "u_refill.u_req_fifo.rd_gray", "u_refill.u_data_fifo.wr_bin[3]", "u_refill.u_data_fifo.rd_bin[3]", "u_refill.u_req_fifo.wr_bin[2]", "u_refill.u_req_fifo.rd_bin[2]"]
+reason = "Gray-coded FIFO pointers into two-flop me_sync; a pointer's top Gray bit equals the top bit of its binary count, and synthesis keeps one flop for both under the binary name"
 
 [[crossing]]
 scheme = "synchroniser"
