@@ -766,6 +766,25 @@ buffers to match, and missed both limits (562.6 ps and 150.7 ps, against
 305.4 ps and 67.9 ps for this stage on the same placement, see the run
 record of run r11).
 
+Timing closure
+--------------
+
+The repairs before routing work on estimated parasitics, so each keeps a
+margin over the extracted layout. Setup is repaired to 30 ps after the
+tree and after global route, and slew and capacitance to 30% and 20% below
+their limits. Hold is repaired to 10 ps, and the flow's own constraints
+let every data input arrive 30 ps earlier than the mode's constraints do,
+because port nets at the edge extract lighter than they are estimated.
+These margins come from run r11, whose sign-off read setup up to 47 ps,
+input hold up to 38 ps and signal slew up to 30% worse than its global
+route had estimated (``runs/closure-r12.rst``).
+
+After detailed routing the ECO stage (``flow/eco.tcl``) reads the routed
+database extracted with OpenRCX and closes the last setup, hold and slew
+misses by threshold-voltage swaps alone, to 5 ps of margin. A cell is
+swapped only for a twin of the same size and pin shapes, so no wire
+moves, and the SLVT share stays below its limit of 25%.
+
 Resets
 ------
 

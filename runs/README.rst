@@ -140,6 +140,36 @@ and macro area that the resizer reports after detailed placement.
      - 0
      - 0 (detailed router), drc check passes
      - 20,233 (sign-off)
+   * - ``r12n``
+     - af0c702 without the synthesis hook (6 threads)
+     - placement
+     - -44.8 placed
+     - -1.05 placed
+     - not read
+     - not run
+     - not run
+     - not run
+     - 30,569 placed
+   * - ``r12``
+     - af0c702 (flow 13b3d80, tree onwards 2b5c0f5)
+     - GDS, sign-off run stopped after drc and lvs failed on wires re-encoded by the ECO's extraction
+     - -56.2 placed, -4.6 after the tree, -17.6 at global route, -10.3 routed and extracted, +5.5 after the ECO
+     - -3.30 placed, -0.03 at global route
+     - not read
+     - +10.0 after the tree and at global route, +1.6 routed, +5.2 after the ECO
+     - 0
+     - 0 (detailed router); sign-off drc fails (re-encoded wires)
+     - 30,616 placed
+   * - ``r12e``
+     - af0c702 (r12's routed database, ECO and final stages of 50d7ca4)
+     - GDS, whole sign-off run, final checks
+     - SIGNOFF_SETUP
+     - SIGNOFF_TNS
+     - SIGNOFF_FCLK
+     - SIGNOFF_HOLD
+     - 0
+     - SIGNOFF_DRC
+     - SIGNOFF_AREA
 
 Records:
 
@@ -166,8 +196,11 @@ Records:
   placement and the project's own clock tree stage, through GDS and the
   final checks.
 * ``signoff-r11.rst``: the whole sign-off run on run r11.
+* ``closure-r12.rst``: each miss of run r11 read to its cause, the trials
+  t20 (sized tree) and e11 (ECO stage on run r11's routed database), runs
+  r12, r12n and r12e, and the whole sign-off run on run r12e.
 * ``rtl-freeze.rst``: the RTL freeze.
 * ``check-selftests.rst``: each project check failing on a bad input.
-* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), ``layout-place-r9.png`` the placed layout of run r9 and ``layout-final-r11.png`` the routed layout of run r11, cells coloured by
+* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), ``layout-place-r9.png`` the placed layout of run r9 ``layout-final-r11.png`` the routed layout of run r11 and ``layout-final-r12e.png`` that of run r12e, cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
   bank controllers dark blue; unnamed repair and synthesis cells grey).

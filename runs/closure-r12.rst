@@ -242,3 +242,128 @@ The sign-off run's own reports of run r11 (``timing/func/SS/setup.rpt`` and
      - +18.4
      - +373.5
      - -3.5
+
+Run r12
+-------
+
+Run r12 takes af0c702's RTL through the flow of 13b3d80 for synthesis
+and placement (an early-input hold margin of 20 ps and a slew margin of
+20%), of 2b5c0f5 from the clock tree on (both margins and the setup margin
+at 30), and the ECO stage of 1b56fc5, all at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run r11
+     - Run r12
+   * - Synthesized cells
+     - 131,638
+     - 129,763
+   * - Placement: WNS / TNS
+     - -101.6 ps / -7.43 ns
+     - -56.2 ps / -3.30 ns
+   * - Tree, before repair: setup / hold (ps)
+     - -125.9 / -38.2
+     - -191.4 / -57.5
+   * - Tree, after repair: setup / hold (ps)
+     - -13.0 / +10.0
+     - -4.6 / +10.0
+   * - Hold buffers at the tree stage
+     - 4,907
+     - 4,638
+   * - Worst clock-pin slew at TT, estimated at the tree stage
+     - 66.0 ps, 216 pins over 60 ps
+     - 46.4 ps, none over 60 ps
+   * - Tree with M6 clock wires: clk and fclk insertion / skew (ps)
+     - 305.4 / 67.9 (trial t8), fclk not read
+     - 305.9 / 66.3 and 191.5 / 20.6
+   * - Global route: overflow
+     - 0
+     - 0
+   * - Global route, before repair: setup / hold (ps)
+     - -60.7 / -1.1
+     - -37.0 / -5.6
+   * - Global route, after repair: setup (ps), TNS, hold (ps)
+     - -19.1, -0.07 ns, +10.0
+     - -17.6, -0.03 ns, +10.0
+   * - Hold buffers at global route
+     - 464
+     - 546
+   * - Slew and capacitance misses at global route (30% and 20% margins in repair)
+     - not read
+     - 0 and 0
+   * - Detailed route: violations by iteration
+     - 50,833, 8,722, 6,374, 156, 2, 2, 0 (56 min)
+     - 35,313, 7,748, 5,399, 137, 5, 1, 1, 0 (75 min, 25.1 GB)
+
+The ECO stage then read the routed database extracted, and closed it:
+
+.. code-block:: text
+
+    eco: before setup -10.3 ps, hold 1.6 ps, 0 slew violations
+    eco: max pass 1, 11 endpoints, 74 swaps setup 5.5 ps, hold 1.6 ps, 0 slew violations
+    eco: min pass 1, 11 endpoints, 10 swaps setup 5.5 ps, hold 5.2 ps, 0 slew violations
+    eco: after setup 5.5 ps, hold 5.2 ps, 0 slew violations
+
+Its first version extracted inside the ECO session and wrote that database
+back. Run r12's sign-off run then failed drc and lvs on wiring that the
+detailed router had left clean::
+
+    fail gds/wires: 21 wires, vias or pins of the database are missing from the GDS: on M2 at 228.576 29.277 um, ...
+    fail rule/V1.M2.EN.2: 46722 of 'enclosure of V1 by M2 on one side : 5nm' at (133.03, 112.74) ...
+    fail rule/M3.S.6: 4191 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The extractor re-encodes the wires of the database it runs on. The DEF of
+the routed database had 7,012 path ends with zero extension, and that of
+run r12's final database 18,505. The five named points of the lvs item are
+all such new ends beside a ``VIA23`` (for example ``net265``, ``VIA23
+( 228570 * ) ( 228573 * 0 )``), and the via enclosures lost their
+extension. The extraction now runs in a session of its own
+(``flow/eco_extract.tcl``) that writes only the SPEF. Run r12e repeats run
+r12's ECO and final stages from the same routed database in that way: its
+ECO lines are identical to those above, and its final DEF has 7,012
+zero-extension ends again.
+
+Sign-off's crossings check of run r12 also found the four top bits of the
+FIFO pointers under their binary names (``u_refill.u_data_fifo.rd_bin[3]``
+and three more), because synthesis kept one flop for the top Gray bit and
+the top binary bit, which are equal. The synchroniser entry now names
+them as well.
+
+Placement with and without the synthesis hook
+---------------------------------------------
+
+Run r10's placement read -101.6 ps against run r9's -37.3 ps, and the
+synthesis hook of 956d0a2 (``flow/synth_names.tcl``, which maps register
+arrays to flops before the memory passes) was suspected. Run r12n places
+af0c702's RTL without the hook, beside run r12 with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hook
+     - Threads
+     - Synthesized cells
+     - Placement WNS / TNS
+     - Design area
+   * - r12
+     - yes
+     - 8
+     - 129,763
+     - -56.2 ps / -3.30 ns
+     - 30,616 um2
+   * - r12n
+     - no
+     - 6
+     - 129,745
+     - -44.8 ps / -1.05 ns
+     - 30,569 um2
+
+The two netlists differ by 18 cells. The thread counts differ too, and a
+placement is repeatable only at a fixed count, so the 11.4 ps between them
+is not shown to come from the hook. The hook is kept for its reason: without
+it the rtl register comparison pairs the widened words' flops wrongly (run
+r9). Run r10's regression is not the hook's: with the constant registers
+out of the RTL, both placements read better than run r10 by 45 to 57 ps.
