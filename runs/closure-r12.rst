@@ -367,3 +367,51 @@ is not shown to come from the hook. The hook is kept for its reason: without
 it the rtl register comparison pairs the widened words' flops wrongly (run
 r9). Run r10's regression is not the hook's: with the constant registers
 out of the RTL, both placements read better than run r10 by 45 to 57 ps.
+
+Whole sign-off run on run r12e
+------------------------------
+
+``make signoff FLOW_VARIANT=r12e SIGNOFF_OUT=build/signoff-r12e
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=13`` (45 minutes for the sign-off run)::
+
+    SIGNOFF FAIL gacrux_me (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/TT: 63.41 ps (at most 60), u_refine.hrow_q[334]$_DFF_P_/CLK; 16 of 20400 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r11
+     - Run r12e
+   * - Setup, func SS (ps)
+     - -37.0 (48 endpoints)
+     - +5.5
+   * - Hold, func FF (ps)
+     - -3.5 (1 endpoint)
+     - +5.2
+   * - Signal slew pins over 0.32 ns at SS
+     - 174
+     - 0 (worst 0.308 ns)
+   * - Clock slew at TT (ps)
+     - 73.9, 429 pins over
+     - 63.4, 16 pins over
+   * - rtl register comparison
+     - 782 registers differ
+     - passes
+   * - Clock-layer pieces (``make check-rules``, corrected check)
+     - 1,774
+     - 1,779
+
+By clock, from the run's own reports (ps): clk setup +5.5 at SS and +203.1
+at FF, hold +24.2 at SS and +5.2 at FF; fclk setup +80.0 at SS and +349.0
+at FF, hold +29.4 at SS and +8.3 at FF. The final checks on run r12e:
+check-floorplan passes (46.97%), check-vt 7.28%, check-clock passes (clk
+294.6 / 72.9 ps, fclk 191.0 / 20.2 ps), scan-shift passes (24 chains, 978
+cycles), xreset and lockstep pass, and check-rules fails on 1,779
+clock-layer pieces (padding 0, reserved tracks 0).
+
+Still open: the clock slew at TT on 16 pins, whose leaf groups extract
+slower than the 45 ps target at SS on placement estimates foresaw, and
+the clock-layer rule. The run is not a clean-checkout ``make signoff``:
+run r12e took run r12's routed database, and run r12's synthesis and
+placement ran before the margins of 2b5c0f5.
