@@ -163,13 +163,13 @@ and macro area that the resizer reports after detailed placement.
    * - ``r12e``
      - af0c702 (r12's routed database, ECO and final stages of 50d7ca4)
      - GDS, whole sign-off run, final checks
-     - SIGNOFF_SETUP
-     - SIGNOFF_TNS
-     - SIGNOFF_FCLK
-     - SIGNOFF_HOLD
+     - +5.5 in sign-off
+     - 0 in sign-off
+     - +80.0 in sign-off
+     - +5.2 at FF in sign-off
      - 0
-     - SIGNOFF_DRC
-     - SIGNOFF_AREA
+     - 0 (detailed router), drc and lvs checks pass
+     - 30,616 placed (run r12)
 
 Records:
 
