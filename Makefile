@@ -114,6 +114,18 @@ check-floorplan:
 	grep '^check_floorplan:' $(REPORTS)/check_floorplan.log; \
 	grep -q '^check_floorplan: pass' $(REPORTS)/check_floorplan.log
 
+# Bump feed points for the IR check, from the floorplan's power grid
+POWER_SOURCES_ODB ?= $(RESULTS)/2_floorplan.odb
+
+.PHONY: power-sources
+
+power-sources:
+	mkdir -p $(REPORTS)
+	@$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+		GACRUX_ODB=$(POWER_SOURCES_ODB) GACRUX_SOURCES=$(ROOT)/signoff/gacrux_me.sources.toml \
+		> $(REPORTS)/power_sources.log 2>&1 || { tail -20 $(REPORTS)/power_sources.log; exit 1; }
+	@grep '^power_sources:' $(REPORTS)/power_sources.log
+
 # Hand-off views
 # Each Liberty corner and each mode's SDC is written in a session of its own.
 VIEWS_ODB ?= $(RESULTS)/6_final.odb

@@ -909,13 +909,26 @@ cells' power comes from the activity of the workload run.
 
 The feed points model the chip's bumps at a 50 um pitch with 16 um square
 pads, ``VDD`` and ``VSS`` alternating in a checkerboard aligned with the
-south-west corner. Pad centres at 25 + 50 *k* um give 18 sites over the
-bounding box, of which 2 fall in the notch, which leaves 16 pads, 8 of each
-net. Eight of them lie over the macro row, so each ``VDD`` pad there feeds
-about two macros. The M9 straps of each net are at most 8 um apart, so at
-least two straps of a pad's net pass under every pad. Each such strap gets
-four feed points 4 um apart inside the pad, which models a pad with about
-eight points rather than a whole strap or a single point.
+south-west corner, where the first pad is ``VDD``. Pad centres at 25 + 50 *k*
+um give 32 sites over the 403.488 x 201.960 um bounding box, in 8 columns and
+4 rows. A site is used only when its whole pad lies inside the core, where the
+M9 straps are. The 6 sites over the notch are dropped, which leaves 26 pads,
+13 of each net. Eight of them lie over the macro row, so each ``VDD`` pad there
+feeds about two macros.
+
+Each net's M9 straps are 6 um apart over the west arm (up to x = 240 um) and
+12 um apart over the east arm, where they end at the notch. A pad in the west
+arm therefore covers two or three straps of its own net, and a pad in the east
+arm one or two. Each such strap gets four feed points 4 um apart, centred in
+the pad on the strap's centre line, so a pad has 8 or 12 points in the west
+arm and 4 or 8 in the east arm. The model has 116 points on 29 ``VDD`` straps
+and 120 points on 30 ``VSS`` straps.
+
+You generate the feed points with ``make power-sources``, which reads the power
+grid from the floorplan database (``2_floorplan.odb``) and writes
+``signoff/gacrux_me.sources.toml``. The sign-off configuration includes that
+file after the limits. Run the target again after any change to the outline or
+to ``flow/pdn.tcl``. It fails when a pad has no strap of its own net under it.
 
 Product rules
 =============

@@ -1,4 +1,4 @@
-include = "signoff/gacrux_me.limits.toml"
+include = ["signoff/gacrux_me.limits.toml", "signoff/gacrux_me.sources.toml"]
 design = "design.json"
 patience = 4
 
