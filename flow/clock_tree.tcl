@@ -152,34 +152,106 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target $::env(GACRUX_LEAF_SLEW)
 set ladders [dict create gate $::env(GACRUX_GATE_LADDER) leaf $::env(GACRUX_LEAF_LADDER)]
-set sized [dict create]
-set unmet 0
+set drivers {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set kind gate
-        set output GCLK
-    } elseif {[string match clkleaf_* $name]} {
-        set kind leaf
-        set output Y
-    } else {
-        continue
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match clkleaf_* [$inst getName]]} {
+        lappend drivers $inst
     }
+}
+
+proc ::gacrux_driver_kind {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [list gate GCLK {CLK ENA SE}]
+    }
+    return [list leaf Y {A}]
+}
+
+proc ::gacrux_size_driver {inst ladders target} {
+    lassign [::gacrux_driver_kind $inst] kind output
+    set name [$inst getName]
     set loads [get_pins -of_objects [get_nets -of_objects [sta::find_pin $name/$output]] -filter "direction==input"]
     foreach cell [dict get $ladders $kind] {
         replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$cell] 0]
         set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
         if {$worst <= $target} break
     }
-    if {$worst > $target} {
-        incr unmet
+    return $worst
+}
+
+# Halve a driver's loads onto a copy of it
+# The copy shares the driver's inputs, so it hangs on the same branch net,
+# and it is placed at the centre of its half.
+proc ::gacrux_halve_driver {inst suffix} {
+    set block [ord::get_db_block]
+    lassign [::gacrux_driver_kind $inst] kind output inputs
+    set net [[$inst findITerm $output] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
     }
-    dict incr sized $cell
+    if {[llength $loads] < 2} {
+        return {}
+    }
+    lassign [::gacrux_split_loads $loads [expr {([llength $loads] + 1) / 2}]] kept moved
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$suffix"]
+    foreach pin $inputs {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set gated [odb::dbNet_create $block "[$net getName]_$suffix"]
+    $gated setSigType [$net getSigType]
+    [$copy findITerm $output] connect $gated
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    foreach {item group} [list $inst $kept $copy $moved] {
+        lassign [::gacrux_centre $group] x y
+        $item setLocation $x $y
+        $item setPlacementStatus PLACED
+    }
+    return $copy
+}
+
+# Size, then halve what misses at the largest size
+# A driver still above the target at the top of its ladder has its loads
+# cut in two, and both halves are sized again, for up to three rounds.
+set unmet {}
+foreach inst $drivers {
+    if {[::gacrux_size_driver $inst $ladders $target] > $target} {
+        lappend unmet $inst
+    }
+}
+puts "clock_tree: [llength $unmet] leaf drivers above $target ps at their largest size"
+for {set round 1} {$round <= 3 && [llength $unmet]} {incr round} {
+    set touched {}
+    foreach inst $unmet {
+        set copy [::gacrux_halve_driver $inst "load$round"]
+        if {$copy ne ""} {
+            lappend touched $inst $copy
+            lappend drivers $copy
+        }
+    }
+    source $::env(FLOW_SCRIPTS)/supplies.tcl
+    estimate_parasitics -placement
+    set unmet {}
+    foreach inst $touched {
+        if {[::gacrux_size_driver $inst $ladders $target] > $target} {
+            lappend unmet $inst
+        }
+    }
+    puts "clock_tree: round $round halved [expr {[llength $touched] / 2}] leaf drivers, [llength $unmet] still above $target ps"
+}
+set sized [dict create]
+foreach inst $drivers {
+    dict incr sized [[$inst getMaster] getName]
 }
 dict for {cell count} $sized {
     puts "clock_tree: $count leaf drivers sized to $cell"
 }
-puts "clock_tree: $unmet leaf drivers above $target ps at their largest size"
+puts "clock_tree: [llength $unmet] leaf drivers above $target ps at their largest size after halving"
 
 # Buffer the wider enables and legalize
 estimate_parasitics -placement

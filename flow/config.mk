@@ -78,7 +78,8 @@ export GACRUX_LEAF_SPAN = 40
 export GACRUX_TREE_FANOUT = 10
 # Gates and leaf buffers are then sized to their loads, each to the smallest
 # cell of its ladder that keeps its clock pins within GACRUX_LEAF_SLEW ps at
-# the slow corner on placement estimates.
+# the slow corner on placement estimates. One that misses at the top of its
+# ladder has its loads halved onto a copy of itself.
 export GACRUX_GATE_LADDER = ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL
 export GACRUX_LEAF_LADDER = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export GACRUX_LEAF_SLEW = 45
