@@ -575,8 +575,10 @@ An L of width 2 *H* and height *H* has an area of 0.82 x 2 *H*\ :sup:`2`,
 so *H* = 163.4 um. The bounding box is therefore about 327 x 163 um and
 the notch about 131 x 73 um. The west part is 196.1 um wide, and the east
 arm under the notch is 130.7 x 89.9 um. These figures rest on the
-estimates. The floorplan script computes the outline in the same way from
-the synthesized area and rounds its edges to the site and row grid.
+estimates. The floorplan script computed the outline in the same way from
+the synthesized area and rounded its edges to the site and row grid. The
+outline was then frozen at run r11's die of 403.488 x 201.960 um, whose
+notch is 161.136 x 90.720 um.
 
 Note that the macros take a quarter of the core, so the standard cells
 alone fill only about 29% of the area beside them. The spare area is
@@ -661,7 +663,7 @@ Pins
 
 The ``in_`` pins and ``rst_n`` are spread along the west edge above the
 macro row. The ``rf_`` pins, ``fclk`` and ``frst_n`` are on the south edge
-of the east arm, which is 130.7 um long for 158 pins. The ``res_`` pins and
+of the east arm, which is 161.1 um long for 158 pins. The ``res_`` pins and
 ``clk`` are on the two inner edges of the notch in the order given in the
 interface specification. The scan and test pins are on the north edge of
 the west part. Pins on west and east facing edges are on M4, and pins on
@@ -693,7 +695,7 @@ The two clocks are asynchronous.
      - ``scan_en`` = 1, ``test_mode`` = 1
 
 The clock root enters at ``clk`` on the notch's west inner edge, near the
-inner corner, which is within about 60 um of the centre of the L. Clock
+inner corner, which is about 70 um from the centre of the L. Clock
 gates are ``ICGx1_ASAP7_75t_R`` behind ``me_icg`` (sized up by the tree stage), with the test enable on
 ``scan_en``. They gate the block buffers, the SAD columns, the refiner
 lanes and the reference registers while those are idle. A gate enable
@@ -984,10 +986,10 @@ every flop inverts, and a chain of *n* flops delivers its input inverted
 with its raw input, so every reset flop can be controlled, and ``scan_en``
 opens every clock gate.
 
-At ``N_COL`` = 8 the ``clk`` domain holds 18,779 flops and the ``fclk``
-domain 1,091, of which 1,024 are the data FIFO's storage. Chains 0 to 21
-are on ``clk`` and chains 22 and 23 on ``fclk``, so no chain holds more
-than about 860 flops. The plan had 16 scan ports, which cannot hold the
+At ``N_COL`` = 8 the ``clk`` domain holds 19,299 scan flops and the
+``fclk`` domain 1,091, of which 1,024 are the data FIFO's storage (the
+stitch of run r13). Chains 0 to 21 are on ``clk`` and chains 22 and 23 on
+``fclk``, so no chain holds more than 878 flops. The plan had 16 scan ports, which cannot hold the
 ``clk`` domain in chains of 1,000 (finding L1 of the design review).
 
 The chains are stitched after global placement
@@ -1001,8 +1003,9 @@ the notch's south edge, up to about 480 um of wire from their pins, which
 the port budgets of both modes still cover. A buffer stands at each scan
 port, and each synchronizer's first stage is followed in its chain by its
 own second stage, so that it drives nothing else. The
-stitch step writes the order of every chain to ``scan_chains.rpt`` in the
-flow's reports.
+stitch step writes each chain's clock, length, first flop and last flop
+to ``scan_chains.rpt`` in the flow's reports, and the scan shift
+simulation traces the whole order from the final netlist.
 
 Choice of N_COL
 ===============
