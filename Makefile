@@ -127,19 +127,24 @@ power-sources:
 	@grep '^power_sources:' $(REPORTS)/power_sources.log
 
 # Hand-off views
-# Each Liberty corner and each mode's SDC is written in a session of its own.
+# Each SPEF, each mode's SDC and each Liberty corner is written in a session
+# of its own, and each model is checked against the block in another.
+# VIEWS_PARASITICS=placement makes views-lib estimate the parasitics of a
+# placed database instead of reading the SPEF, to try the models out before
+# routing. Such models are no hand-off views.
 VIEWS_ODB ?= $(RESULTS)/6_final.odb
 VIEWS_GDS ?= $(dir $(VIEWS_ODB))6_final.gds
 VIEWS ?= $(ROOT)/build/views
-VIEWS_SPEF ?= $(VIEWS)/gacrux_me_slow.spef
 VIEWS_SDC_DIR ?= $(ROOT)/constraints
-VIEWS_RUN = $(ORFS) run GACRUX_ODB=$(VIEWS_ODB) GACRUX_VIEWS=$(VIEWS) GACRUX_SPEF=$(VIEWS_SPEF) \
-	GACRUX_SDC_DIR=$(VIEWS_SDC_DIR) GACRUX_LEF=$(VIEWS)/gacrux_me.lef
+VIEWS_PARASITICS ?= extracted
+VIEWS_RUN = $(ORFS) run GACRUX_ODB=$(VIEWS_ODB) GACRUX_VIEWS=$(VIEWS) GACRUX_SDC_DIR=$(VIEWS_SDC_DIR) \
+	GACRUX_LEF=$(VIEWS)/gacrux_me.lef GACRUX_PARASITICS=$(VIEWS_PARASITICS)
+VIEWS_LINES = '^(views_[a-z]+|check_lef_tracks|check_lib_model): '
 view_step = echo "views: $(2)"; $(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3) \
-	> $(VIEWS)/work/$(2).log 2>&1 || { tail -20 $(VIEWS)/work/$(2).log; exit 1; }; \
-	grep -h -E '^(views_[a-z]+|check_lef_tracks): ' $(VIEWS)/work/$(2).log
+	> $(VIEWS)/work/$(2).log 2>&1 || { grep -h -E $(VIEWS_LINES) $(VIEWS)/work/$(2).log; tail -4 $(VIEWS)/work/$(2).log; exit 1; }; \
+	grep -h -E $(VIEWS_LINES) $(VIEWS)/work/$(2).log
 
-.PHONY: views
+.PHONY: views views-lib check-lib-model-selftest
 
 views:
 	rm -rf $(VIEWS)
@@ -147,10 +152,50 @@ views:
 	cp $(VIEWS_GDS) $(VIEWS)/gacrux_me.gds
 	@$(call view_step,views_lef.tcl,views_lef)
 	@$(call view_step,check_lef_tracks.py,check_lef_tracks)
-	@$(call view_step,views_misc.tcl,views_misc)
-	@for mode in $(MODES); do $(call view_step,views_misc.tcl,views_sdc_$$mode,GACRUX_MODE=$$mode); done
-	@for corner in slow fast; do $(call view_step,views_lib.tcl,views_lib_$$corner,GACRUX_CORNER=$$corner); done
+	@$(call view_step,views_misc.tcl,views_netlist)
+	@for corner in slow fast; do $(call view_step,views_misc.tcl,views_spef_$$corner,GACRUX_CORNER=$$corner); done
+	@for mode in $(MODES); do $(call view_step,views_misc.tcl,views_sdc_$$mode,GACRUX_MODE=$$mode GACRUX_SPEF=$(VIEWS)/gacrux_me_slow.spef); done
+	@$(MAKE) --no-print-directory views-lib
 	@ls -l $(VIEWS)
+
+# A failed model check still lets the other corner be written and checked,
+# and the target fails at the end.
+views-lib:
+	mkdir -p $(VIEWS)/work
+	@status=0; \
+	for corner in slow fast; do \
+		$(call view_step,views_lib.tcl,views_lib_$$corner,GACRUX_CORNER=$$corner GACRUX_SPEF=$(VIEWS)/gacrux_me_$$corner.spef); \
+		echo "views: check_lib_model_$$corner"; \
+		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_lib_model.tcl RUN_LOG_NAME_STEM=check_lib_model_$$corner \
+			GACRUX_CORNER=$$corner GACRUX_SPEF=$(VIEWS)/gacrux_me_$$corner.spef GACRUX_MODEL=$(VIEWS)/gacrux_me_$$corner.lib \
+			> $(VIEWS)/work/check_lib_model_$$corner.log 2>&1 || status=1; \
+		grep -h '^check_lib_model: ' $(VIEWS)/work/check_lib_model_$$corner.log || tail -4 $(VIEWS)/work/check_lib_model_$$corner.log; \
+	done; \
+	exit $$status
+
+# Check a copy of the slow model whose first setup value is 50 ps larger
+# The check must fail on it, and name the altered pin among its faults.
+SELFTEST = $(VIEWS)/work/selftest
+
+check-lib-model-selftest:
+	mkdir -p $(SELFTEST)
+	@awk -v named=$(SELFTEST)/altered_pin '/^ *pin\("/ { split($$0, words, "\""); pin = words[2] } \
+		/timing_type : setup_rising;/ && !done { armed = 1 } \
+		armed && /values\("/ { split($$0, words, "\""); altered = sprintf("%.5f", words[2] + 50); \
+			sub(/"[^"]*"/, "\"" altered "\""); armed = 0; done = 1; print pin > named; \
+			printf "check_lib_model_selftest: %s setup %s ps made %s ps\n", pin, words[2], altered > "/dev/stderr" } \
+		{ print } END { exit !done }' $(VIEWS)/gacrux_me_slow.lib > $(SELFTEST)/gacrux_me_slow.lib
+	@echo "views: check_lib_model_selftest"; \
+	if $(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_lib_model.tcl RUN_LOG_NAME_STEM=check_lib_model_selftest \
+		GACRUX_CORNER=slow GACRUX_SPEF=$(VIEWS)/gacrux_me_slow.spef GACRUX_MODEL=$(SELFTEST)/gacrux_me_slow.lib \
+		> $(SELFTEST)/check_lib_model.log 2>&1; then \
+		grep -h '^check_lib_model: ' $(SELFTEST)/check_lib_model.log; \
+		echo "check_lib_model_selftest: FAIL the altered model passed"; exit 1; \
+	fi; \
+	grep -h '^check_lib_model: ' $(SELFTEST)/check_lib_model.log; \
+	grep -q -F "check_lib_model: setup $$(cat $(SELFTEST)/altered_pin) " $(SELFTEST)/check_lib_model.log || \
+		{ echo "check_lib_model_selftest: FAIL the altered pin is not among the faults"; exit 1; }; \
+	echo "check_lib_model_selftest: pass"
 
 # Placed timing, congestion and layout picture
 REPORT_ODB ?= $(RESULTS)/3_place.odb

@@ -13,8 +13,22 @@ read_db $::env(GACRUX_ODB)
 set design [[ord::get_db_block] getName]
 puts "views_lib: $design at $corner from $::env(GACRUX_ODB)"
 
-# Read the extracted parasitics
-read_spef $::env(GACRUX_SPEF)
+# Add the corner's parasitics
+# GACRUX_PARASITICS=placement estimates them on a placed database instead,
+# to try the model and its check out before routing. Such a model is no
+# hand-off view.
+set parasitics [expr {[info exists ::env(GACRUX_PARASITICS)] ? $::env(GACRUX_PARASITICS) : "extracted"}]
+if {$parasitics eq "extracted"} {
+    read_spef $::env(GACRUX_SPEF)
+    puts "views_lib: parasitics from $::env(GACRUX_SPEF)"
+} elseif {$parasitics eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "views_lib: DEVELOPMENT ONLY, parasitics estimated from placement, no SPEF read"
+} else {
+    puts "views_lib: FAIL GACRUX_PARASITICS is $parasitics, not extracted or placement"
+    exit 1
+}
 
 # Copy the constraints without port drivers and loads
 # write_timing_model counts the driving cell of the clock port into every arc,
