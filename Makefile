@@ -128,7 +128,9 @@ power-sources:
 
 # Hand-off views
 # Each SPEF, each mode's SDC and each Liberty corner is written in a session
-# of its own, and each model is checked against the block in another.
+# of its own, and each model is checked against the block in another. Each
+# corner has a late model for max analysis and an early one for min analysis,
+# whose clock-to-output tables carry the block's earliest arrivals.
 # VIEWS_PARASITICS=placement makes views-lib estimate the parasitics of a
 # placed database instead of reading the SPEF, to try the models out before
 # routing. Such models are no hand-off views.
@@ -139,7 +141,7 @@ VIEWS_SDC_DIR ?= $(ROOT)/constraints
 VIEWS_PARASITICS ?= extracted
 VIEWS_RUN = $(ORFS) run GACRUX_ODB=$(VIEWS_ODB) GACRUX_VIEWS=$(VIEWS) GACRUX_SDC_DIR=$(VIEWS_SDC_DIR) \
 	GACRUX_LEF=$(VIEWS)/gacrux_me.lef GACRUX_PARASITICS=$(VIEWS_PARASITICS)
-VIEWS_LINES = '^(views_[a-z]+|check_lef_tracks|check_lib_model): '
+VIEWS_LINES = '^(views_[a-z_]+|check_lef_tracks|check_lib_model): '
 view_step = echo "views: $(2)"; $(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/$(1) RUN_LOG_NAME_STEM=$(2) $(3) \
 	> $(VIEWS)/work/$(2).log 2>&1 || { grep -h -E $(VIEWS_LINES) $(VIEWS)/work/$(2).log; tail -4 $(VIEWS)/work/$(2).log; exit 1; }; \
 	grep -h -E $(VIEWS_LINES) $(VIEWS)/work/$(2).log
@@ -164,17 +166,21 @@ views-lib:
 	mkdir -p $(VIEWS)/work
 	@status=0; \
 	for corner in slow fast; do \
+		models="GACRUX_MODEL=$(VIEWS)/gacrux_me_$$corner.lib GACRUX_EARLY_MODEL=$(VIEWS)/gacrux_me_$${corner}_early.lib"; \
 		$(call view_step,views_lib.tcl,views_lib_$$corner,GACRUX_CORNER=$$corner GACRUX_SPEF=$(VIEWS)/gacrux_me_$$corner.spef); \
+		$(call view_step,views_lib_early.tcl,views_lib_early_$$corner,GACRUX_CORNER=$$corner GACRUX_SPEF=$(VIEWS)/gacrux_me_$$corner.spef $$models); \
 		echo "views: check_lib_model_$$corner"; \
 		$(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_lib_model.tcl RUN_LOG_NAME_STEM=check_lib_model_$$corner \
-			GACRUX_CORNER=$$corner GACRUX_SPEF=$(VIEWS)/gacrux_me_$$corner.spef GACRUX_MODEL=$(VIEWS)/gacrux_me_$$corner.lib \
+			GACRUX_CORNER=$$corner GACRUX_SPEF=$(VIEWS)/gacrux_me_$$corner.spef $$models \
 			> $(VIEWS)/work/check_lib_model_$$corner.log 2>&1 || status=1; \
 		grep -h '^check_lib_model: ' $(VIEWS)/work/check_lib_model_$$corner.log || tail -4 $(VIEWS)/work/check_lib_model_$$corner.log; \
 	done; \
 	exit $$status
 
-# Check a copy of the slow model whose first setup value is 50 ps larger
-# The check must fail on it, and name the altered pin among its faults.
+# Check copies of the slow models with one figure each 50 ps larger
+# The late copy has its first setup value raised and the early copy its first
+# rising clock-to-output table. The check must fail on them and name both
+# pins. It must also fail at once when the early model is missing.
 SELFTEST = $(VIEWS)/work/selftest
 
 check-lib-model-selftest:
@@ -185,16 +191,35 @@ check-lib-model-selftest:
 			sub(/"[^"]*"/, "\"" altered "\""); armed = 0; done = 1; print pin > named; \
 			printf "check_lib_model_selftest: %s setup %s ps made %s ps\n", pin, words[2], altered > "/dev/stderr" } \
 		{ print } END { exit !done }' $(VIEWS)/gacrux_me_slow.lib > $(SELFTEST)/gacrux_me_slow.lib
+	@awk -v named=$(SELFTEST)/altered_output '/^ *pin\("/ { split($$0, words, "\""); pin = words[2] } \
+		/timing_type : rising_edge;/ && !done { armed = 1 } \
+		armed && /^ *cell_rise/ { table = 1 } \
+		table && /values\("/ { split($$0, words, "\""); count = split(words[2], values, ","); altered = ""; \
+			for (i = 1; i <= count; i++) altered = altered (i > 1 ? "," : "") sprintf("%.5f", values[i] + 50); \
+			sub(/"[^"]*"/, "\"" altered "\""); armed = 0; table = 0; done = 1; print pin > named; \
+			printf "check_lib_model_selftest: %s early cell_rise raised by 50 ps\n", pin > "/dev/stderr" } \
+		{ print } END { exit !done }' $(VIEWS)/gacrux_me_slow_early.lib > $(SELFTEST)/gacrux_me_slow_early.lib
+	@echo "views: check_lib_model_selftest without an early model"; \
+	if $(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_lib_model.tcl RUN_LOG_NAME_STEM=check_lib_model_selftest_missing \
+		GACRUX_CORNER=slow GACRUX_SPEF=$(VIEWS)/gacrux_me_slow.spef GACRUX_MODEL=$(VIEWS)/gacrux_me_slow.lib \
+		GACRUX_EARLY_MODEL=$(SELFTEST)/absent_early.lib > $(SELFTEST)/check_lib_model_missing.log 2>&1; then \
+		echo "check_lib_model_selftest: FAIL the check passed without an early model"; exit 1; \
+	fi; \
+	grep -h '^check_lib_model: ' $(SELFTEST)/check_lib_model_missing.log; \
+	grep -q -F "check_lib_model: fail (no $(SELFTEST)/absent_early.lib)" $(SELFTEST)/check_lib_model_missing.log || \
+		{ echo "check_lib_model_selftest: FAIL the missing early model is not named"; exit 1; }
 	@echo "views: check_lib_model_selftest"; \
 	if $(VIEWS_RUN) RUN_SCRIPT=$(ROOT)/scripts/check_lib_model.tcl RUN_LOG_NAME_STEM=check_lib_model_selftest \
 		GACRUX_CORNER=slow GACRUX_SPEF=$(VIEWS)/gacrux_me_slow.spef GACRUX_MODEL=$(SELFTEST)/gacrux_me_slow.lib \
-		> $(SELFTEST)/check_lib_model.log 2>&1; then \
+		GACRUX_EARLY_MODEL=$(SELFTEST)/gacrux_me_slow_early.lib > $(SELFTEST)/check_lib_model.log 2>&1; then \
 		grep -h '^check_lib_model: ' $(SELFTEST)/check_lib_model.log; \
-		echo "check_lib_model_selftest: FAIL the altered model passed"; exit 1; \
+		echo "check_lib_model_selftest: FAIL the altered models passed"; exit 1; \
 	fi; \
 	grep -h '^check_lib_model: ' $(SELFTEST)/check_lib_model.log; \
 	grep -q -F "check_lib_model: setup $$(cat $(SELFTEST)/altered_pin) " $(SELFTEST)/check_lib_model.log || \
-		{ echo "check_lib_model_selftest: FAIL the altered pin is not among the faults"; exit 1; }; \
+		{ echo "check_lib_model_selftest: FAIL the altered setup pin is not among the faults"; exit 1; }; \
+	grep -q -F "check_lib_model: early clock-to-output $$(cat $(SELFTEST)/altered_output) " $(SELFTEST)/check_lib_model.log || \
+		{ echo "check_lib_model_selftest: FAIL the altered output is not among the faults"; exit 1; }; \
 	echo "check_lib_model_selftest: pass"
 
 # Placed timing, congestion and layout picture

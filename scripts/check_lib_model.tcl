@@ -1,13 +1,18 @@
-# Timing model against the block
+# Timing models against the block
 
 set corner $::env(GACRUX_CORNER)
 set views $::env(GACRUX_VIEWS)
 set model $::env(GACRUX_MODEL)
+set early_model [expr {[info exists ::env(GACRUX_EARLY_MODEL)] ? $::env(GACRUX_EARLY_MODEL) : ""}]
 set parasitics [expr {[info exists ::env(GACRUX_PARASITICS)] ? $::env(GACRUX_PARASITICS) : "extracted"}]
 set copy [file join $views work func_model_$corner.sdc]
 
-# Check that the model's sources exist
-set needed [list $model $copy]
+# Check that the models' sources exist
+if {$early_model eq ""} {
+    puts "check_lib_model: fail (GACRUX_EARLY_MODEL is not set)"
+    exit 1
+}
+set needed [list $model $early_model $copy]
 if {$parasitics eq "extracted"} {
     lappend needed $::env(GACRUX_SPEF)
 }
@@ -25,7 +30,8 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(GACRUX_ODB)
 set design [[ord::get_db_block] getName]
 puts "check_lib_model: $design at $corner from $::env(GACRUX_ODB)"
-puts "check_lib_model: model $model"
+puts "check_lib_model: late model $model"
+puts "check_lib_model: early model $early_model"
 
 # Add the parasitics
 if {$parasitics eq "extracted"} {
@@ -67,14 +73,6 @@ set cap_floor 0.1
 set cap_share 0.01
 puts "check_lib_model: tolerance $time_floor ps or [expr {100 * $time_share}]% for times,\
 $cap_floor fF or [expr {100 * $cap_share}]% for capacitance, whichever is larger"
-
-# Tokenize the model
-set channel [open $model]
-set text [read $channel]
-close $channel
-regsub -all {/\*.*?\*/} $text " " text
-regsub -all {\\\n} $text " " text
-set tokens [regexp -all -inline {"[^"]*"|[{}():;,]|[^\s{}():;,"]+} $text]
 
 # Parse groups and attributes
 # A group is {group NAME ARGUMENTS BODY}, a simple attribute {attribute NAME
@@ -179,45 +177,10 @@ proc numbers {text} {
     return $result
 }
 
-set index 0
-if {[catch {parse_body $tokens index 0} top]} {
-    puts "check_lib_model: fail (model not parsed: $top)"
-    exit 1
-}
-
-# Find the cell and check the units
-set failures {}
-set library [lindex [groups $top library] 0]
-set library_body [lindex $library 3]
-set cell [lindex [groups $library_body cell] 0]
-if {$cell eq "" || [lindex $cell 2 0] ne $design} {
-    puts "check_lib_model: fail (no cell $design in the model)"
-    exit 1
-}
-if {[value $library_body time_unit] ne "1ps" || [complex $library_body capacitive_load_unit] ne {1 fF}} {
-    puts "check_lib_model: fail (units are [value $library_body time_unit] and\
-        [complex $library_body capacitive_load_unit], not 1ps and 1 fF)"
-    exit 1
-}
-set templates {}
-foreach template [groups $library_body lu_table_template] {
-    dict set templates [lindex $template 2 0] [lindex $template 3]
-}
-
-# Collect the model's pins
-# Bus members sit one level down, inside their bus group.
-set cell_body [lindex $cell 3]
-set model_pins {}
-foreach pin [concat [groups $cell_body pin] {*}[lmap bus [groups $cell_body bus] {groups [lindex $bus 3] pin}]] {
-    dict set model_pins [lindex $pin 2 0] [lindex $pin 3]
-}
-puts "check_lib_model: model of [dict size $model_pins] pins read"
-
 # Read one table at the index point
 # Check tables must be scalars. Delay tables may have one axis, the output
 # load, and are read at the entry nearest the load given in load_point.
-proc table_value {group load_point} {
-    global templates
+proc table_value {group load_point templates} {
     lassign $group kind name arguments body
     set template [lindex $arguments 0]
     set values [numbers [join [complex $body values] ","]]
@@ -268,50 +231,155 @@ if {$nominal_load eq ""} {
 puts "check_lib_model: clock-to-output read at the table entry nearest $nominal_load fF, the load in func.sdc;\
 checks are scalars and the inputs have no driving cell in the copy, so their transition is zero on both sides"
 
-# Read the model's arcs
-# Check arcs give {check clock_pin edge data_edge} and clock-to-output arcs
-# {output clock_pin edge output_edge}, each with the value and its load.
-# The clock tree arcs carry the insertion delay for reports and are left out.
-set model_arcs {}
-set model_loads {}
-foreach {pin body} $model_pins {
-    foreach timing [groups $body timing] {
-        set timing_body [lindex $timing 3]
-        set type [value $timing_body timing_type]
-        set related [value $timing_body related_pin]
-        if {$type in {min_clock_tree_path max_clock_tree_path}} continue
-        if {![regexp {^(setup|hold)_(rising|falling)$|^(rising|falling)_edge$} $type -> check check_edge launch_edge]} {
-            lappend failures "$pin has a $type arc from $related, which this check does not compare"
-            continue
-        }
-        if {$check ne ""} {
-            set edge [expr {$check_edge eq "rising" ? "rise" : "fall"}]
-            set tables {rise_constraint rise fall_constraint fall}
-            set load_point ""
-        } else {
-            set check output
-            set edge [expr {$launch_edge eq "rising" ? "rise" : "fall"}]
-            set tables {cell_rise rise cell_fall fall}
-            set load_point $nominal_load
-        }
-        foreach {table data_edge} $tables {
-            set found [groups $timing_body $table]
-            if {![llength $found]} continue
-            if {[catch {table_value [lindex $found 0] $load_point} entry]} {
-                lappend failures "$pin $type from $related: $entry"
+# Read one model
+# The result holds the library name, the pins, the arcs and the load of each
+# output's tables. Check arcs give {check clock_pin edge data_edge} and
+# clock-to-output arcs {output clock_pin edge output_edge}, each with its
+# value. The clock tree arcs carry the insertion delay for reports and are
+# left out. A model that can't be read ends the check.
+proc read_model {file} {
+    global design nominal_load failures
+
+    # Tokenize
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all {/\*.*?\*/} $text " " text
+    regsub -all {\\\n} $text " " text
+    set tokens [regexp -all -inline {"[^"]*"|[{}():;,]|[^\s{}():;,"]+} $text]
+    set index 0
+    if {[catch {parse_body $tokens index 0} top]} {
+        puts "check_lib_model: fail ([file tail $file] not parsed: $top)"
+        exit 1
+    }
+
+    # Find the cell and check the units
+    set library [lindex [groups $top library] 0]
+    set library_body [lindex $library 3]
+    set cell [lindex [groups $library_body cell] 0]
+    if {$cell eq "" || [lindex $cell 2 0] ne $design} {
+        puts "check_lib_model: fail (no cell $design in [file tail $file])"
+        exit 1
+    }
+    if {[value $library_body time_unit] ne "1ps" || [complex $library_body capacitive_load_unit] ne {1 fF}} {
+        puts "check_lib_model: fail (units of [file tail $file] are [value $library_body time_unit] and\
+            [complex $library_body capacitive_load_unit], not 1ps and 1 fF)"
+        exit 1
+    }
+    set templates {}
+    foreach template [groups $library_body lu_table_template] {
+        dict set templates [lindex $template 2 0] [lindex $template 3]
+    }
+
+    # Collect the pins
+    # Bus members sit one level down, inside their bus group.
+    set cell_body [lindex $cell 3]
+    set pins {}
+    foreach pin [concat [groups $cell_body pin] {*}[lmap bus [groups $cell_body bus] {groups [lindex $bus 3] pin}]] {
+        dict set pins [lindex $pin 2 0] [lindex $pin 3]
+    }
+    puts "check_lib_model: [file tail $file], library [lindex $library 2 0], [dict size $pins] pins read"
+
+    # Read the arcs
+    set arcs {}
+    set loads {}
+    foreach {pin body} $pins {
+        foreach timing [groups $body timing] {
+            set timing_body [lindex $timing 3]
+            set type [value $timing_body timing_type]
+            set related [value $timing_body related_pin]
+            if {$type in {min_clock_tree_path max_clock_tree_path}} continue
+            if {![regexp {^(setup|hold)_(rising|falling)$|^(rising|falling)_edge$} $type -> check check_edge launch_edge]} {
+                lappend failures "$pin has a $type arc from $related in [file tail $file], which this check does not compare"
                 continue
             }
-            lassign $entry load figure
-            dict set model_arcs $pin [list $check $related $edge $data_edge] $figure
-            if {$load ne ""} {
-                if {[dict exists $model_loads $pin] && [dict get $model_loads $pin] != $load} {
-                    lappend failures "$pin tables have different load axes"
+            if {$check ne ""} {
+                set edge [expr {$check_edge eq "rising" ? "rise" : "fall"}]
+                set tables {rise_constraint rise fall_constraint fall}
+                set load_point ""
+            } else {
+                set check output
+                set edge [expr {$launch_edge eq "rising" ? "rise" : "fall"}]
+                set tables {cell_rise rise cell_fall fall}
+                set load_point $nominal_load
+            }
+            foreach {table data_edge} $tables {
+                set found [groups $timing_body $table]
+                if {![llength $found]} continue
+                if {[catch {table_value [lindex $found 0] $load_point $templates} entry]} {
+                    lappend failures "$pin $type from $related in [file tail $file]: $entry"
+                    continue
                 }
-                dict set model_loads $pin $load
+                lassign $entry load figure
+                dict set arcs $pin [list $check $related $edge $data_edge] $figure
+                if {$load ne ""} {
+                    if {[dict exists $loads $pin] && [dict get $loads $pin] != $load} {
+                        lappend failures "$pin tables have different load axes in [file tail $file]"
+                    }
+                    dict set loads $pin $load
+                }
             }
         }
     }
+    return [dict create library [lindex $library 2 0] pins $pins arcs $arcs loads $loads]
 }
+
+# Drop the clock-to-output delay tables
+# What is left of a pin must be the same in both models.
+proc without_delays {body {edge_arc 0}} {
+    set kept {}
+    foreach item $body {
+        lassign $item kind name arguments inner
+        if {$kind eq "group"} {
+            if {$edge_arc && $name in {cell_rise cell_fall}} continue
+            set inner_edge_arc [expr {$name eq "timing" && [value $inner timing_type] in {rising_edge falling_edge}}]
+            set item [list group $name $arguments [without_delays $inner $inner_edge_arc]]
+        }
+        lappend kept $item
+    }
+    return $kept
+}
+
+# Read both models
+set failures {}
+set late [read_model $model]
+set early [read_model $early_model]
+set model_pins [dict get $late pins]
+set model_arcs [dict get $late arcs]
+set model_loads [dict get $late loads]
+set early_arcs [dict get $early arcs]
+
+# Hold the early model to the late one outside its delay tables
+# OpenSTA warns on a second library of the same name, and it ignores a -min
+# library without a cell of the linked name in silence, so the library names
+# must differ and the cell names agree.
+if {[dict get $early library] eq [dict get $late library]} {
+    lappend failures "both models are library [dict get $late library]"
+}
+if {[lsort [dict keys [dict get $early pins]]] ne [lsort [dict keys $model_pins]]} {
+    lappend failures "the early model's pins are not the late model's"
+}
+set differing {}
+dict for {pin body} $model_pins {
+    if {[dict exists $early pins $pin] && [without_delays [dict get $early pins $pin]] ne [without_delays $body]} {
+        lappend differing $pin
+    }
+}
+if {[llength $differing]} {
+    lappend failures "pins that differ between the models outside the clock-to-output tables ([llength $differing]): [join [lrange $differing 0 9] " "]"
+}
+if {[dict get $early loads] ne $model_loads} {
+    lappend failures "the models' clock-to-output tables have different load axes"
+}
+if {[lsort [dict keys $early_arcs]] ne [lsort [dict keys $model_arcs]]} {
+    lappend failures "the early model's arcs are not on the late model's pins"
+}
+dict for {pin arcs} $model_arcs {
+    if {[dict exists $early_arcs $pin] && [lsort [dict keys [dict get $early_arcs $pin]]] ne [lsort [dict keys $arcs]]} {
+        lappend failures "$pin has other arcs in the early model than in the late one"
+    }
+}
+puts "check_lib_model: early model compared with the late model outside its clock-to-output tables"
 
 # Match the pins
 # The model also has the supply ports, as pins without arcs.
@@ -448,11 +516,12 @@ foreach {clock name} $clock_ports {
 }
 
 # Time the outputs at the load point
-# Paths from the data inputs are cut, so that only paths launched by a clock
-# reach the outputs, as in the model. Each output gets the load of the table
-# entry that its arcs are read at, as a pin load beside its own wire. A new
-# load drops the placement estimate of the net, so the estimate is made again,
-# and every output net must keep the wire it had.
+# The latest arrival is held to the late model and the earliest to the early
+# one. Paths from the data inputs are cut, so that only paths launched by a
+# clock reach the outputs, as in the models. Each output gets the load of the
+# table entry that its arcs are read at, as a pin load beside its own wire. A
+# new load drops the placement estimate of the net, so the estimate is made
+# again, and every output net must keep the wire it had.
 set_false_path -from [all_inputs -no_clocks]
 set wires {}
 foreach name $outputs {
@@ -508,12 +577,16 @@ foreach name $outputs {
             lappend failures "$name has no clock-to-output arc from [join $key " "] in the model"
             continue
         }
-        foreach side {max min} {
+        foreach {side class models} [list max late $model_arcs min early $early_arcs] {
             if {![dict exists $sides $side]} {
                 lappend failures "$name has no $side path from [join $key " "] in the block"
                 continue
             }
-            compare "clock-to-output $side" "$name [join $key " "]" [dict get $sides $side] [dict get $arcs $arc] \
+            if {![dict exists $models $name $arc]} {
+                lappend failures "$name has no clock-to-output arc from [join $key " "] in the $class model"
+                continue
+            }
+            compare "$class clock-to-output" "$name [join $key " "]" [dict get $sides $side] [dict get $models $name $arc] \
                 $time_floor $time_share ps
         }
     }
@@ -529,7 +602,7 @@ if {[llength $untimed]} {
 }
 
 # Report the worst of each class
-foreach class {setup hold "clock-to-output max" "clock-to-output min" "clock pin capacitance"} {
+foreach class {setup hold "late clock-to-output" "early clock-to-output" "clock pin capacitance"} {
     if {![dict exists $compared $class]} {
         lappend failures "no $class figure was compared"
         continue
