@@ -28,6 +28,10 @@ RESULTS = $(FLOW_WORK)/results/asap7/gacrux_me/$(FLOW_VARIANT)
 LOGS = $(FLOW_WORK)/logs/asap7/gacrux_me/$(FLOW_VARIANT)
 REPORTS = $(FLOW_WORK)/reports/asap7/gacrux_me/$(FLOW_VARIANT)
 
+# The project's own steps run through ORFS's plain run target, which keeps no
+# time line, so each records its run time and peak memory beside its log.
+stage_time = mkdir -p $(LOGS) && env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' -a -o $(LOGS)/$(1).time
+
 .PHONY: synth floorplan place cts route eco finish ci-flow ci-checks check-floorplan place-report picture clean-flow
 
 # Flow stages
@@ -48,9 +52,9 @@ cts:
 	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(call stage_time,4_1_cts) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
 	mkdir -p $(REPORTS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/tree_report.tcl RUN_LOG_NAME_STEM=4_2_tree_report \
+	$(call stage_time,4_2_tree_report) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/tree_report.tcl RUN_LOG_NAME_STEM=4_2_tree_report \
 		GACRUX_ODB=$(RESULTS)/4_1_cts.odb > $(REPORTS)/tree_report.log 2>&1
 	grep '^tree_report:' $(REPORTS)/tree_report.log
 	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
@@ -64,7 +68,7 @@ route: cts
 	$(ORFS) route
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_SCRIPTS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(call stage_time,5_1_grt) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # The ECO stage swaps threshold-voltage twins on the routed database, which
 # keeps every wire, and stands in for the stock 5_route.odb.
@@ -73,8 +77,8 @@ eco: route
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_extract.tcl
 	mkdir -p $(REPORTS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > $(REPORTS)/eco_extract.log 2>&1 || { tail -20 $(REPORTS)/eco_extract.log; exit 1; }
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
+	$(call stage_time,5_4_eco_extract) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract > $(REPORTS)/eco_extract.log 2>&1 || { tail -20 $(REPORTS)/eco_extract.log; exit 1; }
+	$(call stage_time,5_4_eco) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 	grep '^eco:' $(REPORTS)/eco.log
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
@@ -85,7 +89,7 @@ finish: eco
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_4_eco.odb $(ROOT)/flow/final_write.tcl $(ROOT)/flow/final_pre.tcl
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_write.tcl RUN_LOG_NAME_STEM=6_final_write
+	$(call stage_time,6_final_write) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/final_write.tcl RUN_LOG_NAME_STEM=6_final_write
 	$(ORFS) do-gds
 
 # Checks through global placement
@@ -221,6 +225,12 @@ check-lib-model-selftest:
 	grep -q -F "check_lib_model: early clock-to-output $$(cat $(SELFTEST)/altered_output) " $(SELFTEST)/check_lib_model.log || \
 		{ echo "check_lib_model_selftest: FAIL the altered output is not among the faults"; exit 1; }; \
 	echo "check_lib_model_selftest: pass"
+
+# Run time and peak memory of each step
+.PHONY: stage-times
+
+stage-times:
+	@$(PYTHON_EXE) $(ROOT)/scripts/stage_times.py $(LOGS)
 
 # Placed timing, congestion and layout picture
 REPORT_ODB ?= $(RESULTS)/3_place.odb
