@@ -520,8 +520,9 @@ foreach {clock name} $clock_ports {
 # one. Paths from the data inputs are cut, so that only paths launched by a
 # clock reach the outputs, as in the models. Each output gets the load of the
 # table entry that its arcs are read at, as a pin load beside its own wire. A
-# new load drops the placement estimate of the net, so the estimate is made
-# again, and every output net must keep the wire it had.
+# new load drops the placement estimate or the annotated SPEF of the net, so
+# the parasitics are made or read again, and every output net must keep the
+# wire it had.
 set_false_path -from [all_inputs -no_clocks]
 set wires {}
 foreach name $outputs {
@@ -535,6 +536,8 @@ dict for {name load} $model_loads {
 }
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
+} else {
+    read_spef $::env(GACRUX_SPEF)
 }
 foreach name $outputs {
     set net [[[sta::get_port_pin_error port $name] term] net]

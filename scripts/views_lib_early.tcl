@@ -130,8 +130,9 @@ puts "views_lib_early: [llength $tables] clock-to-output tables on [dict size $l
 read at the entry nearest $nominal_load fF"
 
 # Load the outputs as the tables are read
-# A new load drops the placement estimate of the net, so the estimate is made
-# again, and every output net must keep the wire it had.
+# A new load drops the placement estimate or the annotated SPEF of the net, so
+# the parasitics are made or read again, and every output net must keep the
+# wire it had.
 set wires {}
 foreach name [dict keys $loads] {
     set net [[[sta::get_port_pin_error port $name] term] net]
@@ -140,11 +141,13 @@ foreach name [dict keys $loads] {
 }
 if {$parasitics eq "placement"} {
     estimate_parasitics -placement
+} else {
+    read_spef $::env(GACRUX_SPEF)
 }
 dict for {name wire} $wires {
     set net [[[sta::get_port_pin_error port $name] term] net]
     if {abs([$net wire_capacitance [sta::cmd_scene] max] - $wire) > 1e-18} {
-        puts "views_lib_early: FAIL $name lost its wire capacitance when the load was set"
+        puts "views_lib_early: FAIL $name lost its wire capacitance when the load was set ([$net wire_capacitance [sta::cmd_scene] max] against $wire F)"
         exit 1
     }
 }
