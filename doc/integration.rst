@@ -9,7 +9,7 @@ sends one 64-bit result for each block and reference to the
 mode-decision block, which sits in the notch of its L-shaped outline. You
 receive it as one flat hardened block, ``gacrux_me``, in ASAP7, with eight
 ``fakeram_256x128`` SRAMs inside. A block of four 1:1 references takes
-2,048 cycles (run r12e). At that rate four engines carry one 4K60 stream
+2,048 cycles (run r13). At that rate four engines carry one 4K60 stream
 at four references (design specification, Block interval).
 
 The block is routed, streamed and checked, but it is not signed off. The
@@ -57,7 +57,7 @@ included.
 The bounding box is 403.488 x 201.960 um (81,488.4 um2), and the L
 covers 66,870.2 um2. The notch is 161.136 x 90.720 um. The L-shaped core
 is 64,273.3 um2, and the cells and macros filled 46.97% of it at the
-floorplan (run r12e).
+floorplan (run r13).
 
 The eight SRAMs stand in one row along the south core edge of the west
 part, from x = 2.16 um to 208.496 um and 84 um high. They form four
@@ -194,13 +194,13 @@ unrelated sources.
      - 0.943 ns (1.06 GHz)
      - 5.0 ns
      - 28 ps and 8 ps
-     - 294.6 ps and 72.9 ps (run r12e)
+     - 293.9 ps and 69.4 ps (run r13)
    * - ``fclk``
      - 368.124, 0.120 (M5)
      - 1.25 ns (800 MHz)
      - 5.0 ns
      - 38 ps and 8 ps
-     - 191.0 ps and 20.2 ps (run r12e)
+     - 191.3 ps and 20.8 ps (run r13)
 
 The limits are 350 ps of insertion delay and 80 ps of skew.
 ``make check-clock`` measures both at SS on the extracted final database, from
@@ -213,9 +213,8 @@ the clock pins included, from the Y pin of a ``BUFx2_ASAP7_75t_R``, and
 the sign-off configuration uses the same driver. The insertion delays above
 were measured with that driver. Drive ``clk`` and ``fclk`` from a buffer at
 least as strong as ``BUFx2_ASAP7_75t_R`` over a short wire. A slower edge
-at the root buffer adds to the insertion delay and to the clock slew, which
-is already over its sign-off limit on a few pins (see
-`What is not signed off`_).
+at the root buffer adds to the insertion delay and to the clock slew, whose worst
+clock pin reads 41.1 ps at TT against 60 ps (run r13).
 
 Resets
 ======
@@ -362,21 +361,21 @@ the SRAM read and write paths are timed on the SRAM's typical-only view.
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Setup at SS
-     - Setup at FF
-     - Hold at SS
-     - Hold at FF
-   * - ``clk``
-     - +5.5 ps (run r12e)
-     - +203.1 ps (run r12e)
-     - +24.2 ps (run r12e)
-     - +5.2 ps (run r12e)
-   * - ``fclk``
-     - +80.0 ps (run r12e)
-     - +349.0 ps (run r12e)
-     - +29.4 ps (run r12e)
-     - +8.3 ps (run r12e)
+   * - Mode ``func``, both clocks
+     - SS
+     - TT
+     - FF
+   * - Setup
+     - +7.1 ps
+     - +145.0 ps
+     - +201.1 ps
+   * - Hold
+     - +24.9 ps
+     - +14.2 ps
+     - +5.2 ps
+
+The figures are from run r13. On run r12e, split by clock, ``fclk`` had
+at least 74 ps more setup slack than ``clk`` at SS.
 
 Scan chains
 ===========
@@ -400,7 +399,7 @@ at x = 20.796 + 9.312 *n* um.
      - ``fclk``
      - ``scan_in[23:22]``, ``scan_out[23:22]``
 
-The 24 chains hold 545 to 878 flops (run r12e), against a limit of 1,000.
+The 24 chains hold 545 to 878 flops (run r13), against a limit of 1,000.
 The flops of each domain are cut into vertical strips of equal count, one
 for each chain from west to east. A chain runs south through the west half
 of its strip and back north through the east half, which brings both of
@@ -437,7 +436,7 @@ the complete order.
 
 The scan shift simulation drives and samples each chain at the falling
 edge of its clock, and it shifted through all 24 chains in 978 cycles (run
-r12e). Note that the RTL ties ``scan_out`` low, because the chains are
+r13). Note that the RTL ties ``scan_out`` low, because the chains are
 stitched after placement. Only the netlists carry the chains.
 
 Power
@@ -464,13 +463,13 @@ outline that gives 32 sites, 6 of them in the notch, which leaves 26 pads
 on the block, 13 of each net. Eight of them lie over the SRAM row. Each M9
 strap of a pad's net under the pad is fed at four points 4 um apart.
 
-The sign-off ``ir`` check read 0.31% and 0.35% on the two rails (run
-r12e). This is an estimate, and it does not rest on the bump model. The
-sign-off configuration sets no feed points, and the check fed each net at
-its M9 pin shapes. The drop from the 26 modelled pads has not been
-measured. The block draws 101.52 mW at typical in the workload run of the
-sign-off power check (run r12e). This is also an estimate, because the
-SRAMs enter at 5 mW each on their typical-only model.
+The sign-off ``ir`` check, fed at those 116 ``VDD`` and 120 ``VSS``
+points (``signoff/gacrux_me.sources.toml``, written by ``make
+power-sources``), read a worst drop of 1.14% (7.96 mV) against 3% (run
+r13). This is an estimate, because the SRAMs enter at 5 mW each on their
+typical-only model. The block draws 101.86 mW at typical in the workload
+run of the sign-off power check (run r13), also an estimate for the same
+reason.
 
 Reserved tracks and clock layers
 ================================
@@ -482,7 +481,7 @@ L, the SRAMs included, for your routes. That is 789 tracks on M6 (y from
 0.016 to 201.744 um) and 1,577 on M7 (x from 0.016 to 403.472 um). Tracks
 that reach the notch stop at its edge. Inside the block each reserved track
 carries a routing blockage one 0.032 um wire wide, and the product-rule
-check found no shape of the block on any of them (run r12e). Route on them
+check found no shape of the block on any of them (run r13). Route on them
 at 0.032 um along the centre line, and place the block so that these lines
 fall on your M6 and M7 tracks.
 
@@ -617,29 +616,28 @@ stitch.
 What is not signed off
 ======================
 
-Run r12e is the best routed database, and these items stay open on it:
+Run r13 is the closing run, and these items stay open on it:
 
-* The sign-off command gives SIGNOFF FAIL. It passes 27 checks and fails
-  ``clocks``, because 16 of 20,400 clock pins read up to 63.4 ps of slew at
-  TT against 60 ps (run r12e). Insertion delay and skew meet their limits.
-* The product-rule check fails the clock-layer rule with 1,779 short pieces
-  on M2 to M5, where the detailed router climbs from the M1 pins of the 160
-  nets above the last buffer level to M6 and M7 (run r12e). Padding and
-  reserved tracks have no violation.
-* Run r12e is not a ``make signoff`` from a clean checkout. It continued
-  run r12's routed database with a later ECO and final stage, and run r12's
-  synthesis and placement ran before the present repair margins.
-* The static drop from the modelled bumps has not been measured (see
-  `Power`_).
+* Its sign-off run gave SIGNOFF FAIL only because the pending row of the
+  clock slew that it closed was still listed. Every item of the design
+  passed, clock-pin slew at TT included (41.1 ps against 60 ps). A
+  sign-off run after the row's removal is not recorded here.
+* The product-rule check fails the clock-layer rule with 1,865 short
+  pieces on M2 to M5, where the detailed router climbs from the M1 pins of
+  the 160 nets above the last buffer level to M6 and M7
+  (``runs/check-rules-r13.rst``). Padding and reserved tracks have no
+  violation.
+* The Liberty model check fails. The models' clock-to-output is earlier
+  than the block's own by up to 45.8 ps at SS and 23.7 ps at FF
+  (``res_data[12]``), so the models are optimistic for setup at your
+  level until the cause is found. Setup, hold and clock-pin capacitance
+  agree within the tolerance. Time the block with its netlist and SPEF in
+  the meantime.
 * The figures that include the SRAMs rest on their typical-only model and
   are estimates.
-* The views of run r12e have not been written yet. The last recorded
-  ``make views`` was on run r11, where the abstract check passed.
-* No check compares the Liberty models with the timing of the netlist and
-  SPEF, and the models carry no stated tolerance.
 * No constraint set times capture with ``test_mode`` high and ``scan_en``
   low. Only scan shift is timed for test.
 * ASAP7 has no antenna rules, and the antenna check has nothing to judge.
 
-The closure record of run r12 (Closure of run r11's sign-off misses) gives
-the causes and the figures before and after.
+The closure record of run r13 gives the causes and the figures before and
+after.

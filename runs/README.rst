@@ -170,6 +170,16 @@ and macro area that the resizer reports after detailed placement.
      - 0
      - 0 (detailed router), drc and lvs checks pass
      - 30,616 placed (run r12)
+   * - ``r13``
+     - af0c702 (place at 642a964, ``make signoff`` from the tree at b31ff9d)
+     - GDS, whole sign-off run (every item passes, verdict fails on the stale clock-slew pending row), final checks, views
+     - -56.2 placed, +0.5 after the tree, -20.6 at global route, -11.6 routed and extracted, +7.1 after the ECO and in sign-off
+     - -3.30 placed, -0.04 at global route
+     - within the func figure in sign-off
+     - +10.0 after the tree and at global route, +1.8 routed, +5.2 after the ECO and at FF in sign-off
+     - 0
+     - 0 (detailed router), drc and lvs checks pass
+     - 30,616 placed
 
 Records:
 
@@ -199,8 +209,13 @@ Records:
 * ``closure-r12.rst``: each miss of run r11 read to its cause, the trials
   t20 (sized tree) and e11 (ECO stage on run r11's routed database), runs
   r12, r12n and r12e, and the whole sign-off run on run r12e.
+* ``closure-r13.rst``: the closing run r13, the tree trial t1 (gates
+  halved to meet the slew target), the bump feed points of the IR check,
+  the clock-layer trials A and B, its sign-off run, final checks and views.
+* ``check-rules-r13.rst``: the product-rule report of run r13.
+* ``check-lib-model.rst``: the Liberty model check and its self-test.
 * ``rtl-freeze.rst``: the RTL freeze.
 * ``check-selftests.rst``: each project check failing on a bad input.
-* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), ``layout-place-r9.png`` the placed layout of run r9 ``layout-final-r11.png`` the routed layout of run r11 and ``layout-final-r12e.png`` that of run r12e, cells coloured by
+* ``layout-place-r1.png``, ``layout-place-r3.png`` and ``layout-place-r5.png``: the placed layouts of runs r1, r3 and r5, ``layout-final-r8.png`` the routed layout of run r8 (fill cells grey), ``layout-place-r9.png`` the placed layout of run r9 ``layout-final-r11.png`` the routed layout of run r11 and ``layout-final-r12e.png`` and ``layout-final-r13.png`` those of runs r12e and r13, cells coloured by
   unit (refiner red, block buffers green, search engine blue, refill orange,
   bank controllers dark blue; unnamed repair and synthesis cells grey).
