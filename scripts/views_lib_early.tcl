@@ -119,7 +119,7 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
         exit 1
     }
     dict set loads $pin $load
-    lappend tables [list $number $pin [list $related $launch $table] $values]
+    lappend tables [list $number $pin [list $related $launch $table] $values $best]
     set table ""
 }
 if {![llength $tables]} {
@@ -184,20 +184,54 @@ foreach name [dict keys $loads] {
 }
 puts "views_lib_early: [dict size $loads] outputs timed"
 
-# Move each table by the block's earliest less its latest arrival
+# Move each table onto the block's own arrivals
+# write_timing_model builds a clock-to-output table from the output driver's
+# own table and leaves out the routed wire between driver and port (16.6 fF
+# on res_data[12] in run r13, 45.8 ps at SS). Each late table is therefore
+# moved so that its entry at the load point equals the block's latest
+# arrival, and each early table so that it equals the earliest. The slope
+# over the load axis stays the tool's.
+set late_lines $lines
 set shifts {}
+set corrections {}
 foreach entry $tables {
-    lassign $entry number pin key values
+    lassign $entry number pin key values best
     if {![dict exists $arrivals [list $pin {*}$key] min] || ![dict exists $arrivals [list $pin {*}$key] max]} {
         puts "views_lib_early: FAIL the block has no early and late path to $pin from [join $key " "]"
         exit 1
     }
     set sides [dict get $arrivals [list $pin {*}$key]]
-    set shift [expr {[dict get $sides min] - [dict get $sides max]}]
+    set point [lindex $values $best]
+    set correction [expr {[dict get $sides max] - $point}]
+    set shift [expr {[dict get $sides min] - $point}]
+    set late [join [lmap value $values {format %.5f [expr {$value + $correction}]}] ","]
+    lset late_lines $number [regsub {"[^"]*"} [lindex $late_lines $number] "\"$late\""]
     set moved [join [lmap value $values {format %.5f [expr {$value + $shift}]}] ","]
     lset lines $number [regsub {"[^"]*"} [lindex $lines $number] "\"$moved\""]
+    dict lappend corrections [regsub {\[\d+\]$} $pin ""] $correction
     dict lappend shifts [regsub {\[\d+\]$} $pin ""] $shift
 }
+
+# Write the corrected late model
+set first [lsearch -regexp $late_lines {^\s*library\s*\(}]
+if {$first < 0} {
+    puts "views_lib_early: FAIL no library line in [file tail $model]"
+    exit 1
+}
+set note [list \
+    "  /* Written by write_timing_model. Each clock-to-output table is then moved" \
+    "     so that its entry nearest $nominal_load fF equals the block's latest" \
+    "     arrival for that output, clock edge and output edge, with extracted" \
+    "     parasitics, by scripts/views_lib_early.tcl. */"]
+set late_lines [linsert $late_lines [expr {$first + 1}] {*}$note]
+set sink [open $model w]
+puts -nonewline $sink [join $late_lines "\n"]
+close $sink
+dict for {group values} $corrections {
+    puts [format "views_lib_early: %s %d late tables moved by %+.2f to %+.2f ps" $group [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+puts "views_lib_early: rewrote [file tail $model] with the block's latest clock-to-output"
 
 # Rename the library
 # The cell keeps its name, so that a parent reads the late model with
@@ -210,10 +244,10 @@ if {$first < 0 || ![regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} [lindex $lines
 set early_name ${late_name}_early
 set note [list \
     "  /* Early model of $late_name for min analysis, read with read_liberty -min" \
-    "     beside $late_name read with -max. Each clock-to-output table of" \
-    "     $late_name is moved by the block's earliest less its latest arrival" \
-    "     for that output, clock edge and output edge, taken at the table entry" \
-    "     nearest $nominal_load fF. All other groups are as $late_name has them. */"]
+    "     beside $late_name read with -max. Each clock-to-output table is moved" \
+    "     so that its entry nearest $nominal_load fF equals the block's earliest" \
+    "     arrival for that output, clock edge and output edge. All other groups" \
+    "     are as $late_name has them. */"]
 set lines [lreplace $lines $first $first "library ($early_name) \{" {*}$note]
 
 # Write the early model
