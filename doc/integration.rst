@@ -588,7 +588,9 @@ clock-to-output only, and the handshake outputs leave up to 83 ps earlier in
 min analysis, because their earliest path starts at another flop than
 their latest. The early model shifts each clock-to-output table by the
 block's own difference at the 4 fF load, so at other loads it keeps the late
-table's slope. Time the parent with propagated clocks, because the early
+table's slope. The late model's tables are moved onto the block's latest
+arrival at that load in the same way, because the tool leaves the routed
+output wire out. Time the parent with propagated clocks, because the early
 model keeps the late model's clock-tree arcs.
 
 ``make views`` checks each model against the block's own timing on the
@@ -627,12 +629,12 @@ Run r13 is the closing run, and these items stay open on it:
   the 160 nets above the last buffer level to M6 and M7
   (``runs/check-rules-r13.rst``). Padding and reserved tracks have no
   violation.
-* The Liberty model check fails. The models' clock-to-output is earlier
-  than the block's own by up to 45.8 ps at SS and 23.7 ps at FF
-  (``res_data[12]``), so the models are optimistic for setup at your
-  level until the cause is found. Setup, hold and clock-pin capacitance
-  agree within the tolerance. Time the block with its netlist and SPEF in
-  the meantime.
+* ``write_timing_model`` leaves the routed wire between an output's
+  driver and its pin out of the clock-to-output (up to 45.8 ps at SS on
+  ``res_data[12]``, run r13). The views step moves each table onto the
+  block's own arrival at the 4 fF load point, and the model check passes
+  there at both corners. Away from that load the slope of each table is
+  the tool's and is not checked.
 * The figures that include the SRAMs rest on their typical-only model and
   are estimates.
 * No constraint set times capture with ``test_mode`` high and ``scan_en``

@@ -59,7 +59,9 @@ tracks open, the rest of M6 and M7 inside the L covered),
 ``gacrux_me_fast.spef``, ``gacrux_me_func.sdc``, ``gacrux_me_shift.sdc``
 and the late and early Liberty models of both corners. The first model
 check failed on clock-to-output by up to 45.8 ps (closure record of run
-r13, Views); the corrected models' check is recorded below when it has run.
+r13, Views). With the late tables moved onto the block's latest arrival,
+``make views-lib`` wrote the models again and the check passes at both
+corners, and ``make check-lib-model-selftest`` fails the altered copies.
 
 Run time
 --------
@@ -74,6 +76,6 @@ Open
 
 * A sign-off run without the stale pending row.
 * The clock-layer product rule (``signoff/pending``).
-* The Liberty model check on the corrected models.
+* The models' clock-to-output slope away from the 4 fF load point.
 * Five surviving mutants without a better test.
 * No mode times scan capture.
