@@ -12,7 +12,8 @@ receive it as one flat hardened block, ``gacrux_me``, in ASAP7, with eight
 2,048 cycles (run r13). At that rate four engines carry one 4K60 stream
 at four references (design specification, Block interval).
 
-The block is routed, streamed and checked, but it is not signed off. The
+The block is routed and streamed, and the sign-off command passes it, but
+it is not released, because one product rule fails. The
 open items are listed at the end. The port protocols, packets and reset
 behaviour are defined in the interface specification. This guide gives
 what you need to place, connect, power and time the block.
@@ -620,10 +621,8 @@ What is not signed off
 
 Run r13 is the closing run, and these items stay open on it:
 
-* Its sign-off run gave SIGNOFF FAIL only because the pending row of the
-  clock slew that it closed was still listed. Every item of the design
-  passed, clock-pin slew at TT included (41.1 ps against 60 ps). A
-  sign-off run after the row's removal is not recorded here.
+* The sign-off command gives SIGNOFF PASS on run r13 (27 checks), but the
+  block is not released while the product rule below fails.
 * The product-rule check fails the clock-layer rule with 1,865 short
   pieces on M2 to M5, where the detailed router climbs from the M1 pins of
   the 160 nets above the last buffer level to M6 and M7

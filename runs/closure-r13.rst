@@ -182,8 +182,16 @@ Sign-off
 
 Every item of the design passes. The one failure is the pending row for
 the clock slew that this run closed, which the command requires to be
-removed. The row is removed in the commit that records this run. The
-verdict of a sign-off run with the row removed is not yet recorded here.
+removed. The row was removed in 4e9acb7, and the same command
+(``signoff run signoff/gacrux_me.toml -D variant=base -j 10 --out
+build/signoff --record``) ran again on run r13's databases from a clone of
+4e9acb7::
+
+    PASS  clocks       16 of 16 items passed, 3460 s
+    PASS  routing      6 of 6 items passed, 4798 s
+    SIGNOFF PASS gacrux_me: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is recorded from that run.
 The lock item is not applicable because the run's checkout had no locked
 limits beside it to compare. The figures (``runs/signoff.csv``, recorded
 by this run):
@@ -339,8 +347,9 @@ routing (4,138 s).
 What failed or was not checked
 ------------------------------
 
-* The pending row for clock slew made the verdict FAIL. A whole sign-off
-  run after its removal has not been made.
+* The ``make signoff`` verdict was FAIL on the stale pending row; the
+  SIGNOFF PASS comes from the command run again on the same database, not
+  from a second ``make signoff``.
 * The clock-layer rule fails on 1,865 pieces.
 * The Liberty models' clock-to-output away from the 4 fF load point is not
   checked.

@@ -2,9 +2,10 @@ Release 1.0 record
 ==================
 
 Release 1.0 is meant to be run r13's database, the closing run of the
-closure work. It is not released: the sign-off command has not given
-SIGNOFF PASS on it, and the project's product-rule check fails, so
-``signoff run signoff/gacrux_me.toml --release`` was not run.
+closure work. The sign-off command gives SIGNOFF PASS on it, but the
+project's product-rule check fails on the clock-layer rule, so it is not
+released and ``signoff run signoff/gacrux_me.toml --release`` was not
+run.
 
 Build and sign-off
 ------------------
@@ -20,7 +21,9 @@ two commits. The last lines of the sign-off command::
     SIGNOFF FAIL gacrux_me (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The single failure is the pending row of the clock slew, which this run
-closed (41.1 ps at TT against 60 ps). The row was removed in 4e9acb7. The
+closed (41.1 ps at TT against 60 ps). The row was removed in 4e9acb7, and
+the command run again on the same databases from a clone of 4e9acb7 ended
+with ``SIGNOFF PASS gacrux_me: 27 passed``. The
 lock item was not applicable in the run's own checkout, which had no
 locked limits beside it; ``signoff run --only lock`` in the project's
 checkout passes (2 of 2 items).
@@ -74,7 +77,6 @@ command 69 at 8 jobs, final checks about 35.
 Open
 ----
 
-* A sign-off run without the stale pending row.
 * The clock-layer product rule (``signoff/pending``).
 * The models' clock-to-output slope away from the 4 fF load point.
 * Five surviving mutants without a better test.

@@ -11,14 +11,15 @@ scripts in `flow/`.
 
 ![Routed layout of run r13](runs/layout-final-r13.png)
 
-The design is **not signed off**. Run r13 is the closing run: af0c702's RTL
-through `make place` and `make signoff` from an empty build folder (flow of
-b31ff9d). Every item of its whole sign-off run passes, with setup +7.1 ps
-at SS, hold +5.2 ps at FF, clock-pin slew 41.1 ps at TT and 1.14% static
-drop from the modelled bumps. Its verdict is still SIGNOFF FAIL, because
-the pending row of the clock slew that this run closed was still listed;
-the row is now removed, and a sign-off run without it is not yet recorded.
-The project's product-rule check fails on 1,865 clock-layer pieces on M2 to
+The sign-off command gives **SIGNOFF PASS** on run r13, but the design is
+not released, because the project's product-rule check fails. Run r13 is
+the closing run: af0c702's RTL through `make place` and `make signoff` from
+an empty build folder (flow of b31ff9d), with setup +7.1 ps at SS, hold
++5.2 ps at FF, clock-pin slew 41.1 ps at TT and 1.14% static drop from the
+modelled bumps. The verdict of that `make signoff` was SIGNOFF FAIL only on
+the stale pending row of the clock slew that the run closed; with the row
+removed, the same command on the same database (4e9acb7) gave SIGNOFF PASS,
+27 passed. The product-rule check fails on 1,865 clock-layer pieces on M2 to
 M5 (`signoff/pending`). The hand-off views of run r13 are written by
 `make views`, and each Liberty model passes its check against the block
 (`runs/closure-r13.rst`).
@@ -55,7 +56,7 @@ again on run r13.
 | Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain | `make scan-shift` on run r13's final netlist |
 | Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc` and `lvs` pass | run r13 |
 | Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, clocks failed only on its stale pending row | run r13, `runs/closure-r13.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed (lock passes in the project's checkout) | run r13, the sign-off command at 4e9acb7, `runs/closure-r13.rst` |
 
 What stays open is listed, with its figure, in `signoff/pending`.
 
