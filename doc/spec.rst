@@ -411,7 +411,7 @@ Refinement time
 ---------------
 
 The refinement time of a reference, from the refiner taking its entry to
-the result queue write, is measured in the testbench. It depends on both
+the result queue write, was measured with probes on the refiner. It depends on both
 ratios and on whether a row needs one read or two.
 
 .. list-table::
@@ -435,6 +435,11 @@ ratios and on whether a row needs one read or two.
 The figures at 1:2, 1.5, 1.75 and the mixed ratio were measured before the
 refiner was reduced in area and pipelined for placed timing, which added at
 most one cycle at 1:1 and 2:1. Note that 1:1 now uses the whole budget.
+A simulation of the RTL of af0c702 with probes on the refiner, kept outside
+the committed testbench because sign-off rejects a testbench that reaches
+inside the design, saw up to 255 cycles at 1:2, up to 331 at 1.5 and 384 to
+391 at the mixed ratio, so those three rows are out of date and have not
+been measured again.
 The refiner must take at most 256 cycles at 1:1 and at most 512 at 2:1,
 and it does.
 
@@ -1151,18 +1156,61 @@ setting stall every port in bursts about 20% of the time.
    * - ``case=resets,test=rst_core`` with ``test_mode=1``
      - ``rst_n`` alone with the raw resets in place of the synchronized ones
 
-The twelve runs take about 17 s of simulation together. They cover 99.0%
-of the RTL's lines and 96.7% of its branches, and they detect 29 of 30
-mutants of the whole RTL and 16 of 20 of the control logic, which passes
-the sign-off mutant check. The surviving mutant of the whole RTL drops the
-second stage of the synchronizer that returns the fabric reset copy, which
-only moves a pointer clear one ``fclk`` cycle earlier, well inside the
-minimum reset length, so no stimulus can show it. Of the control
-survivors, two load a refill-generation register in cycles where it is
-never read. The other two (a SAD column's clock enable held on and a
-free-running wait counter) appear to change only power or timing, which
-has not been analysed. The RTL assertions, among them
-the latency assertion, are active in every run.
+In the sign-off command's run of ``lock,design,bench,coverage,mutants`` on
+the RTL of af0c702, the twelve runs take 33 s of simulation together. They cover 99.0% of the RTL's lines and 96.7% of its
+branches, and they detect 29 of 30 mutants of the whole RTL and 16 of 20
+of the control logic, which passes the sign-off mutant check (26 and 14
+are needed). One more mutant of each draw was proved to change no output
+and was replaced. The RTL assertions, among them the latency assertion,
+are active in every run.
+
+A mutant is detected only through the ports. Sign-off rejects a
+testbench that reaches inside the design, because the same runs are
+repeated on the netlists, and it simulates the mutants without the RTL
+assertions. The five survivors change nothing that the two
+specifications define at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Why no run detects it
+   * - 18 (whole RTL)
+     - ``u_refill.u_frst_seen`` has one stage instead of two
+     - On ``frst_n`` the fabric side clears its FIFO pointers one
+       ``fclk`` cycle earlier. The core side has been blocked since the
+       copy of the reset asserted, and the fabric side stays blocked
+       until 3 cycles after the reset, so no port changes for a reset of
+       the minimum length or longer.
+   * - 95 (control)
+     - ``gen_first_hi`` is loaded in every cycle, not only in
+       ``GEN_SETUP``
+     - The register is read only while its move runs. The queue entry of
+       the running move and the restart flag do not change until the move
+       ends, because a move is queued only for an idle reference, so a
+       load while the move runs gives the value that setup loaded.
+   * - 106 (control)
+     - ``gen_second_lo`` is loaded in every cycle except in ``GEN_SETUP``
+     - From the second cycle of a move on it holds the value that setup
+       would load. In the first cycle it holds the value taken just before
+       setup, which is the same for a move started from idle. A move
+       restarted by ``frst_n`` requests its whole window and reads the
+       register only at its last row.
+   * - 105 (control)
+     - The SAD columns' clock enable is held on
+     - The extra edges come when no row is in the column. The row sum
+       register is then zero, so each accumulator adds zero and only
+       power changes.
+   * - 108 (control)
+     - The refiner's horizontal wait counter wraps from 0 to 3 and keeps
+       counting
+     - A vertical step that waits for its coefficient row can wait up to
+       3 cycles more. Every result is unchanged, and some leave 1 to 8
+       cycles later in the ratio, single and reset runs. The tail after
+       the last window read is not affected, so the latency assertion
+       holds, and no result time is specified to the cycle at the ports.
 
 The scan shift simulation through every chain (``make scan-shift``) and
 the short four-state simulation after reset (``make xreset``) are separate
