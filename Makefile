@@ -316,6 +316,19 @@ RULES_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_PARASITICS ?= extracted
 
+# Upper clock routing on a routed database, as a trial outside the flow
+# (runs/clock-route-r13.rst)
+CLOCK_ROUTE_ODB ?= $(RESULTS)/5_2_route.odb
+CLOCK_ROUTE_ITER ?= 10
+
+.PHONY: clock-route-trial
+clock-route-trial:
+	mkdir -p $(REPORTS)/clock_route
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_route.tcl RUN_LOG_NAME_STEM=clock_route_trial \
+		GACRUX_ODB=$(CLOCK_ROUTE_ODB) GACRUX_WORK=$(REPORTS)/clock_route GACRUX_CLOCK_ROUTE_ITER=$(CLOCK_ROUTE_ITER) \
+		> $(REPORTS)/clock_route/clock_route.log 2>&1 || { grep '^clock_route:\|ERROR' $(REPORTS)/clock_route/clock_route.log | tail -20; exit 1; }
+	grep '^clock_route:' $(REPORTS)/clock_route/clock_route.log
+
 .PHONY: check-rules check-clock
 
 check-rules:

@@ -1,0 +1,751 @@
+# Upper clock routing on M6 and M7
+
+# The flow sources this hook inside a procedure
+global clocked layer width space via m6_origin m6_step m7_origin m7_step reserve_step reach
+global bins bin taken row_cells row_spans upper_names pen
+
+# Load a routed database when run on its own
+# As the flow's hook after detailed routing, the design is already loaded.
+if {[info exists ::env(GACRUX_ODB)]} {
+    source $::env(SCRIPTS_DIR)/util.tcl
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(GACRUX_ODB)
+    set ::clock_tree_built 1
+    read_sdc $::env(GACRUX_FUNC_SDC)
+    set_thread_count $::env(NUM_CORES)
+}
+set work [expr {[info exists ::env(GACRUX_WORK)] ? $::env(GACRUX_WORK) : $::env(REPORTS_DIR)}]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Find the nets above the last buffer level
+# The same rule as the product-rule check: a clock net that reaches no
+# register, latch or SRAM clock pin.
+set clocked [dict create]
+proc is_clocked {iterm} {
+    upvar #0 clocked clocked
+    set master [[$iterm getInst] getMaster]
+    set key "[$master getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $clocked $key]} {
+        set port [get_lib_pins -quiet "*/$key"]
+        if {![llength $port]} {
+            error "no Liberty pin for $key"
+        }
+        dict set clocked $key [get_property [lindex $port 0] is_register_clock]
+    }
+    return [dict get $clocked $key]
+}
+set clock_nets [dict create]
+foreach clock [all_clocks] {
+    foreach net [sta::find_clk_nets $clock] {
+        dict set clock_nets [$net getName] $net
+    }
+}
+set upper {}
+dict for {name net} $clock_nets {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" && [is_clocked $iterm]} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        lappend upper $net
+    }
+}
+puts "clock_route: [llength $upper] clock nets above the last buffer level"
+
+# Track grids
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    set layer($name) [$tech findLayer $name]
+    set width($name) [$layer($name) getWidth]
+    set space($name) [$layer($name) getSpacing]
+}
+foreach name {VIA12 VIA23 VIA34 VIA45 VIA56 VIA67} {
+    set via($name) [$tech findVia $name]
+}
+set m6_grid [$block findTrackGrid $layer(M6)]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
+set m7_grid [$block findTrackGrid $layer(M7)]
+lassign [$m7_grid getGridPatternX 0] m7_origin m7_count m7_step
+set reserve_step [expr {4 * $m6_step}]
+proc m6_free_track {y} {
+    upvar #0 m6_origin origin reserve_step step
+    return [expr {($y - $origin) % $step != 0}]
+}
+proc m7_free_track {x} {
+    upvar #0 m7_origin origin reserve_step step
+    return [expr {($x - $origin) % $step != 0}]
+}
+set reach [expr {2 * $m6_step}]
+
+# Supply shapes
+# Keep-outs for the via stacks and the M6 and M7 wires, each grown by the
+# layer's spacing.
+set supply [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via_def [$box getTechVia]
+                if {$via_def eq "NULL"} {
+                    set via_def [$box getBlockVia]
+                }
+                lassign [$box getViaXY] vx vy
+                foreach via_box [$via_def getBoxes] {
+                    set name [[$via_box getTechLayer] getName]
+                    if {$name in {M2 M3 M4 M5 M6 M7}} {
+                        dict lappend supply $name [list [expr {$vx + [$via_box xMin]}] [expr {$vy + [$via_box yMin]}] \
+                            [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
+                    }
+                }
+                continue
+            }
+            set name [[$box getTechLayer] getName]
+            if {$name in {M2 M3 M4 M5 M6 M7}} {
+                dict lappend supply $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+dict for {name boxes} $supply {
+    puts "clock_route: [llength $boxes] supply shapes on $name"
+}
+
+# Bin the supply shapes by 2 um for the overlap tests
+# The clock nets' own via stacks join the bins as they are placed.
+set bin 2000
+set bins [dict create]
+proc add_box {name x0 y0 x1 y1} {
+    upvar #0 bins bins bin bin
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            dict lappend bins "$name,$bx,$by" [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+dict for {name boxes} $supply {
+    foreach box $boxes {
+        add_box $name {*}$box
+    }
+}
+proc blocked {name x0 y0 x1 y1} {
+    upvar #0 bins bins bin bin space space
+    set gap $space($name)
+    set x0 [expr {$x0 - $gap}]
+    set y0 [expr {$y0 - $gap}]
+    set x1 [expr {$x1 + $gap}]
+    set y1 [expr {$y1 + $gap}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins "$name,$bx,$by"]} continue
+            foreach box [dict get $bins "$name,$bx,$by"] {
+                lassign $box a0 b0 a1 b1
+                if {$a0 < $x1 && $x0 < $a1 && $b0 < $y1 && $y0 < $b1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Clock wire occupancy
+# Each M6 track and M7 track holds the spans that clock nets already took.
+set taken [dict create]
+proc span_free {key low high net} {
+    upvar #0 taken taken
+    if {![dict exists $taken $key]} {
+        return 1
+    }
+    foreach span [dict get $taken $key] {
+        lassign $span a b owner
+        if {$owner ne $net && $a < $high && $low < $b} {
+            return 0
+        }
+    }
+    return 1
+}
+proc take_span {key low high net} {
+    upvar #0 taken taken
+    dict lappend taken $key [list $low $high $net]
+}
+
+# Stack boxes on each layer
+# The stack rises from the pin at x, y to M4, runs on M4 to x4 where a
+# supply strap on M5 leaves room, and runs on M5 to the M6 track at y6.
+proc stack_boxes {x y x4 y6 {kind pin}} {
+    set boxes {}
+    if {$kind eq "pin"} {
+        foreach {name dx dy} {M2 20 9 M3 9 20} {
+            lappend boxes [list $name [expr {$x - $dx}] [expr {$y - $dy}] [expr {$x + $dx}] [expr {$y + $dy}]]
+        }
+    }
+    if {$kind ne "port_M5"} {
+        lappend boxes [list M4 [expr {min($x, $x4) - 44}] [expr {$y - 12}] [expr {max($x, $x4) + 44}] [expr {$y + 12}]]
+    }
+    lappend boxes [list M5 [expr {$x4 - 12}] [expr {min($y, $y6) - 44}] [expr {$x4 + 12}] [expr {max($y, $y6) + 44}]]
+    return $boxes
+}
+
+# Pin stacks
+# Each pin gets a via stack from its M1 shape up to a free M6 track. The
+# stack lands where the M1 shape leaves room for the via enclosure, and its
+# runs on M4 and M5 stay within two M6 pitches of the pin, as the product
+# rule allows for pin access.
+proc pin_rects {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getOrigin] ox oy
+    if {$oy eq ""} {
+        error "no origin for [$inst getName]"
+    }
+    set orient [$inst getOrient]
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M1"} continue
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            switch $orient {
+                R0 { set r [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
+                MX { set r [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]] }
+                MY { set r [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]] }
+                R180 { set r [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]] }
+                default { error "orientation $orient of [$inst getName] not handled" }
+            }
+            lappend rects $r
+        }
+    }
+    return $rects
+}
+
+proc pin_stack {iterm net} {
+    upvar #0 m6_origin origin m6_step step reach reach
+    set best {}
+    set pin_box [$iterm getBBox]
+    set window_low [expr {[$pin_box xMin] - $reach}]
+    set window_high [expr {[$pin_box xMax] + $reach}]
+    set window_bottom [expr {[$pin_box yMin] - $reach}]
+    set window_top [expr {[$pin_box yMax] + $reach}]
+    foreach rect [pin_rects $iterm] {
+        lassign $rect x0 y0 x1 y1
+        if {$x1 - $x0 < 18 || $y1 - $y0 < 22} continue
+        set x [expr {($x0 + $x1) / 2}]
+        set low [expr {$y0 + 11}]
+        set high [expr {$y1 - 11}]
+        set columns [list $x]
+        for {set offset 12} {$x - $offset >= $window_low || $x + $offset <= $window_high} {incr offset 12} {
+            lappend columns [expr {$x - $offset}] [expr {$x + $offset}]
+        }
+        set first [expr {$origin + (($low - $step - $origin) / $step) * $step}]
+        for {set y6 $first} {$y6 <= $high + $step} {incr y6 $step} {
+            if {![m6_free_track $y6] || $y6 < $window_bottom || $y6 > $window_top} continue
+            if {[blocked M6 [expr {$x - 4000}] [expr {$y6 - 16}] [expr {$x + 4000}] [expr {$y6 + 16}]]} continue
+            set y [expr {min(max($y6, $low), $high)}]
+            foreach x4 $columns {
+                if {$x4 < $window_low || $x4 > $window_high} continue
+                set clear 1
+                foreach box [stack_boxes $x $y $x4 $y6] {
+                    if {[blocked {*}$box]} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear || [blocked M6 [expr {$x4 - 35}] [expr {$y6 - 16}] [expr {$x4 + 35}] [expr {$y6 + 16}]]} continue
+                if {![span_free "M6,$y6" [expr {$x4 - 35 - 32}] [expr {$x4 + 35 + 32}] $net]} continue
+                set cost [expr {abs($y - $y6) + 2 * abs($x4 - $x) + abs($y6 - ($y0 + $y1) / 2)}]
+                lappend best [list $x $y $x4 $y6 $cost]
+            }
+        }
+    }
+    set candidates {}
+    foreach candidate [lsort -integer -index 4 $best] {
+        lappend candidates [concat [lrange $candidate 0 3] pin]
+    }
+    return $candidates
+}
+
+# Port stacks
+# A clock port on M4 climbs by one via to M5, and one on M5 runs on M5, to
+# an M6 track.
+proc port_stack {bterm net} {
+    upvar #0 m6_origin origin m6_step step reach reach
+    set best {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set pin_layer [[$box getTechLayer] getName]
+            if {$pin_layer ni {M4 M5}} {
+                error "port [$bterm getName] is on $pin_layer"
+            }
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inset [expr {$pin_layer eq "M4" ? 23 : 12}]
+            for {set x4 [expr {[$box xMin] + $inset}]} {$x4 <= [$box xMax] - $inset} {incr x4 12} {
+                set first [expr {$origin + (($y - $reach - $origin) / $step) * $step}]
+                for {set y6 $first} {$y6 <= $y + $reach} {incr y6 $step} {
+                    if {![m6_free_track $y6] || abs($y6 - $y) > $reach} continue
+                    if {[blocked M6 [expr {$x4 - 4000}] [expr {$y6 - 16}] [expr {$x4 + 4000}] [expr {$y6 + 16}]]} continue
+                    set stack [list $x4 $y $x4 $y6 port_$pin_layer]
+                    if {![stack_clear $stack $net]} continue
+                    lappend best [concat $stack [expr {abs($y6 - $y)}]]
+                }
+            }
+        }
+    }
+    set candidates {}
+    foreach candidate [lsort -integer -index 5 $best] {
+        lappend candidates [lrange $candidate 0 4]
+    }
+    return $candidates
+}
+
+# Route one net as a comb
+# A trunk runs on M7 at the pins' median x (or on M6 at their median y,
+# whichever is shorter), and each pin's stack joins it by an M6 branch
+# (or an M7 branch from a short M6 jog).
+proc free_m7_track {x ylow yhigh net} {
+    upvar #0 m7_origin origin m7_step step
+    set base [expr {$origin + (($x - $origin) / $step) * $step}]
+    for {set offset 0} {$offset < 200} {incr offset} {
+        foreach candidate [list [expr {$base + $offset * $step}] [expr {$base - ($offset + 1) * $step}]] {
+            if {![m7_free_track $candidate]} continue
+            if {[blocked M7 [expr {$candidate - 16}] [expr {$ylow - 27}] [expr {$candidate + 16}] [expr {$yhigh + 27}]]} continue
+            if {![span_free "M7,$candidate" [expr {$ylow - 27 - 32}] [expr {$yhigh + 27 + 32}] $net]} continue
+            return $candidate
+        }
+    }
+    return {}
+}
+proc free_m6_track {y xlow xhigh net} {
+    upvar #0 m6_origin origin m6_step step
+    set base [expr {$origin + (($y - $origin) / $step) * $step}]
+    for {set offset 0} {$offset < 200} {incr offset} {
+        foreach candidate [list [expr {$base + $offset * $step}] [expr {$base - ($offset + 1) * $step}]] {
+            if {![m6_free_track $candidate]} continue
+            if {[blocked M6 [expr {$xlow - 27}] [expr {$candidate - 16}] [expr {$xhigh + 27}] [expr {$candidate + 16}]]} continue
+            if {![span_free "M6,$candidate" [expr {$xlow - 27 - 32}] [expr {$xhigh + 27 + 32}] $net]} continue
+            return $candidate
+        }
+    }
+    return {}
+}
+
+proc stack_clear {stack net} {
+    lassign $stack x y x4 y6 kind
+    foreach box [stack_boxes $x $y $x4 $y6 $kind] {
+        if {[blocked {*}$box]} {
+            return 0
+        }
+    }
+    return [span_free "M6,$y6" [expr {$x4 - 35 - 32}] [expr {$x4 + 35 + 32}] $net]
+}
+proc take_stack {stack net} {
+    lassign $stack x y x4 y6 kind
+    take_span "M6,$y6" [expr {$x4 - 35}] [expr {$x4 + 35}] $net
+    foreach box [stack_boxes $x $y $x4 $y6 $kind] {
+        add_box {*}$box
+    }
+}
+
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Move cells whose clock pins lie under the M5 supply straps
+# A pin in the middle of a strap pair has no room for a stack within two M6
+# pitches, so its cell moves along the row by whole sites to the nearest
+# free spot that leaves room. The nets of a moved cell lose their wires and
+# are routed again.
+set row_cells [dict create]
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+}
+proc spot_free {inst x y} {
+    upvar #0 row_cells row_cells row_spans row_spans
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    set inside 0
+    if {[dict exists $row_spans $y]} {
+        foreach span [dict get $row_spans $y] {
+            if {$x >= [lindex $span 0] && $right <= [lindex $span 1]} {
+                set inside 1
+            }
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach cell [dict get $row_cells $y] {
+        lassign $cell a b name
+        if {$name ne [$inst getName] && $a < $right && $x < $b} {
+            return 0
+        }
+    }
+    return 1
+}
+proc clock_pins_clear {inst} {
+    upvar #0 upper_names upper_names
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $upper_names [$net getName]]} continue
+        if {![llength [pin_stack $iterm [$net getName]]]} {
+            return 0
+        }
+    }
+    return 1
+}
+set upper_names [dict create]
+foreach net $upper {
+    dict set upper_names [$net getName] 1
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved 0
+set unmoved 0
+set rerouted [dict create]
+foreach net $upper {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[clock_pins_clear $inst]} continue
+        lassign [$inst getLocation] x y
+        set placed 0
+        for {set step 1} {$step <= 30 && !$placed} {incr step} {
+            foreach shift [list [expr {$step * $site_width}] [expr {-$step * $site_width}]] {
+                if {![spot_free $inst [expr {$x + $shift}] $y]} continue
+                $inst setLocation [expr {$x + $shift}] $y
+                if {[clock_pins_clear $inst]} {
+                    set placed 1
+                    break
+                }
+                $inst setLocation $x $y
+            }
+        }
+        if {!$placed} {
+            puts "clock_route: [$inst getName] found no spot that clears its clock pins"
+            incr unmoved
+            continue
+        }
+        lassign [$inst getLocation] new_x
+        puts "clock_route: [$inst getName] moved by [format %.3f [expr {($new_x - $x) / 1000.0}]] um"
+        set cells {}
+        foreach cell [dict get $row_cells $y] {
+            if {[lindex $cell 2] eq [$inst getName]} {
+                set cell [list $new_x [expr {$new_x + [[$inst getMaster] getWidth]}] [$inst getName]]
+            }
+            lappend cells $cell
+        }
+        dict set row_cells $y $cells
+        foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+            dict set rerouted [$other_net getName] $other_net
+        }
+        incr moved
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "clock_route: $moved cells moved, $unmoved not, [dict size $rerouted] nets to route again"
+
+set failed 0
+set routed 0
+set total_length 0
+set plans [dict create]
+foreach net $upper {
+    set name [$net getName]
+    set stacks {}
+    set missing 0
+    foreach iterm [$net getITerms] {
+        set stack [pin_stack $iterm $name]
+        if {![llength $stack]} {
+            puts "clock_route: no stack for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name"
+            incr missing
+            continue
+        }
+        lappend stacks $stack
+    }
+    foreach bterm [$net getBTerms] {
+        set stack [port_stack $bterm $name]
+        if {![llength $stack]} {
+            puts "clock_route: no stack for port [$bterm getName]"
+            incr missing
+            continue
+        }
+        lappend stacks $stack
+    }
+    if {$missing} {
+        puts "clock_route: $name left to the detailed router ($missing pins without a stack)"
+        incr failed
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach candidates $stacks {
+        lappend xs [lindex $candidates 0 2]
+        lappend ys [lindex $candidates 0 3]
+    }
+    set xmin [tcl::mathfunc::min {*}$xs]
+    set xmax [tcl::mathfunc::max {*}$xs]
+    set ymin [tcl::mathfunc::min {*}$ys]
+    set ymax [tcl::mathfunc::max {*}$ys]
+    set xmid [median $xs]
+    set ymid [median $ys]
+    set vertical 0
+    set horizontal 0
+    foreach candidates $stacks {
+        lassign [lindex $candidates 0] - - x y6
+        set vertical [expr {$vertical + abs($x - $xmid)}]
+        set horizontal [expr {$horizontal + abs($y6 - $ymid)}]
+    }
+    set vertical [expr {$vertical + $ymax - $ymin}]
+    set horizontal [expr {$horizontal + $xmax - $xmin}]
+
+    # Plan the trunk and the branches
+    set plan {}
+    if {$vertical <= $horizontal} {
+        set trunk [free_m7_track $xmid $ymin $ymax $name]
+        if {$trunk eq {}} {
+            puts "clock_route: no M7 trunk for $name"
+            incr failed
+            continue
+        }
+        take_span "M7,$trunk" [expr {$ymin - 27}] [expr {$ymax + 27}] $name
+        lappend plan [list trunk M7 $trunk $ymin $ymax]
+        set ok 1
+        foreach candidates $stacks {
+            set chosen {}
+            foreach stack $candidates {
+                lassign $stack - - x y6
+                set low [expr {min($x, $trunk) - 27}]
+                set high [expr {max($x, $trunk) + 27}]
+                if {![stack_clear $stack $name]} continue
+                if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
+                set chosen $stack
+                break
+            }
+            if {![llength $chosen]} {
+                puts "clock_route: no free M6 branch for a pin of $name"
+                set ok 0
+                break
+            }
+            take_stack $chosen $name
+            take_span "M6,$y6" $low $high $name
+            lappend plan [list branch $chosen $trunk]
+        }
+        set total_length [expr {$total_length + $vertical}]
+    } else {
+        set trunk [free_m6_track $ymid $xmin $xmax $name]
+        if {$trunk eq {}} {
+            puts "clock_route: no M6 trunk for $name"
+            incr failed
+            continue
+        }
+        take_span "M6,$trunk" [expr {$xmin - 27}] [expr {$xmax + 27}] $name
+        lappend plan [list trunk M6 $trunk $xmin $xmax]
+        set ok 1
+        foreach candidates $stacks {
+            set chosen {}
+            foreach stack $candidates {
+                lassign $stack - - x y6
+                if {![stack_clear $stack $name]} continue
+                set column [free_m7_track $x [expr {min($y6, $trunk)}] [expr {max($y6, $trunk)}] $name]
+                if {$column eq {}} continue
+                set low [expr {min($x, $column) - 27}]
+                set high [expr {max($x, $column) + 27}]
+                if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
+                set chosen $stack
+                break
+            }
+            if {![llength $chosen]} {
+                puts "clock_route: no free M6 jog for a pin of $name"
+                set ok 0
+                break
+            }
+            take_stack $chosen $name
+            take_span "M6,$y6" $low $high $name
+            take_span "M7,$column" [expr {min($y6, $trunk) - 27}] [expr {max($y6, $trunk) + 27}] $name
+            lappend plan [list column $chosen $column $trunk]
+        }
+        set total_length [expr {$total_length + $horizontal}]
+    }
+    if {!$ok} {
+        incr failed
+        continue
+    }
+    dict set plans $name [list $net $plan]
+    incr routed
+}
+puts "clock_route: [llength $upper] nets, $routed planned, $failed failed, [format %.1f [expr {$total_length / 1000.0}]] um estimated"
+
+
+# Drawing
+# Each plan is drawn twice. For the detailed router the nets become special
+# nets with these shapes as special wires, which the router keeps as they
+# are and routes the other nets around. (A regular wire marked FIXED is not
+# enough, since the router still looks for access points on its pins and
+# stops with DRT-1231.) After routing, the nets get back their own wires.
+proc pen_path {name x y} {
+    global pen
+    if {$pen(mode) eq "wire"} {
+        $pen(encoder) newPath $::layer($name) ROUTED
+        $pen(encoder) addPoint $x $y
+    }
+    set pen(layer) $name
+    set pen(x) $x
+    set pen(y) $y
+}
+proc pen_point {x y} {
+    global pen
+    if {$pen(mode) eq "wire"} {
+        $pen(encoder) addPoint $x $y
+    } else {
+        set half [expr {$::width($pen(layer)) / 2}]
+        odb::dbSBox_create $pen(swire) $::layer($pen(layer)) [expr {min($x, $pen(x)) - $half}] [expr {min($y, $pen(y)) - $half}] \
+            [expr {max($x, $pen(x)) + $half}] [expr {max($y, $pen(y)) + $half}] COREWIRE
+    }
+    set pen(x) $x
+    set pen(y) $y
+}
+proc pen_via {name} {
+    global pen
+    set via_def $::via($name)
+    if {$pen(mode) eq "wire"} {
+        $pen(encoder) addTechVia $via_def
+    } else {
+        odb::dbSBox_create $pen(swire) $via_def $pen(x) $pen(y) COREWIRE
+    }
+    set bottom [[$via_def getBottomLayer] getName]
+    set top [[$via_def getTopLayer] getName]
+    set pen(layer) [expr {$pen(layer) eq $bottom ? $top : $bottom}]
+}
+proc pen_rect {x0 y0 x1 y1} {
+    global pen
+    if {$pen(mode) eq "wire"} {
+        $pen(encoder) addRect $x0 $y0 $x1 $y1
+    } else {
+        odb::dbSBox_create $pen(swire) $::layer($pen(layer)) [expr {$pen(x) + $x0}] [expr {$pen(y) + $y0}] \
+            [expr {$pen(x) + $x1}] [expr {$pen(y) + $y1}] COREWIRE
+    }
+}
+
+# Via landings below M6 get patches up to each layer's minimum area
+proc draw_stack {stack} {
+    lassign $stack x y x4 y6 kind
+    if {$kind eq "pin"} {
+        pen_path M1 $x $y
+        pen_via VIA12
+        pen_rect -20 -9 20 9
+        pen_via VIA23
+        pen_rect -9 -20 9 20
+        pen_via VIA34
+        pen_rect -44 -12 44 12
+        if {$x4 != $x} {
+            pen_point $x4 $y
+        }
+    } elseif {$kind eq "port_M4"} {
+        pen_path M4 $x4 $y
+    } else {
+        pen_path M5 $x4 $y
+    }
+    if {$kind ne "port_M5"} {
+        pen_via VIA45
+        pen_rect -12 -44 12 44
+    }
+    if {$y6 != $y} {
+        pen_point $x4 $y6
+    }
+    pen_via VIA56
+    pen_rect -35 -16 35 16
+}
+proc draw_plan {plan} {
+    foreach item $plan {
+        switch [lindex $item 0] {
+            trunk {
+                lassign $item kind trunk_layer position low high
+                if {$trunk_layer eq "M7"} {
+                    pen_path M7 $position $low
+                    pen_point $position $high
+                } else {
+                    pen_path M6 $low $position
+                    pen_point $high $position
+                }
+            }
+            branch {
+                lassign $item kind stack trunk
+                draw_stack $stack
+                lassign $stack - - x4 y6
+                if {$trunk != $x4} {
+                    pen_point $trunk $y6
+                }
+                pen_via VIA67
+            }
+            column {
+                lassign $item kind stack column trunk
+                draw_stack $stack
+                lassign $stack - - x4 y6
+                if {$column != $x4} {
+                    pen_point $column $y6
+                }
+                pen_via VIA67
+                pen_rect -16 -35 16 35
+                if {$trunk != $y6} {
+                    pen_point $column $trunk
+                }
+                pen_via VIA67
+            }
+        }
+    }
+}
+
+# Draw the special wires
+set pen(mode) special
+dict for {name entry} $plans {
+    lassign $entry net plan
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net setSpecial
+    $net clearGuides
+    set pen(swire) [odb::dbSWire_create $net ROUTED]
+    draw_plan $plan
+}
+puts "clock_route: special wires drawn for [dict size $plans] nets"
+
+# Stop after the plan when only the plan is wanted
+if {[info exists ::env(GACRUX_PLAN_ONLY)]} {
+    exit
+}
+
+# Route the other nets around the special wires
+detailed_route -output_drc $work/clock_route_drc.rpt -droute_end_iter $::env(GACRUX_CLOCK_ROUTE_ITER) -verbose 1
+
+# Give the nets back their own wires
+set pen(mode) wire
+dict for {name entry} $plans {
+    lassign $entry net plan
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    set wire [odb::dbWire_create $net]
+    set pen(encoder) [odb::dbWireEncoder]
+    $pen(encoder) begin $wire
+    draw_plan $plan
+    $pen(encoder) end
+    $pen(encoder) -delete
+}
+puts "clock_route: wires drawn for [dict size $plans] nets"
+if {[info exists ::env(GACRUX_ODB)]} {
+    write_db $work/clock_route.odb
+}

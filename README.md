@@ -20,7 +20,11 @@ modelled bumps. The verdict of that `make signoff` was SIGNOFF FAIL only on
 the stale pending row of the clock slew that the run closed; with the row
 removed, the same command on the same database (4e9acb7) gave SIGNOFF PASS,
 27 passed. The product-rule check fails on 1,865 clock-layer pieces on M2 to
-M5 (`signoff/pending`). The hand-off views of run r13 are written by
+M5 (`signoff/pending`). Drawing those nets on M6 and M7 by script
+(`make clock-route-trial`) has reached the first iteration of detailed
+routing and stops there on a signal pin without access
+(`runs/clock-route-r13.rst`), so the rule is not met and release 1.0 is not
+made. The hand-off views of run r13 are written by
 `make views`, and each Liberty model passes its check against the block
 (`runs/closure-r13.rst`).
 
@@ -50,7 +54,7 @@ again on run r13.
 | Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r13; `runs/synth-first-count.rst` |
 | Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r13 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run |
-| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors listed in `runs/closure-r13.rst`), `gatesim` and `equiv` pass | run r13 |
+| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r13 |
 | RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r13 |
 | Four-state reset | no unknown control output after reset | pass | `make xreset` on run r13's final netlist |
 | Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain | `make scan-shift` on run r13's final netlist |
@@ -77,6 +81,7 @@ sign-off and which the project neither wraps nor copies.
 | `make views` | The hand-off views in `build/views/` (GDS, abstract and its track check, netlists with and without supply pins, SPEF, SDC and late and early Liberty models of each corner, each model checked against the block) |
 | `make check-lib-model-selftest` | Shows the model check failing on altered models |
 | `make power-sources` | Regenerates the IR check's bump feed points (`signoff/gacrux_me.sources.toml`) from the floorplan |
+| `make clock-route-trial` | Draws the clock nets above the last buffer level on M6 and M7 on a routed database and routes the rest around them (a trial, not part of the flow) |
 | `make stage-times` | Run time and peak memory of each flow step |
 | `make place-report`, `make picture` | Placed timing, congestion and the layout picture |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
