@@ -80,20 +80,20 @@ special nets:
         Completing 90% with 4174 violations.
     Error: clock_route.tcl, 732 DRT-1231
 
-The cause of the missing access point was not found in this session. Two
-changes of the trial can take a signal pin's access away: a drawn via
-stack whose landing on M2 or M3 lies beside the pin, and a moved cell that
-becomes the flop's new neighbour. Neither the violation report nor the
-rule check on the drawn nets was reached, so the trial gives no figure for
-the product rule, the clock insertion and skew with the drawn wires, or
-the timing.
+The cause of the missing access point was not found in this session. The
+flop (``SDFHx1_ASAP7_75t_L`` at 23.706, 102.060 um, its SE pin spanning
+23.917 to 24.956 um) has no moved cell within 2.5 um, and the nearest drawn
+stack is on the CLK pin of ``u_blkbuf.u_icg0.u_icg_split6`` two rows above,
+so neither a moved neighbour nor a stack landing beside the pin explains
+it. Neither the violation report nor the rule check on the drawn nets was
+reached, so the trial gives no figure for the product rule, the clock
+insertion and skew with the drawn wires, or the timing.
 
 What stays open
 ---------------
 
 * Find why ``u_blkbuf.rows0[15][38]$_DFF_P_/SE`` loses its access
-  point, keep the stacks and the moved cells off every signal pin's access,
-  and let the trial run to the end of detailed routing, then run
+  point and let the trial run to the end of detailed routing, then run
   ``make check-rules``, ``make check-clock`` and the sign-off timing on it.
 * Three cells found no spot that clears their clock pins within 30 sites,
   and one branch found no free M6 track. Their four nets keep the
