@@ -92,8 +92,12 @@ insertion and skew with the drawn wires, or the timing.
 What stays open
 ---------------
 
-* Find why ``u_blkbuf.rows0[15][38]$_DFF_P_/SE`` loses its access
-  point and let the trial run to the end of detailed routing, then run
+* The tool notes of the sign-off command (``signoff help closing``,
+  section "asap7, at 20,000 cells and more") describe the same stop in an
+  ECO's detailed route on a routed block, on nets that were not touched,
+  and route clean once those nets' wires are destroyed too. Catch
+  DRT-1231, destroy the wires of the nets it names, route again, and let
+  the trial run to the end of detailed routing, then run
   ``make check-rules``, ``make check-clock`` and the sign-off timing on it.
 * Three cells found no spot that clears their clock pins within 30 sites,
   and one branch found no free M6 track. Their four nets keep the
