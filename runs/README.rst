@@ -212,7 +212,7 @@ Records:
 * ``closure-r13.rst``: the closing run r13, the tree trial t1 (gates
   halved to meet the slew target), the bump feed points of the IR check,
   the clock-layer trials A and B, its sign-off run, final checks and views.
-* ``clock-route-r13.rst``: the clock routing trials t1 to t4 on run r13's
+* ``clock-route-r13.rst``: the clock routing trials t1 to t5 on run r13's
   routed database (nets above the last buffer level drawn on M6 and M7).
 * ``check-rules-r13.rst``: the product-rule report of run r13.
 * ``check-lib-model.rst``: the Liberty model check and its self-test.

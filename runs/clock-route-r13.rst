@@ -66,6 +66,9 @@ Holding the drawn nets through detailed routing
      - The router keeps the drawn nets and routes the rest around them,
        but stops at the end of its first iteration with DRT-1231 on a
        signal pin, ``u_blkbuf.rows0[15][38]$_DFF_P_/SE``
+   * - t5
+     - As t4, with no cell moved (144 nets drawn, 16 left to the router)
+     - The same stop on the same pin, so the moved cells do not cause it
 
 Trial t4 got through pin access (13.9 minutes) and the first iteration of
 detailed routing (14.5 minutes, 24.6 GB) with the 156 drawn nets held as
@@ -85,7 +88,9 @@ flop (``SDFHx1_ASAP7_75t_L`` at 23.706, 102.060 um, its SE pin spanning
 23.917 to 24.956 um) has no moved cell within 2.5 um, and the nearest drawn
 stack is on the CLK pin of ``u_blkbuf.u_icg0.u_icg_split6`` two rows above,
 so neither a moved neighbour nor a stack landing beside the pin explains
-it. Neither the violation report nor the rule check on the drawn nets was
+it, and trial t5, with no cell moved, stops on the same pin. Trial t5 ran
+with a copy of the script whose move step was skipped, not with a
+committed switch. Neither the violation report nor the rule check on the drawn nets was
 reached, so the trial gives no figure for the product rule, the clock
 insertion and skew with the drawn wires, or the timing.
 
