@@ -369,8 +369,9 @@ lockstep:
 
 # Full build and sign-off
 # Every stage is rebuilt from the checkout to GDS, then the sign-off command
-# runs on the final database and the project's own checks run after it. The
-# target fails if the command or any check failed.
+# runs on the final database with the project's own checks beside it (their
+# log is printed when both are done). The target fails if the command or
+# any check failed.
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_CHECKS = check-floorplan check-vt check-rules check-clock scan-shift xreset lockstep
 SIGNOFF_OUT ?= build/signoff
@@ -391,7 +392,10 @@ final-checks:
 	exit $$status
 
 signoff: full
-	@status=0; \
+	@mkdir -p $(LOGS); \
+	$(MAKE) --no-print-directory final-checks > $(LOGS)/final_checks.log 2>&1 & checks=$$!; \
+	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(LOGS)/final_checks.log; \
 	exit $$status

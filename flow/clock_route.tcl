@@ -2,10 +2,10 @@
 
 # The flow sources this hook inside a procedure
 global clocked layer width space via m6_origin m6_step m7_origin m7_step reserve_step reach
-global bins bin taken row_cells row_spans upper_names pen
+global bins bin taken row_cells row_spans upper_names pen site_width kinds
 
 # Load a routed database when run on its own
-# As the flow's hook after detailed routing, the design is already loaded.
+# As the flow's hook before detailed routing, the design is already loaded.
 if {[info exists ::env(GACRUX_ODB)]} {
     source $::env(SCRIPTS_DIR)/util.tcl
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -357,22 +357,50 @@ proc median {values} {
 
 # Move cells whose clock pins lie under the M5 supply straps
 # A pin in the middle of a strap pair has no room for a stack within two M6
-# pitches, so its cell moves along the row by whole sites to the nearest
-# free spot that leaves room. The nets of a moved cell lose their wires and
-# are routed again.
+# pitches, so its cell moves by whole sites and rows to the nearest free
+# spot that leaves room. The nets of a moved cell lose their wires (when it
+# runs on a routed database) and are routed again; before detailed routing
+# the router reaches the moved pins from the global route's guides.
 set row_cells [dict create]
 set row_spans [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
+# Cells with more than one signal pin per site of width keep one free site
+# on each side (the padding product rule), so a moved cell keeps that site
+# clear beside them. The rule is the one the padding check applies.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set kinds [dict create]
+proc cell_kind {master} {
+    upvar #0 site_width site_width kinds kinds
+    set key [$master getName]
+    if {![dict exists $kinds $key]} {
+        dict set kinds $key [master_kind $master]
+    }
+    return [dict get $kinds $key]
+}
+proc master_kind {master} {
+    upvar #0 site_width site_width
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    if {$signals > [$master getWidth] / double($site_width)} {
+        return crowded
+    }
+    return [expr {$signals ? "signal" : "bare"}]
+}
 foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
-    dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+    dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName] [cell_kind [$inst getMaster]]]
 }
 proc spot_free {inst x y} {
-    upvar #0 row_cells row_cells row_spans row_spans
+    upvar #0 row_cells row_cells row_spans row_spans site_width site_width
     set right [expr {$x + [[$inst getMaster] getWidth]}]
+    set kind [cell_kind [$inst getMaster]]
     set inside 0
     if {[dict exists $row_spans $y]} {
         foreach span [dict get $row_spans $y] {
@@ -385,8 +413,13 @@ proc spot_free {inst x y} {
         return 0
     }
     foreach cell [dict get $row_cells $y] {
-        lassign $cell a b name
-        if {$name ne [$inst getName] && $a < $right && $x < $b} {
+        lassign $cell a b name other
+        if {$name eq [$inst getName]} continue
+        set gap 0
+        if {$kind ne "bare" && $other ne "bare" && ($kind eq "crowded" || $other eq "crowded")} {
+            set gap $site_width
+        }
+        if {$a < $right + $gap && $x < $b + $gap} {
             return 0
         }
     }
@@ -407,7 +440,31 @@ set upper_names [dict create]
 foreach net $upper {
     dict set upper_names [$net getName] 1
 }
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+
+# Spots by distance: whole sites up to 60 on either side in the cell's own
+# row and the three rows above and below, a row costing as much as ten
+# sites, each row in its own orientation so that the supply rails still meet.
+set spots {}
+foreach dy {0 1 -1 2 -2 3 -3} {
+    for {set step 0} {$step <= 60} {incr step} {
+        foreach sign {1 -1} {
+            if {$step == 0 && ($dy == 0 || $sign < 0)} continue
+            lappend spots [list [expr {$sign * $step}] $dy [expr {$step + 10 * abs($dy)}]]
+        }
+    }
+}
+set spots [lsort -integer -index 2 $spots]
+
+# The global router follows the moves incrementally, so that the nets of a
+# moved cell get guides that reach its pins at their new places.
+source $::env(FLOW_SCRIPTS)/fastroute.tcl
+global_route -start_incremental
+
 set moved 0
 set unmoved 0
 set rerouted [dict create]
@@ -416,33 +473,43 @@ foreach net $upper {
         set inst [$iterm getInst]
         if {[clock_pins_clear $inst]} continue
         lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
         set placed 0
-        for {set step 1} {$step <= 30 && !$placed} {incr step} {
-            foreach shift [list [expr {$step * $site_width}] [expr {-$step * $site_width}]] {
-                if {![spot_free $inst [expr {$x + $shift}] $y]} continue
-                $inst setLocation [expr {$x + $shift}] $y
-                if {[clock_pins_clear $inst]} {
-                    set placed 1
-                    break
+        foreach spot $spots {
+            lassign $spot step dy
+            set new_x [expr {$x + $step * $site_width}]
+            set new_y [expr {$y + $dy * $row_height}]
+            if {![dict exists $row_orient $new_y] || ![spot_free $inst $new_x $new_y]} continue
+            set new_orient $orient
+            if {$dy != 0} {
+                set new_orient [dict get $row_orient $new_y]
+                if {$orient in {MY R180}} {
+                    set new_orient [dict get {R0 MY MX R180} $new_orient]
                 }
-                $inst setLocation $x $y
             }
+            $inst setOrient $new_orient
+            $inst setLocation $new_x $new_y
+            if {[clock_pins_clear $inst]} {
+                set placed 1
+                break
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
         }
         if {!$placed} {
             puts "clock_route: [$inst getName] found no spot that clears its clock pins"
             incr unmoved
             continue
         }
-        lassign [$inst getLocation] new_x
-        puts "clock_route: [$inst getName] moved by [format %.3f [expr {($new_x - $x) / 1000.0}]] um"
+        puts "clock_route: [$inst getName] moved by [format %.3f [expr {($new_x - $x) / 1000.0}]] um and $dy rows"
         set cells {}
         foreach cell [dict get $row_cells $y] {
-            if {[lindex $cell 2] eq [$inst getName]} {
-                set cell [list $new_x [expr {$new_x + [[$inst getMaster] getWidth]}] [$inst getName]]
+            if {[lindex $cell 2] ne [$inst getName]} {
+                lappend cells $cell
             }
-            lappend cells $cell
         }
         dict set row_cells $y $cells
+        dict lappend row_cells $new_y [list $new_x [expr {$new_x + [[$inst getMaster] getWidth]}] [$inst getName] [cell_kind [$inst getMaster]]]
         foreach other [$inst getITerms] {
             set other_net [$other getNet]
             if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
@@ -456,7 +523,86 @@ dict for {name net} $rerouted {
         odb::dbWire_destroy [$net getWire]
     }
 }
+global_route -end_incremental -allow_congestion
 puts "clock_route: $moved cells moved, $unmoved not, [dict size $rerouted] nets to route again"
+
+# Plan one net as a comb of the given shape
+# An M7 trunk takes M6 branches; an M6 trunk takes M7 columns from short M6
+# jogs. Returns the plan, or an empty list when a pin finds no branch.
+proc plan_comb {name stacks shape} {
+    set xs {}
+    set ys {}
+    foreach candidates $stacks {
+        lappend xs [lindex $candidates 0 2]
+        lappend ys [lindex $candidates 0 3]
+    }
+    set xmin [tcl::mathfunc::min {*}$xs]
+    set xmax [tcl::mathfunc::max {*}$xs]
+    set ymin [tcl::mathfunc::min {*}$ys]
+    set ymax [tcl::mathfunc::max {*}$ys]
+    set xmid [median $xs]
+    set ymid [median $ys]
+    set plan {}
+    if {$shape eq "M7"} {
+        set trunk [free_m7_track $xmid $ymin $ymax $name]
+        if {$trunk eq {}} {
+            puts "clock_route: no M7 trunk for $name"
+            return {}
+        }
+        take_span "M7,$trunk" [expr {$ymin - 27}] [expr {$ymax + 27}] $name
+        lappend plan [list trunk M7 $trunk $ymin $ymax]
+        foreach candidates $stacks {
+            set chosen {}
+            foreach stack $candidates {
+                lassign $stack - - x y6
+                set low [expr {min($x, $trunk) - 27}]
+                set high [expr {max($x, $trunk) + 27}]
+                if {![stack_clear $stack $name]} continue
+                if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
+                set chosen $stack
+                break
+            }
+            if {![llength $chosen]} {
+                puts "clock_route: no free M6 branch for a pin of $name"
+                return {}
+            }
+            take_stack $chosen $name
+            take_span "M6,$y6" $low $high $name
+            lappend plan [list branch $chosen $trunk]
+        }
+    } else {
+        set trunk [free_m6_track $ymid $xmin $xmax $name]
+        if {$trunk eq {}} {
+            puts "clock_route: no M6 trunk for $name"
+            return {}
+        }
+        take_span "M6,$trunk" [expr {$xmin - 27}] [expr {$xmax + 27}] $name
+        lappend plan [list trunk M6 $trunk $xmin $xmax]
+        foreach candidates $stacks {
+            set chosen {}
+            foreach stack $candidates {
+                lassign $stack - - x y6
+                if {![stack_clear $stack $name]} continue
+                set column [free_m7_track $x [expr {min($y6, $trunk)}] [expr {max($y6, $trunk)}] $name]
+                if {$column eq {}} continue
+                set low [expr {min($x, $column) - 27}]
+                set high [expr {max($x, $column) + 27}]
+                if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
+                set chosen $stack
+                break
+            }
+            if {![llength $chosen]} {
+                puts "clock_route: no free M6 jog for a pin of $name"
+                return {}
+            }
+            take_stack $chosen $name
+            take_span "M6,$y6" $low $high $name
+            take_span "M7,$column" [expr {min($y6, $trunk) - 27}] [expr {max($y6, $trunk) + 27}] $name
+            lappend plan [list column $chosen $column $trunk]
+        }
+    }
+    return $plan
+}
 
 set failed 0
 set routed 0
@@ -489,97 +635,39 @@ foreach net $upper {
         incr failed
         continue
     }
+
+    # Wire length of each comb shape, from each pin's first stack
     set xs {}
     set ys {}
     foreach candidates $stacks {
         lappend xs [lindex $candidates 0 2]
         lappend ys [lindex $candidates 0 3]
     }
-    set xmin [tcl::mathfunc::min {*}$xs]
-    set xmax [tcl::mathfunc::max {*}$xs]
-    set ymin [tcl::mathfunc::min {*}$ys]
-    set ymax [tcl::mathfunc::max {*}$ys]
     set xmid [median $xs]
     set ymid [median $ys]
-    set vertical 0
-    set horizontal 0
-    foreach candidates $stacks {
-        lassign [lindex $candidates 0] - - x y6
+    set vertical [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    foreach x $xs y6 $ys {
         set vertical [expr {$vertical + abs($x - $xmid)}]
         set horizontal [expr {$horizontal + abs($y6 - $ymid)}]
     }
-    set vertical [expr {$vertical + $ymax - $ymin}]
-    set horizontal [expr {$horizontal + $xmax - $xmin}]
+    set shapes [expr {$vertical <= $horizontal ? {M7 M6} : {M6 M7}}]
 
-    # Plan the trunk and the branches
+    # Try the shorter shape first and the other one if a pin finds no
+    # branch, with the tracks and keep-outs of the failed try given back
     set plan {}
-    if {$vertical <= $horizontal} {
-        set trunk [free_m7_track $xmid $ymin $ymax $name]
-        if {$trunk eq {}} {
-            puts "clock_route: no M7 trunk for $name"
-            incr failed
-            continue
+    foreach shape $shapes {
+        set saved_taken $taken
+        set saved_bins $bins
+        set plan [plan_comb $name $stacks $shape]
+        if {[llength $plan]} {
+            set total_length [expr {$total_length + ($shape eq "M7" ? $vertical : $horizontal)}]
+            break
         }
-        take_span "M7,$trunk" [expr {$ymin - 27}] [expr {$ymax + 27}] $name
-        lappend plan [list trunk M7 $trunk $ymin $ymax]
-        set ok 1
-        foreach candidates $stacks {
-            set chosen {}
-            foreach stack $candidates {
-                lassign $stack - - x y6
-                set low [expr {min($x, $trunk) - 27}]
-                set high [expr {max($x, $trunk) + 27}]
-                if {![stack_clear $stack $name]} continue
-                if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
-                set chosen $stack
-                break
-            }
-            if {![llength $chosen]} {
-                puts "clock_route: no free M6 branch for a pin of $name"
-                set ok 0
-                break
-            }
-            take_stack $chosen $name
-            take_span "M6,$y6" $low $high $name
-            lappend plan [list branch $chosen $trunk]
-        }
-        set total_length [expr {$total_length + $vertical}]
-    } else {
-        set trunk [free_m6_track $ymid $xmin $xmax $name]
-        if {$trunk eq {}} {
-            puts "clock_route: no M6 trunk for $name"
-            incr failed
-            continue
-        }
-        take_span "M6,$trunk" [expr {$xmin - 27}] [expr {$xmax + 27}] $name
-        lappend plan [list trunk M6 $trunk $xmin $xmax]
-        set ok 1
-        foreach candidates $stacks {
-            set chosen {}
-            foreach stack $candidates {
-                lassign $stack - - x y6
-                if {![stack_clear $stack $name]} continue
-                set column [free_m7_track $x [expr {min($y6, $trunk)}] [expr {max($y6, $trunk)}] $name]
-                if {$column eq {}} continue
-                set low [expr {min($x, $column) - 27}]
-                set high [expr {max($x, $column) + 27}]
-                if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
-                set chosen $stack
-                break
-            }
-            if {![llength $chosen]} {
-                puts "clock_route: no free M6 jog for a pin of $name"
-                set ok 0
-                break
-            }
-            take_stack $chosen $name
-            take_span "M6,$y6" $low $high $name
-            take_span "M7,$column" [expr {min($y6, $trunk) - 27}] [expr {max($y6, $trunk) + 27}] $name
-            lappend plan [list column $chosen $column $trunk]
-        }
-        set total_length [expr {$total_length + $horizontal}]
+        set taken $saved_taken
+        set bins $saved_bins
     }
-    if {!$ok} {
+    if {![llength $plan]} {
         incr failed
         continue
     }
@@ -722,30 +810,21 @@ dict for {name entry} $plans {
 }
 puts "clock_route: special wires drawn for [dict size $plans] nets"
 
+# Keep the plans for the restoring hook after detailed routing
+set ::clock_route_plans $plans
+
 # Stop after the plan when only the plan is wanted
 if {[info exists ::env(GACRUX_PLAN_ONLY)]} {
+    write_db $work/clock_plan.odb
     exit
 }
 
-# Route the other nets around the special wires
-detailed_route -output_drc $work/clock_route_drc.rpt -droute_end_iter $::env(GACRUX_CLOCK_ROUTE_ITER) -verbose 1
-
-# Give the nets back their own wires
-set pen(mode) wire
-dict for {name entry} $plans {
-    lassign $entry net plan
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    set wire [odb::dbWire_create $net]
-    set pen(encoder) [odb::dbWireEncoder]
-    $pen(encoder) begin $wire
-    draw_plan $plan
-    $pen(encoder) end
-    $pen(encoder) -delete
-}
-puts "clock_route: wires drawn for [dict size $plans] nets"
+# As the flow's hook before detailed routing, the router runs next and
+# flow/clock_route_restore.tcl gives the nets back their wires after it.
+# Run on its own on a routed database, route the other nets around the
+# special wires here, restore, and write the result.
 if {[info exists ::env(GACRUX_ODB)]} {
+    detailed_route -output_drc $work/clock_route_drc.rpt -droute_end_iter $::env(GACRUX_CLOCK_ROUTE_ITER) -verbose 1
+    source [file join [file dirname [info script]] clock_route_restore.tcl]
     write_db $work/clock_route.odb
 }

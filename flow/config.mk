@@ -94,6 +94,12 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export GACRUX_CLOCK_LAYERS ?= M6-M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+# The clock nets above the last buffer level are drawn on M6 and M7 with via
+# stacks to their pins before detailed routing, held as special nets while
+# the router runs, and given back as regular wires after it
+# (runs/clock-route-r14.rst).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_route_restore.tcl
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
