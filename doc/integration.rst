@@ -627,7 +627,8 @@ Run r13 is the closing run, and these items stay open on it:
   pieces on M2 to M5, where the detailed router climbs from the M1 pins of
   the 160 nets above the last buffer level to M6 and M7
   (``runs/check-rules-r13.rst``). Padding and reserved tracks have no
-  violation.
+  violation. Drawing those nets by script ahead of detailed routing has
+  not yet given a routed database (``runs/clock-route-r14.rst``).
 * ``write_timing_model`` leaves the routed wire between an output's
   driver and its pin out of the clock-to-output (up to 45.8 ps at SS on
   ``res_data[12]``, run r13). The views step moves each table onto the

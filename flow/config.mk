@@ -94,12 +94,18 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export GACRUX_CLOCK_LAYERS ?= M6-M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
-# The clock nets above the last buffer level are drawn on M6 and M7 with via
-# stacks to their pins before detailed routing, held as special nets while
-# the router runs, and given back as regular wires after it
-# (runs/clock-route-r14.rst).
+# With GACRUX_CLOCK_ROUTE = 1 the clock nets above the last buffer level are
+# drawn on M6 and M7 with via stacks to their pins before detailed routing,
+# held as special nets while the router runs, and given back as regular
+# wires after it. It is off by default: on run r14 the router routed clean
+# around the drawing but stopped with DRT-0300 on writing its result, since
+# the moved cells no longer match the pin access that the global-route stage
+# stored (runs/clock-route-r14.rst).
+export GACRUX_CLOCK_ROUTE ?= 0
+ifeq ($(GACRUX_CLOCK_ROUTE),1)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_route_restore.tcl
+endif
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

@@ -180,6 +180,16 @@ and macro area that the resizer reports after detailed placement.
      - 0
      - 0 (detailed router), drc and lvs checks pass
      - 30,616 placed
+   * - ``r14``
+     - af0c702 (run r13's global-route database, route stage of 01e3857 with ``GACRUX_CLOCK_ROUTE=1``)
+     - detailed route only, three tries, no database written
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (run r13's global route)
+     - 0 after six iterations (first try), then DRT-0300 on writing the result
+     - not read
 
 Records:
 
@@ -212,6 +222,8 @@ Records:
 * ``closure-r13.rst``: the closing run r13, the tree trial t1 (gates
   halved to meet the slew target), the bump feed points of the IR check,
   the clock-layer trials A and B, its sign-off run, final checks and views.
+* ``clock-route-r14.rst``: run r14, the clock nets drawn ahead of the
+  route stage's detailed route, its three tries and where they stopped.
 * ``clock-route-r13.rst``: the clock routing trials t1 to t5 on run r13's
   routed database (nets above the last buffer level drawn on M6 and M7).
 * ``check-rules-r13.rst``: the product-rule report of run r13.

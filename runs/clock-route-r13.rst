@@ -113,3 +113,7 @@ What stays open
 
 ``make clock-route-trial`` runs the script on its own on a routed
 database (``CLOCK_ROUTE_ODB``, default the flow's ``5_2_route.odb``).
+
+These trials are followed by run r14 (``runs/clock-route-r14.rst``), in
+which the drawing moved ahead of the stage's one detailed route, so that no
+existing routing is repaired and DRT-1231 does not arise.

@@ -20,11 +20,11 @@ modelled bumps. The verdict of that `make signoff` was SIGNOFF FAIL only on
 the stale pending row of the clock slew that the run closed; with the row
 removed, the same command on the same database (4e9acb7) gave SIGNOFF PASS,
 27 passed. The product-rule check fails on 1,865 clock-layer pieces on M2 to
-M5 (`signoff/pending`). Drawing those nets on M6 and M7 by script
-(`make clock-route-trial`) has reached the first iteration of detailed
-routing and stops there on a signal pin without access
-(`runs/clock-route-r13.rst`), so the rule is not met and release 1.0 is not
-made. The hand-off views of run r13 are written by
+M5 (`signoff/pending`). Drawing those nets on M6 and M7 by script ahead
+of detailed routing (`GACRUX_CLOCK_ROUTE=1`, off by default) lets the
+router route every other net to zero violations, but on run r14 it stopped
+with DRT-0300 on writing its result (`runs/clock-route-r14.rst`), so the
+rule is not met and release 1.0 is not made. The hand-off views of run r13 are written by
 `make views`, and each Liberty model passes its check against the block
 (`runs/closure-r13.rst`).
 
@@ -76,12 +76,13 @@ sign-off and which the project neither wraps nor copies.
 | `make test` | Model checks, the generated cases against their generator, and `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci` | `make test`, the flow through global placement with scan stitching and its placed-design checks, the floorplan and scan chain check, `signoff run --early` on the placed database, the SLVT check and the four-state reset simulation |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | The ORFS stages into `build/flow/` (each stage saves its database); `make cts` runs the project's own clock tree stage, `make route` its own global route stage, and `make eco` the threshold-voltage ECO on the extracted routed database |
-| `make signoff` | Rebuilds to GDS, runs the sign-off command and then the project's checks (`make final-checks`) |
+| `make signoff` | Rebuilds to GDS, runs the sign-off command with the project's checks (`make final-checks`) beside it, and prints their log when both are done |
 | `make check-rules`, `make check-clock`, `make scan-shift`, `make check-vt`, `make xreset`, `make lockstep` | The project's own checks of the product rules, clock insertion and skew, scan shift, SLVT share, four-state reset, and the final netlist in lockstep with the RTL |
 | `make views` | The hand-off views in `build/views/` (GDS, abstract and its track check, netlists with and without supply pins, SPEF, SDC and late and early Liberty models of each corner, each model checked against the block) |
 | `make check-lib-model-selftest` | Shows the model check failing on altered models |
 | `make power-sources` | Regenerates the IR check's bump feed points (`signoff/gacrux_me.sources.toml`) from the floorplan |
-| `make clock-route-trial` | Draws the clock nets above the last buffer level on M6 and M7 on a routed database and routes the rest around them (a trial, not part of the flow) |
+| `make clock-route-trial` | Draws the clock nets above the last buffer level on M6 and M7 on a routed database and routes the rest around them (the trials of `runs/clock-route-r13.rst`, not part of the flow) |
+| `make signoff GACRUX_CLOCK_ROUTE=1` | The flow with the route stage's clock drawing hooks (`flow/clock_route.tcl` before detailed routing, `flow/clock_route_restore.tcl` after it); no route with them has completed yet (`runs/clock-route-r14.rst`) |
 | `make stage-times` | Run time and peak memory of each flow step |
 | `make place-report`, `make picture` | Placed timing, congestion and the layout picture |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
