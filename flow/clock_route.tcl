@@ -2,7 +2,7 @@
 
 # The flow sources this hook inside a procedure
 global clocked layer width space via m6_origin m6_step m7_origin m7_step reserve_step reach
-global bins bin taken row_cells row_spans upper_names pen site_width kinds
+global bins bin taken row_cells row_spans upper_names pen site_width kinds cuts6 v1_gap
 
 # Phases
 # move: sourced by flow/grt_pre.tcl ahead of the global-route stage's
@@ -192,6 +192,36 @@ proc take_span {key low high net} {
     dict lappend taken $key [list $low $high $net]
 }
 
+# V6 cuts
+# Each junction of a branch or column with a trunk, and each column's foot,
+# is a 32 nm V6 cut, and cuts keep 45 nm apart (V6.S.1-2-3 of the rule
+# deck), also within one net: run r16's sign-off drc found junctions of one
+# net on neighbouring tracks 32 nm apart. A cut may repeat one of its own
+# net at the same place.
+set cuts6 [dict create]
+proc cut6_free {x y net} {
+    upvar #0 cuts6 cuts6
+    for {set bx [expr {$x / 1000 - 1}]} {$bx <= $x / 1000 + 1} {incr bx} {
+        for {set by [expr {$y / 1000 - 1}]} {$by <= $y / 1000 + 1} {incr by} {
+            if {![dict exists $cuts6 "$bx,$by"]} continue
+            foreach cut [dict get $cuts6 "$bx,$by"] {
+                lassign $cut a b owner
+                if {$a == $x && $b == $y && $owner eq $net} continue
+                set gx [expr {max(abs($a - $x) - 32, 0)}]
+                set gy [expr {max(abs($b - $y) - 32, 0)}]
+                if {$gx * $gx + $gy * $gy < 45 * 45} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+proc take_cut6 {x y net} {
+    upvar #0 cuts6 cuts6
+    dict lappend cuts6 "[expr {$x / 1000}],[expr {$y / 1000}]" [list $x $y $net]
+}
+
 # Stack boxes on each layer
 # The stack rises from the pin at x, y to M4, runs on M4 to x4 where a
 # supply strap on M5 leaves room, and runs on M5 to the M6 track at y6.
@@ -211,35 +241,87 @@ proc stack_boxes {x y x4 y6 {kind pin}} {
 
 # Pin stacks
 # Each pin gets a via stack from its M1 shape up to a free M6 track. The
-# stack lands where the M1 shape leaves room for the via enclosure, and its
+# stack lands where the M1 shape leaves room for the via enclosure (5 nm
+# beyond the cut at each end of a shape as wide as the cut, V1.M1.EN.1 of
+# the rule deck), and its
 # runs on M4 and M5 stay within two M6 pitches of the pin, as the product
 # rule allows for pin access.
-proc pin_rects {iterm} {
-    set inst [$iterm getInst]
+proc place_rect {inst x0 y0 x1 y1} {
     lassign [$inst getOrigin] ox oy
     if {$oy eq ""} {
         error "no origin for [$inst getName]"
     }
-    set orient [$inst getOrient]
+    switch [$inst getOrient] {
+        R0 { return [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
+        MX { return [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]] }
+        MY { return [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]] }
+        R180 { return [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]] }
+        default { error "orientation [$inst getOrient] of [$inst getName] not handled" }
+    }
+}
+proc pin_rects {iterm} {
+    set inst [$iterm getInst]
     set rects {}
     foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
             if {[[$box getTechLayer] getName] ne "M1"} continue
-            set x0 [$box xMin]
-            set y0 [$box yMin]
-            set x1 [$box xMax]
-            set y1 [$box yMax]
-            switch $orient {
-                R0 { set r [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]] }
-                MX { set r [list [expr {$ox + $x0}] [expr {$oy - $y1}] [expr {$ox + $x1}] [expr {$oy - $y0}]] }
-                MY { set r [list [expr {$ox - $x1}] [expr {$oy + $y0}] [expr {$ox - $x0}] [expr {$oy + $y1}]] }
-                R180 { set r [list [expr {$ox - $x1}] [expr {$oy - $y1}] [expr {$ox - $x0}] [expr {$oy - $y0}]] }
-                default { error "orientation $orient of [$inst getName] not handled" }
-            }
-            lappend rects $r
+            lappend rects [place_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
     return $rects
+}
+
+# The cell's own V1 cuts (in its pins and obstructions) and its M2 shapes
+# other than the clock pin's own. The abstract does not block them for a
+# via placed by script, and run r16's sign-off drc found the stacks' V1
+# cuts touching or too near the V1 cuts inside the clock gates' clock pins
+# (V1.W.1, V1.S.1, V1.S.2).
+proc cell_shapes {iterm layer_name} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set rects {}
+    foreach mterm [$master getMTerms] {
+        if {$layer_name eq "M2" && [$mterm getName] eq [[$iterm getMTerm] getName]} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne $layer_name} continue
+                lappend rects [place_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne $layer_name} continue
+        lappend rects [place_rect $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $rects
+}
+# Edge-to-edge distance of two boxes (0 when they touch or overlap)
+proc box_gap {a b} {
+    lassign $a a0 b0 a1 b1
+    lassign $b c0 d0 c1 d1
+    set gx [expr {max($c0 - $a1, $a0 - $c1, 0)}]
+    set gy [expr {max($d0 - $b1, $b0 - $d1, 0)}]
+    return [expr {sqrt($gx * $gx + $gy * $gy)}]
+}
+# A stack's V1 cut keeps 30 nm from the cell's V1 cuts (the largest V1
+# spacing of the rule deck, corner to corner without end caps), and its
+# M2 landing keeps the M2 spacing from the cell's other M2 shapes.
+set v1_gap 30
+proc stack_fits_cell {x y v1_rects m2_rects} {
+    set cut [list [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 9}]]
+    foreach rect $v1_rects {
+        if {[box_gap $cut $rect] < $::v1_gap} {
+            return 0
+        }
+    }
+    set landing [list [expr {$x - 20}] [expr {$y - 9}] [expr {$x + 20}] [expr {$y + 9}]]
+    foreach rect $m2_rects {
+        if {[box_gap $landing $rect] < $::space(M2)} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc pin_stack {iterm net} {
@@ -250,12 +332,14 @@ proc pin_stack {iterm net} {
     set window_high [expr {[$pin_box xMax] + $reach}]
     set window_bottom [expr {[$pin_box yMin] - $reach}]
     set window_top [expr {[$pin_box yMax] + $reach}]
+    set v1_rects [cell_shapes $iterm V1]
+    set m2_rects [cell_shapes $iterm M2]
     foreach rect [pin_rects $iterm] {
         lassign $rect x0 y0 x1 y1
-        if {$x1 - $x0 < 18 || $y1 - $y0 < 22} continue
+        if {$x1 - $x0 < 18 || $y1 - $y0 < 28} continue
         set x [expr {($x0 + $x1) / 2}]
-        set low [expr {$y0 + 11}]
-        set high [expr {$y1 - 11}]
+        set low [expr {$y0 + 14}]
+        set high [expr {$y1 - 14}]
         set columns [list $x]
         for {set offset 12} {$x - $offset >= $window_low || $x + $offset <= $window_high} {incr offset 12} {
             lappend columns [expr {$x - $offset}] [expr {$x + $offset}]
@@ -265,6 +349,7 @@ proc pin_stack {iterm net} {
             if {![m6_free_track $y6] || $y6 < $window_bottom || $y6 > $window_top} continue
             if {[blocked M6 [expr {$x - 4000}] [expr {$y6 - 16}] [expr {$x + 4000}] [expr {$y6 + 16}]]} continue
             set y [expr {min(max($y6, $low), $high)}]
+            if {![stack_fits_cell $x $y $v1_rects $m2_rects]} continue
             foreach x4 $columns {
                 if {$x4 < $window_low || $x4 > $window_high} continue
                 set clear 1
@@ -631,6 +716,7 @@ proc plan_comb {name stacks shape} {
                 set high [expr {max($x, $trunk) + 27}]
                 if {![stack_clear $stack $name]} continue
                 if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
+                if {![cut6_free $trunk $y6 $name]} continue
                 set chosen $stack
                 break
             }
@@ -640,6 +726,7 @@ proc plan_comb {name stacks shape} {
             }
             take_stack $chosen $name
             take_span "M6,$y6" $low $high $name
+            take_cut6 $trunk $y6 $name
             lappend plan [list branch $chosen $trunk]
             lappend junctions $y6
         }
@@ -664,6 +751,8 @@ proc plan_comb {name stacks shape} {
                 set low [expr {min($x, $column) - 27}]
                 set high [expr {max($x, $column) + 27}]
                 if {[blocked M6 $low [expr {$y6 - 16}] $high [expr {$y6 + 16}]] || ![span_free "M6,$y6" [expr {$low - 32}] [expr {$high + 32}] $name]} continue
+                if {$y6 != $trunk && abs($y6 - $trunk) < 32 + 45} continue
+                if {![cut6_free $column $y6 $name] || ![cut6_free $column $trunk $name]} continue
                 set chosen $stack
                 break
             }
@@ -673,6 +762,8 @@ proc plan_comb {name stacks shape} {
             }
             take_stack $chosen $name
             take_span "M6,$y6" $low $high $name
+            take_cut6 $column $y6 $name
+            take_cut6 $column $trunk $name
             take_span "M7,$column" [expr {min($y6, $trunk) - 27}] [expr {max($y6, $trunk) + 27}] $name
             lappend plan [list column $chosen $column $trunk]
             lappend junctions $column
@@ -761,6 +852,7 @@ foreach net $upper {
     foreach shape $shapes {
         set saved_taken $taken
         set saved_bins $bins
+        set saved_cuts6 $cuts6
         set plan [plan_comb $name $stacks $shape]
         if {[llength $plan]} {
             set total_length [expr {$total_length + ($shape eq "M7" ? $vertical : $horizontal)}]
@@ -768,6 +860,7 @@ foreach net $upper {
         }
         set taken $saved_taken
         set bins $saved_bins
+        set cuts6 $saved_cuts6
     }
     if {![llength $plan]} {
         incr failed
