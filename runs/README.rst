@@ -202,13 +202,13 @@ and macro area that the resizer reports after detailed placement.
      - not read
    * - ``r16``
      - af0c702 (run r15's global-route database, route stage of a629ba7, 11 threads)
-     - GDS; product rules and clock check on the routed database; sign-off lvs passes, other sign-off items not read
-     - +5.9 after the ECO
+     - GDS; product rules and clock check on the routed database; whole sign-off run: 27 items pass, drc and routing fail on the drawn pin stacks and V6 cuts
+     - +5.9 after the ECO and in sign-off (clk; fclk +74.9)
      - not read
-     - not read
-     - -5.5 routed and extracted, +2.6 after the ECO
+     - +74.9 in sign-off
+     - -5.5 routed and extracted, +2.6 after the ECO and at FF in sign-off (fclk +7.8, asynchronous +3.2)
      - 0 (run r15's global route)
-     - 0 after six iterations, product rules 0, 0 and 0
+     - 0 after six iterations, product rules 0, 0 and 0; sign-off drc 164 cut markers, routing item fails
      - not read
 
 Records:
@@ -247,7 +247,8 @@ Records:
 * ``clock-route-r15.rst``: runs r15 and r16, the clock cells moved ahead
   of the global-route stage's pin access, the first route with the drawn
   nets (product rules 0), the hold misses on scan connections and the
-  open clock nets that sign-off found, with the planner's fix.
+  open clock nets that sign-off found, with the planner's fix, and run
+  r16's whole sign-off run with its drc and routing misses.
 * ``clock-route-r13.rst``: the clock routing trials t1 to t5 on run r13's
   routed database (nets above the last buffer level drawn on M6 and M7).
 * ``check-rules-r13.rst``: the product-rule report of run r13.

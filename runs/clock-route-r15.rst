@@ -312,5 +312,60 @@ item passes, so no drawn net is open:
 
     PASS  lvs          7 of 7 items passed, 620 s
 
-The drc and routing items had not reported when this record was written,
-and the other sign-off items (timing among them) were not run on run r16.
+Run r16's whole sign-off
+------------------------
+
+The whole sign-off run on run r16's final database
+(``signoff run signoff/gacrux_me.toml -D variant=r16 -j 8``, at fc7471b)
+then gave:
+
+.. code-block:: text
+
+    SIGNOFF FAIL: 27 passed; failed: routing, drc
+
+Every other item passed, timing, electrical, clocks, ir, rtl, gatesim,
+mutants and lvs among them. Read per clock group from that run's own
+timing reports: setup at SS clk +5.9 ps and fclk +74.9 ps; hold at FF clk
++2.6 ps, fclk +7.8 ps and the asynchronous group +3.2 ps.
+
+The drc item found, in 173 of its 861 windows:
+
+.. code-block:: text
+
+    V1.M1.EN.1  16     V1.S.1  54     V1.S.2  6     V1.W.1  58
+    V6.S.1-2-3  30
+
+and the routing item (the router's own checker on the final database)
+found, nearly all of them on the drawn branch nets at clock-gate and
+register clock pins:
+
+.. code-block:: text
+
+    Cut_Short V1 408, Metal_Spacing M2 378, Cut_Spacing V1 378,
+    Lef58EolKeepOut M2 304, Cut_Short V6 164, Corner_Spacing M2 103,
+    Lef58CutSpacingTable V6 62, Lef58SpacingEndOfLine M2 29,
+    Corner_Spacing M4 2 (against VDD and VSS), Lef58EolKeepOut M4 1 (VDD),
+    Corner_Spacing M6 1, Corner_Spacing M7 1, and two more classes
+
+Cause, read from the markers' positions: the drawn pin stacks put their
+V1 cut on the M1 pin without looking at the cell's own V1 cuts and M2
+shapes, and the clock gate's LEF gives its CLK pin V1 cuts and M2 of its
+own, so the drawn cut touched or stood within 30 nm of the cell's cut
+(V1.S.1, Cut_Short) and its M2 landing lay on the cell's M2 (M2 spacing
+and end-of-line). At branch junctions on neighbouring tracks the drawn
+V6 cuts of one net stood 32 nm apart, where the deck wants 45 nm
+(V6.S.1-2-3). The router does not repair shapes that the hook drew, so
+none of this shows in its own count at the route stage (0 violations).
+
+Fix (88041f7): a pin stack is only placed where its V1 cut stands at least
+30 nm from every V1 cut of the cell, its M2 landing keeps M2 spacing from
+the cell's other M2 shapes, and the M1 pin reaches 14 nm beyond the cut
+centre on both ends; V6 cuts are booked as they are drawn and a new one,
+of any net, keeps 45 nm from those booked unless it is the same spot of
+the same net. On run r15's global-route database the new planner still
+planned all 160 nets with no cell to move, and a probe of the drawn cuts
+found no V6 pair under 45 nm and no drawn V1 cut within 30 nm of a cell's
+(nearest 39 nm). The router's own checker was not run on that drawing
+before the machine was replaced (run r16's databases and reports were
+lost with it; the figures above are those written down from its log), so
+the closing run is the first test of the fix against the routing item.

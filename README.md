@@ -28,10 +28,12 @@ signed off: sign-off's
 lvs found 41 of the drawn nets open (a planner fault, fixed in a629ba7;
 run r16, routed with the fix, again meets the three rules, with clock
 insertion and skew within their limits, and its ECO
-stage ends at setup +5.9 ps and hold +2.6 ps; sign-off's lvs passes on
-it, but its other sign-off items were not read, so it is not signed off
-either;
-`runs/clock-route-r15.rst`).
+stage ends at setup +5.9 ps and hold +2.6 ps; its whole sign-off run
+gives SIGNOFF FAIL with 27 items passed and two failed, drc (164 cut
+markers where the drawn pin stacks meet the clock gates' own V1 cuts and
+where drawn V6 cuts stand 32 nm apart) and routing (the router's checker
+on the same spots), so it is not signed off either; the drawing is
+corrected in 88041f7; `runs/clock-route-r15.rst`).
 The hand-off views of run r13 are written by `make views`, and each
 Liberty model passes its check against the block (`runs/closure-r13.rst`).
 
