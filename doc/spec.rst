@@ -438,8 +438,13 @@ most one cycle at 1:1 and 2:1. Note that 1:1 now uses the whole budget.
 A simulation of the RTL of af0c702 with probes on the refiner, kept outside
 the committed testbench because sign-off rejects a testbench that reaches
 inside the design, saw up to 255 cycles at 1:2, up to 331 at 1.5 and 384 to
-391 at the mixed ratio, so those three rows are out of date and have not
-been measured again.
+391 at the mixed ratio, so those three rows are out of date. A second such
+simulation of the same RTL, over the twelve testbench runs and a sweep of
+150 blocks from 1:2 to 2:1 horizontally and 1:2 to about 1:1 vertically,
+saw 245 to 255 cycles at 1:2, 320 to 331 at 1.5, 356 to 367 at 1.75 (so
+that row is out of date too) and up to 312 where the vertical scale lies
+just below 1:1 (16384 horizontally, 15800 vertically), a case that the
+table has no row for.
 The refiner must take at most 256 cycles at 1:1 and at most 512 at 2:1,
 and it does.
 
@@ -1220,11 +1225,20 @@ specifications define at the ports:
    * - 108 (control)
      - The refiner's horizontal wait counter wraps from 0 to 3 and keeps
        counting
-     - A vertical step that waits for its coefficient row can wait up to
-       3 cycles more. Every result is unchanged, and some leave 1 to 8
-       cycles later in the ratio, single and reset runs. The tail after
-       the last window read is not affected, so the latency assertion
-       holds, and no result time is specified to the cycle at the ports.
+     - Only vertical scales below 1:1 are affected. Near the end of the
+       last pass the vertical step of the second last row follows that
+       of the row before it directly, and when the first step has three
+       operations per lane the wrapped counter holds the second for 3
+       cycles, 2 more than the unchanged RTL. Every result is unchanged,
+       and its result queue write comes exactly 2 cycles later, so the
+       tail after the last window read grows from 14 to 16 cycles at 1:2.
+       That still meets the 16-cycle latency, whose start is not seen at
+       the ports. At the ports some results leave 0 to 8 cycles later in
+       the ratio, single, reset and ratio stall runs, and the workload,
+       edge and stream runs are unchanged. No bound of this
+       specification (256 cycles at 1:1, 512 at 2:1, the block interval,
+       the latency) is broken, and no result time is specified to the
+       cycle.
 
 The scan shift simulation through every chain (``make scan-shift``) and
 the short four-state simulation after reset (``make xreset``) are separate
