@@ -2,7 +2,8 @@
 
 # The flow sources this hook inside a procedure
 global clocked layer width space via m6_origin m6_step m7_origin m7_step reserve_step reach
-global bins bin taken row_cells row_spans upper_names pen site_width kinds cuts6 v1_gap
+global bins bin taken row_cells row_spans upper_names pen site_width kinds cuts6 v1_gap corner m6_step m7_step
+global row_height master_rects block
 
 # Phases
 # move: sourced by flow/grt_pre.tcl ahead of the global-route stage's
@@ -150,19 +151,37 @@ dict for {name boxes} $supply {
         add_box $name {*}$box
     }
 }
+
+# Gaps to a shape already there
+# A shape wider than the layer's minimum width wants 72 nm on M4 to M7 (the
+# wide-metal row of the spacing tables in the technology LEF), and shapes
+# that meet only corner to corner want the corner spacing. The drawing of
+# 88041f7, checked alone by the router's checker, broke both beside the
+# supply straps (482 markers on M5, 3 on M4).
+array set corner {M2 20 M3 20 M4 40 M5 40 M6 40 M7 40}
 proc blocked {name x0 y0 x1 y1} {
-    upvar #0 bins bins bin bin space space
-    set gap $space($name)
-    set x0 [expr {$x0 - $gap}]
-    set y0 [expr {$y0 - $gap}]
-    set x1 [expr {$x1 + $gap}]
-    set y1 [expr {$y1 + $gap}]
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+    upvar #0 bins bins bin bin space space width width corner corner
+    set far [expr {$name in {M4 M5 M6 M7} ? 72 : max($space($name), $corner($name))}]
+    for {set bx [expr {($x0 - $far) / $bin}]} {$bx <= ($x1 + $far) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $far) / $bin}]} {$by <= ($y1 + $far) / $bin} {incr by} {
             if {![dict exists $bins "$name,$bx,$by"]} continue
             foreach box [dict get $bins "$name,$bx,$by"] {
                 lassign $box a0 b0 a1 b1
-                if {$a0 < $x1 && $x0 < $a1 && $b0 < $y1 && $y0 < $b1} {
+                set gx [expr {max($a0 - $x1, $x0 - $a1)}]
+                set gy [expr {max($b0 - $y1, $y0 - $b1)}]
+                if {$gx >= $far || $gy >= $far} continue
+                if {$gx < 0 && $gy < 0} {
+                    return 1
+                }
+                set gap $space($name)
+                if {$name in {M4 M5 M6 M7} && min($a1 - $a0, $b1 - $b0) > $width($name)} {
+                    set gap 72
+                }
+                if {$gx < 0 || $gy < 0} {
+                    if {max($gx, $gy) < $gap} {
+                        return 1
+                    }
+                } elseif {max($gx, $gy) < $corner($name) || hypot($gx, $gy) < $gap} {
                     return 1
                 }
             }
@@ -175,14 +194,31 @@ proc blocked {name x0 y0 x1 y1} {
 # Each M6 track and M7 track holds the spans that clock nets already took.
 set taken [dict create]
 proc span_free {key low high net} {
-    upvar #0 taken taken
-    if {![dict exists $taken $key]} {
-        return 1
+    upvar #0 taken taken m6_step m6_step m7_step m7_step
+    lassign [split $key ,] name position
+
+    # Check the track itself, 18 nm wider for the 50 nm end-of-line keep-out
+    if {[dict exists $taken $key]} {
+        foreach span [dict get $taken $key] {
+            lassign $span a b owner
+            if {$owner ne $net && $a < $high + 18 && $low - 18 < $b} {
+                return 0
+            }
+        }
     }
-    foreach span [dict get $taken $key] {
-        lassign $span a b owner
-        if {$owner ne $net && $a < $high && $low < $b} {
-            return 0
+
+    # Check the neighbouring tracks for line ends within the corner spacing
+    # Callers pass the span grown by 32 nm on each side.
+    set step [expr {$name eq "M6" ? $m6_step : $m7_step}]
+    foreach other [list [expr {$position - $step}] [expr {$position + $step}]] {
+        if {![dict exists $taken "$name,$other"]} continue
+        foreach span [dict get $taken "$name,$other"] {
+            lassign $span a b owner
+            if {$owner eq $net} continue
+            set gap [expr {max($a - ($high - 32), ($low + 32) - $b)}]
+            if {$gap >= 0 && $gap < 40} {
+                return 0
+            }
         }
     }
     return 1
@@ -296,6 +332,52 @@ proc cell_shapes {iterm layer_name} {
     }
     return $rects
 }
+# Every shape on the layer of the cells beside a pin's cell, in its own row
+# and the rows above and below. Run r16's cells have M2 shapes and V1 cuts
+# near their edges, and the drawing of 88041f7 put three M2 landings within
+# the end-of-line keep-out of a neighbouring register's M2.
+proc neighbour_shapes {iterm layer_name} {
+    upvar #0 row_cells row_cells row_height row_height block block master_rects master_rects
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set y [lindex [$inst getLocation] 1]
+    set rects {}
+    foreach row_y [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
+        if {![dict exists $row_cells $row_y]} continue
+        foreach cell [dict get $row_cells $row_y] {
+            lassign $cell a b name
+            if {$b < [$box xMin] - 200 || $a > [$box xMax] + 200 || $name eq [$inst getName]} continue
+            set other [$block findInst $name]
+            set master [$other getMaster]
+            set key "[$master getName],$layer_name"
+            if {![dict exists $master_rects $key]} {
+                set shapes {}
+                foreach mterm [$master getMTerms] {
+                    foreach mpin [$mterm getMPins] {
+                        foreach shape [$mpin getGeometry] {
+                            if {[[$shape getTechLayer] getName] eq $layer_name} {
+                                lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                            }
+                        }
+                    }
+                }
+                foreach shape [$master getObstructions] {
+                    set layer [$shape getTechLayer]
+                    if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
+                        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    }
+                }
+                dict set master_rects $key $shapes
+            }
+            foreach shape [dict get $master_rects $key] {
+                lappend rects [place_rect $other {*}$shape]
+            }
+        }
+    }
+    return $rects
+}
+set master_rects [dict create]
+
 # Edge-to-edge distance of two boxes (0 when they touch or overlap)
 proc box_gap {a b} {
     lassign $a a0 b0 a1 b1
@@ -306,7 +388,9 @@ proc box_gap {a b} {
 }
 # A stack's V1 cut keeps 30 nm from the cell's V1 cuts (the largest V1
 # spacing of the rule deck, corner to corner without end caps), and its
-# M2 landing keeps the M2 spacing from the cell's other M2 shapes.
+# M2 landing keeps the M2 spacing from the cell's other M2 shapes, 25 nm
+# beyond its ends for their end-of-line keep-out, and 20 nm corner to
+# corner.
 set v1_gap 30
 proc stack_fits_cell {x y v1_rects m2_rects} {
     set cut [list [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 9}]]
@@ -315,9 +399,17 @@ proc stack_fits_cell {x y v1_rects m2_rects} {
             return 0
         }
     }
-    set landing [list [expr {$x - 20}] [expr {$y - 9}] [expr {$x + 20}] [expr {$y + 9}]]
     foreach rect $m2_rects {
-        if {[box_gap $landing $rect] < $::space(M2)} {
+        lassign $rect a0 b0 a1 b1
+        set gx [expr {max($a0 - $x - 20, $x - 20 - $a1)}]
+        set gy [expr {max($b0 - $y - 9, $y - 9 - $b1)}]
+        if {$gy < 0 && $gx < 25} {
+            return 0
+        }
+        if {$gx < 0 && $gy < $::space(M2)} {
+            return 0
+        }
+        if {$gx >= 0 && $gy >= 0 && (max($gx, $gy) < 20 || ($gx < 25 && $gy < 13))} {
             return 0
         }
     }
@@ -332,8 +424,8 @@ proc pin_stack {iterm net} {
     set window_high [expr {[$pin_box xMax] + $reach}]
     set window_bottom [expr {[$pin_box yMin] - $reach}]
     set window_top [expr {[$pin_box yMax] + $reach}]
-    set v1_rects [cell_shapes $iterm V1]
-    set m2_rects [cell_shapes $iterm M2]
+    set v1_rects [concat [cell_shapes $iterm V1] [neighbour_shapes $iterm V1]]
+    set m2_rects [concat [cell_shapes $iterm M2] [neighbour_shapes $iterm M2]]
     foreach rect [pin_rects $iterm] {
         lassign $rect x0 y0 x1 y1
         if {$x1 - $x0 < 18 || $y1 - $y0 < 28} continue
@@ -796,83 +888,108 @@ proc plan_opens {plan} {
     return $opens
 }
 
-set failed 0
-set routed 0
-set total_length 0
-set opens 0
-set plans [dict create]
-foreach net $upper {
-    set name [$net getName]
-    set stacks {}
-    set missing 0
-    foreach iterm [$net getITerms] {
-        set stack [pin_stack $iterm $name]
-        if {![llength $stack]} {
-            puts "clock_route: no stack for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name"
-            incr missing
+# Plan every net, then again with the nets that failed first
+# A net's pins can lose their last stack candidates to the stacks of the
+# nets planned before it, so each net that fails moves to the front of the
+# order and every net is planned again from the supply shapes alone.
+set supply_bins $bins
+set order $upper
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set bins $supply_bins
+    set taken [dict create]
+    set cuts6 [dict create]
+    set failed_nets {}
+    set failed 0
+    set routed 0
+    set total_length 0
+    set opens 0
+    set plans [dict create]
+    foreach net $order {
+        set name [$net getName]
+        set stacks {}
+        set missing 0
+        foreach iterm [$net getITerms] {
+            set stack [pin_stack $iterm $name]
+            if {![llength $stack]} {
+                puts "clock_route: no stack for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on $name"
+                incr missing
+                continue
+            }
+            lappend stacks $stack
+        }
+        foreach bterm [$net getBTerms] {
+            set stack [port_stack $bterm $name]
+            if {![llength $stack]} {
+                puts "clock_route: no stack for port [$bterm getName]"
+                incr missing
+                continue
+            }
+            lappend stacks $stack
+        }
+        if {$missing} {
+            puts "clock_route: $name left to the detailed router ($missing pins without a stack)"
+            incr failed
+            lappend failed_nets $net
             continue
         }
-        lappend stacks $stack
-    }
-    foreach bterm [$net getBTerms] {
-        set stack [port_stack $bterm $name]
-        if {![llength $stack]} {
-            puts "clock_route: no stack for port [$bterm getName]"
-            incr missing
+
+        # Wire length of each comb shape, from each pin's first stack
+        set xs {}
+        set ys {}
+        foreach candidates $stacks {
+            lappend xs [lindex $candidates 0 2]
+            lappend ys [lindex $candidates 0 3]
+        }
+        set xmid [median $xs]
+        set ymid [median $ys]
+        set vertical [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        foreach x $xs y6 $ys {
+            set vertical [expr {$vertical + abs($x - $xmid)}]
+            set horizontal [expr {$horizontal + abs($y6 - $ymid)}]
+        }
+        set shapes [expr {$vertical <= $horizontal ? {M7 M6} : {M6 M7}}]
+
+        # Try the shorter shape first and the other one if a pin finds no
+        # branch, with the tracks and keep-outs of the failed try given back
+        set plan {}
+        foreach shape $shapes {
+            set saved_taken $taken
+            set saved_bins $bins
+            set saved_cuts6 $cuts6
+            set plan [plan_comb $name $stacks $shape]
+            if {[llength $plan]} {
+                set total_length [expr {$total_length + ($shape eq "M7" ? $vertical : $horizontal)}]
+                break
+            }
+            set taken $saved_taken
+            set bins $saved_bins
+            set cuts6 $saved_cuts6
+        }
+        if {![llength $plan]} {
+            incr failed
+            lappend failed_nets $net
             continue
         }
-        lappend stacks $stack
-    }
-    if {$missing} {
-        puts "clock_route: $name left to the detailed router ($missing pins without a stack)"
-        incr failed
-        continue
-    }
-
-    # Wire length of each comb shape, from each pin's first stack
-    set xs {}
-    set ys {}
-    foreach candidates $stacks {
-        lappend xs [lindex $candidates 0 2]
-        lappend ys [lindex $candidates 0 3]
-    }
-    set xmid [median $xs]
-    set ymid [median $ys]
-    set vertical [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    foreach x $xs y6 $ys {
-        set vertical [expr {$vertical + abs($x - $xmid)}]
-        set horizontal [expr {$horizontal + abs($y6 - $ymid)}]
-    }
-    set shapes [expr {$vertical <= $horizontal ? {M7 M6} : {M6 M7}}]
-
-    # Try the shorter shape first and the other one if a pin finds no
-    # branch, with the tracks and keep-outs of the failed try given back
-    set plan {}
-    foreach shape $shapes {
-        set saved_taken $taken
-        set saved_bins $bins
-        set saved_cuts6 $cuts6
-        set plan [plan_comb $name $stacks $shape]
-        if {[llength $plan]} {
-            set total_length [expr {$total_length + ($shape eq "M7" ? $vertical : $horizontal)}]
-            break
+        set net_opens [plan_opens $plan]
+        if {$net_opens} {
+            puts "clock_route: $name has $net_opens junctions off its trunk"
+            incr opens
         }
-        set taken $saved_taken
-        set bins $saved_bins
-        set cuts6 $saved_cuts6
+        dict set plans $name [list $net $plan]
+        incr routed
     }
-    if {![llength $plan]} {
-        incr failed
-        continue
+    puts "clock_route: pass $pass, [llength $upper] nets, $routed planned, $failed failed"
+    if {!$failed} {
+        break
     }
-    set net_opens [plan_opens $plan]
-    if {$net_opens} {
-        puts "clock_route: $name has $net_opens junctions off its trunk"
-        incr opens
+    set rest {}
+    foreach net $order {
+        if {$net ni $failed_nets} {
+            lappend rest $net
+        }
     }
-    dict set plans $name [list $net $plan]
-    incr routed
+    set order [concat $failed_nets $rest]
 }
 puts "clock_route: [llength $upper] nets, $routed planned, $failed failed, [format %.1f [expr {$total_length / 1000.0}]] um estimated"
 if {$opens} {
@@ -959,7 +1076,22 @@ proc draw_stack {stack} {
     pen_via VIA56
     pen_rect -35 -16 35 16
 }
+# A junction that an earlier branch or column of the net already cut gets
+# no second V6 cut, since the router's checker reads a repeated cut as a
+# short (187 markers on the drawing of 88041f7).
+proc pen_via_once {name} {
+    global pen
+    set key "$pen(x),$pen(y)"
+    if {[dict exists $pen(cuts) $key]} {
+        return 0
+    }
+    dict set pen(cuts) $key 1
+    pen_via $name
+    return 1
+}
 proc draw_plan {plan} {
+    global pen
+    set pen(cuts) [dict create]
     foreach item $plan {
         switch [lindex $item 0] {
             trunk {
@@ -979,7 +1111,7 @@ proc draw_plan {plan} {
                 if {$trunk != $x4} {
                     pen_point $trunk $y6
                 }
-                pen_via VIA67
+                pen_via_once VIA67
             }
             column {
                 lassign $item kind stack column trunk
@@ -988,12 +1120,15 @@ proc draw_plan {plan} {
                 if {$column != $x4} {
                     pen_point $column $y6
                 }
-                pen_via VIA67
-                pen_rect -16 -35 16 35
+                if {[pen_via_once VIA67]} {
+                    pen_rect -16 -35 16 35
+                } else {
+                    pen_path M7 $column $y6
+                }
                 if {$trunk != $y6} {
                     pen_point $column $trunk
                 }
-                pen_via VIA67
+                pen_via_once VIA67
             }
         }
     }
