@@ -321,6 +321,19 @@ CLOCK_PARASITICS ?= extracted
 CLOCK_ROUTE_ODB ?= $(RESULTS)/5_2_route.odb
 CLOCK_ROUTE_ITER ?= 10
 
+# The clock drawing alone on the tree database, judged by the router's own
+# checker before any run is routed with it
+CLOCK_DRAW_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_ROUTE_SCRIPT ?= $(ROOT)/flow/clock_route.tcl
+
+.PHONY: clock-draw-check
+clock-draw-check:
+	mkdir -p $(REPORTS)/clock_draw
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/clock_draw_check.tcl RUN_LOG_NAME_STEM=clock_draw_check \
+		GACRUX_DIAG_ODB=$(CLOCK_DRAW_ODB) GACRUX_CLOCK_ROUTE_SCRIPT=$(CLOCK_ROUTE_SCRIPT) GACRUX_WORK=$(REPORTS)/clock_draw \
+		> $(REPORTS)/clock_draw/clock_draw_check.log 2>&1 || { grep '^clock_draw_check:\|^clock_route:.*planned\|ERROR' $(REPORTS)/clock_draw/clock_draw_check.log | tail -30; exit 1; }
+	grep '^clock_draw_check:\|^clock_route:.*planned\|^clock_route:.*cells moved' $(REPORTS)/clock_draw/clock_draw_check.log
+
 .PHONY: clock-route-trial
 clock-route-trial:
 	mkdir -p $(REPORTS)/clock_route

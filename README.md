@@ -90,6 +90,7 @@ sign-off and which the project neither wraps nor copies.
 | `make views` | The hand-off views in `build/views/` (GDS, abstract and its track check, netlists with and without supply pins, SPEF, SDC and late and early Liberty models of each corner, each model checked against the block) |
 | `make check-lib-model-selftest` | Shows the model check failing on altered models |
 | `make power-sources` | Regenerates the IR check's bump feed points (`signoff/gacrux_me.sources.toml`) from the floorplan |
+| `make clock-draw-check` | Moves, plans and draws the clock nets above the last buffer level on the tree database (`CLOCK_DRAW_ODB`, default the flow's `4_cts.odb`) as the global-route and route stages do, and fails on any marker of the router's own checker against the cells and the supply grid (`CLOCK_ROUTE_SCRIPT` names another planner to check) |
 | `make clock-route-trial` | Draws the clock nets above the last buffer level on M6 and M7 on a routed database and routes the rest around them (the trials of `runs/clock-route-r13.rst`, not part of the flow) |
 | `make signoff GACRUX_CLOCK_ROUTE=0` | The flow without the clock drawing (as run r13 was built): the detailed router routes the clock nets above the last buffer level, which breaks the clock-layer rule. By default the global-route stage moves the cells whose clock pins leave no room for a via stack, and the route stage draws those nets on M6 and M7 (`flow/clock_route.tcl` before detailed routing, `flow/clock_route_restore.tcl` after it; `runs/clock-route-r15.rst`) |
 | `make stage-times` | Run time and peak memory of each flow step |
