@@ -193,15 +193,16 @@ proc blocked {name x0 y0 x1 y1} {
 # Clock wire occupancy
 # Each M6 track and M7 track holds the spans that clock nets already took.
 set taken [dict create]
-proc span_free {key low high net} {
+proc span_free {key low high net {alone 0}} {
     upvar #0 taken taken m6_step m6_step m7_step m7_step
     lassign [split $key ,] name position
 
     # Check the track itself, 18 nm wider for the 50 nm end-of-line keep-out
+    # With alone set, the net's own spans count too.
     if {[dict exists $taken $key]} {
         foreach span [dict get $taken $key] {
             lassign $span a b owner
-            if {$owner ne $net && $a < $high + 18 && $low - 18 < $b} {
+            if {($alone || $owner ne $net) && $a < $high + 18 && $low - 18 < $b} {
                 return 0
             }
         }
@@ -502,14 +503,21 @@ proc port_stack {bterm net} {
 # A trunk runs on M7 at the pins' median x (or on M6 at their median y,
 # whichever is shorter), and each pin's stack joins it by an M6 branch
 # (or an M7 branch from a short M6 jog).
-proc free_m7_track {x ylow yhigh net} {
+proc free_m7_track {x ylow yhigh net {alone 0} {cut_ys {}}} {
     upvar #0 m7_origin origin m7_step step
     set base [expr {$origin + (($x - $origin) / $step) * $step}]
     for {set offset 0} {$offset < 200} {incr offset} {
         foreach candidate [list [expr {$base + $offset * $step}] [expr {$base - ($offset + 1) * $step}]] {
             if {![m7_free_track $candidate]} continue
             if {[blocked M7 [expr {$candidate - 16}] [expr {$ylow - 27}] [expr {$candidate + 16}] [expr {$yhigh + 27}]]} continue
-            if {![span_free "M7,$candidate" [expr {$ylow - 27 - 32}] [expr {$yhigh + 27 + 32}] $net]} continue
+            if {![span_free "M7,$candidate" [expr {$ylow - 27 - 32}] [expr {$yhigh + 27 + 32}] $net $alone]} continue
+            set cuts_free 1
+            foreach cut_y $cut_ys {
+                if {![cut6_free $candidate $cut_y $net]} {
+                    set cuts_free 0
+                }
+            }
+            if {!$cuts_free} continue
             return $candidate
         }
     }
@@ -777,6 +785,10 @@ proc extend_trunk {plan_name layer_name trunk junctions net} {
 # Plan one net as a comb of the given shape
 # An M7 trunk takes M6 branches; an M6 trunk takes M7 columns from short M6
 # jogs. Returns the plan, or an empty list when a pin finds no branch.
+# Each column has an M7 track of its own, whose V6 cuts keep clear of the
+# cuts already placed: in run r17 three columns of one net shared a track,
+# overlapping on M7 with one V6 cut at the trunk, and sign-off's extraction
+# left that net partly without parasitics.
 proc plan_comb {name stacks shape} {
     set xs {}
     set ys {}
@@ -838,7 +850,7 @@ proc plan_comb {name stacks shape} {
             foreach stack $candidates {
                 lassign $stack - - x y6
                 if {![stack_clear $stack $name]} continue
-                set column [free_m7_track $x [expr {min($y6, $trunk)}] [expr {max($y6, $trunk)}] $name]
+                set column [free_m7_track $x [expr {min($y6, $trunk)}] [expr {max($y6, $trunk)}] $name 1 [list $y6 $trunk]]
                 if {$column eq {}} continue
                 set low [expr {min($x, $column) - 27}]
                 set high [expr {max($x, $column) + 27}]
