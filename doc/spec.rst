@@ -972,13 +972,20 @@ checks the routed database for all three and must report zero violations.
        a free M6 track), joined by an
        M7 trunk with M6 branches or an M6 trunk with M7 columns, clear of
        the supply grid and the reserved tracks, each trunk reaching all its
-       junctions. A cell whose clock pin has no room for a stack under the
+       junctions. The drawing keeps the technology LEF's spacing, corner
+       and end-of-line rules against the supply grid, the cells' own and
+       neighbouring M2 shapes and V1 cuts, and itself, and each column has
+       an M7 track of its own. A cell whose clock pin has no room for a
+       stack under the
        M5 straps first moves by whole sites or rows, in the global-route
        stage before its pin access. The router keeps the drawing as
        special wires, with the cells' pins off them, and routes the other
        nets around it; after routing the pins are connected again and the
-       nets get the drawing back as regular wires. Run r15 routed so with
-       0 violations of all three rules (``runs/clock-route-r15.rst``).
+       nets get the drawing back as regular wires. ``make
+       clock-draw-check`` judges the drawing alone on the tree database
+       with the router's checker and an extraction of the drawn nets.
+       Runs r15 to r18 routed so with 0 violations of all three rules
+       (``runs/clock-route-r15.rst``, ``runs/closure-r17.rst``).
      - Every wire of those nets is on M6 or M7. Via stacks and short jogs
        within 0.128 um of the net's own pins reach lower layers.
    * - One site of padding each side of every cell with more than one

@@ -48,6 +48,12 @@ if {$parsed != $total} {
 }
 puts "clock_draw_check: $total markers"
 
+# Every net above the last buffer level must be drawn
+# A net that the planner leaves to the detailed router breaks the
+# clock-layer rule, and has no markers here.
+set planned [dict size $::clock_route_plans]
+puts "clock_draw_check: $planned of [llength $upper] nets above the last buffer level drawn"
+
 # Extract the drawn nets and trace each one's resistor network
 # Run r17's sign-off found one drawn net only partly extracted, where
 # columns of the net shared an M7 track, though its lvs passed. Every pin of
@@ -130,7 +136,7 @@ puts "clock_draw_check: [llength $drawn] drawn nets extracted, [llength $open_ne
 foreach name [lrange $open_nets 0 9] {
     puts "clock_draw_check: open after extraction: $name"
 }
-if {$total || [llength $open_nets]} {
+if {$total || [llength $open_nets] || $planned != [llength $upper]} {
     error "clock_draw_check: fail"
 }
 puts "clock_draw_check: pass"

@@ -1,7 +1,7 @@
-Run r17: the closing run with the corrected clock drawing
-==========================================================
+Runs r17 and r18: the closing runs with the corrected clock drawing
+===================================================================
 
-Run r17 is the closing run of the closure work: ``make signoff
+Run r17 was meant as the closing run of the closure work: ``make signoff
 NUM_CORES=14 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` in a fresh clone with
 an empty build folder. Synthesis, floorplan, placement and the tree stage
 ran at 88041f7. The run was stopped in its global-route stage when the
@@ -85,3 +85,96 @@ unplanned in the first pass (a pin whose candidates the stacks of earlier
 nets had taken), so the planner plans every net again with the failed ones
 first; the second pass plans all 160. The move phase moves 57 cells where
 it moved 18.
+
+Run r17 through sign-off
+------------------------
+
+From the tree database on, run r17 (f9c85a5) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Tree (after its repair)
+     - setup +0.48 ps, hold +10.0 ps; worst clock-pin slew at TT 34.9 ps
+   * - Global route (after its repairs)
+     - setup -11.3 ps, hold +10.0 ps, overflow 0; 57 cells moved by the
+       move phase
+   * - Route stage (47.8 min, 26.0 GB)
+     - 160 of 160 nets drawn; router violations 51,867, 8,994, 6,610,
+       178, 11, 0
+   * - ECO stage
+     - before setup -14.9 ps, hold -0.9 ps; 177 swaps to a faster
+       flavour, 30 to a slower one; after setup +6.4 ps, hold +5.0 ps
+
+The sign-off command gave::
+
+    PASS  lvs          7 of 7 items passed, 609 s
+    FAIL  parasitics   0 of 3 items passed, 948 s
+            fail SS: 1 of 139701 loaded nets have no or partial parasitics (unrouted or open?): clkbranch_clk_1_57_clk
+    PASS  drc          3 of 3 items passed, 1625 s
+    PASS  routing      6 of 6 items passed, 2516 s
+    SIGNOFF FAIL gacrux_me (not signed off): 26 passed; failed: parasitics; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+So the corrected drawing clears run r16's drc and routing misses, and
+every other item passes: setup at SS +6.4 ps (clk; fclk +80.2 ps), hold
+at FF +5.0 ps (clk; fclk +7.9 ps, asynchronous +5.1 ps), clock-pin slew
+at TT 46.6 ps, static drop 1.14%. Every project check passed on its final
+database:
+
+.. code-block:: text
+
+    check_floorplan: pass (46.97% at the floorplan)
+    check_vt: 367524 instances, LVT 125098, RVT 215496, SLVT 26930 (7.33%)
+    check_rules: clock layers 0 violations
+    check_rules: padding 0 violations
+    check_rules: reserved tracks 0 violations
+    check_clock: clk 19313 sinks (8 macros), insertion 305.1 ps ..., skew 63.6 ps
+    check_clock: fclk 1095 sinks (0 macros), insertion 186.4 ps ..., skew 21.2 ps
+    scan_shift: pass (24 chains, 20390 flops, 978 cycles)
+    xreset: pass (in_ready 1 res_valid 0 rf_req_valid 0 rf_data_ready 1)
+    lockstep: pass (8 runs ...)
+
+``make views`` on run r17's final database wrote every view, and the
+model check passed at both corners.
+
+Cause of the parasitics miss: clkbranch_clk_1_57_clk is a net with an M6
+trunk, and three of its pins each took the same M7 column track (two
+tracks, three columns each). Their M7 pieces overlapped, and since
+f9c85a5 only the first drew the V6 cut at the trunk, so the other two
+ended on M7 inside the first one's piece. Lvs traces shapes and found the
+net connected, but the extraction did not join those pieces, and the
+net's pins were left apart in its resistor network. ``make
+clock-draw-check`` now extracts the drawn nets and traces each one
+through its resistors; on f9c85a5's drawing it finds exactly this net::
+
+    clock_draw_check: 0 markers
+    clock_draw_check: 160 drawn nets extracted, 1 with pins that the resistors do not join
+    clock_draw_check: open after extraction: clkbranch_clk_1_57_clk
+
+Fix (335c6c2): every column takes an M7 track of its own, with both of
+its V6 cuts 45 nm clear of the cuts already placed, so no two pieces of a
+net overlap on M7.
+
+A first form of the fix, columns on tracks of their own without the cut
+test, left clkbranch_clk_1_57_clk unplanned in every pass (its columns'
+V6 cuts on neighbouring tracks stood 32 nm apart), and ``make
+clock-draw-check`` then passed with 159 of 160 nets drawn, since a net
+left to the detailed router has no markers and no drawn pins. The check
+now also fails when a net above the last buffer level is not drawn. With
+335c6c2's planner on run r17's tree database::
+
+    clock_route: pass 1, 160 nets, 158 planned, 2 failed
+    clock_route: pass 2, 160 nets, 160 planned, 0 failed
+    clock_draw_check: 0 markers
+    clock_draw_check: 160 of 160 nets above the last buffer level drawn
+    clock_draw_check: 160 drawn nets extracted, 0 with pins that the resistors do not join
+    clock_draw_check: pass
+
+Run r18
+-------
+
+Run r18 is the same ``make signoff`` in the same clone, continued at
+335c6c2 from run r17's tree database: the global-route stage and all
+after it ran again.
