@@ -9,7 +9,7 @@ sends one 64-bit result for each block and reference to the
 mode-decision block, which sits in the notch of its L-shaped outline. You
 receive it as one flat hardened block, ``gacrux_me``, in ASAP7, with eight
 ``fakeram_256x128`` SRAMs inside. A block of four 1:1 references takes
-2,048 cycles (run r13). At that rate four engines carry one 4K60 stream
+2,048 cycles (run r18). At that rate four engines carry one 4K60 stream
 at four references (design specification, Block interval).
 
 The block is routed and streamed, and the sign-off command passes it, but
@@ -58,7 +58,7 @@ included.
 The bounding box is 403.488 x 201.960 um (81,488.4 um2), and the L
 covers 66,870.2 um2. The notch is 161.136 x 90.720 um. The L-shaped core
 is 64,273.3 um2, and the cells and macros filled 46.97% of it at the
-floorplan (run r13).
+floorplan (run r18).
 
 The eight SRAMs stand in one row along the south core edge of the west
 part, from x = 2.16 um to 208.496 um and 84 um high. They form four
@@ -195,13 +195,13 @@ unrelated sources.
      - 0.943 ns (1.06 GHz)
      - 5.0 ns
      - 28 ps and 8 ps
-     - 293.9 ps and 69.4 ps (run r13)
+     - 305.1 ps and 63.6 ps (run r18)
    * - ``fclk``
      - 368.124, 0.120 (M5)
      - 1.25 ns (800 MHz)
      - 5.0 ns
      - 38 ps and 8 ps
-     - 191.3 ps and 20.8 ps (run r13)
+     - 186.5 ps and 21.2 ps (run r18)
 
 The limits are 350 ps of insertion delay and 80 ps of skew.
 ``make check-clock`` measures both at SS on the extracted final database, from
@@ -215,7 +215,7 @@ the sign-off configuration uses the same driver. The insertion delays above
 were measured with that driver. Drive ``clk`` and ``fclk`` from a buffer at
 least as strong as ``BUFx2_ASAP7_75t_R`` over a short wire. A slower edge
 at the root buffer adds to the insertion delay and to the clock slew, whose worst
-clock pin reads 41.1 ps at TT against 60 ps (run r13).
+clock pin reads 46.6 ps at TT against 60 ps (run r18).
 
 Resets
 ======
@@ -367,16 +367,17 @@ the SRAM read and write paths are timed on the SRAM's typical-only view.
      - TT
      - FF
    * - Setup
-     - +7.1 ps
-     - +145.0 ps
-     - +201.1 ps
+     - +6.8 ps
+     - +157.8 ps
+     - +210.2 ps
    * - Hold
-     - +24.9 ps
-     - +14.2 ps
-     - +5.2 ps
+     - +22.1 ps
+     - +12.9 ps
+     - +5.0 ps
 
-The figures are from run r13. On run r12e, split by clock, ``fclk`` had
-at least 74 ps more setup slack than ``clk`` at SS.
+The figures are from run r18, and ``clk`` sets each of them. Alone,
+``fclk`` has +80.2 ps of setup slack at SS and +7.9 ps of hold slack at
+FF.
 
 Scan chains
 ===========
@@ -400,7 +401,7 @@ at x = 20.796 + 9.312 *n* um.
      - ``fclk``
      - ``scan_in[23:22]``, ``scan_out[23:22]``
 
-The 24 chains hold 545 to 878 flops (run r13), against a limit of 1,000.
+The 24 chains hold 545 to 878 flops (run r18), against a limit of 1,000.
 The flops of each domain are cut into vertical strips of equal count, one
 for each chain from west to east. A chain runs south through the west half
 of its strip and back north through the east half, which brings both of
@@ -437,7 +438,7 @@ the complete order.
 
 The scan shift simulation drives and samples each chain at the falling
 edge of its clock, and it shifted through all 24 chains in 978 cycles (run
-r13). Note that the RTL ties ``scan_out`` low, because the chains are
+r18). Note that the RTL ties ``scan_out`` low, because the chains are
 stitched after placement. Only the netlists carry the chains.
 
 Power
@@ -467,9 +468,9 @@ strap of a pad's net under the pad is fed at four points 4 um apart.
 The sign-off ``ir`` check, fed at those 116 ``VDD`` and 120 ``VSS``
 points (``signoff/gacrux_me.sources.toml``, written by ``make
 power-sources``), read a worst drop of 1.14% (7.96 mV) against 3% (run
-r13). This is an estimate, because the SRAMs enter at 5 mW each on their
-typical-only model. The block draws 101.86 mW at typical in the workload
-run of the sign-off power check (run r13), also an estimate for the same
+r18). This is an estimate, because the SRAMs enter at 5 mW each on their
+typical-only model. The block draws 102.01 mW at typical in the workload
+run of the sign-off power check (run r18), also an estimate for the same
 reason.
 
 Reserved tracks and clock layers
@@ -482,7 +483,7 @@ L, the SRAMs included, for your routes. That is 789 tracks on M6 (y from
 0.016 to 201.744 um) and 1,577 on M7 (x from 0.016 to 403.472 um). Tracks
 that reach the notch stop at its edge. Inside the block each reserved track
 carries a routing blockage one 0.032 um wire wide, and the product-rule
-check found no shape of the block on any of them (run r13). Route on them
+check found no shape of the block on any of them (run r18). Route on them
 at 0.032 um along the centre line, and place the block so that these lines
 fall on your M6 and M7 tracks.
 
@@ -492,9 +493,8 @@ latch and SRAM clock pins. Your nets into ``clk`` and ``fclk`` lie above
 that level. Route them on M6 and M7 and reach the M4 or M5 pin with a via
 stack at the pin. The project's check counts no vias, and it accepts a wire
 below M6 only when both its ends lie within 0.128 um of a pin of the net.
-Inside the block this rule is met on run r15's routed database, which is
-not signed off, and not on the signed-off run r13 (see `What is not
-signed off`_).
+Inside the block the rule is met on run r18, the signed-off closing run
+(``runs/check-rules-r18.rst``).
 
 Abstract
 --------
@@ -587,7 +587,7 @@ Time the block at the top with the Liberty models, the late model of a
 corner read for max analysis and its early model for min analysis
 (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). Both have the
 cell name ``gacrux_me``. ``write_timing_model`` writes the latest
-clock-to-output only, and the handshake outputs leave up to 83 ps earlier in
+clock-to-output only, and the handshake outputs leave up to 76 ps earlier in
 min analysis, because their earliest path starts at another flop than
 their latest. The early model shifts each clock-to-output table by the
 block's own difference at the 4 fF load, so at other loads it keeps the late
@@ -621,23 +621,14 @@ stitch.
 What is not signed off
 ======================
 
-Run r13 is the closing run, and these items stay open on it:
+Run r18 is signed off: the sign-off command gives SIGNOFF PASS on it, and
+every project check passes on its final database, the three product rules
+among them (``runs/check-rules-r18.rst``). These limits of that sign-off
+remain:
 
-* The sign-off command gives SIGNOFF PASS on run r13 (27 checks), but the
-  block is not released while the product rule below fails.
-* The product-rule check fails the clock-layer rule with 1,865 short
-  pieces on M2 to M5, where the detailed router climbs from the M1 pins of
-  the 160 nets above the last buffer level to M6 and M7
-  (``runs/check-rules-r13.rst``). Padding and reserved tracks have no
-  violation. The flow now draws those nets on M6 and M7 ahead of
-  detailed routing; run r15, routed so, has no violation of any of the
-  three rules, but sign-off found 41 of the drawn nets open (a planner
-  fault since fixed), so it is no hand-off database. Run r16, routed with
-  the fix, meets the three rules too, and its sign-off run had not
-  finished (``runs/clock-route-r15.rst``).
 * ``write_timing_model`` leaves the routed wire between an output's
-  driver and its pin out of the clock-to-output (up to 45.8 ps at SS on
-  ``res_data[12]``, run r13). The views step moves each table onto the
+  driver and its pin out of the clock-to-output (up to 46.2 ps at SS on
+  ``res_data``, run r18). The views step moves each table onto the
   block's own arrival at the 4 fF load point, and the model check passes
   there at both corners. Away from that load the slope of each table is
   the tool's and is not checked.
@@ -646,6 +637,9 @@ Run r13 is the closing run, and these items stay open on it:
 * No constraint set times capture with ``test_mode`` high and ``scan_en``
   low. Only scan shift is timed for test.
 * ASAP7 has no antenna rules, and the antenna check has nothing to judge.
+* The 16-cycle result latency is held by an RTL assertion in every
+  testbench run. Its start, the refiner's last window read, is not seen at
+  the ports, so the netlist runs do not check it.
 
-The closure record of run r13 gives the causes and the figures before and
-after.
+The closure record of runs r17 and r18 (``runs/closure-r17.rst``) gives
+the causes and the figures before and after.

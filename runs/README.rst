@@ -210,6 +210,26 @@ and macro area that the resizer reports after detailed placement.
      - 0 (run r15's global route)
      - 0 after six iterations, product rules 0, 0 and 0; sign-off drc 164 cut markers, routing item fails
      - not read
+   * - ``r17``
+     - af0c702 (synthesis to the tree at 88041f7, global route onwards at f9c85a5, 14 threads)
+     - GDS, whole sign-off run (26 pass, parasitics fails on one drawn net), final checks, views
+     - +0.5 after the tree, -11.3 at global route, -14.9 routed and extracted, +6.4 after the ECO and in sign-off (clk; fclk +80.2)
+     - not read
+     - +80.2 in sign-off
+     - +10.0 after the tree and at global route, -0.9 routed and extracted, +5.0 after the ECO and at FF in sign-off
+     - 0
+     - 0 after six iterations; sign-off drc, routing and lvs pass; product rules 0, 0 and 0
+     - 30,616 placed
+   * - ``r18``
+     - af0c702 (run r17's tree database, global route onwards at 335c6c2, 14 threads)
+     - GDS, whole sign-off run, final checks, views
+     - -11.3 at global route, -13.6 routed and extracted, +6.8 after the ECO and in sign-off (clk; fclk +80.2)
+     - not read
+     - +80.2 in sign-off
+     - +10.0 at global route, -0.7 routed and extracted, +5.0 after the ECO and at FF in sign-off
+     - 0
+     - 0 after six iterations; sign-off drc, routing, lvs and parasitics pass; product rules 0, 0 and 0
+     - 30,616 placed (run r17)
 
 Records:
 
@@ -249,6 +269,10 @@ Records:
   nets (product rules 0), the hold misses on scan connections and the
   open clock nets that sign-off found, with the planner's fix, and run
   r16's whole sign-off run with its drc and routing misses.
+* ``closure-r17.rst``: the clock drawing checked alone (``make
+  clock-draw-check``), its fixes, run r17 (sign-off fails only parasitics
+  on one drawn net) and the closing run r18.
+* ``check-rules-r18.rst``: the product-rule check on run r18.
 * ``clock-route-r13.rst``: the clock routing trials t1 to t5 on run r13's
   routed database (nets above the last buffer level drawn on M6 and M7).
 * ``check-rules-r13.rst``: the product-rule report of run r13.

@@ -49,7 +49,7 @@ M2 378, 304 and 103, V6 164 and 62), so the check stands in for that item
 on the drawing before a run is routed. Its lines for fc7471b's planner::
 
     clock_draw_check: 3700 markers
-    Error: clock_draw_check: fail
+    Error: clock_draw_check.tcl, 52 clock_draw_check: fail
 
 and for f9c85a5::
 
@@ -162,8 +162,15 @@ test, left clkbranch_clk_1_57_clk unplanned in every pass (its columns'
 V6 cuts on neighbouring tracks stood 32 nm apart), and ``make
 clock-draw-check`` then passed with 159 of 160 nets drawn, since a net
 left to the detailed router has no markers and no drawn pins. The check
-now also fails when a net above the last buffer level is not drawn. With
-335c6c2's planner on run r17's tree database::
+now also fails when a net above the last buffer level is not drawn, and
+on that first form's planner it does::
+
+    clock_draw_check: 0 markers
+    clock_draw_check: 159 of 160 nets above the last buffer level drawn
+    clock_draw_check: 159 drawn nets extracted, 0 with pins that the resistors do not join
+    Error: clock_draw_check.tcl, 141 clock_draw_check: fail
+
+With 335c6c2's planner on run r17's tree database::
 
     clock_route: pass 1, 160 nets, 158 planned, 2 failed
     clock_route: pass 2, 160 nets, 160 planned, 0 failed
@@ -178,3 +185,112 @@ Run r18
 Run r18 is the same ``make signoff`` in the same clone, continued at
 335c6c2 from run r17's tree database: the global-route stage and all
 after it ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Global route (19.0 min, after its repairs)
+     - setup -11.3 ps, hold +10.0 ps, overflow 0; 57 cells moved
+   * - Route stage (40.5 min, 26.0 GB)
+     - 160 of 160 nets drawn in the second pass; router violations
+       51,868, 9,012, 6,579, 148, 11, 0
+   * - ECO stage
+     - before setup -13.6 ps, hold -0.7 ps; 185 swaps to a faster
+       flavour, 33 to a slower one; after setup +6.8 ps, hold +5.0 ps
+
+The sign-off command, with every project check beside it in the same
+``make signoff``, gave::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed, 734 s
+    PASS  drc          3 of 3 items passed, 1311 s
+    PASS  routing      6 of 6 items passed, 2135 s
+    SIGNOFF PASS gacrux_me: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and the final checks::
+
+    check_floorplan: pass (46.97% at the floorplan)
+    check_vt: 367524 instances, LVT 125101, RVT 215492, SLVT 26931 (7.33%)
+    check_rules: clock layers 0 violations
+    check_rules: padding 0 violations
+    check_rules: reserved tracks 0 violations
+    check_clock: clk insertion 305.1 ps, skew 63.6 ps; fclk insertion 186.5 ps, skew 21.2 ps
+    scan_shift: pass (24 chains, 20390 flops, 978 cycles)
+    xreset: pass (in_ready 1 res_valid 0 rf_req_valid 0 rf_data_ready 1)
+    lockstep: pass (8 runs)
+
+Slack by clock group, from the sign-off run's own reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode func
+     - SS
+     - TT
+     - FF
+   * - Setup clk / fclk
+     - +6.8 / +80.2 ps
+     - +157.8 / +250.6 ps
+     - +210.2 / +349.0 ps
+   * - Hold clk / fclk / asynchronous
+     - +22.1 / +29.1 / +29.3 ps
+     - +12.9 / +16.1 / +13.1 ps
+     - +5.0 / +7.9 / +5.3 ps
+
+Worst setup path at SS (the refiner's window word into a FIR operand
+register, as in every run since r11)::
+
+    Startpoint: u_refine.win_word[13]$_DFF_P_
+    Endpoint: u_refine.g_lane[3].u_fir.mcand_q[36]$_DFF_P_
+      0.2753 ^ u_refine.win_word[13]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      0.4085 v place21882/Y (BUFx6f_ASAP7_75t_L)          fanout 55
+      1.1260 v _160747_/Y (AO222x2_ASAP7_75t_R)
+      1.1324   data arrival time
+      1.1391   data required time
+      0.0068   slack (MET)
+
+Worst hold path at FF (a write-data register into an SRAM, on the
+SRAM's typical-only view, so an estimate)::
+
+    Startpoint: u_wbank.write_data[6]$_DFF_P_
+    Endpoint: u_wbank.u_bank3.u_odd.u_ram
+      0.2470   data arrival time (through hold32797, BUFx2_ASAP7_75t_R)
+      0.2420   data required time (0.0500 library hold time)
+      0.0050   slack (MET)
+
+Before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r16
+     - Run r17
+     - Run r18
+   * - Sign-off verdict
+     - FAIL (drc, routing)
+     - FAIL (parasitics)
+     - PASS, 27 checks
+   * - Drawing alone, router's checker
+     - 3,700 markers
+     - 0 markers, one net open after extraction
+     - 0 markers, 160 of 160 joined
+   * - Setup at SS / hold at FF
+     - +5.9 / +2.6 ps
+     - +6.4 / +5.0 ps
+     - +6.8 / +5.0 ps
+   * - Product rules
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+
+The layout picture of run r18 is ``layout-final-r18.png``, made by ``make
+picture`` on its final database.
+
+Not checked or left open: the release run of the sign-off command is
+recorded in ``release-1.0.rst``. Run r18 was not a single ``make signoff``
+at one commit: the first part ran at 88041f7 and the rest at 335c6c2,
+from the same clone and build folder. The run table's placed area is run
+r17's.

@@ -1,32 +1,30 @@
 Release 1.0 record
 ==================
 
-Release 1.0 is meant to be run r13's database, the closing run of the
-closure work. The sign-off command gives SIGNOFF PASS on it, but the
-project's product-rule check fails on the clock-layer rule, so it is not
-released and ``signoff run signoff/gacrux_me.toml --release`` was not
-run.
+Release 1.0 is run r18's database, the closing run of the closure work.
+The sign-off command gives SIGNOFF PASS on it, and every project check
+passes on its final database.
 
 Build and sign-off
 ------------------
 
-Commit: the flow of b31ff9d on af0c702's RTL, in a fresh clone with an
-empty build folder, at 8 threads. ``make place`` ran at 642a964 and
-``make signoff SIGNOFF_ARGS=--record`` continued from the placed database
-at b31ff9d; nothing that synthesis and placement read differs between the
-two commits. The last lines of the sign-off command::
+Command: ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder. The
+RTL is af0c702's. Synthesis, floorplan, placement and the tree stage ran
+at 88041f7; the run was stopped in its global-route stage, and the same
+command in the same clone continued at f9c85a5 (run r17) and then at
+335c6c2 (run r18), each time from the tree database, because only the
+clock drawing changed (``runs/closure-r17.rst``). Nothing that synthesis,
+floorplan, placement or the tree stage reads differs between those
+commits. The last lines of the sign-off command::
 
-    FAIL  clocks       16 of 17 items passed, 2771 s
-            fail pending/*: nothing fails under the pending row gacrux_me:clocks: remove the row
-    SIGNOFF FAIL gacrux_me (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    PASS  routing      6 of 6 items passed, 2135 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS gacrux_me: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The single failure is the pending row of the clock slew, which this run
-closed (41.1 ps at TT against 60 ps). The row was removed in 4e9acb7, and
-the command run again on the same databases from a clone of 4e9acb7 ended
-with ``SIGNOFF PASS gacrux_me: 27 passed``. The
-lock item was not applicable in the run's own checkout, which had no
-locked limits beside it; ``signoff run --only lock`` in the project's
-checkout passes (2 of 2 items).
+The lock item is not applicable in the clone, which has no locked limits
+beside it, and the record item not in a run that writes the record
+(``runs/signoff.csv``, copied from this run).
 
 Project checks
 --------------
@@ -35,16 +33,16 @@ Project checks
    :header-rows: 1
 
    * - Check
-     - Result on run r13
+     - Result on run r18
    * - ``make check-floorplan``
      - pass, 46.97%
    * - ``make check-vt``
-     - pass, 7.29% SLVT
+     - pass, 7.33% SLVT
    * - ``make check-rules``
-     - fail, clock layers 1,865, padding 0, reserved tracks 0
-       (``runs/check-rules-r13.rst``)
+     - pass, clock layers 0, padding 0, reserved tracks 0
+       (``runs/check-rules-r18.rst``)
    * - ``make check-clock``
-     - pass, clk 293.9 / 69.4 ps, fclk 191.3 / 20.8 ps
+     - pass, clk 305.1 / 63.6 ps, fclk 186.5 / 21.2 ps
    * - ``make scan-shift``
      - pass, 24 chains, 20,390 flops, 978 cycles
    * - ``make xreset``
@@ -55,29 +53,81 @@ Project checks
 Views
 -----
 
-``make views`` on run r13's final database wrote ``gacrux_me.gds``,
-``gacrux_me.lef`` (track check passes: 789 M6 and 1,577 M7 reserved
-tracks open, the rest of M6 and M7 inside the L covered),
-``gacrux_me_pg.v``, ``gacrux_me.v``, ``gacrux_me_slow.spef``,
+``make views`` on run r18's final database, in the same clone, wrote
+``gacrux_me.gds``, ``gacrux_me.lef`` (track check passes: 789 M6 and
+1,577 M7 reserved tracks open, the rest of M6 and M7 inside the L
+covered), ``gacrux_me_pg.v``, ``gacrux_me.v``, ``gacrux_me_slow.spef``,
 ``gacrux_me_fast.spef``, ``gacrux_me_func.sdc``, ``gacrux_me_shift.sdc``
-and the late and early Liberty models of both corners. The first model
-check failed on clock-to-output by up to 45.8 ps (closure record of run
-r13, Views). With the late tables moved onto the block's latest arrival,
-``make views-lib`` wrote the models again and the check passes at both
-corners, and ``make check-lib-model-selftest`` fails the altered copies.
+and the late and early Liberty models of both corners, each written in a
+session of its own. The model check passes at both corners::
+
+    check_lib_model: setup 574 figures, worst difference +0.00 ps at in_data[14] clk rise rise
+    check_lib_model: hold 570 figures, worst difference -0.00 ps at in_data[51] clk rise rise
+    check_lib_model: late clock-to-output 202 figures, worst difference -0.00 ps at scan_out[0] clk rise fall
+    check_lib_model: early clock-to-output 202 figures, worst difference +0.00 ps at res_data[8] clk rise fall
+    check_lib_model: clock pin capacitance 2 figures, worst difference -0.00 fF at fclk
+    check_lib_model: pass
+
+(the slow corner; the fast corner's lines are alike). ``make
+check-lib-model-selftest`` shows the check failing on altered models
+(``runs/check-lib-model.rst``); it was not run again on run r18's models.
+
+Release run
+-----------
+
+``signoff run signoff/gacrux_me.toml --release`` runs in the project's
+checkout on run r18's databases after this record; its verdict is not yet
+written here.
 
 Run time
 --------
 
-The stage times and peak memory are in the closure record of run r13 (Run
-time). In short: synthesis 8 min, floorplan 5, placement 35, tree 18,
-global route 44, detailed route 116 (24.0 GB), ECO 7, final 2, sign-off
-command 69 at 8 jobs, final checks about 35.
+``make stage-times`` in the clone, at 14 threads (steps 1 to 4 from the
+first part of the run, the rest from run r18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Peak memory (GB)
+   * - Synthesis
+     - 4.4
+     - 0.9
+   * - Floorplan
+     - 2.3
+     - 1.4
+   * - Placement
+     - 17.2
+     - 2.7
+   * - Tree and its report
+     - 7.9
+     - 2.7
+   * - Global route
+     - 19.0
+     - 5.3
+   * - Route
+     - 40.5
+     - 26.0
+   * - Fill, ECO extraction and ECO
+     - 3.9
+     - 3.5
+   * - Final fill, merge and write
+     - 0.8
+     - 1.1
+
+In all 96 minutes of flow. The sign-off command took about 36 minutes at
+12 jobs, with the final checks beside it, and ``make views`` about 25
+minutes.
 
 Open
 ----
 
-* The clock-layer product rule (``signoff/pending``).
-* The models' clock-to-output slope away from the 4 fF load point.
-* Five surviving mutants without a better test.
+* The models' clock-to-output slope away from the 4 fF load point is the
+  tool's and is not checked.
+* Five surviving mutants (18, 95, 105, 106, 108). A port-level test was
+  sought for 108 and 18 and none exists within the specification's
+  bounds (``doc/spec.rst``); 95, 105 and 106 were not looked at again.
 * No mode times scan capture.
+* The 16-cycle result latency is checked only by the RTL assertion, not
+  at the ports or on the netlists.

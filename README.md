@@ -9,69 +9,58 @@ sends one 64-bit result per block and reference. It is one flat block,
 in an L-shaped outline, built with OpenROAD-flow-scripts and the hook
 scripts in `flow/`.
 
-![Routed layout of run r13](runs/layout-final-r13.png)
+![Routed layout of run r18](runs/layout-final-r18.png)
 
-**The design is not signed off and release 1.0 is not made.** The sign-off
-command gives SIGNOFF PASS on run r13, the closing run of the flow without
-the clock drawing: af0c702's RTL through `make place` and `make signoff`
-from an empty build folder (flow of b31ff9d), with setup +7.1 ps at SS,
-hold +5.2 ps at FF, clock-pin slew 41.1 ps at TT and 1.14% static drop
-from the modelled bumps (the verdict of that `make signoff` was SIGNOFF
-FAIL only on the stale pending row of the clock slew that the run closed;
-with the row removed, the same command on the same database, at 4e9acb7,
-gave SIGNOFF PASS, 27 passed). But run r13 breaks the clock-layer product
-rule with 1,865 pieces on M2 to M5. The flow now draws the 160 clock nets
-above the last buffer level on M6 and M7 itself (`GACRUX_CLOCK_ROUTE=1`,
-the default since a629ba7). Run r15, the first route with it, meets all
-three product rules (0, 0 and 0 on its routed database), but it is not
-signed off: sign-off's
-lvs found 41 of the drawn nets open (a planner fault, fixed in a629ba7;
-run r16, routed with the fix, again meets the three rules, with clock
-insertion and skew within their limits, and its ECO
-stage ends at setup +5.9 ps and hold +2.6 ps; its whole sign-off run
-gives SIGNOFF FAIL with 27 items passed and two failed, drc (164 cut
-markers where the drawn pin stacks meet the clock gates' own V1 cuts and
-where drawn V6 cuts stand 32 nm apart) and routing (the router's checker
-on the same spots), so it is not signed off either; the drawing is
-corrected in 88041f7; `runs/clock-route-r15.rst`).
-The hand-off views of run r13 are written by `make views`, and each
-Liberty model passes its check against the block (`runs/closure-r13.rst`).
+The design is signed off on run r18, the closing run of the closure work:
+`make signoff NUM_CORES=14 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a
+fresh clone with an empty build folder gave SIGNOFF PASS (27 checks passed), and every project
+check passed on its final database, the three product rules among them
+(clock layers 0, padding 0, reserved tracks 0). Setup is +6.8 ps at SS,
+hold +5.0 ps at FF, clock-pin slew 46.6 ps at TT and static drop
+1.14% from the modelled bumps. Synthesis, floorplan, placement and the
+tree stage of that run ran at 88041f7, and the same `make signoff`
+continued from the tree database at 335c6c2, which changed only the clock
+drawing (`runs/closure-r17.rst`). The flow draws the 160 clock nets above
+the last buffer level on M6 and M7 itself (`GACRUX_CLOCK_ROUTE=1`, the
+default), and `make clock-draw-check` judges that drawing on the tree
+database before a run is routed. The hand-off views are written by
+`make views` from run r18's final database (`runs/release-1.0.rst`).
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are described in `runs/`.
-Sign-off figures are from the whole run on run r13 (SS 0.63 V 100 C, TT,
-FF, extracted parasitics, 5% OCV), made by
-`make signoff SIGNOFF_ARGS=--record` at b31ff9d. The project's own checks
-ran on run r13's final database. Rows that name run r12e were not read
-again on run r13.
+Sign-off figures are from the whole sign-off run on run r18 (SS 0.63 V
+100 C, TT, FF, extracted parasitics, 5% OCV), made by `make signoff
+SIGNOFF_ARGS=--record` with the flow of 335c6c2 from the tree stage on.
+The project's own checks ran on run r18's final database in the same
+`make signoff`.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +7.1 ps at SS, +145.0 ps at TT, +201.1 ps at FF (all paths of the func mode) | run r13 |
-| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met within the func figures above; per clock +80.0 ps at SS, +349.0 ps at FF on run r12e, not read per clock on run r13 | run r13, run r12e |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r13 |
-| Hold | 8 ps uncertainty | met: +24.9 ps at SS, +14.2 ps at TT, +5.2 ps at FF | run r13 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 293.9 ps and 69.4 ps, fclk 191.3 ps and 20.8 ps (extracted, SS); run r16 with the drawn clock nets: clk 302.2 ps and 67.3 ps, fclk 199.6 ps and 22.8 ps | `make check-clock` on run r13, and on run r16's routed database |
-| Clock slew | 60 ps at TT (sign-off) | met: 41.1 ps; 34.9 ps estimated at the tree stage | run r13 |
-| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r13 |
-| SLVT share | at most 25% of instances | 7.29% | `make check-vt` on run r13 |
-| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r13 |
-| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r13 |
-| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r13 |
-| Product rules | three rules, zero violations on the routed database | run r13 (signed off): not met, clock layers 1,865 (the climbs from M1 pins to M6 and M7 on the 160 nets above the last buffer level), padding 0, reserved tracks 0. Runs r15 and r16 (clock nets drawn, not signed off): clock layers 0, padding 0, reserved tracks 0 | `make check-rules` on run r13 (`runs/check-rules-r13.rst`) and on the routed databases of runs r15 and r16 (`runs/clock-route-r15.rst`) |
-| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r13; `runs/synth-first-count.rst` |
-| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r13 |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +6.8 ps at SS, +157.8 ps at TT, +210.2 ps at FF (clk, func mode) | run r18 |
+| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +80.2 ps at SS, +250.6 ps at TT, +349.0 ps at FF (fclk, func mode) | run r18 |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r18 |
+| Hold | 8 ps uncertainty | met: +22.1 ps at SS, +12.9 ps at TT, +5.0 ps at FF (clk; fclk +7.9 ps and the asynchronous group +5.3 ps at FF) | run r18 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.1 ps and 63.6 ps, fclk 186.5 ps and 21.2 ps (extracted, SS) | `make check-clock` on run r18 |
+| Clock slew | 60 ps at TT (sign-off) | met: 46.6 ps; 34.9 ps estimated at the tree stage | run r18 |
+| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r18 |
+| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r18 |
+| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r18 |
+| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r18 |
+| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r18 |
+| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r18 (`runs/check-rules-r18.rst`) |
+| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r18; `runs/synth-first-count.rst` |
+| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r18 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run |
-| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r13 |
-| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r13 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r13's final netlist |
-| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain | `make scan-shift` on run r13's final netlist |
-| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc` and `lvs` pass | run r13 |
-| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r13 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed (lock passes in the project's checkout) | run r13, the sign-off command at 4e9acb7, `runs/closure-r13.rst` |
+| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r18 |
+| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r18 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r18's final netlist |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r18's final netlist |
+| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r18 |
+| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r18 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | run r18, `runs/closure-r17.rst` |
 
-What stays open is listed, with its figure, in `signoff/pending`.
+Nothing stands in `signoff/pending`: the last row, the clock-layer product rule, was closed by run r18.
 
 ## Using the repository
 
