@@ -60,7 +60,7 @@ The project's own checks ran on run r18's final database in the same
 | Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r18 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | run r18, `runs/closure-r17.rst` |
 
-Nothing stands in `signoff/pending`: the last row, the clock-layer product rule, was closed by run r18.
+Nothing stands in `signoff/pending`: the last row, the clock-layer product rule, was closed by run r18. What the sign-off leaves out (the models' slope away from their load point, five surviving mutants, scan capture timing, the result latency at the ports) is listed in `runs/release-1.0.rst` and in the integration notes.
 
 ## Using the repository
 
