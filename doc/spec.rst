@@ -1019,7 +1019,7 @@ opens every clock gate.
 
 At ``N_COL`` = 8 the ``clk`` domain holds 19,299 scan flops and the
 ``fclk`` domain 1,091, of which 1,024 are the data FIFO's storage (the
-stitch of run r13). Chains 0 to 21 are on ``clk`` and chains 22 and 23 on
+stitch of run r18). Chains 0 to 21 are on ``clk`` and chains 22 and 23 on
 ``fclk``, so no chain holds more than 878 flops. The plan had 16 scan ports, which cannot hold the
 ``clk`` domain in chains of 1,000 (finding L1 of the design review).
 
@@ -1182,8 +1182,8 @@ setting stall every port in bursts about 20% of the time.
    * - ``case=resets,test=rst_core`` with ``test_mode=1``
      - ``rst_n`` alone with the raw resets in place of the synchronized ones
 
-In the sign-off command's run of ``lock,design,bench,coverage,mutants`` on
-the RTL of af0c702, the twelve runs take 33 s of simulation together. They cover 99.0% of the RTL's lines and 96.7% of its
+In the whole sign-off run of run r18, on the RTL of af0c702, the twelve
+runs take 15.2 s of simulation together. They cover 99.0% of the RTL's lines and 96.7% of its
 branches, and they detect 29 of 30 mutants of the whole RTL and 16 of 20
 of the control logic, which passes the sign-off mutant check (26 and 14
 are needed). One more mutant of each draw was proved to change no output
