@@ -289,8 +289,8 @@ Before and after:
 The layout picture of run r18 is ``layout-final-r18.png``, made by ``make
 picture`` on its final database.
 
-Not checked or left open: the release run of the sign-off command is
-recorded in ``release-1.0.rst``. Run r18 was not a single ``make signoff``
+The release run of the sign-off command on run r18 also passes (29
+checks, ``release-1.0.rst``). Run r18 was not a single ``make signoff``
 at one commit: the first part ran at 88041f7 and the rest at 335c6c2,
 from the same clone and build folder. The run table's placed area is run
 r17's.

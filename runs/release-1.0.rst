@@ -2,8 +2,8 @@ Release 1.0 record
 ==================
 
 Release 1.0 is run r18's database, the closing run of the closure work.
-The sign-off command gives SIGNOFF PASS on it, and every project check
-passes on its final database.
+The sign-off command gives SIGNOFF PASS on it, also with the release bars,
+and every project check passes on its final database.
 
 Build and sign-off
 ------------------
@@ -75,9 +75,18 @@ check-lib-model-selftest`` shows the check failing on altered models
 Release run
 -----------
 
-``signoff run signoff/gacrux_me.toml --release`` runs in the project's
-checkout on run r18's databases after this record; its verdict is not yet
-written here.
+``signoff run signoff/gacrux_me.toml --release -j 12`` in the project's
+checkout at e16699e, on run r18's databases (the checkout's build folder
+pointing at the clone's results), gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS gacrux_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the release bars pass with nothing open: the locked limits equal the
+lock, and the run's main figures lie within 2% of ``runs/signoff.csv``.
+It took about 42 minutes. No ``[[rebuilt]]`` view is listed, so the
+committed files hold no view to compare.
 
 Run time
 --------

@@ -24,7 +24,9 @@ drawing (`runs/closure-r17.rst`). The flow draws the 160 clock nets above
 the last buffer level on M6 and M7 itself (`GACRUX_CLOCK_ROUTE=1`, the
 default), and `make clock-draw-check` judges that drawing on the tree
 database before a run is routed. The hand-off views are written by
-`make views` from run r18's final database (`runs/release-1.0.rst`).
+`make views` from run r18's final database, and `signoff run
+signoff/gacrux_me.toml --release` on run r18 gives SIGNOFF PASS with 29
+checks, so run r18 is release 1.0 (`runs/release-1.0.rst`).
 
 ## Targets and measured results
 
