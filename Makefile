@@ -110,10 +110,12 @@ ci-checks:
 		grep -q '^ci_checks: pass' $(REPORTS)/ci_checks_$$mode.log || exit 1; \
 	done
 
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+
 check-floorplan:
 	mkdir -p $(REPORTS)
 	@$(ORFS) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-		GACRUX_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb GACRUX_PLACED_ODB=$(PLACED_ODB) \
+		GACRUX_FLOORPLAN_ODB=$(FLOORPLAN_ODB) GACRUX_PLACED_ODB=$(PLACED_ODB) \
 		> $(REPORTS)/check_floorplan.log 2>&1; \
 	grep '^check_floorplan:' $(REPORTS)/check_floorplan.log; \
 	grep -q '^check_floorplan: pass' $(REPORTS)/check_floorplan.log
@@ -280,7 +282,7 @@ early:
 
 test: model-test cases-check bench-signoff
 
-CI_STEPS = model-test cases-check bench-signoff ci-flow early check-vt xreset
+CI_STEPS = model-test cases-check bench-signoff eco-test ci-flow early check-vt xreset
 
 # Make stops at the first step that fails, so reaching the recipe means all passed
 ci: $(CI_STEPS)
@@ -377,8 +379,10 @@ LOCKSTEP_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: lockstep
 
+LOCKSTEP_DESIGN ?= design.json
+
 lockstep:
-	python3 scripts/lockstep.py --work $(LOCKSTEP) --flow-home $(FLOW_HOME) $(LOCKSTEP_NETLIST)
+	python3 scripts/lockstep.py --work $(LOCKSTEP) --flow-home $(FLOW_HOME) --design $(LOCKSTEP_DESIGN) $(LOCKSTEP_NETLIST)
 
 # Full build and sign-off
 # Every stage is rebuilt from the checkout to GDS, then the sign-off command
@@ -404,11 +408,84 @@ final-checks:
 	done; \
 	exit $$status
 
+# Release 1.0's sign-off runs while the ECO builds release 1.1 on its final
+# database. Release 1.1's sign-off starts once release 1.0's has ended,
+# since both write the record.
 signoff: full
-	@mkdir -p $(LOGS); \
-	$(MAKE) --no-print-directory final-checks > $(LOGS)/final_checks.log 2>&1 & checks=$$!; \
+	@mkdir -p $(LOGS) $(ECO_LOGS); \
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory final-checks > $(LOGS)/final_checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		> $(LOGS)/signoff.log 2>&1 & release=$$!; \
+	echo "signoff: building release 1.1 while release 1.0 is judged"; \
+	$(MAKE) --no-print-directory eco-src eco-flow NUM_CORES=$(ECO_CORES) > $(ECO_LOGS)/eco_flow.log 2>&1 || { status=1; tail -30 $(ECO_LOGS)/eco_flow.log; }; \
+	wait $$release || status=1; \
+	tail -40 $(LOGS)/signoff.log; \
+	if [ -f $(ECO_RESULTS)/6_final.gds ]; then \
+		$(MAKE) --no-print-directory eco-final-checks > $(ECO_LOGS)/final_checks.log 2>&1 & eco_checks=$$!; \
+		signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+		wait $$eco_checks || status=1; \
+	else \
+		echo "signoff: release 1.1 was not built"; status=1; \
+	fi; \
 	wait $$checks || status=1; \
-	cat $(LOGS)/final_checks.log; \
+	echo "signoff: release 1.0 final checks"; cat $(LOGS)/final_checks.log; \
+	if [ -f $(ECO_LOGS)/final_checks.log ]; then echo "signoff: release 1.1 final checks"; cat $(ECO_LOGS)/final_checks.log; fi; \
 	exit $$status
+
+include eco/test.mk
+
+# Release 1.1
+# The count field is an ECO on release 1.0's final database. The patched
+# RTL is synthesized alone, eco/eco_patch.py cuts the new registers and
+# their cones out of its netlist, and the ECO stages add them to a copy of
+# the routed database in a flow variant of its own, so that both releases'
+# results stay side by side. The ECO's last stages are the flow's own.
+ECO_VARIANT = eco1
+ECO_CORES ?= 8
+ECO_START = $(FLOW_WORK)/results/asap7/gacrux_me/base
+ECO_START_REPORTS = $(FLOW_WORK)/reports/asap7/gacrux_me/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/gacrux_me/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/gacrux_me/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/gacrux_me/$(ECO_VARIANT)
+ECO_SIGNOFF_CONFIG = signoff/gacrux_me_eco1.toml
+ECO_SIGNOFF_OUT ?= build/signoff-eco1
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
+ECO_STAGE_VARS = GACRUX_START_ODB=$(ECO_START)/6_final.odb GACRUX_START_SDC=$(ECO_START)/6_final.sdc \
+	GACRUX_START_SPEF=$(ECO_START)/5_4_eco.spef GACRUX_START_CHAINS=$(ECO_START_REPORTS)/scan_chains.rpt \
+	GACRUX_PATCH=$(ECO_RESULTS)/eco1.patch
+
+.PHONY: eco-flow eco-final-checks
+
+eco-flow:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) $(ECO_RESULTS)/6_final.gds
+
+ifeq ($(FLOW_VARIANT),$(ECO_VARIANT))
+$(RESULTS)/1_2_yosys.v: $(ECO_SRC)/rtl/gacrux_me.sv
+	$(ORFS) synth VERILOG_FILES="$(sort $(wildcard $(ROOT)/$(ECO_SRC)/rtl/*.sv))"
+
+$(RESULTS)/eco1.patch: $(RESULTS)/1_2_yosys.v $(ECO_START)/1_2_yosys.v $(ROOT)/eco/eco_patch.py
+	mkdir -p $(LOGS)
+	python3 eco/eco_patch.py $(ECO_START)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $@ --lef $(ECO_LEFS) \
+		> $(LOGS)/5_0_eco_patch.log 2>&1 || { cat $(LOGS)/5_0_eco_patch.log; exit 1; }
+	grep -v 'clock of' $(LOGS)/5_0_eco_patch.log
+
+$(RESULTS)/5_1_eco_edit.odb: $(RESULTS)/eco1.patch $(ECO_START)/6_final.odb $(ROOT)/eco/eco_edit.tcl
+	mkdir -p $(REPORTS)
+	$(call stage_time,5_1_eco_edit) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_edit.tcl RUN_LOG_NAME_STEM=5_1_eco_edit $(ECO_STAGE_VARS) \
+		> $(REPORTS)/eco_edit.log 2>&1 || { tail -20 $(REPORTS)/eco_edit.log; exit 1; }
+	grep '^eco_edit:' $(REPORTS)/eco_edit.log
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_eco_edit.odb $(ROOT)/eco/eco_route.tcl
+	$(call stage_time,5_2_eco_route) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+		> $(REPORTS)/eco_route.log 2>&1 || { tail -20 $(REPORTS)/eco_route.log; exit 1; }
+	grep '^eco_route:' $(REPORTS)/eco_route.log
+endif
+
+# The release's own checks on the ECO's final database
+# Each check works in a folder of its own, since release 1.0's checks may
+# run at the same time.
+eco-final-checks:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) final-checks \
+		FLOORPLAN_ODB=$(ECO_START)/2_floorplan.odb LOCKSTEP_DESIGN=eco/design.json \
+		XRESET=build/xreset-$(ECO_VARIANT) SCAN_SHIFT=build/scan-shift-$(ECO_VARIANT) LOCKSTEP=build/lockstep-$(ECO_VARIANT)

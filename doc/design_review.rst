@@ -247,3 +247,103 @@ or ``slack``), or the first synthesis count.
        east-arm chains keep their long wires, which the port budgets cover
        (about 150 ps of slack in ``func``, 2.6 ns in ``shift``).
      - Scan shift simulation; sign-off ``slack``
+
+Release 1.1 count
+=================
+
+Release 1.1 adds ``count`` in result bits 24:16, the number of integer
+candidates that pass the window check (Gacrux-ME specification, Window
+check and Integer search). This section reviews the plan for it against
+the specification. The RTL patch was read with the modules that it touches
+(``me_best``, ``me_gather``, ``me_sched``, ``me_refine`` and
+``me_result``), and the patched RTL was simulated with the testbench at
+``N_COL`` = 8 and at 16. The expected counts come from a script of this
+review that applies the window check to all 256 candidates of every
+result (``eco/review/count_expect.py``), and it agrees with every count in
+the ECO's own cases. Two probe cases were written for the review
+(``eco/review/count_probe.py``). ``count_probe`` clips each side of the
+window at seven ratios, leaves one candidate, none or no configuration,
+mixes ratios in one block and keeps the refiner behind the search.
+``count_random`` draws 48 blocks with random ratios and window
+placements. Monitors bound into the probe builds recorded the result
+queue, the job queue and the timing of ``info_ok``. The last column names
+runs of the ECO's bench as in the rest of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 27 7 27 20
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No run of the ECO's bench passes a partial count through result
+       queue entries 1 and 2
+     - Bits 23:16 of queue entries 1 and 2 held at 0. All twelve runs
+       pass, because no run queues more than three results and these two
+       entries only ever hold counts of 0 and 256. In all, 20 of the 27
+       entry flops of bits 24:16 never hold a 1, so a wrong netlist edit or
+       a stuck mutant there goes unseen. ``case=count_probe,test=stalls,seed=3``
+       fails on the same fault at its fourth result (count 0, expected 232).
+     - Medium
+     - A run of the ECO's bench must fill the queue with partial counts.
+       The ``counts`` case needs a stretch of blocks that search four
+       differently clipped windows, and its ``test=stalls`` run a seed whose
+       long ``res_ready`` hold falls on that stretch. In the probe the queue
+       stays full for 315 to 815 cycles.
+     - ``case=counts,test=stalls,seed=3,fill_tag=7a0c,fills=2``. With
+       entries 1 and 2 faulted as above, it fails at its twelfth result
+       (block 7a05, reference 0, count 0, expected 174), which follows a
+       random ``res_ready`` hold of 2,275 cycles. The RTL without the
+       fault passes, and a monitor counts four partial counts written
+       into entry 1 and three into entry 2.
+       ``case=counts,test=rst_core,seed=4`` passes with the fault.
+   * - E2
+     - No run of the ECO's bench resets the core during a search with a
+       partial count
+     - ``case=counts,test=rst_core,seed=4`` asserts ``rst_n`` at about
+       2,961 ns and 4,887 ns, both between searches. The runs that reset
+       during a search use the ``resets`` case, in which every count is
+       256. Reading the patch shows no fault behind this, because ``count``
+       restarts at the first pass of every search and ``done_count``,
+       ``job_count`` and ``e_count`` are written before they are read.
+     - Low
+     - None in the RTL. A seed of the ``counts`` reset run that places a
+       reset inside a clipped search would cover it.
+     - ``case=counts,test=rst_core,seed=4`` passes. On the current
+       ``counts`` case a monitor places its second core reset (4,882.684
+       ns) about 20 cycles into the search of block 7a04, reference 0,
+       whose count is 174. The first pass of that search is still being
+       read, and no pass has merged into ``count`` yet. The first reset
+       falls between searches. No run of the ECO's bench resets the core
+       after a pass of a partial search has merged. The probes
+       ``case=count_probe,test=rst_core`` with seeds 4 and 21 and
+       ``case=count_probe,test=rst_both,seed=8`` reset the core one to
+       three times during a search each, and pass.
+
+The probes found no fault in the count itself. Over 590 results of the
+ECO's seven cases and the two probe cases, each run at ``N_COL`` = 8 and
+at 16, the count matched the window check and was 0 exactly when
+``none`` was set. This includes windows one or two words and one to six
+rows beyond the legal origin on every side at 1:2, 1:1, 1.5 and 2:1 and at
+three unequal ratios, a single candidate, a window that holds none, a
+reference without configuration, and four references of different
+ratios in one block. A pass holds at least 16 reads, so ``info_ok`` is
+next written 8 cycles after the pass merges into ``count`` (7 at
+``N_COL`` = 16), and it never changed between the tree's first level and
+the merge. The two-entry job queue held two finished jobs of different
+counts for 1,486 cycles at ``N_COL`` = 16, and the ECO's own runs take a
+job beside a finished one of another count six times at 8. The other
+result fields equal those of release 1.0 on the same stimulus, the
+workload still measures 2,048 cycles a block (1,024 at ``N_COL`` = 16),
+and the latency assertion never fired. A generic Yosys synthesis of both
+RTL versions gives 81 more flops and 119 more gates, in line with the
+plan's estimate.
+
+The review did not check the ECO's netlist by gate-level simulation, the
+timing of the new paths, the placement of the 36 queue flops at the notch,
+the scan stitching of the 81 new flops, the four-state reset simulation,
+or the coverage and mutant checks of sign-off.

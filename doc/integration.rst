@@ -171,6 +171,53 @@ Distances are measured along each edge from that corner.
 ``clk`` is the pin nearest the inner corner. The farthest are
 ``res_data[63]`` at 63.348 um and ``res_data[31]`` at 65.292 um.
 
+Candidate count
+---------------
+
+From release 1.1, bits 24:16 of every result carry ``count``, the number
+of integer candidates that took part in the search (interface
+specification, Results). A window placed by the origin rule gives 256. A
+window that cuts off part of the range gives fewer, and you can use the
+count to see how much of the range a result was chosen from.
+
+The two cases below are block 7 of the test case ``counts``, at bx = 14
+and by = 7 (x0 = 224, y0 = 112). The counts were computed by the Python
+reference model when ``make eco-src`` wrote the case, and the bench
+compares them with the RTL in both of its ``counts`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference
+     - Ratio
+     - ``org_col``, ``org_row``
+     - ``dx``
+     - ``dy``
+     - ``count``
+   * - 0
+     - 1:1
+     - 14, 88
+     - 3 to 15
+     - -4 to 3
+     - 104
+   * - 2
+     - 2:1
+     - 24, 217
+     - -16 to 14
+     - -2 to 3
+     - 186
+
+At 1:1 the origin rule allows ``org_col`` from 9 to 12 for this block.
+The window of reference 0 starts two words further right, at column 224.
+A candidate's footprint starts at column x0 + ``dx`` - 3, so only ``dx``
+from 3 up takes part, which leaves 13 columns in each of the 8 rows.
+
+At 2:1 a candidate reads columns 2 x0 + 2 ``dx`` - 3 to
+2 x0 + 2 ``dx`` + 34, and rows in the same way. The rule needs
+``org_col`` = 25. The window of reference 2 starts one word to the left,
+so it ends at column 511 and holds ``dx`` up to 14. It starts at row 217,
+which holds ``dy`` from -2. That leaves 31 columns in each of 6 rows.
+
 Clocks
 ======
 

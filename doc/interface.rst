@@ -314,8 +314,11 @@ in its mask.
      - ``none``
      - No candidate. The motion vector is 0 and the cost ``16'hFFFF``.
    * - 24:16
-     -
-     - Zero
+     - ``count``
+     - Number of integer candidates that took part in the search, 0 to
+       256 (design specification, Integer search). It is 0 exactly when
+       ``none`` is set. The field was added in release 1.1, and release
+       1.0 sends zero in these bits.
    * - 15:0
      - ``cost``
      - Cost of the refined candidate

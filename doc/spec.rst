@@ -185,7 +185,9 @@ The candidates are ``dx`` from -16 to 15 and ``dy`` from -4 to 3, which is
     SAD(dx, dy) = sum over i, j of | cur[i][j] - ref[rint(y0 + i + dy, Sy)][rint(x0 + j + dx, Sx)] |
 
 It fits 16 bits (at most 65,280). A candidate takes part only if
-(``2 * dx``, ``2 * dy``) is inside the window. The best candidate has the
+(``2 * dx``, ``2 * dy``) is inside the window. The number of candidates
+that take part is sent in the result's ``count`` field (interface
+specification, Results). The best candidate has the
 smallest SAD among those that take part, and ties go to the first in
 raster order (``dy`` ascending, then ``dx`` ascending). If no candidate
 takes part, the result has the no-candidate flag set.

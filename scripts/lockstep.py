@@ -401,7 +401,8 @@ def check(args, work):
     if not match or int(match.group(1)) < 5:
         raise CheckError(f"Verilator 5 or later is needed, found '{version}'")
     netlist = Path(args.netlist)
-    for path in (netlist, WRAPPER, ROOT / "design.json"):
+    design_path = Path(args.design)
+    for path in (netlist, WRAPPER, design_path):
         if not path.is_file():
             raise CheckError(f"{path} does not exist")
     runs = args.run or RUNS
@@ -409,9 +410,9 @@ def check(args, work):
     log(f"{version}, netlist {netlist}, work {work}, {len(runs)} runs")
 
     # Prepare the sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(design_path.read_text())
     if design["top"] != TOP:
-        raise CheckError(f"design.json names top {design['top']}, expected {TOP}")
+        raise CheckError(f"{design_path} names top {design['top']}, expected {TOP}")
     rtl_files, rtl_names, rtl_cells, rtl_ports = copy_rtl(design, work)
     netlist_copy, instances, netlist_modules = copy_netlist(netlist, work, rtl_names, rtl_ports)
     models = build_models(args.flow_home, work, instances, rtl_cells, netlist_modules)
@@ -438,6 +439,7 @@ def main():
     parser.add_argument("netlist", nargs="?", help="default: the final netlist of FLOW_VARIANT (--variant)")
     parser.add_argument("--variant", default=variant)
     parser.add_argument("--work", default="build/lockstep")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description naming the RTL and bench")
     parser.add_argument("--run", action="append", metavar="PLUSARGS",
                         help="bench plusargs of one run, e.g. '+case=stream'; repeat for more runs")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))

@@ -1,0 +1,158 @@
+=====================================
+Release 1.1: the searched-candidate ECO
+=====================================
+
+Release 1.1 puts ``count``, the number of integer candidates that passed
+the window check, into result bits 24:16, which release 1.0 keeps at zero.
+It is made as an ECO on release 1.0's final database. Release 1.0's RTL,
+testbench, model, constraints and flow scripts stay as they are, so that
+``make signoff`` still rebuilds release 1.0, and everything that release
+1.1 changes lives in this folder.
+
+Files
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The RTL change, applied to a copy of ``rtl/``
+   * - ``model.patch``, ``tb.patch``
+     - The model's count and the testbench's check of it on every result
+   * - ``design.json``
+     - The patched copy's RTL, bench and directed runs, for sign-off
+   * - ``test.mk``
+     - ``make eco-src`` builds the patched copy in ``build/eco1/src``, and
+       ``make eco-test`` runs its model tests and bench
+   * - ``eco_patch.py``
+     - Cuts the new registers and their fan-in cones out of the patched
+       netlist
+   * - ``eco_edit.tcl``
+     - Adds the patch to a copy of release 1.0's routed database, places,
+       clocks, stitches and repairs hold, and routes the changed nets
+       globally
+   * - ``eco_route.tcl``
+     - Routes the changed nets in detail with the drawn clock nets held,
+       and fills
+   * - ``review/``
+     - The review's probe scripts (see the design review, section on the
+       release 1.1 count)
+
+Plan
+====
+
+The count is formed where the window check already is, in ``me_best``, and
+rides with the best candidate to the result word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 38 16
+
+   * - Unit
+     - Register
+     - Written
+     - Flops
+   * - ``me_best``
+     - ``count``
+     - As each pass leaves the comparator tree, the pass's window-check
+       bits (``info_ok``, held from stage 2 until the next pass) added to
+       the running count, or alone on the first pass
+     - 9
+   * - ``me_best``
+     - ``done_count``
+     - With ``done_dx`` and ``done_dy``, and 0 for a reference with no
+       candidate
+     - 9
+   * - ``me_sched``
+     - ``job_count[0:1]``
+     - At ``done_valid`` for the job that finished, as ``job_dx``
+     - 18
+   * - ``me_refine``
+     - ``e_count``
+     - When the refiner takes the job, with ``e_dx``
+     - 9
+   * - ``me_result``
+     - Bits 24:16 of the head and the three entries
+     - As the other result bits, and 0 in a ``none`` word
+     - 36
+
+The count is ready when ``done_valid`` rises, as the best candidate is, so
+neither the throughput nor the result latency changes. The estimate before
+the first synthesis was 81 flops and about 140 gates. The patched netlist
+gives 81 flops and 321 gates, since synthesis copies the selection logic of
+the queue for the new bits, keeps 50 buffers that the flow removes from the
+rest of the design only at floorplan, and puts an inverter behind most new
+flops for the polarity of the scan flop's output.
+
+How the ECO is made
+===================
+
+The patched RTL is synthesized alone by the flow's own script. Registers
+keep their names in both netlists, while gate and net names do not, so
+``eco_patch.py`` cuts the patch at registers: every register that release
+1.0 lacks, and every output port that new logic drives, is copied with its
+fan-in cone back to existing registers and input ports. Release 1.0's
+gates are left alone, and the cone's gates are copied whole.
+
+``eco_edit.tcl`` then works on a copy of release 1.0's final database:
+
+#. It removes the tie cells of result bits 24:16 and creates the patch's
+   cells and nets. A new register becomes the scan twin of its threshold
+   voltage, as the flow's scan swap does.
+#. Each new cell is placed at the mean of the pins it meets. Filler and
+   decap cells around it are cleared, wider each round, and the legalizer
+   places the new cells with every existing cell held in place.
+#. Each new register takes its clock from the leaf net of the nearest old
+   register on the same clock gate or clock port, so it is gated exactly as
+   its neighbours are, and joins the scan chain of the nearest old scan
+   flop of its domain, just ahead of it. The chain report is written again
+   with the new lengths.
+#. Hold is repaired on release 1.0's extracted parasitics, and the hold
+   buffers are placed as the new cells were.
+#. Every net on a new or changed cell loses its wires and is routed again
+   by the incremental global route.
+
+``eco_route.tcl`` draws the clock nets above the last buffer level from
+their plan, as the flow's hook does, routes the changed nets in detail,
+and fills the empty sites. From there the flow's own stages run on the
+ECO's variant: extraction, threshold-voltage repair on the extracted
+parasitics at both corners, and the final database, netlist and GDS.
+
+Goals
+=====
+
+The ECO's sign-off configuration (``signoff/gacrux_me_eco1.toml``) bounds
+the frozen figures against release 1.0's final database. The first bounds
+(400 cells added, 20 removed, 300 moved, 800 nets rerouted) were written
+from the plan's estimate of about 220 cells before the patch was cut. The
+patch then held 402 cells, and the first ECO edit on run r18's database
+added 110 hold buffers, so the bounds below follow the patch with room
+for the hold repair. Filler and decap cells do not count in these
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Bound
+     - Basis
+   * - ``cells_added``
+     - 600
+     - 402 patch cells and up to about 1.5 hold buffers a new register
+   * - ``cells_removed``
+     - 9
+     - The tie cells of result bits 24:16
+   * - ``cells_resized``
+     - 100
+     - Threshold-voltage swaps of the flow's last repair
+   * - ``cells_moved``
+     - 0
+     - Every existing cell is held while the new cells are legalized
+   * - ``nets_rerouted``
+     - 1,000
+     - About 230 old nets on changed pins, and neighbours that the router
+       rips up

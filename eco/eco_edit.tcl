@@ -1,0 +1,575 @@
+# Release 1.1 edit on the release 1.0 database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(GACRUX_START_ODB)
+set_thread_count $::env(NUM_CORES)
+read_sdc $::env(GACRUX_START_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Find an instance or port by its netlist name
+# The database keeps the brackets of escaped names escaped.
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [escaped $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    return $inst
+}
+proc find_port {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [$block findBTerm [escaped $name]]
+    }
+    return $bterm
+}
+
+# Note the placement status of every existing cell
+set original_status [dict create]
+foreach inst [$block getInsts] {
+    dict set original_status [$inst getName] [$inst getPlacementStatus]
+}
+set start_insts [dict size $original_status]
+
+# Read release 1.0's extracted parasitics
+# They stand for every old net until the detailed route, and the new nets
+# have none yet, which makes hold on them look worse than it is.
+read_spef -corner slow $::env(GACRUX_START_SPEF)
+read_spef -corner fast $::env(GACRUX_START_SPEF)
+set_propagated_clock [all_clocks]
+
+# Start an incremental global route
+source $::env(FLOW_SCRIPTS)/fastroute.tcl
+global_route -start_incremental
+
+# Read the patch
+set patch_cells {}
+set patch_pins {}
+set patch_clocks [dict create]
+set patch_groups [dict create]
+set patch_ports {}
+set handle [open $::env(GACRUX_PATCH)]
+while {[gets $handle line] >= 0} {
+    set fields [split $line " "]
+    switch -- [lindex $fields 0] {
+        cell { lappend patch_cells [lrange $fields 1 2] }
+        pin { lappend patch_pins [lrange $fields 1 end] }
+        group { dict set patch_groups [lindex $fields 1] [lrange $fields 2 end] }
+        clock { dict set patch_clocks [lindex $fields 1] [lindex $fields 2] }
+        port { lappend patch_ports [lrange $fields 1 end] }
+        default { error "eco_edit: unread patch line: $line" }
+    }
+}
+close $handle
+puts "eco_edit: patch of [llength $patch_cells] cells, [llength $patch_pins] pins, [llength $patch_ports] ports"
+
+# Remove the old drivers of the changed ports
+set removed {}
+foreach entry $patch_ports {
+    set bterm [find_port [lindex $entry 0]]
+    if {$bterm eq "NULL"} {
+        error "eco_edit: no port [lindex $entry 0]"
+    }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne $net && [$other getNet] ne "NULL"} {
+                    error "eco_edit: [$inst getName], the old driver of [lindex $entry 0], drives more"
+                }
+            }
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+puts "eco_edit: removed [llength $removed] old port drivers: $removed"
+
+# Create the cells
+# A register becomes its scan twin of the same threshold voltage, as the
+# flow's scan swap does.
+set new_insts [dict create]
+foreach entry $patch_cells {
+    lassign $entry name master_name
+    if {[regexp {^DFFHQNx[1-3]_ASAP7_75t_(\w+)$} $master_name -> vt]} {
+        set master_name SDFHx1_ASAP7_75t_$vt
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco_edit: no master $master_name"
+    }
+    if {[find_inst $name] ne "NULL"} {
+        error "eco_edit: $name exists already"
+    }
+    set inst_name [expr {[string match {eco1_*} $name] ? $name : [escaped $name]}]
+    set inst [odb::dbInst_create $block $master $inst_name]
+    dict set new_insts $name $inst
+}
+
+# Connect the pins
+set new_nets [dict create]
+proc patch_net {kind ref {pin ""}} {
+    global new_nets block
+    switch -- $kind {
+        new {
+            if {![dict exists $new_nets $ref]} {
+                set bterm [find_port $ref]
+                if {$bterm ne "NULL"} {
+                    dict set new_nets $ref [$bterm getNet]
+                } else {
+                    dict set new_nets $ref [odb::dbNet_create $block $ref]
+                }
+            }
+            return [dict get $new_nets $ref]
+        }
+        reg {
+            set inst [find_inst $ref]
+            if {$inst eq "NULL"} {
+                error "eco_edit: no register $ref in the start database"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "eco1_[regsub -all {[^A-Za-z0-9_]} $ref _]_$pin"]
+                $iterm connect $net
+            }
+            return $net
+        }
+        port {
+            set bterm [find_port $ref]
+            if {$bterm eq "NULL"} {
+                error "eco_edit: no port $ref"
+            }
+            return [$bterm getNet]
+        }
+        default {
+            error "eco_edit: constant $ref on a pin; the patch should carry no constants"
+        }
+    }
+}
+set read_regs [dict create]
+foreach entry $patch_pins {
+    lassign $entry name pin kind ref extra
+    set inst [dict get $new_insts $name]
+    if {$kind eq "reg"} {
+        set net [patch_net reg $ref $extra]
+        dict set read_regs $ref 1
+    } else {
+        set net [patch_net $kind $ref]
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco_edit: $name has no pin $pin"
+    }
+    $iterm connect $net
+}
+puts "eco_edit: [dict size $new_insts] cells and [dict size $new_nets] nets connected, [dict size $read_regs] existing registers read"
+
+# Find where each new cell belongs
+# A cell goes to the mean of the pins it meets on existing cells and ports,
+# and of the new cells already placed, repeated until every cell has a spot.
+proc pin_spot {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+set spots [dict create]
+for {set round 0} {$round < 20} {incr round} {
+    set changed 0
+    dict for {name inst} $new_insts {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                set other_name [$other_inst getName]
+                if {[dict exists $original_status $other_name]} {
+                    lassign [pin_spot $other] x y
+                } elseif {[dict exists $spots $other_name]} {
+                    lassign [dict get $spots $other_name] x y
+                } else {
+                    continue
+                }
+                lappend xs $x
+                lappend ys $y
+            }
+            foreach bterm [$net getBTerms] {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs]} {
+            set spot [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+            if {![dict exists $spots [$inst getName]] || [dict get $spots [$inst getName]] ne $spot} {
+                set changed 1
+            }
+            dict set spots [$inst getName] $spot
+        }
+    }
+    if {!$changed && [dict size $spots] == [dict size $new_insts]} break
+}
+if {[dict size $spots] != [dict size $new_insts]} {
+    error "eco_edit: [expr {[dict size $new_insts] - [dict size $spots]}] new cells meet no placed cell"
+}
+
+# Clear filler and decap cells around each spot
+# Every existing cell is held in place by the legalizer, so the new cells
+# can only go to sites that the fill took.
+set core [$block getCoreArea]
+
+# Index the fill by row band first, since the design holds 250,000 fill cells
+set fill_index [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    set band [expr {[[$inst getBBox] yMin] / $row_height}]
+    dict lappend fill_index $band $inst
+}
+proc clear_fill_indexed {x y width rows margin} {
+    global fill_index row_height removed site_width
+    set half [expr {$width / 2 + $margin * $site_width}]
+    set x0 [expr {$x - $half}]
+    set x1 [expr {$x + $half}]
+    set centre [expr {$y / $row_height}]
+    set cleared 0
+    for {set band [expr {$centre - $rows}]} {$band <= $centre + $rows} {incr band} {
+        if {![dict exists $fill_index $band]} continue
+        set kept {}
+        foreach inst [dict get $fill_index $band] {
+            set box [$inst getBBox]
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
+                lappend kept $inst
+                continue
+            }
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+            incr cleared
+        }
+        dict set fill_index $band $kept
+    }
+    return $cleared
+}
+
+# Clear wider each round until the legalizer places every new cell
+# Cells with the same connections share a spot, so a cluster needs room for
+# all of them around it.
+source $::env(FLOW_SCRIPTS)/padding.tcl
+proc legalize_new {spots tag {free {}}} {
+    global block core row_height original_status
+    foreach inst [$block getInsts] {
+        if {[dict exists $original_status [$inst getName]] && [$inst getName] ni $free} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    set cleared 0
+    set placed 0
+    for {set round 0} {$round < 6} {incr round} {
+        dict for {name spot} $spots {
+            set inst [$block findInst $name]
+            lassign $spot x y
+            set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $x))}]
+            set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr cleared [clear_fill_indexed $x $y [[$inst getMaster] getWidth] $round [expr {4 + 12 * $round}]]
+        }
+        if {![catch {detailed_placement} message]} {
+            set placed 1
+            break
+        }
+        puts "eco_edit: $tag round $round cleared $cleared fill cells so far and the legalizer failed: $message"
+    }
+    if {!$placed} {
+        error "eco_edit: $tag could not be legalized after clearing $cleared fill cells"
+    }
+    puts "eco_edit: $tag cleared $cleared fill cells in [expr {$round + 1}] rounds"
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $original_status $name]} {
+            $inst setPlacementStatus [dict get $original_status $name]
+        }
+    }
+}
+legalize_new $spots "new cells"
+
+set far 0
+dict for {name inst} $new_insts {
+    lassign [dict get $spots [$inst getName]] x y
+    lassign [$inst getLocation] lx ly
+    set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+    set far [expr {max($far, $distance)}]
+}
+puts [format "eco_edit: new cells legalized, farthest %.1f um from its spot" $far]
+
+# Clock each new register from the leaf net of its nearest sibling
+# A sibling is an old register on the same clock gate or clock port in the
+# synthesized netlists, so the new register is gated exactly as its
+# neighbours are.
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set group_insts [dict create]
+dict for {group siblings} $patch_groups {
+    set found {}
+    foreach sibling $siblings {
+        set other [find_inst $sibling]
+        if {$other ne "NULL"} {
+            lappend found $other
+        }
+    }
+    dict set group_insts $group $found
+    puts "eco_edit: clock group $group, [llength $found] of [llength $siblings] old registers found"
+}
+set clocked 0
+dict for {name group} $patch_clocks {
+    set inst [dict get $new_insts $name]
+    set best ""
+    set best_distance 1e18
+    foreach other [dict get $group_insts $group] {
+        set other_distance [distance $inst $other]
+        if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco_edit: no sibling of $name is in the start database"
+    }
+    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    incr clocked
+}
+puts "eco_edit: $clocked new registers clocked from the existing tree"
+
+# Find the clock port behind a clock pin
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 24} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Find the chain that a scan flop is on
+# The scan input is traced back through flops, buffers and inverters to a
+# scan_in port bit.
+proc chain_of {inst} {
+    set seen 0
+    while {$seen < 4000} {
+        set net [[$inst findITerm SI] getNet]
+        set step 0
+        while {1} {
+            foreach bterm [$net getBTerms] {
+                if {[regexp {^scan_in\D*(\d+)} [$bterm getName] -> index]} {
+                    return $index
+                }
+                error "eco_edit: scan path of [$inst getName] reaches port [$bterm getName]"
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "eco_edit: scan path of [$inst getName] has no driver"
+            }
+            if {[string match SDFH* [[$driver getMaster] getName]]} {
+                set inst $driver
+                break
+            }
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} {
+                error "eco_edit: scan path meets [$driver getName] ([[$driver getMaster] getName])"
+            }
+            set net [$input getNet]
+            incr step
+            if {$step > 64} {
+                error "eco_edit: scan path of [$inst getName] runs through 64 cells"
+            }
+        }
+        incr seen
+    }
+    error "eco_edit: no scan_in port within 4000 flops"
+}
+
+# Put each new register on a scan chain
+# It goes just ahead of the nearest old scan flop of its clock domain, which
+# passes its scan input on, and takes the shift enable of that flop.
+set old_scan {}
+foreach inst [$block getInsts] {
+    if {[dict exists $original_status [$inst getName]] && [string match SDFHx1_* [[$inst getMaster] getName]]} {
+        lappend old_scan $inst
+    }
+}
+set used [dict create]
+set chain_added [dict create]
+set stitched 0
+dict for {name group} $patch_clocks {
+    set inst [dict get $new_insts $name]
+    set domain [clock_port [$inst findITerm CLK]]
+    set best ""
+    set best_distance 1e18
+    foreach other $old_scan {
+        if {[dict exists $used [$other getName]]} continue
+        set other_distance [distance $inst $other]
+        if {$other_distance >= $best_distance} continue
+        if {[clock_port [$other findITerm CLK]] ne $domain} continue
+        set best $other
+        set best_distance $other_distance
+    }
+    if {$best eq ""} {
+        error "eco_edit: no scan flop in domain $domain for $name"
+    }
+    dict set used [$best getName] 1
+    set chain [chain_of $best]
+    dict incr chain_added $chain
+    set si_net [[$best findITerm SI] getNet]
+    [$best findITerm SI] disconnect
+    [$inst findITerm SI] connect $si_net
+    set qn_net [[$inst findITerm QN] getNet]
+    if {$qn_net eq "NULL"} {
+        error "eco_edit: $name has no output net"
+    }
+    [$best findITerm SI] connect $qn_net
+    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    incr stitched
+}
+puts "eco_edit: $stitched new registers stitched, chains lengthened: $chain_added"
+
+# Write the chain report with the new lengths
+set in_report [open $::env(GACRUX_START_CHAINS)]
+set out_report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+while {[gets $in_report line] >= 0} {
+    set fields [split $line " "]
+    if {[lindex $fields 0] eq "chain" && [dict exists $chain_added [lindex $fields 1]]} {
+        lset fields 3 [expr {[lindex $fields 3] + [dict get $chain_added [lindex $fields 1]]}]
+        set line [join $fields " "]
+    }
+    puts $out_report $line
+}
+close $in_report
+close $out_report
+
+# Connect the supplies
+global_connect
+
+# Repair hold
+# A new register's scan input comes straight from its neighbour, which wants
+# hold buffers as the flow's own stitching did. Old endpoints are repaired
+# only where they fall under the margin on release 1.0's parasitics.
+set_dont_use $::env(DONT_USE_CELLS)
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(GACRUX_ECO_HOLD_MARGIN) -verbose
+set buffer_spots [dict create]
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        dict set buffer_spots $name [$inst getLocation]
+        dict set new_insts $name $inst
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend resized $name
+    }
+}
+puts "eco_edit: hold repair added [dict size $buffer_spots] buffers and resized [llength $resized] cells"
+if {[dict size $buffer_spots] || [llength $resized]} {
+    foreach name $resized {
+        set inst [$block findInst $name]
+        dict set buffer_spots $name [$inst getLocation]
+    }
+    legalize_new $buffer_spots "hold buffers" $resized
+}
+global_connect
+
+# Route the changed nets again
+# Every net on a new, resized or rewired cell loses its wires and is routed
+# afresh by the incremental global route and the detailed router.
+set touched [dict create]
+set changed_insts [dict keys $new_insts]
+foreach name $resized {
+    lappend changed_insts $name
+}
+foreach name $changed_insts {
+    set inst [find_inst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set wires 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+    }
+}
+puts "eco_edit: [dict size $touched] nets to route, $wires of them had wires"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Record the edit
+set report [open $::env(REPORTS_DIR)/eco_edit.rpt w]
+puts $report "start [dict size $original_status] cells"
+puts $report "added [dict size $new_insts] cells"
+foreach name $resized {
+    puts $report "resized $name"
+}
+foreach name $removed {
+    puts $report "removed $name"
+}
+dict for {name net} $touched {
+    puts $report "net $name"
+}
+close $report
+puts "eco_edit: [dict size $new_insts] cells added, [llength $removed] removed ([expr {[llength $removed] - [llength $patch_ports]}] of them fill), [llength $resized] resized, [dict size $touched] nets to route"
+orfs_write_db $::env(RESULTS_DIR)/5_1_eco_edit.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_eco_edit.sdc

@@ -1,0 +1,83 @@
+# Release 1.1 detailed route of the changed nets
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_eco_edit.odb 5_1_eco_edit.sdc
+set block [ord::get_db_block]
+
+# Count the wire entries of the nets that the edit left alone
+# The router may still move a neighbour's wire, so every untouched net is
+# compared after it runs, the drawn clock nets above the last buffer level
+# among them.
+set touched [dict create]
+set handle [open $::env(REPORTS_DIR)/eco_edit.rpt]
+while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] eq "net"} {
+        dict set touched [lindex $line 1] 1
+    }
+}
+close $handle
+set before [dict create]
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    dict set before [$net getName] [$wire count]
+}
+puts "eco_route: [dict size $before] untouched routed nets fingerprinted"
+
+# Compute the pin access of every cell afresh
+# Without it the router stopped with DRT-1231 on an untouched flop's scan
+# input, when it ripped up that net beside the new wires. It runs ahead of
+# the clock drawing, as in the flow's global-route stage, since the drawing
+# takes the drawn nets' pins off.
+pin_access
+
+# Hold the drawn clock nets as the flow does
+# The nets above the last buffer level are drawn again from their plan as
+# special nets, with their cell pins taken off, so that the router neither
+# moves them nor looks for access to their pins (DRT-1231 on a branch
+# buffer's output otherwise).
+set ::clock_route_phase draw
+source $::env(FLOW_SCRIPTS)/clock_route.tcl
+
+# Route
+set_propagated_clock [all_clocks]
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$arguments
+source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl
+
+# Stop on antenna violations
+# Diodes would need room that the fill holds, so a violation is left to a
+# scripted repair of its own rather than patched here.
+if {[check_antennas]} {
+    error "eco_route: antenna violations after the detailed route"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+    error "eco_route: the design has unrouted nets"
+}
+
+# Compare the untouched nets
+set changed {}
+dict for {name figures} $before {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire count] != $figures} {
+        lappend changed $name
+    }
+}
+puts "eco_route: [llength $changed] untouched nets rerouted by the router"
+set report [open $::env(REPORTS_DIR)/eco_route.rpt w]
+foreach name $changed {
+    puts $report "rerouted $name"
+}
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
+
+# Fill the sites left empty
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
