@@ -25,12 +25,19 @@ foreach net [$block getNets] {
 }
 puts "eco_route: [dict size $before] untouched routed nets fingerprinted"
 
-# Compute the pin access of every cell afresh
-# Without it the router stopped with DRT-1231 on an untouched flop's scan
-# input, when it ripped up that net beside the new wires. It runs ahead of
-# the clock drawing, as in the flow's global-route stage, since the drawing
-# takes the drawn nets' pins off.
-pin_access
+# Take the fill out while the router runs
+# The flow routes before it fills. With the fill in place the router found
+# no access point on two untouched flops' scan inputs (DRT-1231) when it
+# ripped up their nets beside the new wires. The fill goes back afterwards,
+# and it is not part of the frozen placement.
+set fill 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill
+    }
+}
+puts "eco_route: $fill fill cells taken out"
 
 # Hold the drawn clock nets as the flow does
 # The nets above the last buffer level are drawn again from their plan as
