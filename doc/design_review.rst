@@ -304,7 +304,8 @@ runs of the ECO's bench as in the rest of this review.
    * - E2
      - No run of the ECO's bench resets the core during a search with a
        partial count
-     - ``case=counts,test=rst_core,seed=4`` asserts ``rst_n`` at about
+     - On the first form of the ``counts`` case,
+       ``case=counts,test=rst_core,seed=4`` asserted ``rst_n`` at about
        2,961 ns and 4,887 ns, both between searches. The runs that reset
        during a search use the ``resets`` case, in which every count is
        256. Reading the patch shows no fault behind this, because ``count``

@@ -26,10 +26,8 @@ foreach net [$block getNets] {
 puts "eco_route: [dict size $before] untouched routed nets fingerprinted"
 
 # Take the fill out while the router runs
-# The flow routes before it fills. With the fill in place the router found
-# no access point on two untouched flops' scan inputs (DRT-1231) when it
-# ripped up their nets beside the new wires. The fill goes back afterwards,
-# and it is not part of the frozen placement.
+# The flow routes before it fills, and the fill goes back afterwards. It is
+# not part of the frozen placement.
 set fill 0
 foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -38,6 +36,25 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco_route: $fill fill cells taken out"
+
+# Route every signal net again on its guides
+# The router works out the pin access of every cell afresh, and a net whose
+# wires end at release 1.0's access points breaks it: beside the new wires
+# it ripped up untouched nets and stopped with DRT-1231 on an untouched
+# flop's scan input (u_refine.m3_c[9] twice, u_blkbuf.rows0[0][105] once),
+# with the fill in or out. So the wires go, the guides of release 1.0 and of
+# the incremental global route stay, and the router routes all nets as the
+# flow's route stage does.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco_route: wires of $cleared nets taken off"
 
 # Hold the drawn clock nets as the flow does
 # The nets above the last buffer level are drawn again from their plan as

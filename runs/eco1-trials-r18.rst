@@ -1,0 +1,87 @@
+=========================================
+Release 1.1 ECO trials on run r18's database
+=========================================
+
+The ECO stages (``eco/``) were first run on run r18's final database,
+which is release 1.0 as released, before the closing ``make signoff``. Each
+trial below ran the named stage alone at the commit's scripts, in a work
+folder of its own, with the patched netlist from the flow's synthesis of
+the patched RTL. The patch held 81 registers, 321 gates and 9 changed
+ports (``res_data[24:16]``), read 23 existing registers, and named six
+clock groups: 36 registers on the free clock, 9 on the refiner's take
+gate, and 9 on each of the result queue's four entry gates.
+
+Edit and global route
+=====================
+
+The first edit cleared fill cells only around each new cell's spot, and
+the legalizer failed on 55 cells. New cells with the same connections
+share a spot, so a cluster needs room for all of them. The edit now
+clears wider each round until the legalizer places every cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result (``eco_edit.log``)
+   * - Legalizing the 402 new cells
+     - 158, 29 and 0 failures in three rounds, 1,235 fill cells cleared,
+       the farthest cell 40.7 um from its spot
+   * - Clocks
+     - 81 registers on the leaf nets of their nearest siblings
+   * - Scan
+     - 81 registers stitched into 18 of the 22 clk chains, at most 18 a
+       chain
+   * - Timing on release 1.0's parasitics, before repair
+     - setup +6.76 ps, hold -28.16 ps
+   * - Hold repair (margin 5 ps)
+     - 232 endpoints, 110 buffers, 0 resized, 577 more fill cells cleared
+   * - Nets to route
+     - 729, of which 226 had wires
+
+``signoff run signoff/gacrux_me_eco1.toml --only frozen -D
+final=5_1_eco_edit`` on this database gave cells_added 512,
+cells_removed 9, cells_resized 0, cells_moved 0 and nets_rerouted 226,
+with pins, pin order and outline unchanged. Placement failed only on the
+nine removed tie cells and on a placeholder in ``except``, so the tie
+cells are listed there. The 1,812 fill cells that the edit cleared do not
+count in these figures.
+
+Detailed route
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Trial
+     - Result
+   * - Changed nets only, fill in place
+     - Stopped in the first iteration with DRT-1231 on
+       ``clkbranch_clk_1_29/Y``, a pin of a drawn clock net above the last
+       buffer level. The route now draws those nets from their plan as
+       special nets, with their cell pins taken off, as the flow's hook
+       does before detailed routing.
+   * - Changed nets only, clock nets drawn, fill in place
+     - 2,291 violations after iteration 0 and 543 after iteration 1, then
+       stopped in iteration 2 with DRT-1231 on
+       ``u_refine.m3_c[9]$_DFF_P_/SI``, an untouched net's pin. The pin
+       has its stored access point in the edited database.
+   * - As above, with ``pin_access`` run first
+     - 6,583 violations after iteration 0, then DRT-1231 on
+       ``u_blkbuf.rows0[0][105]$_DFF_P_/SI`` in iteration 1.
+   * - As above without ``pin_access``, fill taken out first
+     - The same as the second trial: 2,291, 543, then DRT-1231 on
+       ``u_refine.m3_c[9]$_DFF_P_/SI`` in iteration 2. Commit 868dee2
+       carries this form.
+   * - Every signal net's wires taken off, guides kept
+     - See below.
+
+The router raises DRT-1231 when none of a pin's access points, as it
+works them out in the run, lies in the worker's box although the net's
+existing wires bring the pin into it. The untouched nets' wires end at
+the access points of release 1.0's route, so the router's fresh access
+for such a pin can fall outside a box that the old wire reaches. The
+route now takes every signal net's wires off and keeps the guides, so
+that all nets are routed as in the flow's own route stage.
