@@ -451,7 +451,8 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/gacrux_me/$(ECO_VARIANT)
 ECO_SIGNOFF_CONFIG = signoff/gacrux_me_eco1.toml
 ECO_SIGNOFF_OUT ?= build/signoff-eco1
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
-ECO_STAGE_VARS = GACRUX_START_ODB=$(ECO_START)/6_final.odb GACRUX_START_SDC=$(ECO_START)/6_final.sdc \
+ECO_SCAN_HOLD ?= 12
+ECO_STAGE_VARS = GACRUX_ECO_SCAN_HOLD=$(ECO_SCAN_HOLD) GACRUX_START_ODB=$(ECO_START)/6_final.odb GACRUX_START_SDC=$(ECO_START)/6_final.sdc \
 	GACRUX_START_SPEF=$(ECO_START)/5_4_eco.spef GACRUX_START_CHAINS=$(ECO_START_REPORTS)/scan_chains.rpt \
 	GACRUX_PATCH=$(ECO_RESULTS)/eco1.patch
 
@@ -476,10 +477,17 @@ $(RESULTS)/5_1_eco_edit.odb: $(RESULTS)/eco1.patch $(ECO_START)/6_final.odb $(RO
 		> $(REPORTS)/eco_edit.log 2>&1 || { tail -20 $(REPORTS)/eco_edit.log; exit 1; }
 	grep '^eco_edit:' $(REPORTS)/eco_edit.log
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_eco_edit.odb $(ROOT)/eco/eco_route.tcl
+$(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(ROOT)/eco/eco_route.tcl
 	$(call stage_time,5_2_eco_route) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
 		> $(REPORTS)/eco_route.log 2>&1 || { tail -20 $(REPORTS)/eco_route.log; exit 1; }
 	grep '^eco_route:' $(REPORTS)/eco_route.log
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco_route.odb $(ROOT)/eco/eco_extract.tcl $(ROOT)/eco/eco_hold.tcl
+	$(call stage_time,5_3_eco_extract) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract \
+		> $(REPORTS)/eco_hold_extract.log 2>&1 || { tail -20 $(REPORTS)/eco_hold_extract.log; exit 1; }
+	$(call stage_time,5_3_eco_hold) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=5_3_eco_hold \
+		> $(REPORTS)/eco_hold.log 2>&1 || { tail -20 $(REPORTS)/eco_hold.log; exit 1; }
+	grep '^eco_hold:' $(REPORTS)/eco_hold.log
 endif
 
 # The release's own checks on the ECO's final database
@@ -489,3 +497,9 @@ eco-final-checks:
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) final-checks \
 		FLOORPLAN_ODB=$(ECO_START)/2_floorplan.odb LOCKSTEP_DESIGN=eco/design.json \
 		XRESET=build/xreset-$(ECO_VARIANT) SCAN_SHIFT=build/scan-shift-$(ECO_VARIANT) LOCKSTEP=build/lockstep-$(ECO_VARIANT)
+
+# Release 1.1's hand-off views from the ECO's final database, and the model
+# check's self-test on them
+.PHONY: eco-views
+eco-views:
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) VIEWS=$(ROOT)/build/views-$(ECO_VARIANT) views check-lib-model-selftest

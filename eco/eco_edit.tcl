@@ -441,6 +441,7 @@ foreach inst [$block getInsts] {
     }
 }
 set used [dict create]
+set scan_captures {}
 set chain_added [dict create]
 set stitched 0
 dict for {name group} $patch_clocks {
@@ -460,6 +461,7 @@ dict for {name group} $patch_clocks {
         error "eco_edit: no scan flop in domain $domain for $name"
     }
     dict set used [$best getName] 1
+    lappend scan_captures [$best getName]
     set chain [chain_of $best]
     dict incr chain_added $chain
     set si_net [[$best findITerm SI] getNet]
@@ -503,7 +505,29 @@ foreach inst [$block getInsts] {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Tighten hold at the flops behind the new scan links for this repair only
+# A new register's scan output meets the next flop's scan input over a few
+# microns, and the full route that follows moves such a path. On run r18's
+# database two of them ended 6 ps below their repaired slack, at -1.0 ps
+# after the last repair, so their capture pins get GACRUX_ECO_SCAN_HOLD ps
+# more hold uncertainty than the clock's while the repair runs.
+set handle [open $::env(GACRUX_START_SDC)]
+set sdc [read $handle]
+close $handle
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) clk\s} $sdc -> clock_hold]} {
+    error "eco_edit: no hold uncertainty of clk in $::env(GACRUX_START_SDC)"
+}
+set capture_pins {}
+foreach name $scan_captures {
+    lappend capture_pins {*}[get_pins "$name/CLK"]
+}
+if {[llength $capture_pins] != [llength $scan_captures]} {
+    error "eco_edit: [llength $capture_pins] capture pins found for [llength $scan_captures] scan links"
+}
+set_clock_uncertainty -hold [expr {$clock_hold + $::env(GACRUX_ECO_SCAN_HOLD)}] $capture_pins
 repair_timing -hold -hold_margin $::env(GACRUX_ECO_HOLD_MARGIN) -verbose
+unset_clock_uncertainty -hold $capture_pins
 set buffer_spots [dict create]
 set resized {}
 foreach inst [$block getInsts] {

@@ -98,10 +98,4 @@ foreach name $changed {
 }
 close $report
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
-
-# Fill the sites left empty
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/5_2_eco_route.sdc

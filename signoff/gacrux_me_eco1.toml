@@ -13,6 +13,24 @@ synth = "build/flow/results/asap7/gacrux_me/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/gacrux_me/$variant/$final.odb"
 gds = "build/flow/results/asap7/gacrux_me/$variant/$final.gds"
 
+# Scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains and their port buffers are stitched by placement after synthesis, and the RTL ties scan_out low"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
 # Release 1.0's final database is the start. The added count registers take
 # clocks from the existing tree, so clock_tree is left out. The nine tie
 # cells that held result bits 24 to 16 low are removed, which placement
