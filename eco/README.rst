@@ -35,8 +35,11 @@ Files
        clocks, stitches and repairs hold, and routes the changed nets
        globally
    * - ``eco_route.tcl``
-     - Routes the changed nets in detail with the drawn clock nets held,
-       and fills
+     - Routes every signal net in detail on its guides, with the drawn
+       clock nets held as the flow holds them
+   * - ``eco_extract.tcl``, ``eco_hold.tcl``
+     - Extract the routed database, repair hold with buffers, route their
+       nets incrementally and fill
    * - ``review/``
      - The review's probe scripts (see the design review, section on the
        release 1.1 count)
@@ -115,11 +118,19 @@ gates are left alone, and the cone's gates are copied whole.
 #. Every net on a new or changed cell loses its wires and is routed again
    by the incremental global route.
 
-``eco_route.tcl`` draws the clock nets above the last buffer level from
-their plan, as the flow's hook does, routes the changed nets in detail,
-and fills the empty sites. From there the flow's own stages run on the
-ECO's variant: extraction, threshold-voltage repair on the extracted
-parasitics at both corners, and the final database, netlist and GDS.
+``eco_route.tcl`` takes the fill out, since the flow routes before it
+fills, and takes every signal net's wires off while keeping the guides of
+release 1.0 and of the incremental global route. It then draws the clock
+nets above the last buffer level from their plan, as the flow's hook does,
+and the detailed router routes the design. Routing only the changed nets
+stopped with DRT-1231 on untouched flops' scan inputs, whose wires end at
+release 1.0's access points (``runs/eco1-trials-r18.rst``). The full
+route moves leaf clock wires too, and with them the hold of old scan links
+by a few picoseconds, so ``eco_hold.tcl`` repairs hold with buffers on the
+extracted route and routes their nets incrementally before the fill goes
+back. From there the flow's own stages run on the ECO's variant:
+extraction, threshold-voltage repair on the extracted parasitics at both
+corners, and the final database, netlist and GDS.
 
 Goals
 =====

@@ -316,10 +316,14 @@ dict for {name inst} $new_insts {
 }
 puts [format "eco_edit: new cells legalized, farthest %.1f um from its spot" $far]
 
-# Clock each new register from the leaf net of its nearest sibling
+# Clock each new register from a leaf net of its siblings
 # A sibling is an old register on the same clock gate or clock port in the
 # synthesized netlists, so the new register is gated exactly as its
-# neighbours are.
+# neighbours are. Of the siblings' leaf nets within GACRUX_ECO_LEAF_REACH um
+# of the nearest one, the register takes the one with the fewest sinks. On
+# run r18's database the nearest net alone took all nine new head flops of
+# the result queue, and its pins reached 61.4 ps of slew at TT against the
+# 60 ps limit.
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -337,23 +341,38 @@ dict for {group siblings} $patch_groups {
     dict set group_insts $group $found
     puts "eco_edit: clock group $group, [llength $found] of [llength $siblings] old registers found"
 }
+set reach [expr {$::env(GACRUX_ECO_LEAF_REACH) * $dbu}]
+proc sink_count {net} {
+    return [llength [$net getITerms]]
+}
 set clocked 0
+set leaf_loads [dict create]
 dict for {name group} $patch_clocks {
     set inst [dict get $new_insts $name]
-    set best ""
-    set best_distance 1e18
+    set nearest 1e18
     foreach other [dict get $group_insts $group] {
-        set other_distance [distance $inst $other]
-        if {$other_distance < $best_distance} {
-            set best $other
-            set best_distance $other_distance
+        set nearest [expr {min($nearest, [distance $inst $other])}]
+    }
+    set best ""
+    set best_sinks 1e18
+    foreach other [dict get $group_insts $group] {
+        if {[distance $inst $other] > $nearest + $reach} continue
+        set net [[$other findITerm CLK] getNet]
+        set sinks [sink_count $net]
+        if {$sinks < $best_sinks} {
+            set best $net
+            set best_sinks $sinks
         }
     }
     if {$best eq ""} {
         error "eco_edit: no sibling of $name is in the start database"
     }
-    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $best
+    dict set leaf_loads [$best getName] [sink_count $best]
     incr clocked
+}
+dict for {net sinks} $leaf_loads {
+    puts "eco_edit: leaf net $net now drives [expr {$sinks - 1}] pins"
 }
 puts "eco_edit: $clocked new registers clocked from the existing tree"
 
