@@ -230,6 +230,26 @@ and macro area that the resizer reports after detailed placement.
      - 0
      - 0 after six iterations; sign-off drc, routing, lvs and parasitics pass; product rules 0, 0 and 0
      - 30,616 placed (run r17)
+   * - ``r19``
+     - af0c702 (one ``make signoff`` at 868dee2 from an empty build folder, 14 threads)
+     - GDS, whole sign-off run (SIGNOFF PASS, 28 passed), final checks
+     - +11.1 in sign-off (clk; fclk +78.0)
+     - not read
+     - +78.0 in sign-off
+     - +5.0 at FF in sign-off
+     - not read
+     - 0; sign-off drc, routing, lvs and parasitics pass; product rules 0, 0 and 0
+     - 20,056 (sign-off cell area)
+   * - ``e1`` (release 1.1 ECO on run r18's database)
+     - af0c702 with the count patch
+     - GDS, whole sign-off run (SIGNOFF FAIL: slack, clocks, goals), final checks
+     - +6.8 before the edit; -112.5 after the full route, +9.3 after the flow's repair and in sign-off
+     - not read
+     - +66.0 in sign-off
+     - -28.2 before the edit's repair, -10.0 after the full route, -1.0 after the flow's repair and at FF in sign-off
+     - not read
+     - 0 after the full route; sign-off drc, routing and lvs pass; product rules 0, 0 and 0
+     - 20,121 (sign-off cell area)
 
 Records:
 
@@ -273,6 +293,10 @@ Records:
   clock-draw-check``), its fixes, run r17 (sign-off fails only parasitics
   on one drawn net) and the closing run r18.
 * ``check-rules-r18.rst``: the product-rule check on run r18.
+* ``run-r19.rst``: run r19, release 1.0 rebuilt by one ``make signoff``
+  at one commit.
+* ``eco1-trials-r18.rst``: the release 1.1 ECO stages on run r18's
+  database, their route trials and run e1 with its sign-off run.
 * ``clock-route-r13.rst``: the clock routing trials t1 to t5 on run r13's
   routed database (nets above the last buffer level drawn on M6 and M7).
 * ``check-rules-r13.rst``: the product-rule report of run r13.

@@ -75,8 +75,11 @@ Detailed route
      - The same as the second trial: 2,291, 543, then DRT-1231 on
        ``u_refine.m3_c[9]$_DFF_P_/SI`` in iteration 2. Commit 868dee2
        carries this form.
-   * - Every signal net's wires taken off, guides kept
-     - See below.
+   * - Every signal net's wires taken off, guides kept (run e1)
+     - 51,848 violations after iteration 0, 9,296 after iteration 1,
+       6,449 after iteration 2, and 0 at the end, in about 50 minutes at
+       10 threads beside another run. 49,692 of the 139,475 nets that the
+       edit left alone came out with other wires.
 
 The router raises DRT-1231 when none of a pin's access points, as it
 works them out in the run, lies in the worker's box although the net's
@@ -85,3 +88,63 @@ the access points of release 1.0's route, so the router's fresh access
 for such a pin can fall outside a box that the old wire reaches. The
 route now takes every signal net's wires off and keeps the guides, so
 that all nets are routed as in the flow's own route stage.
+
+Run e1
+======
+
+Run e1 is the edit above (commit 0b149a2's script), the full route of
+d647832, and the flow's own extraction, threshold-voltage repair and
+final stages, on run r18's database. The flow's repair read setup at
+-112.5 ps and hold at -10.0 ps on the new route and left setup at
++9.3 ps and hold at -1.0 ps (51 swaps to a faster flavour, 32 to a slower
+one). The two hold misses are old scan links,
+``u_refine.rs_bw[1]`` to ``u_refine.u_result.mem[80]`` and one into
+``mem[144]``, which have no cell between their flops for a swap to slow.
+
+``signoff run signoff/gacrux_me_eco1.toml`` on run e1 first stopped with
+errors on every RTL and layout item: the goal edit of the configuration
+had dropped its modes, its SRAM macro entry and its scan entry. With
+them back (46241ff), the whole run gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim, size, structure,
+       equiv, rtl, crossings, frozen, placement, macros, grid, power, ir,
+       lvs, drc, parasitics, corners, electrical, sdc, constrained,
+       exceptions
+     - pass
+   * - slack
+     - fail: hold at FF in both modes, -0.99 ps at
+       ``u_refine.u_result.mem[80]$_DFF_P_/SI`` from
+       ``u_refine.rs_bw[1]``, 2 of 43,258 endpoints
+   * - clocks
+     - fail: clock-pin slew at TT 61.354 ps against 60 ps at
+       ``u_refine.u_result.res_data[19]$_DFF_P_/CLK``, 13 of 20,481 pins,
+       all on the result queue's head leaf net, which took all nine new
+       head flops
+   * - frozen
+     - pass: pins, pin order, outline and placement unchanged apart from
+       the nine listed tie cells
+
+The project's final checks on run e1's final database all passed:
+check-floorplan (46.97%, 20,471 scan flops), check-vt (7.34%),
+check-rules (0, 0 and 0), check-clock (clk 305.3 / 63.7 ps, fclk 186.9 /
+20.9 ps), scan-shift (24 chains, 20,471 flops, 996 cycles), xreset, and
+lockstep with the patched RTL (8 runs).
+
+Fixes after run e1
+==================
+
+* ``eco_hold.tcl`` (46241ff) repairs hold with buffers on the extracted
+  full route and routes the buffers' nets incrementally with the clock
+  nets drawn, before the fill goes back.
+* The edit's hold repair tightens the flops behind the new scan links by
+  12 ps (46241ff).
+* The edit clocks each new register from the least-loaded of its
+  siblings' leaf nets within 20 um of the nearest (2c17670). On run r18's
+  database the result queue's head nets then drive 27 pins each, where
+  one of them drove 31 in run e1.

@@ -11,58 +11,106 @@ scripts in `flow/`.
 
 ![Routed layout of run r18](runs/layout-final-r18.png)
 
-The design is signed off on run r18, the closing run of the closure work:
-`make signoff NUM_CORES=14 SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a
-fresh clone with an empty build folder gave SIGNOFF PASS (27 checks passed), and every project
-check passed on its final database, the three product rules among them
-(clock layers 0, padding 0, reserved tracks 0). Setup is +6.8 ps at SS,
-hold +5.0 ps at FF, clock-pin slew 46.6 ps at TT and static drop
-1.14% from the modelled bumps. Synthesis, floorplan, placement and the
-tree stage of that run ran at 88041f7, and the same `make signoff`
-continued from the tree database at 335c6c2, which changed only the clock
-drawing (`runs/closure-r17.rst`). The flow draws the 160 clock nets above
-the last buffer level on M6 and M7 itself (`GACRUX_CLOCK_ROUTE=1`, the
-default), and `make clock-draw-check` judges that drawing on the tree
-database before a run is routed. The hand-off views are written by
-`make views` from run r18's final database, and `signoff run
-signoff/gacrux_me.toml --release` on run r18 gives SIGNOFF PASS with 29
-checks, so run r18 is release 1.0 (`runs/release-1.0.rst`).
+Release 1.0 is signed off. Run r19, one `make signoff NUM_CORES=14
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a fresh clone at 868dee2 with an
+empty build folder and the locked limits beside it, rebuilt release 1.0
+from synthesis to GDS at one commit and gave SIGNOFF PASS with 28 checks
+(the lock among them), and every project check passed on its final
+database, the three product rules among them (clock layers 0, padding 0,
+reserved tracks 0). Setup is +11.1 ps at SS, hold +5.0 ps at FF, clock-pin
+slew 47.0 ps at TT and static drop 1.14% from the modelled bumps
+(`runs/run-r19.rst`). Nothing that release 1.0's flow reads differs from
+the release record's commit, and run r19's figures replace those of run
+r18, which ran in three parts at three commits and is the database that
+was handed over as release 1.0 (`runs/release-1.0.rst`). The flow draws
+the 160 clock nets above the last buffer level on M6 and M7 itself
+(`GACRUX_CLOCK_ROUTE=1`, the default), and `make clock-draw-check` judges
+that drawing on the tree database before a run is routed.
+
+Release 1.1, the searched-candidate count in result bits 24:16, is made
+as an ECO on release 1.0's final database (`eco/README.rst`). It is not
+released yet. Its bench, coverage and mutants pass on the patched RTL
+(`make eco-test`), and its first complete build on run r18's database
+(run e1) passed 26 sign-off checks, equivalence, RTL comparison, DRC,
+LVS and the frozen pins, pin order, outline and placement among them, and
+every project check. It failed three: hold at FF (-1.0 ps on two old
+scan links), clock-pin slew at TT (61.4 ps on 13 pins of one leaf net)
+and the nets-rerouted goal (65,544 against 1,000), because the ECO now
+routes every net again after the router stopped with DRT-1231 when it
+routed only the changed nets (`runs/eco1-trials-r18.rst`). The fixes for
+the first two are in the ECO stages and were not yet run through
+sign-off; the third is open. `make signoff` builds release 1.0 and then
+the ECO, and judges both.
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are described in `runs/`.
-Sign-off figures are from the whole sign-off run on run r18 (SS 0.63 V
+Sign-off figures are from the whole sign-off run on run r19 (SS 0.63 V
 100 C, TT, FF, extracted parasitics, 5% OCV), made by `make signoff
-SIGNOFF_ARGS=--record` with the flow of 335c6c2 from the tree stage on.
-The project's own checks ran on run r18's final database in the same
+SIGNOFF_ARGS=--record` at 868dee2 from an empty build folder. The
+project's own checks ran on run r19's final database in the same
 `make signoff`.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +6.8 ps at SS, +157.8 ps at TT, +210.2 ps at FF (clk, func mode) | run r18 |
-| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +80.2 ps at SS, +250.6 ps at TT, +349.0 ps at FF (fclk, func mode) | run r18 |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r18 |
-| Hold | 8 ps uncertainty | met: +22.1 ps at SS, +12.9 ps at TT, +5.0 ps at FF (clk; fclk +7.9 ps and the asynchronous group +5.3 ps at FF) | run r18 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.1 ps and 63.6 ps, fclk 186.5 ps and 21.2 ps (extracted, SS) | `make check-clock` on run r18 |
-| Clock slew | 60 ps at TT (sign-off) | met: 46.6 ps; 34.9 ps estimated at the tree stage | run r18 |
-| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r18 |
-| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r18 |
-| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r18 |
-| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r18 |
-| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r18 |
-| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r18 (`runs/check-rules-r18.rst`) |
-| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r18; `runs/synth-first-count.rst` |
-| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r18 |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +11.1 ps at SS, +151.0 ps at TT, +203.5 ps at FF (clk, func mode) | run r19 |
+| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +78.0 ps at SS, +249.7 ps at TT, +349.1 ps at FF (fclk, func mode) | run r19 |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r19 |
+| Hold | 8 ps uncertainty | met: +22.4 ps at SS, +13.0 ps at TT, +5.0 ps at FF (clk; fclk +7.6 ps and the asynchronous group +5.4 ps at FF) | run r19 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.4 ps and 63.7 ps, fclk 186.8 ps and 21.4 ps (extracted, SS) | `make check-clock` on run r19 |
+| Clock slew | 60 ps at TT (sign-off) | met: 47.0 ps | run r19 |
+| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r19 |
+| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r19 |
+| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r19 |
+| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r19 |
+| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r19 |
+| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r19 (`runs/check-rules-r18.rst` for run r18) |
+| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r19; `runs/synth-first-count.rst` |
+| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r19 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run |
-| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r18 |
-| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r18 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r18's final netlist |
-| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r18's final netlist |
-| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r18 |
-| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r18 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | run r18, `runs/closure-r17.rst` |
+| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r19 |
+| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r19 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r19's final netlist |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r19's final netlist |
+| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r19 |
+| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r19 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run r19, `runs/run-r19.rst` |
 
 Nothing stands in `signoff/pending`: the last row, the clock-layer product rule, was closed by run r18. What the sign-off leaves out (the models' slope away from their load point, five surviving mutants, scan capture timing, the result latency at the ports) is listed in `runs/release-1.0.rst` and in the integration notes.
+
+## Release 1.1 beside release 1.0
+
+Release 1.1 is not released. Its only complete build so far is run e1, an
+ECO on run r18's database (edit at 0b149a2, full route at d647832, the
+flow's last stages after it), judged by `signoff run
+signoff/gacrux_me_eco1.toml` at 46241ff's configuration
+(`runs/eco1-trials-r18.rst`).
+
+| Figure | Release 1.0 (run r19, 868dee2) | Release 1.1 candidate (run e1) |
+| --- | --- | --- |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed; slack, clocks and goals fail |
+| Setup at SS | +11.1 ps | +9.3 ps |
+| Hold at FF | +5.0 ps | -1.0 ps on 2 of 43,258 endpoints (old scan links into `u_refine.u_result.mem[80]` and `mem[144]`) |
+| Clock-pin slew at TT | 47.0 ps | 61.4 ps on 13 pins of the result queue's head leaf net |
+| Cells added, removed, resized, moved (against release 1.0) | | 512, 9, 47, 0 |
+| Nets rerouted | | 65,544 (goal 1,000) |
+| Bench, coverage, mutants | pass | pass on the patched RTL |
+| Equivalence, RTL, DRC, LVS, frozen pins, pin order, outline, placement | pass | pass |
+| Project checks | all pass | all pass (SLVT 7.34%, clk 305.3 / 63.7 ps, scan shift 24 chains in 996 cycles) |
+
+What stays open for release 1.1:
+
+* The hold stage (`eco/eco_hold.tcl`) and the leaf-net balancing of the
+  edit were written after run e1 and have not been through a complete
+  build and sign-off.
+* The ECO routes every signal net again, which misses the
+  nets-rerouted goal. Routing only the changed nets stopped with DRT-1231
+  on untouched flops' scan inputs, and the cause is not settled.
+* One `make signoff` at one commit that builds and signs off both
+  releases has not been run; run r19 built release 1.0 only, because its
+  commit still carried the changed-nets route.
+* The release 1.1 views (`make eco-views`) and the model check's self-test
+  on them have not been written.
 
 ## Using the repository
 
@@ -74,9 +122,11 @@ sign-off and which the project neither wraps nor copies.
 | Command | What it does |
 | --- | --- |
 | `make test` | Model checks, the generated cases against their generator, and `signoff run --only lock,design,bench,coverage,mutants` |
-| `make ci` | `make test`, the flow through global placement with scan stitching and its placed-design checks, the floorplan and scan chain check, `signoff run --early` on the placed database, the SLVT check and the four-state reset simulation |
+| `make ci` | `make test`, release 1.1's `make eco-test`, the flow through global placement with scan stitching and its placed-design checks, the floorplan and scan chain check, `signoff run --early` on the placed database, the SLVT check and the four-state reset simulation |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | The ORFS stages into `build/flow/` (each stage saves its database); `make cts` runs the project's own clock tree stage, `make route` its own global route stage, and `make eco` the threshold-voltage ECO on the extracted routed database |
-| `make signoff` | Rebuilds to GDS, runs the sign-off command with the project's checks (`make final-checks`) beside it, and prints their log when both are done |
+| `make signoff` | Rebuilds release 1.0 to GDS and runs the sign-off command with the project's checks (`make final-checks`) beside it, builds release 1.1 on its final database meanwhile (`make eco-src eco-flow`), then judges release 1.1 the same way (`make eco-final-checks`), and prints the checks' logs |
+| `make eco-test` | Builds the patched copy of release 1.1 in `build/eco1/src` and runs its model tests and its bench, coverage and mutants through `signoff run signoff/gacrux_me_eco1.toml --only` |
+| `make eco-flow`, `make eco-final-checks`, `make eco-views` | Release 1.1's ECO stages on release 1.0's final database (flow variant `eco1`), the project's checks on its final database, and its hand-off views in `build/views-eco1/` |
 | `make check-rules`, `make check-clock`, `make scan-shift`, `make check-vt`, `make xreset`, `make lockstep` | The project's own checks of the product rules, clock insertion and skew, scan shift, SLVT share, four-state reset, and the final netlist in lockstep with the RTL |
 | `make views` | The hand-off views in `build/views/` (GDS, abstract and its track check, netlists with and without supply pins, SPEF, SDC and late and early Liberty models of each corner, each model checked against the block) |
 | `make check-lib-model-selftest` | Shows the model check failing on altered models |
@@ -104,6 +154,7 @@ checks beside the sign-off command's own register comparison.
 | `tests/cases/` | Stimulus and expected results made by the model |
 | `constraints/` | SDC of the functional and scan shift modes, and the flow's own SDC |
 | `flow/`, `scripts/` | ORFS settings, hook scripts and the placed-design checks |
-| `signoff/` | The sign-off configuration, the locked limits and the open items |
+| `signoff/` | The sign-off configurations of both releases, the locked limits and the open items |
+| `eco/` | Release 1.1: the RTL, model and testbench patches, the patch cutter and the ECO stages |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | The run table and a record of each run that decided something |
