@@ -83,7 +83,7 @@ special nets:
         Completing 90% with 4174 violations.
     Error: clock_route.tcl, 732 DRT-1231
 
-The cause of the missing access point was not found in this session. The
+The cause of the missing access point was not found before the trials stopped. The
 flop (``SDFHx1_ASAP7_75t_L`` at 23.706, 102.060 um, its SE pin spanning
 23.917 to 24.956 um) has no moved cell within 2.5 um, and the nearest drawn
 stack is on the CLK pin of ``u_blkbuf.u_icg0.u_icg_split6`` two rows above,

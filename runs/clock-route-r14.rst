@@ -160,8 +160,8 @@ Third try: pin access after the drawing crashes
 
 The third try moved ``pin_access`` to the end of the hook, after the nets
 were drawn and special, and asked the router for its first iteration only
-(``DETAILED_ROUTE_END_ITERATION = 1``), to reach a database before this
-session's end. The router now read the design with the special nets
+(``DETAILED_ROUTE_END_ITERATION = 1``), to reach a database within the
+time left for the trial. The router now read the design with the special nets
 (``Number of snets: 162``), but ``pin_access`` crashed when it wrote the
 access points (13 min 39 s, 3.7 GB):
 
@@ -192,8 +192,8 @@ Next step, from the three tries: the stored pin access only goes stale
 because cells move after the global-route stage ran ``pin_access``. Moving
 the cells before it (in a hook ahead of global routing, or when the tree
 stage places the upper tree's cells) leaves nothing stale, and the hook
-ahead of detailed routing then only draws. The session ended before this
-could be written and run.
+ahead of detailed routing then only draws. The work stopped at its time
+limit before this could be written and run.
 
 Run logs read for this record: the route stage's log of each try
 (``5_2_route.log``), the hook's lines in it, and the planning runs of the

@@ -140,3 +140,15 @@ Open
 * No mode times scan capture.
 * The 16-cycle result latency is checked only by the RTL assertion, not
   at the ports or on the netlists.
+
+Rebuilt at one commit
+---------------------
+
+Run r19 rebuilt release 1.0 by one ``make signoff NUM_CORES=14
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record`` at 868dee2, in a fresh clone with
+an empty build folder and the locked limits beside it. Nothing that
+release 1.0's flow reads differs from this record's commit. It gave
+SIGNOFF PASS with 28 checks, the lock among them, and every project check
+passed; setup came out at +11.1 ps at SS and hold at +5.0 ps at FF
+(``runs/run-r19.rst``). The README's figures are run r19's. The views
+and the release run above are run r18's.

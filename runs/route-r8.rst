@@ -8,7 +8,7 @@ tree used the hooks of 8c4ec64. Global routing used ``flow/fastroute.tcl``,
 ``flow/grt_pre.tcl`` and ``flow/global_route.tcl`` of commits 40b66aa,
 8914f49 and 5a55a6b, and detailed routing ran on ten threads with
 ``DETAILED_ROUTE_END_ITERATION=2``, ``SKIP_ANTENNA_REPAIR_POST_DRT=1`` and
-``SKIP_INCREMENTAL_REPAIR=1``, to reach a GDS within the session. Every
+``SKIP_INCREMENTAL_REPAIR=1``, to reach a GDS within the time allowed. Every
 one of these shortcuts is a reason for a miss below.
 
 Placement and scan
@@ -98,7 +98,7 @@ A first detailed route with ten iterations on twelve threads needed up to
 47.6 GB, more than the machine's 47 GB, and a swap file of 16 GB was added
 outside the repository. Its first iteration ended with 39,330 violations
 after 18.7 minutes, and the second still had 30,421 at 70%, so it could
-not end within the session and was stopped.
+not end within the time allowed and was stopped.
 
 The detailed route that stands was made on ten threads with
 ``DETAILED_ROUTE_END_ITERATION=2`` (iterations 0 to 2)::
@@ -160,7 +160,7 @@ two-dimensional register names is suspected. It has not been diagnosed.
 What was not run or did not finish
 ----------------------------------
 
-The timing group reported these misses before the session closed::
+The timing group reported these misses before the run was stopped at its time limit::
 
     fail setup/func/SS: -0.22499 ns (at least 0), u_wbank.ref_straight[2]$_SDFF_PN0_/QN to u_refine.rbuf[257]$_DFF_P_/D; 1951 of 40976 endpoints miss
     fail hold/func/FF: -0.096659 ns (at least 0), scan_in[22] to u_sync_rst.stage[0][0]$_DFF_P_/SI; 2016 of 40956 endpoints miss
@@ -178,7 +178,8 @@ of the L where global routing left its overflow::
 The layout group passed ir (static, with the supplies ideal at the 53 VDD
 and 52 VSS pin shapes on M9) besides placement, grid, macros, antenna and
 power. The clocks, sdc, constrained, exceptions and routing checks had not
-ended when the session closed, so no whole ``signoff run`` completed.
+ended when the run was stopped at its time limit, so no whole ``signoff
+run`` completed.
 
 ``make views VIEWS_ODB=.../r8/6_final.odb`` wrote every hand-off view
 (GDS, LEF abstract, both netlists, SPEF, both SDCs and both Liberty
