@@ -75,6 +75,12 @@ Detailed route
      - The same as the second trial: 2,291, 543, then DRT-1231 on
        ``u_refine.m3_c[9]$_DFF_P_/SI`` in iteration 2. Commit 868dee2
        carries this form.
+   * - Changed nets only, fill out, and the 218 cells that release 1.0's
+       last repair had swapped to another threshold voltage given back
+       their masters of its detailed route while the router ran (on the
+       edit of 2c17670)
+     - 2,531 violations after iteration 0, then DRT-1231 on
+       ``u_refine.m3_c[9]$_DFF_P_/SI`` again. The swaps are not the cause.
    * - Every signal net's wires taken off, guides kept (run e1)
      - 51,848 violations after iteration 0, 9,296 after iteration 1,
        6,449 after iteration 2, and 0 at the end, in about 50 minutes at
