@@ -154,3 +154,16 @@ Fixes after run e1
   siblings' leaf nets within 20 um of the nearest (2c17670). On run r18's
   database the result queue's head nets then drive 27 pins each, where
   one of them drove 31 in run e1.
+
+Run e1h
+=======
+
+Run e1h is run e1's full route (``5_2_eco_route.odb``) taken on by the
+hold stage of 46241ff and the flow's last stages, in a flow variant of its
+own. The hold stage repaired 32 endpoints with 34 buffers on the
+extracted route, routed their 66 nets incrementally with the clock nets
+drawn (94, 27, 22 and 0 violations, no DRT-1231), and filled. The flow's
+threshold-voltage repair then read setup at -112.5 ps and hold at +5.0 ps,
+and left setup at +9.3 ps and hold at +5.1 ps with 51 swaps to a faster
+flavour and 1 to a slower one. Run e1h keeps run e1's edit, so its
+result queue head net still carries all nine new head flops.

@@ -46,7 +46,8 @@ What stays open
 
 * The hold stage and the edit's leaf-net balancing, written after run e1
   for its hold and slew misses, have not been through a complete build
-  and sign-off.
+  and whole sign-off run. The hold stage ran on run e1's route as run
+  e1h (``runs/eco1-trials-r18.rst``).
 * The ECO routes every signal net again because routing only the
   changed nets stopped with DRT-1231, so it misses its nets-rerouted goal.
 * One ``make signoff`` at one commit that builds both releases from an

@@ -101,8 +101,10 @@ signoff/gacrux_me_eco1.toml` at 46241ff's configuration
 What stays open for release 1.1:
 
 * The hold stage (`eco/eco_hold.tcl`) and the leaf-net balancing of the
-  edit were written after run e1 and have not been through a complete
-  build and sign-off.
+  edit were written after run e1. The hold stage ran on run e1's route
+  (run e1h: 34 buffers, routed with no violation, and the flow's repair
+  then left setup at +9.3 ps and hold at +5.1 ps on its own extraction),
+  but neither has been through a complete build and whole sign-off run.
 * The ECO routes every signal net again, which misses the
   nets-rerouted goal. Routing only the changed nets stopped with DRT-1231
   on untouched flops' scan inputs, and the cause is not settled.
