@@ -167,3 +167,17 @@ threshold-voltage repair then read setup at -112.5 ps and hold at +5.0 ps,
 and left setup at +9.3 ps and hold at +5.1 ps with 51 swaps to a faster
 flavour and 1 to a slower one. Run e1h keeps run e1's edit, so its
 result queue head net still carries all nine new head flops.
+
+``signoff run signoff/gacrux_me_eco1.toml -D variant=eco1h --only
+slack,clocks`` on run e1h::
+
+    PASS  slack        48 of 48 items passed, 390 s
+    FAIL  clocks       14 of 16 items passed, 914 s
+            fail slew/func/TT: 61.398 ps (at most 60), u_refine.u_result.res_data[19]$_DFF_P_/CLK; 15 of 20481 pins over
+
+Hold is +5.1 ps at FF (clk; fclk +7.9 ps, the asynchronous group
++11.3 ps) and setup +9.3 ps at SS, so the hold stage mends run e1's hold
+misses. The slew miss is run e1's edit, which the leaf-net balancing of
+2c17670 answers; that edit has not been routed and judged. The other
+items were not run on run e1h. ``layout-final-e1h.png`` is its routed
+layout.

@@ -102,9 +102,11 @@ What stays open for release 1.1:
 
 * The hold stage (`eco/eco_hold.tcl`) and the leaf-net balancing of the
   edit were written after run e1. The hold stage ran on run e1's route
-  (run e1h: 34 buffers, routed with no violation, and the flow's repair
-  then left setup at +9.3 ps and hold at +5.1 ps on its own extraction),
-  but neither has been through a complete build and whole sign-off run.
+  (run e1h: 34 buffers, routed with no violation; sign-off `slack` then
+  passed with hold +5.1 ps at FF and setup +9.3 ps at SS, and `clocks`
+  still failed on run e1's head leaf net, 61.4 ps on 15 pins), but the
+  balanced edit has not been routed, and no build with both has been
+  through a whole sign-off run.
 * The ECO routes every signal net again, which misses the
   nets-rerouted goal. Routing only the changed nets stopped with DRT-1231
   on untouched flops' scan inputs, and the cause is not settled.
