@@ -451,7 +451,7 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/gacrux_me/$(ECO_VARIANT)
 ECO_SIGNOFF_CONFIG = signoff/gacrux_me_eco1.toml
 ECO_SIGNOFF_OUT ?= build/signoff-eco1
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
-ECO_SCAN_HOLD ?= 12
+ECO_SCAN_HOLD ?= 0
 ECO_LEAF_REACH ?= 20
 ECO_STAGE_VARS = GACRUX_ECO_SCAN_HOLD=$(ECO_SCAN_HOLD) GACRUX_ECO_LEAF_REACH=$(ECO_LEAF_REACH) GACRUX_START_ODB=$(ECO_START)/6_final.odb GACRUX_START_SDC=$(ECO_START)/6_final.sdc \
 	GACRUX_START_SPEF=$(ECO_START)/5_4_eco.spef GACRUX_START_CHAINS=$(ECO_START_REPORTS)/scan_chains.rpt \
@@ -478,9 +478,27 @@ $(RESULTS)/5_1_eco_edit.odb: $(RESULTS)/eco1.patch $(ECO_START)/6_final.odb $(RO
 		> $(REPORTS)/eco_edit.log 2>&1 || { tail -20 $(REPORTS)/eco_edit.log; exit 1; }
 	grep '^eco_edit:' $(REPORTS)/eco_edit.log
 
+# The route keeps release 1.0's wires and routes the changed nets. When the
+# router stops with DRT-1231 on a pin without access, the pin is named and
+# the route runs again with that cell's nets taken off too, up to
+# ECO_ROUTE_TRIES runs; after that, or on a pin named before, every signal
+# net is routed again on its guides. Each stopped run's log is kept.
+ECO_ROUTE_TRIES ?= 3
 $(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(ROOT)/eco/eco_route.tcl
-	$(call stage_time,5_2_eco_route) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-		> $(REPORTS)/eco_route.log 2>&1 || { tail -20 $(REPORTS)/eco_route.log; exit 1; }
+	@mkdir -p $(REPORTS); rm -f $(REPORTS)/eco_route_access.txt $(REPORTS)/eco_route_try*.log; touch $(REPORTS)/eco_route_access.txt; \
+	mode=changed; try=1; \
+	while :; do \
+		echo "eco_route: run $$try routes the $$mode nets"; \
+		if $(call stage_time,5_2_eco_route) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+			GACRUX_ECO_ROUTE_MODE=$$mode GACRUX_ECO_ROUTE_PINS=$(REPORTS)/eco_route_access.txt > $(REPORTS)/eco_route.log 2>&1; then break; fi; \
+		cp $(REPORTS)/eco_route.log $(REPORTS)/eco_route_try$$try.log; \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(REPORTS)/eco_route.log | head -1); \
+		if [ $$mode != changed ] || [ -z "$$pin" ]; then tail -20 $(REPORTS)/eco_route.log; exit 1; fi; \
+		echo "eco_route: run $$try stopped with DRT-1231 on $$pin"; \
+		if grep -qxF "$$pin" $(REPORTS)/eco_route_access.txt || [ $$try -ge $(ECO_ROUTE_TRIES) ]; then mode=all; \
+		else echo "$$pin" >> $(REPORTS)/eco_route_access.txt; fi; \
+		try=$$((try + 1)); \
+	done; \
 	grep '^eco_route:' $(REPORTS)/eco_route.log
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco_route.odb $(ROOT)/eco/eco_extract.tcl $(ROOT)/eco/eco_hold.tcl

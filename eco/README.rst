@@ -35,8 +35,10 @@ Files
        clocks, stitches and repairs hold, and routes the changed nets
        globally
    * - ``eco_route.tcl``
-     - Routes every signal net in detail on its guides, with the drawn
-       clock nets held as the flow holds them
+     - Routes the changed nets in detail, keeping every other wire, with
+       the drawn clock nets held as the flow holds them; on a stop for a
+       pin without access it routes again with that cell's nets too, and
+       last of all every signal net
    * - ``eco_extract.tcl``, ``eco_hold.tcl``
      - Extract the routed database, repair hold with buffers, route their
        nets incrementally and fill
@@ -138,16 +140,21 @@ gates are left alone, and the cone's gates are copied whole.
    by the incremental global route.
 
 ``eco_route.tcl`` takes the fill out, since the flow routes before it
-fills, and takes every signal net's wires off while keeping the guides of
-release 1.0 and of the incremental global route. It then draws the clock
-nets above the last buffer level from their plan, as the flow's hook does,
-and the detailed router routes the design. Routing only the changed nets
-stopped with DRT-1231 on untouched flops' scan inputs, whose wires end at
-release 1.0's access points (``runs/eco1-trials-r18.rst``). The full
-route moves leaf clock wires too, and with them the hold of old scan links
-by a few picoseconds, so ``eco_hold.tcl`` repairs hold with buffers on the
-extracted route and routes their nets incrementally before the fill goes
-back. From there the flow's own stages run on the ECO's variant:
+fills, keeps every wire that the edit left alone, draws the clock nets above
+the last buffer level from their plan, as the flow's hook does, and the
+detailed router routes the changed nets. The router works out every cell's
+pin access afresh, and where an untouched net's wire meets its pin away
+from the access points that it finds, a worker whose box holds the wire's
+end but none of the points stops the run with DRT-1231
+(``runs/eco1-trials-r18.rst``: scan inputs of untouched flops). The route
+stage's recipe then names the pin and routes again with the signal nets of
+that pin's cell taken off too, up to ``ECO_ROUTE_TRIES`` (3) runs; on the
+last stop, or on a pin named before, it takes every signal net's wires off,
+keeps the guides, and routes the whole design as the flow's route stage
+does. ``eco_route.rpt`` lists the nets taken off for access and the
+untouched nets that the router moved. ``eco_hold.tcl`` then repairs hold
+with buffers on the extracted route and routes their nets incrementally
+before the fill goes back. From there the flow's own stages run on the ECO's variant:
 extraction, threshold-voltage repair on the extracted parasitics at both
 corners, and the final database, netlist and GDS.
 

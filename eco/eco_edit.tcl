@@ -525,12 +525,14 @@ foreach inst [$block getInsts] {
 report_worst_slack -max
 report_worst_slack -min
 
-# Tighten hold at the flops behind the new scan links for this repair only
+# Hold at the flops behind the new scan links, for this repair only
 # A new register's scan output meets the next flop's scan input over a few
-# microns, and the full route that follows moves such a path. On run r18's
-# database two of them ended 6 ps below their repaired slack, at -1.0 ps
-# after the last repair, so their capture pins get GACRUX_ECO_SCAN_HOLD ps
-# more hold uncertainty than the clock's while the repair runs.
+# microns. When every net was routed again, two old scan links on run r18's
+# database ended 6 ps below their repaired slack (-1.0 ps), and 12 ps more
+# hold uncertainty on these capture pins answered it, at the cost of 70 to
+# 110 more buffers. The route now keeps the untouched wires and the hold
+# stage repairs on the extracted route, so the make file sets
+# GACRUX_ECO_SCAN_HOLD to 0 ps; the knob stays for a route that moves them.
 set handle [open $::env(GACRUX_START_SDC)]
 set sdc [read $handle]
 close $handle

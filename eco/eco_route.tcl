@@ -37,24 +37,66 @@ foreach inst [$block getInsts] {
 }
 puts "eco_route: $fill fill cells taken out"
 
-# Route every signal net again on its guides
-# The router works out the pin access of every cell afresh, and a net whose
-# wires end at release 1.0's access points breaks it: beside the new wires
-# it ripped up untouched nets and stopped with DRT-1231 on an untouched
-# flop's scan input (u_refine.m3_c[9] twice, u_blkbuf.rows0[0][105] once),
-# with the fill in or out. So the wires go, the guides of release 1.0 and of
-# the incremental global route stay, and the router routes all nets as the
-# flow's route stage does.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
+# Choose the nets to route
+# GACRUX_ECO_ROUTE_MODE "changed" routes the nets that the edit touched and
+# keeps every other wire of release 1.0. The router works out the pin
+# access of every cell afresh, and where an untouched net's wire meets its
+# pin away from the access points that it finds, a worker whose box holds
+# the wire's end but none of the points stops the run with DRT-1231 (run
+# r18's trials: u_refine.m3_c[9] and u_blkbuf.rows0[0][105], scan inputs of
+# untouched flops). The route stage's recipe then names that pin in
+# GACRUX_ECO_ROUTE_PINS and runs this script again: the signal nets on the
+# named pins' cells lose their wires too. GACRUX_ECO_ROUTE_MODE "all" takes
+# every signal net's wires off and keeps the guides, so that the router
+# routes all nets as the flow's route stage does.
+set mode $::env(GACRUX_ECO_ROUTE_MODE)
+set access_nets 0
+set access_names {}
+if {$mode eq "changed"} {
+    set pins {}
+    if {[info exists ::env(GACRUX_ECO_ROUTE_PINS)] && [file exists $::env(GACRUX_ECO_ROUTE_PINS)]} {
+        set handle [open $::env(GACRUX_ECO_ROUTE_PINS)]
+        while {[gets $handle line] >= 0} {
+            if {[string trim $line] ne ""} {
+                lappend pins [string trim $line]
+            }
+        }
+        close $handle
     }
+    foreach pin $pins {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_route: no cell $name for the pin $pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr access_nets
+                lappend access_names [$net getName]
+            }
+            dict set touched [$net getName] 1
+            dict unset before [$net getName]
+        }
+    }
+    puts "eco_route: [llength $pins] pins without access named, wires of $access_nets more nets taken off"
+} elseif {$mode eq "all"} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "eco_route: wires of $cleared nets taken off"
+} else {
+    error "eco_route: unknown GACRUX_ECO_ROUTE_MODE $mode"
 }
-puts "eco_route: wires of $cleared nets taken off"
 
 # Hold the drawn clock nets as the flow does
 # The nets above the last buffer level are drawn again from their plan as
@@ -93,6 +135,9 @@ dict for {name figures} $before {
 }
 puts "eco_route: [llength $changed] untouched nets rerouted by the router"
 set report [open $::env(REPORTS_DIR)/eco_route.rpt w]
+foreach name $access_names {
+    puts $report "access $name"
+}
 foreach name $changed {
     puts $report "rerouted $name"
 }
