@@ -478,19 +478,28 @@ $(RESULTS)/5_1_eco_edit.odb: $(RESULTS)/eco1.patch $(ECO_START)/6_final.odb $(RO
 		> $(REPORTS)/eco_edit.log 2>&1 || { tail -20 $(REPORTS)/eco_edit.log; exit 1; }
 	grep '^eco_edit:' $(REPORTS)/eco_edit.log
 
-# The route keeps release 1.0's wires and routes the changed nets. When the
+# The route keeps release 1.0's wires and routes the changed nets on the
+# access points of release 1.0's detailed route (eco/access_map.tcl writes
+# their classes, eco/access.tcl sets the cells up). When the
 # router stops with DRT-1231 on a pin without access, the pin is named and
 # the route runs again with that cell's nets taken off too, up to
 # ECO_ROUTE_TRIES runs; after that, or on a pin named before, every signal
 # net is routed again on its guides. Each stopped run's log is kept.
-ECO_ROUTE_TRIES ?= 3
-$(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(ROOT)/eco/eco_route.tcl
+ECO_ROUTE_TRIES ?= 6
+ECO_ACCESS_VARS = GACRUX_ACCESS_MAP=$(RESULTS)/eco1_access.map GACRUX_ACCESS_XMOD=36 GACRUX_ACCESS_YMOD=270
+$(RESULTS)/eco1_access.map: $(ECO_START)/5_2_route.odb $(ROOT)/eco/access_map.tcl
+	@mkdir -p $(REPORTS)
+	$(call stage_time,5_2_eco_access_map) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/access_map.tcl RUN_LOG_NAME_STEM=5_2_eco_access_map \
+		GACRUX_ROUTED_ODB=$(ECO_START)/5_2_route.odb $(ECO_ACCESS_VARS) > $(REPORTS)/eco_access_map.log 2>&1 || { tail -20 $(REPORTS)/eco_access_map.log; exit 1; }
+	grep '^access_map:' $(REPORTS)/eco_access_map.log
+
+$(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(RESULTS)/eco1_access.map $(ROOT)/eco/eco_route.tcl $(ROOT)/eco/access.tcl
 	@mkdir -p $(REPORTS); rm -f $(REPORTS)/eco_route_access.txt $(REPORTS)/eco_route_try*.log; touch $(REPORTS)/eco_route_access.txt; \
 	mode=changed; try=1; \
 	while :; do \
 		echo "eco_route: run $$try routes the $$mode nets"; \
 		if $(call stage_time,5_2_eco_route) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
-			GACRUX_ECO_ROUTE_MODE=$$mode GACRUX_ECO_ROUTE_PINS=$(REPORTS)/eco_route_access.txt > $(REPORTS)/eco_route.log 2>&1; then break; fi; \
+			GACRUX_ECO_ROUTE_MODE=$$mode GACRUX_ECO_ROUTE_PINS=$(REPORTS)/eco_route_access.txt $(ECO_ACCESS_VARS) > $(REPORTS)/eco_route.log 2>&1; then break; fi; \
 		cp $(REPORTS)/eco_route.log $(REPORTS)/eco_route_try$$try.log; \
 		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(REPORTS)/eco_route.log | head -1); \
 		if [ $$mode != changed ] || [ -z "$$pin" ]; then tail -20 $(REPORTS)/eco_route.log; exit 1; fi; \
@@ -501,10 +510,10 @@ $(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(ROOT)/eco/eco_route.
 	done; \
 	grep '^eco_route:' $(REPORTS)/eco_route.log
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco_route.odb $(ROOT)/eco/eco_extract.tcl $(ROOT)/eco/eco_hold.tcl
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco_route.odb $(ROOT)/eco/eco_extract.tcl $(ROOT)/eco/eco_hold.tcl $(ROOT)/eco/access.tcl
 	$(call stage_time,5_3_eco_extract) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract \
 		> $(REPORTS)/eco_hold_extract.log 2>&1 || { tail -20 $(REPORTS)/eco_hold_extract.log; exit 1; }
-	$(call stage_time,5_3_eco_hold) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=5_3_eco_hold \
+	$(call stage_time,5_3_eco_hold) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=5_3_eco_hold $(ECO_ACCESS_VARS) \
 		> $(REPORTS)/eco_hold.log 2>&1 || { tail -20 $(REPORTS)/eco_hold.log; exit 1; }
 	grep '^eco_hold:' $(REPORTS)/eco_hold.log
 endif

@@ -39,6 +39,9 @@ Files
        the drawn clock nets held as the flow holds them; on a stop for a
        pin without access it routes again with that cell's nets too, and
        last of all every signal net
+   * - ``access_map.tcl``, ``access.tcl``
+     - Write the pin access classes of release 1.0's detailed route, and
+       set the cells up so that the ECO's routes use its access points
    * - ``eco_extract.tcl``, ``eco_hold.tcl``
      - Extract the routed database, repair hold with buffers, route their
        nets incrementally and fill
@@ -142,19 +145,26 @@ gates are left alone, and the cone's gates are copied whole.
 ``eco_route.tcl`` takes the fill out, since the flow routes before it
 fills, keeps every wire that the edit left alone, draws the clock nets above
 the last buffer level from their plan, as the flow's hook does, and the
-detailed router routes the changed nets. The router works out every cell's
-pin access afresh, and where an untouched net's wire meets its pin away
-from the access points that it finds, a worker whose box holds the wire's
-end but none of the points stops the run with DRT-1231
-(``runs/eco1-trials-r18.rst``: scan inputs of untouched flops). The route
-stage's recipe then names the pin and routes again with the signal nets of
-that pin's cell taken off too, up to ``ECO_ROUTE_TRIES`` (3) runs; on the
-last stop, or on a pin named before, it takes every signal net's wires off,
-keeps the guides, and routes the whole design as the flow's route stage
-does. ``eco_route.rpt`` lists the nets taken off for access and the
-untouched nets that the router moved. ``eco_hold.tcl`` then repairs hold
-with buffers on the extracted route and routes their nets incrementally
-before the fill goes back. From there the flow's own stages run on the ECO's variant:
+detailed router routes the changed nets. It routes on the access points
+that release 1.0's detailed route stored (``-no_pin_access``):
+``access_map.tcl`` writes the router's classes of cells (master,
+orientation, origin against the tracks) from release 1.0's routed
+database, and ``access.tcl`` gives the cells that the flow's last repair
+swapped for a threshold-voltage twin their routed master while the router
+runs, and puts each new cell in the class of its master, orientation and
+origin. Where an untouched net's wire meets its pin away from every access
+point, a worker whose box holds the wire's end but no point stops the run
+with DRT-1231 (``runs/eco1-trials-r18.rst``, and on run r19's database the
+scan enable of ``u_refine.acc[1788]``, with the access points worked out
+afresh and with the stored ones alike). The route stage's recipe then names
+the pin and routes again with the signal nets of that pin's cell taken off
+too, up to ``ECO_ROUTE_TRIES`` (6) runs; on the last stop, or on a pin named
+before, it takes every signal net's wires off, keeps the guides, and routes
+the whole design as the flow's route stage does. ``eco_route.rpt`` lists
+the nets taken off for access and the untouched nets that the router moved.
+``eco_hold.tcl`` then repairs hold with buffers on the extracted route and
+routes their nets incrementally, on the same access points when the route
+kept release 1.0's wires, before the fill goes back. From there the flow's own stages run on the ECO's variant:
 extraction, threshold-voltage repair on the extracted parasitics at both
 corners, and the final database, netlist and GDS.
 

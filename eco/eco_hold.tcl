@@ -1,5 +1,6 @@
 # Release 1.1 hold repair on the routed ECO database
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco_route.odb 5_2_eco_route.sdc
 set block [ord::get_db_block]
@@ -75,10 +76,27 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
 
 # Hold the drawn clock nets and route, as eco_route.tcl does
+# Where the route stage kept release 1.0's wires, this route keeps its
+# access points too (eco/access.tcl).
+set handle [open $::env(RESULTS_DIR)/5_2_eco_route.mode]
+set route_mode [string trim [read $handle]]
+close $handle
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+if {$route_mode eq "changed"} {
+    source $eco_dir/access.tcl
+    eco_access_map $::env(GACRUX_ACCESS_MAP)
+    set access_restore [eco_access_prepare $block]
+    lappend arguments -no_pin_access
+} elseif {$route_mode ne "all"} {
+    error "eco_hold: unknown route mode $route_mode"
+}
 set ::clock_route_phase draw
 source $::env(FLOW_SCRIPTS)/clock_route.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+detailed_route {*}$arguments
+if {$route_mode eq "changed"} {
+    eco_access_restore $block $access_restore
+}
 source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl
 if {[check_antennas]} {
     error "eco_hold: antenna violations after the detailed route"

@@ -1,5 +1,6 @@
 # Release 1.1 detailed route of the changed nets
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_eco_edit.odb 5_1_eco_edit.sdc
 set block [ord::get_db_block]
@@ -83,6 +84,10 @@ if {$mode eq "changed"} {
         }
     }
     puts "eco_route: [llength $pins] pins without access named, wires of $access_nets more nets taken off"
+    # Route on release 1.0's access points (eco/access.tcl)
+    source $eco_dir/access.tcl
+    eco_access_map $::env(GACRUX_ACCESS_MAP)
+    set access_restore [eco_access_prepare $block]
 } elseif {$mode eq "all"} {
     set cleared 0
     foreach net [$block getNets] {
@@ -110,7 +115,13 @@ source $::env(FLOW_SCRIPTS)/clock_route.tcl
 set_propagated_clock [all_clocks]
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+if {$mode eq "changed"} {
+    lappend arguments -no_pin_access
+}
 detailed_route {*}$arguments
+if {$mode eq "changed"} {
+    eco_access_restore $block $access_restore
+}
 source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl
 
 # Stop on antenna violations
@@ -142,5 +153,8 @@ foreach name $changed {
     puts $report "rerouted $name"
 }
 close $report
+set handle [open $::env(RESULTS_DIR)/5_2_eco_route.mode w]
+puts $handle $mode
+close $handle
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_2_eco_route.sdc
