@@ -493,7 +493,7 @@ $(RESULTS)/eco1_access.map: $(ECO_START)/5_2_route.odb $(ROOT)/eco/access_map.tc
 		GACRUX_ROUTED_ODB=$(ECO_START)/5_2_route.odb $(ECO_ACCESS_VARS) > $(REPORTS)/eco_access_map.log 2>&1 || { tail -20 $(REPORTS)/eco_access_map.log; exit 1; }
 	grep '^access_map:' $(REPORTS)/eco_access_map.log
 
-$(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(RESULTS)/eco1_access.map $(ROOT)/eco/eco_route.tcl $(ROOT)/eco/access.tcl
+$(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(RESULTS)/eco1_access.map $(ROOT)/eco/eco_route.tcl $(ROOT)/eco/access.tcl $(ROOT)/eco/clock_hold.tcl
 	@mkdir -p $(REPORTS); rm -f $(REPORTS)/eco_route_access.txt $(REPORTS)/eco_route_try*.log; touch $(REPORTS)/eco_route_access.txt; \
 	mode=changed; try=1; \
 	while :; do \
@@ -510,7 +510,7 @@ $(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(RESULTS)/eco1_access
 	done; \
 	grep '^eco_route:' $(REPORTS)/eco_route.log
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco_route.odb $(ROOT)/eco/eco_extract.tcl $(ROOT)/eco/eco_hold.tcl $(ROOT)/eco/access.tcl
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco_route.odb $(ROOT)/eco/eco_extract.tcl $(ROOT)/eco/eco_hold.tcl $(ROOT)/eco/access.tcl $(ROOT)/eco/clock_hold.tcl
 	$(call stage_time,5_3_eco_extract) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract \
 		> $(REPORTS)/eco_hold_extract.log 2>&1 || { tail -20 $(REPORTS)/eco_hold_extract.log; exit 1; }
 	$(call stage_time,5_3_eco_hold) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=5_3_eco_hold $(ECO_ACCESS_VARS) \

@@ -203,3 +203,10 @@ figures.
      - 1,000
      - About 230 old nets on changed pins, and neighbours that the router
        rips up
+
+What the runs gave against these goals is in ``runs/run-r21.rst`` (581
+added, 9 removed, 5 resized, 0 moved, 1,044 nets rerouted) and in the
+trial records. The ``nets_rerouted`` bound left out the new nets, which
+the check counts as rerouted too (536 in run e2), so the basis above
+undercounts by about that many; the bound stays as it was set before the
+first run, and runs that exceed it fail their sign-off.

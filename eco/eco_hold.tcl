@@ -91,13 +91,20 @@ if {$route_mode eq "changed"} {
 } elseif {$route_mode ne "all"} {
     error "eco_hold: unknown route mode $route_mode"
 }
-set ::clock_route_phase draw
-source $::env(FLOW_SCRIPTS)/clock_route.tcl
+if {$route_mode eq "changed"} {
+    source $eco_dir/clock_hold.tcl
+    set clock_held [eco_clock_hold $block]
+} else {
+    set ::clock_route_phase draw
+    source $::env(FLOW_SCRIPTS)/clock_route.tcl
+}
 detailed_route {*}$arguments
 if {$route_mode eq "changed"} {
     eco_access_restore $block $access_restore
+    eco_clock_release $clock_held
+} else {
+    source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl
 }
-source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl
 if {[check_antennas]} {
     error "eco_hold: antenna violations after the detailed route"
 }

@@ -108,8 +108,16 @@ if {$mode eq "changed"} {
 # special nets, with their cell pins taken off, so that the router neither
 # moves them nor looks for access to their pins (DRT-1231 on a branch
 # buffer's output otherwise).
-set ::clock_route_phase draw
-source $::env(FLOW_SCRIPTS)/clock_route.tcl
+# When the untouched wires stay, these nets keep release 1.0's wires as they
+# are (eco/clock_hold.tcl): drawn again from the plan on a routed database
+# they came out on other tracks.
+if {$mode eq "changed"} {
+    source $eco_dir/clock_hold.tcl
+    set clock_held [eco_clock_hold $block]
+} else {
+    set ::clock_route_phase draw
+    source $::env(FLOW_SCRIPTS)/clock_route.tcl
+}
 
 # Route
 set_propagated_clock [all_clocks]
@@ -121,8 +129,10 @@ if {$mode eq "changed"} {
 detailed_route {*}$arguments
 if {$mode eq "changed"} {
     eco_access_restore $block $access_restore
+    eco_clock_release $clock_held
+} else {
+    source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl
 }
-source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl
 
 # Stop on antenna violations
 # Diodes would need room that the fill holds, so a violation is left to a

@@ -250,6 +250,36 @@ and macro area that the resizer reports after detailed placement.
      - not read
      - 0 after the full route; sign-off drc, routing and lvs pass; product rules 0, 0 and 0
      - 20,121 (sign-off cell area)
+   * - ``e2`` (release 1.1 ECO stages on run r19's database)
+     - af0c702 with the count patch
+     - GDS; sign-off frozen, goals, slack and clocks only (goals fail: nets_rerouted 1,046)
+     - +8.5 after the flow's repair and in sign-off
+     - not read
+     - not read
+     - +5.0 at FF after the flow's repair and in sign-off
+     - not read
+     - 0 after the route and the hold stage
+     - not read
+   * - ``r21``
+     - af0c702 (one ``make signoff`` at efa4fa2 from an empty build folder, 14 threads)
+     - GDS, whole sign-off run (SIGNOFF PASS, 28 passed), final checks
+     - +8.7 in sign-off (clk; fclk +75.5)
+     - not read
+     - +75.5 in sign-off
+     - +4.8 at FF in sign-off (asynchronous group; clk +5.1)
+     - not read
+     - 0; sign-off drc, routing, lvs and parasitics pass; product rules 0, 0 and 0
+     - 20,056 (sign-off cell area)
+   * - ``r21`` release 1.1 (ECO on run r21's own release 1.0)
+     - af0c702 with the count patch, same ``make signoff``
+     - GDS, whole sign-off run (SIGNOFF FAIL: goals, nets_rerouted 1,044 against 1,000), final checks
+     - -91.4 before the flow's repair, +5.6 after it and in sign-off
+     - not read
+     - +61.3 in sign-off
+     - +5.1 at FF in sign-off
+     - not read
+     - 0 after the route and the hold stage; sign-off drc, routing and lvs pass; product rules 0, 0 and 0
+     - 20,126 (sign-off cell area)
 
 Records:
 
@@ -293,6 +323,12 @@ Records:
   clock-draw-check``), its fixes, run r17 (sign-off fails only parasitics
   on one drawn net) and the closing run r18.
 * ``check-rules-r18.rst``: the product-rule check on run r18.
+* ``run-r21.rst``: run r21, both releases built and judged by one ``make
+  signoff`` at efa4fa2; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
+  on its nets-rerouted goal alone.
+* ``eco1-trials-r19.rst``: run e2, the ECO's stages on run r19's database:
+  the route's DRT-1231 stops, the stored access points, the frozen figures
+  and what the nets-rerouted figure counts.
 * ``run-r19.rst``: run r19, release 1.0 rebuilt by one ``make signoff``
   at one commit.
 * ``eco1-trials-r18.rst``: the release 1.1 ECO stages on run r18's

@@ -150,5 +150,8 @@ an empty build folder and the locked limits beside it. Nothing that
 release 1.0's flow reads differs from this record's commit. It gave
 SIGNOFF PASS with 28 checks, the lock among them, and every project check
 passed; setup came out at +11.1 ps at SS and hold at +5.0 ps at FF
-(``runs/run-r19.rst``). The README's figures are run r19's. The views
+(``runs/run-r19.rst``). Run r21 did the same at efa4fa2, in the
+``make signoff`` that also built release 1.1: SIGNOFF PASS with 28 checks
+and every project check passed, setup +8.7 ps at SS and hold +4.8 ps at
+FF (``runs/run-r21.rst``). The README's figures are run r21's. The views
 and the release run above are run r18's.

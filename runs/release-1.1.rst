@@ -1,56 +1,65 @@
 Release 1.1 record
 ==================
 
-Release 1.1 is not released. No build of it has passed sign-off, so the
+Release 1.1 is not released. Its one complete build at one commit, run
+r21, passes every sign-off check but one of the ECO's own goals, so the
 release run (``signoff run signoff/gacrux_me_eco1.toml --release``) was
-not made and no release 1.1 views were written.
+not made.
 
-What exists
------------
-
-* The change: ``eco/rtl.patch``, ``eco/model.patch`` and ``eco/tb.patch``
-  on a copy of release 1.0's sources, with the plan, the bench and the
-  goals in ``eco/README.rst`` and the review of the plan in the design
-  review (E1 and E2).
-* ``make eco-test`` on the patched copy: model tests, bench, coverage
-  (99.0% of lines, 96.9% of branches) and mutants (29 of 30 caught)
-  pass.
-* Run e1, the ECO on run r18's database, with its whole sign-off run and
-  the project's final checks (``runs/eco1-trials-r18.rst``).
+Run r21
+-------
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - Run e1
-   * - Commits
-     - edit 0b149a2, route d647832, configuration 46241ff
-   * - Sign-off
-     - SIGNOFF FAIL, 26 passed; slack (hold -1.0 ps at FF on 2
-       endpoints), clocks (61.4 ps of slew at TT on 13 pins) and goals
-       (nets_rerouted 65,544 against 1,000) fail
+     - Run r21 (``runs/run-r21.rst``)
+   * - Commit and command
+     - efa4fa2; ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12
+       SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder
+       and the locked limits beside it, no step by hand
+   * - Release 1.0 verdict
+     - SIGNOFF PASS, 28 passed; every project check passes
+   * - Release 1.1 verdict
+     - SIGNOFF FAIL, 28 passed; goals fail on ``nets_rerouted`` (1,044
+       against 1,000)
+   * - Release 1.1 checks
+     - every check passes but goals: setup +5.6 ps at SS, hold +5.1 ps at
+       FF, clock-pin slew 57.2 ps at TT, frozen pins, pin order, outline
+       and placement; project checks all pass (check-floorplan, check-vt
+       7.34%, check-rules 0, 0 and 0, check-clock clk 310.6 / 69.0 ps and
+       fclk 186.1 / 21.4 ps, scan-shift 24 chains in 996 cycles, xreset,
+       lockstep 8 runs)
    * - Frozen figures
-     - 512 cells added, 9 removed, 47 resized, 0 moved, 65,544 nets
-       rerouted; pins, pin order, outline and placement pass
-   * - Project checks
-     - all pass: check-floorplan 46.97%, check-vt 7.34%, check-rules 0,
-       0 and 0, check-clock clk 305.3 / 63.7 ps and fclk 186.9 / 20.9 ps,
-       scan-shift 24 chains in 996 cycles, xreset, lockstep 8 runs
-   * - Run time
-     - edit 4 min, full route about 50 min at 10 threads beside other
-       runs, the flow's last stages 5 min, sign-off about 55 min at 10 jobs beside other runs
+     - 581 cells added, 9 removed, 5 resized, 0 moved, 1,044 nets rerouted
+       (goals 600, 9, 100, 0 and 1,000; plan in ``eco/README.rst``)
+   * - Run times
+     - release 1.0's flow 87 minutes; release 1.1's build 78 minutes
+       beside release 1.0's sign-off; release 1.1's sign-off and checks
+       36 minutes; 3 hours 22 minutes in all
+   * - Views
+     - VIEWS_PLACEHOLDER
+   * - Layout
+     - ``layout-final-r21-eco1.png``
+
+Earlier builds
+--------------
+
+* Run e1, the ECO on run r18's database with every net routed again:
+  SIGNOFF FAIL with 26 passed (hold, clock slew, 65,544 nets rerouted);
+  run e1h, its route with the hold stage (``runs/eco1-trials-r18.rst``).
+* Run e2, the ECO's stages on run r19's database in a work folder of
+  their own, which found the route's stops and the stored access points
+  (``runs/eco1-trials-r19.rst``): 1,046 nets rerouted, slack and clocks
+  pass.
 
 What stays open
 ---------------
 
-* The hold stage and the edit's leaf-net balancing, written after run e1
-  for its hold and slew misses, have not been through a complete build
-  and whole sign-off run. The hold stage ran on run e1's route as run
-  e1h (``runs/eco1-trials-r18.rst``).
-* The ECO routes every signal net again because routing only the
-  changed nets stopped with DRT-1231, so it misses its nets-rerouted goal.
-* One ``make signoff`` at one commit that builds both releases from an
-  empty build folder and gives SIGNOFF PASS for both has not been run.
-* ``make eco-views`` and the model check's self-test on release 1.1's
-  views, and ``signoff run ... --release`` on release 1.1.
+* The ``nets_rerouted`` goal. Its basis in ``eco/README.rst`` counted old
+  nets only; the check counts new nets too. ``eco/clock_hold.tcl``, after
+  run r21, keeps the 158 upper clock nets that the drawing step moved;
+  no build has yet shown the figure under 1,000.
+* One ``make signoff`` at one commit with SIGNOFF PASS for both releases,
+  then ``signoff run signoff/gacrux_me_eco1.toml --release``.

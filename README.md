@@ -11,110 +11,110 @@ scripts in `flow/`.
 
 ![Routed layout of run r18](runs/layout-final-r18.png)
 
-Release 1.0 is signed off. Run r19, one `make signoff NUM_CORES=14
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a fresh clone at 868dee2 with an
+Release 1.0 is signed off. Run r21, one `make signoff NUM_CORES=14
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a fresh clone at efa4fa2 with an
 empty build folder and the locked limits beside it, rebuilt release 1.0
-from synthesis to GDS at one commit and gave SIGNOFF PASS with 28 checks
-(the lock among them), and every project check passed on its final
-database, the three product rules among them (clock layers 0, padding 0,
-reserved tracks 0). Setup is +11.1 ps at SS, hold +5.0 ps at FF, clock-pin
-slew 47.0 ps at TT and static drop 1.14% from the modelled bumps
-(`runs/run-r19.rst`). Nothing that release 1.0's flow reads differs from
-the release record's commit, and run r19's figures replace those of run
-r18, which ran in three parts at three commits and is the database that
-was handed over as release 1.0 (`runs/release-1.0.rst`). The flow draws
-the 160 clock nets above the last buffer level on M6 and M7 itself
-(`GACRUX_CLOCK_ROUTE=1`, the default), and `make clock-draw-check` judges
-that drawing on the tree database before a run is routed.
+from synthesis to GDS and gave SIGNOFF PASS with 28 checks (the lock among
+them), and every project check passed on its final database, the three
+product rules among them (clock layers 0, padding 0, reserved tracks 0).
+Setup is +8.7 ps at SS, hold +4.8 ps at FF, clock-pin slew 48.0 ps at TT
+and static drop 1.14% from the modelled bumps (`runs/run-r21.rst`).
+Nothing that release 1.0's flow reads differs from the release record's
+commit; run r19 at 868dee2 gave the same verdict, and run r18, which ran in
+three parts at three commits, is the database that was handed over as
+release 1.0 (`runs/release-1.0.rst`). The flow draws the 160 clock nets
+above the last buffer level on M6 and M7 itself (`GACRUX_CLOCK_ROUTE=1`,
+the default), and `make clock-draw-check` judges that drawing on the tree
+database before a run is routed.
 
 Release 1.1, the searched-candidate count in result bits 24:16, is made
 as an ECO on release 1.0's final database (`eco/README.rst`). It is not
-released yet. Its bench, coverage and mutants pass on the patched RTL
-(`make eco-test`), and its first complete build on run r18's database
-(run e1) passed 26 sign-off checks, equivalence, RTL comparison, DRC,
-LVS and the frozen pins, pin order, outline and placement among them, and
-every project check. It failed three: hold at FF (-1.0 ps on two old
-scan links), clock-pin slew at TT (61.4 ps on 13 pins of one leaf net)
-and the nets-rerouted goal (65,544 against 1,000), because the ECO now
-routes every net again after the router stopped with DRT-1231 when it
-routed only the changed nets (`runs/eco1-trials-r18.rst`). The fixes for
-the first two are in the ECO stages and were not yet run through
-sign-off; the third is open. `make signoff` builds release 1.0 and then
-the ECO, and judges both.
+released. The same run r21 built it on its own release 1.0 database with no
+step by hand and judged it: 28 sign-off checks pass, the patched RTL's
+bench, coverage and mutants, equivalence, RTL comparison, DRC, LVS, slack
+in both modes at every corner (setup +5.6 ps at SS, hold +5.1 ps at FF),
+clocks and the frozen pins, pin order, outline and placement among them,
+and every project check passes on its final database. The sign-off fails
+on one of the ECO's own goals: 1,044 nets rerouted against 1,000
+(`runs/run-r21.rst`). The figure counts the ECO's 536 new nets and the 158
+upper clock nets that the route's drawing step drew again on other tracks;
+`eco/clock_hold.tcl`, written after run r21, holds those clock nets as they
+are (`runs/eco1-trials-r19.rst`).
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are described in `runs/`.
-Sign-off figures are from the whole sign-off run on run r19 (SS 0.63 V
-100 C, TT, FF, extracted parasitics, 5% OCV), made by `make signoff
-SIGNOFF_ARGS=--record` at 868dee2 from an empty build folder. The
-project's own checks ran on run r19's final database in the same
-`make signoff`.
+Sign-off figures are from the whole sign-off run on run r21's release 1.0
+(SS 0.63 V 100 C, TT, FF, extracted parasitics, 5% OCV), made by `make
+signoff SIGNOFF_ARGS=--record` at efa4fa2 from an empty build folder,
+which built release 1.1 too. The project's own checks ran on run r21's
+final database in the same `make signoff`. Run r19 (868dee2) gave the same
+verdict with figures a few picoseconds apart, setup +11.1 ps at SS among
+them (`runs/run-r19.rst`).
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +11.1 ps at SS, +151.0 ps at TT, +203.5 ps at FF (clk, func mode) | run r19 |
-| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +78.0 ps at SS, +249.7 ps at TT, +349.1 ps at FF (fclk, func mode) | run r19 |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r19 |
-| Hold | 8 ps uncertainty | met: +22.4 ps at SS, +13.0 ps at TT, +5.0 ps at FF (clk; fclk +7.6 ps and the asynchronous group +5.4 ps at FF) | run r19 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.4 ps and 63.7 ps, fclk 186.8 ps and 21.4 ps (extracted, SS) | `make check-clock` on run r19 |
-| Clock slew | 60 ps at TT (sign-off) | met: 47.0 ps | run r19 |
-| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r19 |
-| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r19 |
-| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r19 |
-| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r19 |
-| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r19 |
-| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r19 (`runs/check-rules-r18.rst` for run r18) |
-| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r19; `runs/synth-first-count.rst` |
-| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r19 |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +8.7 ps at SS, +155.0 ps at TT, +207.3 ps at FF (clk, func mode) | run r21 |
+| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +75.5 ps at SS, +247.5 ps at TT, +346.5 ps at FF (fclk, func mode) | run r21 |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r21 |
+| Hold | 8 ps uncertainty | met: +22.4 ps at SS, +13.2 ps at TT, +5.1 ps at FF (clk; fclk +7.6 ps and the asynchronous group +4.8 ps at FF) | run r21 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.2 ps and 63.6 ps, fclk 186.1 ps and 21.4 ps (extracted, SS) | `make check-clock` on run r21 |
+| Clock slew | 60 ps at TT (sign-off) | met: 48.0 ps | run r21 |
+| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r21 |
+| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r21 |
+| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r21 |
+| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r21 |
+| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r21 |
+| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r21 (`runs/check-rules-r18.rst` for run r18) |
+| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r21; `runs/synth-first-count.rst` |
+| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r21 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run |
-| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r19 |
-| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r19 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r19's final netlist |
-| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r19's final netlist |
-| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r19 |
-| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r19 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run r19, `runs/run-r19.rst` |
+| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r21 |
+| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r21 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r21's final netlist |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r21's final netlist |
+| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r21 |
+| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run r21, `runs/run-r21.rst` |
 
 Nothing stands in `signoff/pending`: the last row, the clock-layer product rule, was closed by run r18. What the sign-off leaves out (the models' slope away from their load point, five surviving mutants, scan capture timing, the result latency at the ports) is listed in `runs/release-1.0.rst` and in the integration notes.
 
 ## Release 1.1 beside release 1.0
 
-Release 1.1 is not released. Its only complete build so far is run e1, an
-ECO on run r18's database (edit at 0b149a2, full route at d647832, the
-flow's last stages after it), judged by `signoff run
-signoff/gacrux_me_eco1.toml` at 46241ff's configuration
-(`runs/eco1-trials-r18.rst`).
+Both columns are run r21, one `make signoff` at efa4fa2 from an empty
+build folder (`runs/run-r21.rst`).
 
-| Figure | Release 1.0 (run r19, 868dee2) | Release 1.1 candidate (run e1) |
+| Figure | Release 1.0 (run r21) | Release 1.1 candidate (run r21) |
 | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 26 passed; slack, clocks and goals fail |
-| Setup at SS | +11.1 ps | +9.3 ps |
-| Hold at FF | +5.0 ps | -1.0 ps on 2 of 43,258 endpoints (old scan links into `u_refine.u_result.mem[80]` and `mem[144]`) |
-| Clock-pin slew at TT | 47.0 ps | 61.4 ps on 13 pins of the result queue's head leaf net |
-| Cells added, removed, resized, moved (against release 1.0) | | 512, 9, 47, 0 |
-| Nets rerouted | | 65,544 (goal 1,000) |
-| Bench, coverage, mutants | pass | pass on the patched RTL |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 28 passed; goals fail (nets_rerouted 1,044 against 1,000) |
+| Setup at SS (clk, fclk) | +8.7 ps, +75.5 ps | +5.6 ps, +61.3 ps |
+| Hold at FF (clk, fclk, asynchronous) | +5.1 ps, +7.6 ps, +4.8 ps | +5.1 ps, +7.5 ps, +11.5 ps |
+| Clock-pin slew at TT | 48.0 ps | 57.2 ps (a head leaf net of the result queue, 27 pins) |
+| Static drop, power | 1.14%, 102.0 mW | 1.14%, 102.1 mW |
+| Cells added, removed, resized, moved (against release 1.0) | | 581, 9, 5, 0 (goals 600, 9, 100, 0) |
+| Nets rerouted | | 1,044 (goal 1,000) |
+| Bench, coverage, mutants | pass; 99.0% / 96.7%, 96.7% / 80.0% | pass on the patched RTL; 99.0% / 96.9%, 96.7% / 80.0% |
 | Equivalence, RTL, DRC, LVS, frozen pins, pin order, outline, placement | pass | pass |
-| Project checks | all pass | all pass (SLVT 7.34%, clk 305.3 / 63.7 ps, scan shift 24 chains in 996 cycles) |
+| Clock insertion and skew (clk; fclk) | 305.2 / 63.6 ps; 186.1 / 21.4 ps | 310.6 / 69.0 ps; 186.1 / 21.4 ps |
+| SLVT share, scan shift | 7.33%; 24 chains in 978 cycles | 7.34%; 24 chains in 996 cycles |
+| Product rules, four-state reset, lockstep | 0, 0, 0; pass; 8 runs pass | 0, 0, 0; pass; 8 runs pass |
 
 What stays open for release 1.1:
 
-* The hold stage (`eco/eco_hold.tcl`) and the leaf-net balancing of the
-  edit were written after run e1. The hold stage ran on run e1's route
-  (run e1h: 34 buffers, routed with no violation; sign-off `slack` then
-  passed with hold +5.1 ps at FF and setup +9.3 ps at SS, and `clocks`
-  still failed on run e1's head leaf net, 61.4 ps on 15 pins), but the
-  balanced edit has not been routed, and no build with both has been
-  through a whole sign-off run.
-* The ECO routes every signal net again, which misses the
-  nets-rerouted goal. Routing only the changed nets stopped with DRT-1231
-  on untouched flops' scan inputs, and the cause is not settled.
-* One `make signoff` at one commit that builds and signs off both
-  releases has not been run; run r19 built release 1.0 only, because its
-  commit still carried the changed-nets route.
-* The release 1.1 views (`make eco-views`) and the model check's self-test
-  on them have not been written.
+* The nets-rerouted goal. Its basis counted the old nets only, while the
+  check counts every net whose shapes differ, new nets included (536 of
+  them). `eco/clock_hold.tcl` keeps the 158 upper clock nets that the
+  drawing step moved; it was written after run r21 and has been tried
+  only without a route (`runs/eco1-trials-r19.rst`), so no build has
+  shown the figure under 1,000.
+* The route stops with DRT-1231 on untouched pins whose release 1.0
+  wires meet the pin away from its access points, once in run r21 and
+  twice in run e2; the recipe names each stop and routes again, with the
+  stored access points, so each stop costs one run of about 21 minutes.
+* No `make signoff` at one commit has given SIGNOFF PASS for release 1.1,
+  so the release run (`signoff run signoff/gacrux_me_eco1.toml --release`)
+  was not made. The release 1.1 views of run r21 are in
+  `runs/release-1.1.rst`.
 
 ## Using the repository
 
