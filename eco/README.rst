@@ -39,6 +39,9 @@ Files
        the drawn clock nets held as the flow holds them; on a stop for a
        pin without access it routes again with that cell's nets too, and
        last of all every signal net
+   * - ``clock_hold.tcl``
+     - Keeps the clock nets above the last buffer level as they are while
+       the ECO's routes run
    * - ``access_map.tcl``, ``access.tcl``
      - Write the pin access classes of release 1.0's detailed route, and
        set the cells up so that the ECO's routes use its access points
@@ -162,7 +165,10 @@ too, up to ``ECO_ROUTE_TRIES`` (6) runs; on the last stop, or on a pin named
 before, it takes every signal net's wires off, keeps the guides, and routes
 the whole design as the flow's route stage does. ``eco_route.rpt`` lists
 the nets taken off for access and the untouched nets that the router moved.
-``eco_hold.tcl`` then repairs hold with buffers on the extracted route and
+When the route keeps release 1.0's wires, ``clock_hold.tcl`` keeps the
+clock nets above the last buffer level as they are, as special wires of
+their own shapes while the router runs, where the flow's drawing step
+would draw them again around the other wires. ``eco_hold.tcl`` then repairs hold with buffers on the extracted route and
 routes their nets incrementally, on the same access points when the route
 kept release 1.0's wires, before the fill goes back. From there the flow's own stages run on the ECO's variant:
 extraction, threshold-voltage repair on the extracted parasitics at both

@@ -3,8 +3,9 @@
 # The flow draws these nets from their plan as special nets before its
 # detailed route, so that the router keeps them and looks for no access to
 # their pins (flow/clock_route.tcl). On a routed database the plan meets
-# other nets' wires and comes out different (run e2: 158 such nets drawn
-# again on other tracks), which counts them as rerouted. When the ECO keeps
+# other nets' wires and comes out different (run e2: 158 such nets came out
+# with other wire text, and holding them took the frozen check's count of
+# rerouted nets from 1,063 to 1,012 on run e2c). When the ECO keeps
 # release 1.0's wires, these nets keep theirs too: each net's wire is
 # detached, its shapes stand as a special wire, its cell pins are
 # disconnected while the router runs, and afterwards the special wire goes,

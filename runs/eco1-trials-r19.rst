@@ -173,3 +173,23 @@ trial on run e2's edit (hold, then give back, without a route) held the
 160 upper nets with 15,694 shapes and gave each back with its wire entry
 count and pin count unchanged.
 
+Run e2c is run e2's edit routed again with the clock nets held (46910c5's
+``eco_route.tcl`` run alone at 6 threads, with the two pins of run e2's
+stops named from the start instead of found by the recipe): 2,526
+violations after iteration 0, 0 at the end, 200 untouched nets rerouted by
+wire entry count. ``signoff run signoff/gacrux_me_eco1.toml --only
+frozen,goals`` on its route (``5_2_eco_route``) against run r19's final
+database::
+
+    PASS  frozen       5 of 5 items passed, 167 s
+    FAIL  goals        4 of 7 items passed, 0 s
+            fail nets_rerouted: 1012 (at most 1000)
+
+That is 51 fewer than run e2's route (1,063) at the same stage, not 158:
+most of the redrawn clock nets had come out with the same shapes per
+layer, which the check does not count, and the 105 nets by which the
+probe's count exceeded the check's were among them. The hold stage and the
+flow's last stages were not run on run e2c. Run e2's own figure fell from
+1,063 after the route to 1,046 on its final database, so run e2c's final
+figure is not known to lie under 1,000.
+

@@ -39,7 +39,15 @@ Run r21
        beside release 1.0's sign-off; release 1.1's sign-off and checks
        36 minutes; 3 hours 22 minutes in all
    * - Views
-     - VIEWS_PLACEHOLDER
+     - ``make eco-views`` on run r21's release 1.1 database, in the run's
+       clone after its ``make signoff``: LEF (with its track check passing),
+       netlists, SPEF at both corners, SDC for both modes and the slow and
+       fast Liberty models with their early copies in
+       ``build/views-eco1/``; the model check passes at both corners, and
+       its self-test, run again on these models, passes (the check fails
+       without an early model, and on the altered copies with 3 faults
+       naming ``frst_n`` and ``in_ready``). The views are not a release:
+       the sign-off run fails on its goal.
    * - Layout
      - ``layout-final-r21-eco1.png``
 
@@ -59,7 +67,8 @@ What stays open
 
 * The ``nets_rerouted`` goal. Its basis in ``eco/README.rst`` counted old
   nets only; the check counts new nets too. ``eco/clock_hold.tcl``, after
-  run r21, keeps the 158 upper clock nets that the drawing step moved;
-  no build has yet shown the figure under 1,000.
+  run r21, keeps the upper clock nets as they are, which took the route's
+  figure on run r19's database from 1,063 to 1,012 (run e2c); no build has
+  yet shown the figure under 1,000.
 * One ``make signoff`` at one commit with SIGNOFF PASS for both releases,
   then ``signoff run signoff/gacrux_me_eco1.toml --release``.

@@ -36,10 +36,11 @@ in both modes at every corner (setup +5.6 ps at SS, hold +5.1 ps at FF),
 clocks and the frozen pins, pin order, outline and placement among them,
 and every project check passes on its final database. The sign-off fails
 on one of the ECO's own goals: 1,044 nets rerouted against 1,000
-(`runs/run-r21.rst`). The figure counts the ECO's 536 new nets and the 158
-upper clock nets that the route's drawing step drew again on other tracks;
-`eco/clock_hold.tcl`, written after run r21, holds those clock nets as they
-are (`runs/eco1-trials-r19.rst`).
+(`runs/run-r21.rst`). The figure counts the ECO's 536 new nets as well as
+the old nets it touched. `eco/clock_hold.tcl`, written after run r21, keeps
+the upper clock nets that the route's drawing step drew again; on run
+r19's database it took the route's figure from 1,063 to 1,012, still over
+the goal (`runs/eco1-trials-r19.rst`).
 
 ## Targets and measured results
 
@@ -103,10 +104,12 @@ What stays open for release 1.1:
 
 * The nets-rerouted goal. Its basis counted the old nets only, while the
   check counts every net whose shapes differ, new nets included (536 of
-  them). `eco/clock_hold.tcl` keeps the 158 upper clock nets that the
-  drawing step moved; it was written after run r21 and has been tried
-  only without a route (`runs/eco1-trials-r19.rst`), so no build has
-  shown the figure under 1,000.
+  them). `eco/clock_hold.tcl`, written after run r21, keeps the upper
+  clock nets as they are; on run r19's database it brought the route's
+  figure from 1,063 to 1,012 (run e2c, route stage only), so no build has
+  shown the figure under 1,000. The other old nets on the count are the
+  240 that the edit rewires and about 200 that the router rips up beside
+  the new wires.
 * The route stops with DRT-1231 on untouched pins whose release 1.0
   wires meet the pin away from its access points, once in run r21 and
   twice in run e2; the recipe names each stop and routes again, with the
