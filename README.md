@@ -36,7 +36,7 @@ in both modes at every corner (setup +5.6 ps at SS, hold +5.1 ps at FF),
 clocks and the frozen pins, pin order, outline and placement among them,
 and every project check passes on its final database. The sign-off fails
 on one of the ECO's own goals: 1,044 nets rerouted against 1,000
-(`runs/run-r21.rst`). The figure counts the ECO's 536 new nets as well as
+(`runs/run-r21.rst`). The figure counts the ECO's new nets (536 in run e2) as well as
 the old nets it touched. `eco/clock_hold.tcl`, written after run r21, keeps
 the upper clock nets that the route's drawing step drew again; on run
 r19's database it took the route's figure from 1,063 to 1,012, still over
@@ -103,8 +103,8 @@ build folder (`runs/run-r21.rst`).
 What stays open for release 1.1:
 
 * The nets-rerouted goal. Its basis counted the old nets only, while the
-  check counts every net whose shapes differ, new nets included (536 of
-  them). `eco/clock_hold.tcl`, written after run r21, keeps the upper
+  check counts every net whose shapes differ, new nets included (536 in
+  run e2). `eco/clock_hold.tcl`, written after run r21, keeps the upper
   clock nets as they are; on run r19's database it brought the route's
   figure from 1,063 to 1,012 (run e2c, route stage only), so no build has
   shown the figure under 1,000. The other old nets on the count are the
