@@ -3,8 +3,9 @@ Release 1.1 ECO trials on run r19's database
 =========================================
 
 Run r19 (``runs/run-r19.rst``) rebuilt release 1.0 at 868dee2 from an
-empty build folder, and its final database is what a ``make signoff`` at a
-later commit rebuilds, since the flow's inputs did not change. The trials
+empty build folder. Run r21 rebuilt it again at a later commit with the
+same flow inputs, yet its final netlist differs from run r19's in places,
+so run r21's ECO met other stops than these (``runs/run-r21.rst``). The trials
 below ran the ECO stages on that database in a work folder of their own
 (``make FLOW_WORK=... FLOW_VARIANT=eco1`` with the patched netlist of the
 flow's synthesis of the patched RTL), at the scripts of the named commits.
