@@ -452,8 +452,13 @@ ECO_SIGNOFF_CONFIG = signoff/gacrux_me_eco1.toml
 ECO_SIGNOFF_OUT ?= build/signoff-eco1
 ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef)
 ECO_SCAN_HOLD ?= 0
+# Hold margin (ps) of the endpoints that the ECO leaves alone; the ECO's
+# own capture flops are repaired to GACRUX_ECO_HOLD_MARGIN (eco/eco_edit.tcl)
+ECO_OLD_HOLD_MARGIN ?= 0
+# Reach (um) within which a new register joins the scan run of another
+ECO_SCAN_REACH ?= 20
 ECO_LEAF_REACH ?= 20
-ECO_STAGE_VARS = GACRUX_ECO_SCAN_HOLD=$(ECO_SCAN_HOLD) GACRUX_ECO_LEAF_REACH=$(ECO_LEAF_REACH) GACRUX_START_ODB=$(ECO_START)/6_final.odb GACRUX_START_SDC=$(ECO_START)/6_final.sdc \
+ECO_STAGE_VARS = GACRUX_ECO_SCAN_HOLD=$(ECO_SCAN_HOLD) GACRUX_ECO_OLD_HOLD_MARGIN=$(ECO_OLD_HOLD_MARGIN) GACRUX_ECO_SCAN_REACH=$(ECO_SCAN_REACH) GACRUX_ECO_LEAF_REACH=$(ECO_LEAF_REACH) GACRUX_START_ODB=$(ECO_START)/6_final.odb GACRUX_START_SDC=$(ECO_START)/6_final.sdc \
 	GACRUX_START_SPEF=$(ECO_START)/5_4_eco.spef GACRUX_START_CHAINS=$(ECO_START_REPORTS)/scan_chains.rpt \
 	GACRUX_PATCH=$(ECO_RESULTS)/eco1.patch
 
@@ -513,7 +518,7 @@ $(RESULTS)/5_2_eco_route.odb: $(RESULTS)/5_1_eco_edit.odb $(RESULTS)/eco1_access
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_eco_route.odb $(ROOT)/eco/eco_extract.tcl $(ROOT)/eco/eco_hold.tcl $(ROOT)/eco/access.tcl $(ROOT)/eco/clock_hold.tcl
 	$(call stage_time,5_3_eco_extract) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract \
 		> $(REPORTS)/eco_hold_extract.log 2>&1 || { tail -20 $(REPORTS)/eco_hold_extract.log; exit 1; }
-	$(call stage_time,5_3_eco_hold) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=5_3_eco_hold $(ECO_ACCESS_VARS) \
+	$(call stage_time,5_3_eco_hold) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/eco_hold.tcl RUN_LOG_NAME_STEM=5_3_eco_hold $(ECO_ACCESS_VARS) GACRUX_ECO_OLD_HOLD_MARGIN=$(ECO_OLD_HOLD_MARGIN) \
 		> $(REPORTS)/eco_hold.log 2>&1 || { tail -20 $(REPORTS)/eco_hold.log; exit 1; }
 	grep '^eco_hold:' $(REPORTS)/eco_hold.log
 endif

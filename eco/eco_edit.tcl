@@ -451,38 +451,87 @@ proc chain_of {inst} {
 }
 
 # Put each new register on a scan chain
-# It goes just ahead of the nearest old scan flop of its clock domain, which
-# passes its scan input on, and takes the shift enable of that flop.
+# It goes just ahead of the nearest new register of its clock domain that
+# is already on a chain within GACRUX_ECO_SCAN_REACH, so that the new
+# registers of one neighbourhood form one run on a chain and cut one old
+# scan link between them; otherwise just ahead of the nearest old scan flop
+# of its domain. Either way it takes the shift enable of the flop that it
+# goes ahead of, which passes its scan input on. On run r21's database one
+# old flop for each new register cut 81 old scan links and joined 45 shift
+# enable nets, and each of them counted as a rerouted net. No chain grows
+# past the specification's 1,000 flops.
+set chain_limit 1000
+set chain_length [dict create]
+set in_report [open $::env(GACRUX_START_CHAINS)]
+while {[gets $in_report line] >= 0} {
+    set fields [split $line " "]
+    if {[lindex $fields 0] eq "chain"} {
+        dict set chain_length [lindex $fields 1] [lindex $fields 3]
+    }
+}
+close $in_report
+if {![dict size $chain_length]} {
+    error "eco_edit: no chain in $::env(GACRUX_START_CHAINS)"
+}
 set old_scan {}
 foreach inst [$block getInsts] {
     if {[dict exists $original_status [$inst getName]] && [string match SDFHx1_* [[$inst getMaster] getName]]} {
         lappend old_scan $inst
     }
 }
+set scan_reach [expr {$::env(GACRUX_ECO_SCAN_REACH) * $dbu}]
 set used [dict create]
 set scan_captures {}
 set chain_added [dict create]
+set new_scan {}
+set new_chain [dict create]
 set stitched 0
+set runs 0
 dict for {name group} $patch_clocks {
     set inst [dict get $new_insts $name]
     set domain [clock_port [$inst findITerm CLK]]
     set best ""
-    set best_distance 1e18
-    foreach other $old_scan {
+    set best_distance $scan_reach
+    foreach other $new_scan {
         if {[dict exists $used [$other getName]]} continue
         set other_distance [distance $inst $other]
-        if {$other_distance >= $best_distance} continue
+        if {$other_distance > $best_distance} continue
         if {[clock_port [$other findITerm CLK]] ne $domain} continue
+        set chain [dict get $new_chain [$other getName]]
+        if {[dict get $chain_length $chain] >= $chain_limit} continue
         set best $other
         set best_distance $other_distance
     }
-    if {$best eq ""} {
-        error "eco_edit: no scan flop in domain $domain for $name"
+    if {$best ne ""} {
+        set chain [dict get $new_chain [$best getName]]
+    } else {
+        set best_distance 1e18
+        foreach other $old_scan {
+            if {[dict exists $used [$other getName]]} continue
+            set other_distance [distance $inst $other]
+            if {$other_distance >= $best_distance} continue
+            if {[clock_port [$other findITerm CLK]] ne $domain} continue
+            set best $other
+            set best_distance $other_distance
+        }
+        if {$best eq ""} {
+            error "eco_edit: no scan flop in domain $domain for $name"
+        }
+        set chain [chain_of $best]
+        if {![dict exists $chain_length $chain]} {
+            error "eco_edit: chain $chain of [$best getName] is not in $::env(GACRUX_START_CHAINS)"
+        }
+        if {[dict get $chain_length $chain] >= $chain_limit} {
+            error "eco_edit: chain $chain of [$best getName] holds $chain_limit flops already"
+        }
+        lappend scan_captures [$best getName]
+        incr runs
     }
     dict set used [$best getName] 1
-    lappend scan_captures [$best getName]
-    set chain [chain_of $best]
     dict incr chain_added $chain
+    dict incr chain_length $chain
+    dict set new_chain [$inst getName] $chain
+    lappend new_scan $inst
     set si_net [[$best findITerm SI] getNet]
     [$best findITerm SI] disconnect
     [$inst findITerm SI] connect $si_net
@@ -494,7 +543,7 @@ dict for {name group} $patch_clocks {
     [$inst findITerm SE] connect [[$best findITerm SE] getNet]
     incr stitched
 }
-puts "eco_edit: $stitched new registers stitched, chains lengthened: $chain_added"
+puts "eco_edit: $stitched new registers stitched in $runs runs, chains lengthened: $chain_added"
 
 # Write the chain report with the new lengths
 set in_report [open $::env(GACRUX_START_CHAINS)]
@@ -517,6 +566,19 @@ global_connect
 # A new register's scan input comes straight from its neighbour, which wants
 # hold buffers as the flow's own stitching did. Old endpoints are repaired
 # only where they fall under the margin on release 1.0's parasitics.
+# The functional constraints are read again here, after release 1.0's
+# parasitics, with the test controls free, as flow/eco.tcl and
+# eco/eco_hold.tcl read them: port budgets count from the mean clock arrival
+# that the constraints measure on the parasitics loaded when they are read.
+# Read before the parasitics, as at the top of this script, they put the
+# refill data FIFO's and the input unpacker's port paths 7 to 10 ps under
+# zero hold slack on run r21's database, where the sign-off command, with
+# the constraints read after the parasitics, finds +4.8 ps and more.
+set ::clock_tree_built 1
+set ::gacrux_test_free 1
+read_sdc $::env(GACRUX_FUNC_SDC)
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -525,7 +587,16 @@ foreach inst [$block getInsts] {
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold at the flops behind the new scan links, for this repair only
+# Hold margins
+# The ECO's own endpoints (the new registers, and the old flops whose scan
+# input now comes from a new register) are repaired to
+# GACRUX_ECO_HOLD_MARGIN. Every other endpoint is repaired only below
+# GACRUX_ECO_OLD_HOLD_MARGIN: on run r21's database a margin of 5 ps for
+# all endpoints put 82 buffer chains on old paths that release 1.0 had
+# signed off with less (the refill data FIFO's input paths, +4.8 ps at FF),
+# and each of them counted an old net and its new ones as rerouted. The
+# repair runs with the smaller margin, and the ECO's capture clock pins take
+# the difference as hold uncertainty on top of their clock's own.
 # A new register's scan output meets the next flop's scan input over a few
 # microns. When every net was routed again, two old scan links on run r18's
 # database ended 6 ps below their repaired slack (-1.0 ps), and 12 ps more
@@ -536,18 +607,50 @@ report_worst_slack -min
 set handle [open $::env(GACRUX_START_SDC)]
 set sdc [read $handle]
 close $handle
-if {![regexp {set_clock_uncertainty -hold ([0-9.]+) clk\s} $sdc -> clock_hold]} {
-    error "eco_edit: no hold uncertainty of clk in $::env(GACRUX_START_SDC)"
+set clock_hold [dict create]
+foreach {line value clock} [regexp -all -inline {set_clock_uncertainty -hold ([0-9.]+) (\S+)} $sdc] {
+    dict set clock_hold $clock $value
+}
+set old_margin $::env(GACRUX_ECO_OLD_HOLD_MARGIN)
+set extra [expr {$::env(GACRUX_ECO_HOLD_MARGIN) - $old_margin}]
+if {$extra < 0} {
+    error "eco_edit: the old endpoints' hold margin $old_margin is above the ECO's $::env(GACRUX_ECO_HOLD_MARGIN)"
+}
+set captures [dict create]
+foreach name $scan_captures {
+    dict set captures $name [list [$block findInst $name] [expr {$extra + $::env(GACRUX_ECO_SCAN_HOLD)}]]
+}
+dict for {name group} $patch_clocks {
+    set inst [dict get $new_insts $name]
+    dict set captures [$inst getName] [list $inst $extra]
 }
 set capture_pins {}
-foreach name $scan_captures {
-    lappend capture_pins {*}[get_pins "$name/CLK"]
+dict for {name entry} $captures {
+    lassign $entry inst add
+    if {$inst eq "NULL"} {
+        error "eco_edit: capture flop $name is not in the database"
+    }
+    set domain [clock_port [$inst findITerm CLK]]
+    if {![dict exists $clock_hold $domain]} {
+        error "eco_edit: no hold uncertainty of $domain in $::env(GACRUX_START_SDC) for $name"
+    }
+    set pins [get_pins "$name/CLK"]
+    if {[llength $pins] != 1} {
+        error "eco_edit: [llength $pins] clock pins found on $name"
+    }
+    set total [expr {[dict get $clock_hold $domain] + $add}]
+    dict set captures $name $total
+    set_clock_uncertainty -hold $total $pins
+    lappend capture_pins {*}$pins
 }
-if {[llength $capture_pins] != [llength $scan_captures]} {
-    error "eco_edit: [llength $capture_pins] capture pins found for [llength $scan_captures] scan links"
+puts "eco_edit: [dict size $captures] capture flops repaired to $::env(GACRUX_ECO_HOLD_MARGIN) ps, other endpoints to $old_margin ps"
+set handle [open $::env(RESULTS_DIR)/eco1_captures.txt w]
+puts $handle "# Written by eco/eco_edit.tcl: the ECO's capture flops and the hold uncertainty (ps) of their clock pins"
+dict for {name total} $captures {
+    puts $handle [list $name $total]
 }
-set_clock_uncertainty -hold [expr {$clock_hold + $::env(GACRUX_ECO_SCAN_HOLD)}] $capture_pins
-repair_timing -hold -hold_margin $::env(GACRUX_ECO_HOLD_MARGIN) -verbose
+close $handle
+repair_timing -hold -hold_margin $old_margin -verbose
 unset_clock_uncertainty -hold $capture_pins
 set buffer_spots [dict create]
 set resized {}

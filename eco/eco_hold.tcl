@@ -30,7 +30,35 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -hold -hold_margin $::env(GACRUX_ECO_HOLD_MARGIN) -verbose
+# The ECO's capture flops, which the edit wrote with the hold uncertainty of
+# their clock pins, are repaired to GACRUX_ECO_HOLD_MARGIN and every other
+# endpoint below GACRUX_ECO_OLD_HOLD_MARGIN, as in eco/eco_edit.tcl.
+set capture_pins {}
+set handle [open $::env(RESULTS_DIR)/eco1_captures.txt]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line]} continue
+    if {[llength $line] != 2} {
+        error "eco_hold: unparsed line in eco1_captures.txt: $line"
+    }
+    lassign $line name total
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_hold: capture flop $name is not in the database"
+    }
+    set pins [get_pins "[$inst getName]/CLK"]
+    if {[llength $pins] != 1} {
+        error "eco_hold: [llength $pins] clock pins found on $name"
+    }
+    set_clock_uncertainty -hold $total $pins
+    lappend capture_pins {*}$pins
+}
+close $handle
+if {![llength $capture_pins]} {
+    error "eco_hold: eco1_captures.txt names no capture flop"
+}
+puts "eco_hold: [llength $capture_pins] capture flops repaired to $::env(GACRUX_ECO_HOLD_MARGIN) ps, other endpoints to $::env(GACRUX_ECO_OLD_HOLD_MARGIN) ps"
+repair_timing -hold -hold_margin $::env(GACRUX_ECO_OLD_HOLD_MARGIN) -verbose
+unset_clock_uncertainty -hold $capture_pins
 set added {}
 set resized {}
 foreach inst [$block getInsts] {
