@@ -137,11 +137,25 @@ gates are left alone, and the cone's gates are copied whole.
    places the new cells with every existing cell held in place.
 #. Each new register takes its clock from the leaf net of the nearest old
    register on the same clock gate or clock port, so it is gated exactly as
-   its neighbours are, and joins the scan chain of the nearest old scan
-   flop of its domain, just ahead of it. The chain report is written again
-   with the new lengths.
-#. Hold is repaired on release 1.0's extracted parasitics, and the hold
-   buffers are placed as the new cells were.
+   its neighbours are. It joins a scan chain just ahead of the nearest new
+   register of its domain that is on a chain already, within
+   ``ECO_SCAN_REACH`` (20 um), or else just ahead of the nearest old scan
+   flop of its domain, and takes the shift enable of the flop that it goes
+   ahead of. The new registers of one neighbourhood thus form one run on a
+   chain, and each run cuts one old scan link (on run r21's release 1.0 the
+   81 new registers form 7 runs; one old flop for each new register had cut
+   81 old links and joined 45 shift enable nets). No chain grows past 1,000
+   flops. The chain report is written again with the new lengths.
+#. Hold is repaired on release 1.0's extracted parasitics, with the
+   functional constraints read after them, as the flow's ECO stage reads
+   them, so that the port budgets count from the clock arrival on those
+   parasitics. The ECO's capture flops (the new registers and the old flops
+   behind each run) are repaired to 5 ps (``GACRUX_ECO_HOLD_MARGIN``), as
+   hold uncertainty added on their clock pins, and every other endpoint
+   only below ``ECO_OLD_HOLD_MARGIN`` (0 ps), since release 1.0 signed them
+   off as they stand. The edit writes the capture flops to
+   ``eco1_captures.txt`` for the hold stage. The hold buffers are placed as
+   the new cells were.
 #. Every net on a new or changed cell loses its wires and is routed again
    by the incremental global route.
 
@@ -168,8 +182,8 @@ the nets taken off for access and the untouched nets that the router moved.
 When the route keeps release 1.0's wires, ``clock_hold.tcl`` keeps the
 clock nets above the last buffer level as they are, as special wires of
 their own shapes while the router runs, where the flow's drawing step
-would draw them again around the other wires. ``eco_hold.tcl`` then repairs hold with buffers on the extracted route and
-routes their nets incrementally, on the same access points when the route
+would draw them again around the other wires. ``eco_hold.tcl`` then repairs hold with buffers on the extracted route,
+on the same margins as the edit, and routes their nets incrementally, on the same access points when the route
 kept release 1.0's wires, before the fill goes back. From there the flow's own stages run on the ECO's variant:
 extraction, threshold-voltage repair on the extracted parasitics at both
 corners, and the final database, netlist and GDS.
