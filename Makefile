@@ -491,7 +491,10 @@ $(RESULTS)/5_1_eco_edit.odb: $(RESULTS)/eco1.patch $(ECO_START)/6_final.odb $(RO
 # ECO_ROUTE_TRIES runs; after that, or on a pin named before, every signal
 # net is routed again on its guides. Each stopped run's log is kept.
 ECO_ROUTE_TRIES ?= 6
-ECO_ACCESS_VARS = GACRUX_ACCESS_MAP=$(RESULTS)/eco1_access.map GACRUX_ACCESS_XMOD=36 GACRUX_ACCESS_YMOD=270
+# Hold the upper clock nets as they are during the ECO's routes (1) or draw
+# them again as the flow does (0); eco/eco_route.tcl says why it is off
+ECO_CLOCK_HOLD ?= 0
+ECO_ACCESS_VARS = GACRUX_ACCESS_MAP=$(RESULTS)/eco1_access.map GACRUX_ACCESS_XMOD=36 GACRUX_ACCESS_YMOD=270 GACRUX_ECO_CLOCK_HOLD=$(ECO_CLOCK_HOLD)
 $(RESULTS)/eco1_access.map: $(ECO_START)/5_2_route.odb $(ROOT)/eco/access_map.tcl
 	@mkdir -p $(REPORTS)
 	$(call stage_time,5_2_eco_access_map) $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/access_map.tcl RUN_LOG_NAME_STEM=5_2_eco_access_map \

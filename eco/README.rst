@@ -51,6 +51,11 @@ Files
    * - ``review/``
      - The review's probe scripts (see the design review, section on the
        release 1.1 count)
+   * - ``probes/``
+     - Probes of a run's results: ``rerouted_nets.py`` sorts the nets that
+       the frozen check counts as rerouted, from the DEF files it writes,
+       and ``gate_nets.tcl`` measures how far the result queue's gate nets
+       spread
 
 Plan
 ====
@@ -137,7 +142,14 @@ gates are left alone, and the cone's gates are copied whole.
    places the new cells with every existing cell held in place.
 #. Each new register takes its clock from the leaf net of the nearest old
    register on the same clock gate or clock port, so it is gated exactly as
-   its neighbours are. It joins a scan chain just ahead of the nearest new
+   its neighbours are, the least-loaded one within ``ECO_LEAF_REACH`` (20
+   um). Where a gate's nets have too little room left for its group's new
+   registers under the flow's limit of 24 registers a gate net
+   (``GACRUX_ICG_GROUP``), the group's new registers take a leaf buffer of
+   their own (the first cell of the flow's leaf ladder, at their mean
+   spot), driven from the gate's least-loaded net: on run r22's release 1.0
+   this gives the result queue's head and three entries one buffer each,
+   and their gate nets 23 and 24 sinks instead of 27. It joins a scan chain just ahead of the nearest new
    register of its domain that is on a chain already, within
    ``ECO_SCAN_REACH`` (20 um), or else just ahead of the nearest old scan
    flop of its domain, and takes the shift enable of the flop that it goes
@@ -179,10 +191,13 @@ too, up to ``ECO_ROUTE_TRIES`` (6) runs; on the last stop, or on a pin named
 before, it takes every signal net's wires off, keeps the guides, and routes
 the whole design as the flow's route stage does. ``eco_route.rpt`` lists
 the nets taken off for access and the untouched nets that the router moved.
-When the route keeps release 1.0's wires, ``clock_hold.tcl`` keeps the
-clock nets above the last buffer level as they are, as special wires of
-their own shapes while the router runs, where the flow's drawing step
-would draw them again around the other wires. ``eco_hold.tcl`` then repairs hold with buffers on the extracted route,
+``clock_hold.tcl`` can keep the clock nets above the last buffer level as
+they are instead, as special wires of their own shapes while the router
+runs (``ECO_CLOCK_HOLD=1``), which spares the nets that the drawing step
+draws again on other tracks; the make file leaves it off, since on run r22
+the router kept too little room from the held wires and the sign-off
+command's routing check found 29 violations beside them.
+``eco_hold.tcl`` then repairs hold with buffers on the extracted route,
 on the same margins as the edit, and routes their nets incrementally, on the same access points when the route
 kept release 1.0's wires, before the fill goes back. From there the flow's own stages run on the ECO's variant:
 extraction, threshold-voltage repair on the extracted parasitics at both
@@ -224,9 +239,10 @@ figures.
      - About 230 old nets on changed pins, and neighbours that the router
        rips up
 
-What the runs gave against these goals is in ``runs/run-r21.rst`` (581
-added, 9 removed, 5 resized, 0 moved, 1,044 nets rerouted) and in the
-trial records. The ``nets_rerouted`` bound left out the new nets, which
+What the runs gave against these goals is in ``runs/run-r22.rst`` (448
+added, 9 removed, 7 resized, 0 moved, 780 nets rerouted: every goal met),
+``runs/run-r21.rst`` (581 added, 9 removed, 5 resized, 0 moved, 1,044 nets
+rerouted) and in the trial records. The ``nets_rerouted`` bound left out the new nets, which
 the check counts as rerouted too (536 in run e2), so the basis above
 undercounts by about that many; the bound stays as it was set before the
 first run, and runs that exceed it fail their sign-off.

@@ -178,60 +178,208 @@ puts "eco_edit: [dict size $new_insts] cells and [dict size $new_nets] nets conn
 
 # Find where each new cell belongs
 # A cell goes to the mean of the pins it meets on existing cells and ports,
-# and of the new cells already placed, repeated until every cell has a spot.
+# and of the new cells already placed, repeated until every cell has a spot;
+# cells with a fixed spot keep it.
 proc pin_spot {iterm} {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
     set master [$inst getMaster]
     return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
-set spots [dict create]
-for {set round 0} {$round < 20} {incr round} {
-    set changed 0
-    dict for {name inst} $new_insts {
-        set xs {}
-        set ys {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst} continue
-                set other_name [$other_inst getName]
-                if {[dict exists $original_status $other_name]} {
-                    lassign [pin_spot $other] x y
-                } elseif {[dict exists $spots $other_name]} {
-                    lassign [dict get $spots $other_name] x y
-                } else {
-                    continue
+proc find_spots {fixed} {
+    global new_insts original_status
+    set spots $fixed
+    for {set round 0} {$round < 20} {incr round} {
+        set changed 0
+        dict for {name inst} $new_insts {
+            if {[dict exists $fixed [$inst getName]]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    if {$other_inst eq $inst} continue
+                    set other_name [$other_inst getName]
+                    if {[dict exists $original_status $other_name]} {
+                        lassign [pin_spot $other] x y
+                    } elseif {[dict exists $spots $other_name]} {
+                        lassign [dict get $spots $other_name] x y
+                    } else {
+                        continue
+                    }
+                    lappend xs $x
+                    lappend ys $y
                 }
-                lappend xs $x
-                lappend ys $y
+                foreach bterm [$net getBTerms] {
+                    set box [[lindex [$bterm getBPins] 0] getBBox]
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
             }
-            foreach bterm [$net getBTerms] {
-                set box [[lindex [$bterm getBPins] 0] getBBox]
-                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[llength $xs]} {
+                set spot [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+                if {![dict exists $spots [$inst getName]] || [dict get $spots [$inst getName]] ne $spot} {
+                    set changed 1
+                }
+                dict set spots [$inst getName] $spot
             }
         }
-        if {[llength $xs]} {
-            set spot [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-            if {![dict exists $spots [$inst getName]] || [dict get $spots [$inst getName]] ne $spot} {
-                set changed 1
-            }
-            dict set spots [$inst getName] $spot
+        if {!$changed && [dict size $spots] == [dict size $new_insts]} break
+    }
+    if {[dict size $spots] != [dict size $new_insts]} {
+        error "eco_edit: [expr {[dict size $new_insts] - [dict size $spots]}] new cells meet no placed cell"
+    }
+    return $spots
+}
+set data_spots [find_spots [dict create]]
+
+# Clock each new register from a leaf net of its siblings
+# A sibling is an old register on the same clock gate or clock port in the
+# synthesized netlists, so the new register is gated exactly as its
+# neighbours are. Of the siblings' leaf nets within GACRUX_ECO_LEAF_REACH um
+# of the nearest one to the register's spot, the register takes the one
+# with the fewest sinks. On run r18's database the nearest net alone took
+# all nine new head flops of the result queue, and its pins reached 61.4 ps
+# of slew at TT against the 60 ps limit.
+# The flow lets a gate and each of its copies drive at most GACRUX_ICG_GROUP
+# registers. Where a gate's leaf nets have too little room left for the
+# group's new registers, they take a leaf buffer of their own (the first
+# cell of the flow's leaf ladder), placed at their mean spot and driven from
+# the gate's least-loaded leaf net. On run r22's release 1.1 the result
+# queue's eight gate nets took 27 registers each, the new ones 25 to 35 um
+# from the rest, and four of their pins reached 63.2 ps of slew at TT.
+proc spot_distance {spot b} {
+    lassign $spot ax ay
+    lassign [pin_spot [$b findITerm CLK]] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set group_insts [dict create]
+dict for {group siblings} $patch_groups {
+    set found {}
+    foreach sibling $siblings {
+        set other [find_inst $sibling]
+        if {$other ne "NULL"} {
+            lappend found $other
         }
     }
-    if {!$changed && [dict size $spots] == [dict size $new_insts]} break
+    dict set group_insts $group $found
+    puts "eco_edit: clock group $group, [llength $found] of [llength $siblings] old registers found"
 }
-if {[dict size $spots] != [dict size $new_insts]} {
-    error "eco_edit: [expr {[dict size $new_insts] - [dict size $spots]}] new cells meet no placed cell"
+set reach [expr {$::env(GACRUX_ECO_LEAF_REACH) * $dbu}]
+proc sink_count {net} {
+    return [llength [$net getITerms]]
 }
+proc is_gate_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Room on each gated group's leaf nets
+set gate_limit $::env(GACRUX_ICG_GROUP)
+set group_new [dict create]
+dict for {name group} $patch_clocks {
+    dict lappend group_new $group $name
+}
+set buffered [dict create]
+dict for {group names} $group_new {
+    set nets [dict create]
+    foreach other [dict get $group_insts $group] {
+        set net [[$other findITerm CLK] getNet]
+        dict set nets [$net getName] $net
+    }
+    set gated 1
+    set room 0
+    dict for {net_name net} $nets {
+        if {![is_gate_net $net]} {
+            set gated 0
+        }
+        incr room [expr {$gate_limit - ([sink_count $net] - 1)}]
+    }
+    if {$gated && $room < [llength $names]} {
+        set least ""
+        dict for {net_name net} $nets {
+            if {$least eq "" || [sink_count $net] < [sink_count $least]} {
+                set least $net
+            }
+        }
+        dict set buffered $group $least
+        puts "eco_edit: clock group $group has room for $room of its [llength $names] new registers on its gate nets"
+    }
+}
+set leaf_master [$db findMaster [lindex $::env(GACRUX_LEAF_LADDER) 0]]
+if {$leaf_master eq "NULL"} {
+    error "eco_edit: no leaf cell [lindex $::env(GACRUX_LEAF_LADDER) 0]"
+}
+set leaf_buffers [dict create]
+dict for {group gate_net} $buffered {
+    set xs {}
+    set ys {}
+    foreach name [dict get $group_new $group] {
+        lassign [dict get $data_spots [[dict get $new_insts $name] getName]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set buffer_name "eco1_clkleaf_$group"
+    set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
+    set out_net [odb::dbNet_create $block "${buffer_name}_clk"]
+    $out_net setSigType CLOCK
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $out_net
+    dict set new_insts $buffer_name $buffer
+    dict set data_spots $buffer_name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    dict set leaf_buffers $group $out_net
+    puts "eco_edit: leaf buffer $buffer_name ([$leaf_master getName]) on [$gate_net getName] for the [llength [dict get $group_new $group]] new registers of clock group $group"
+}
+
+set clocked 0
+set leaf_loads [dict create]
+dict for {name group} $patch_clocks {
+    set inst [dict get $new_insts $name]
+    if {[dict exists $leaf_buffers $group]} {
+        set best [dict get $leaf_buffers $group]
+    } else {
+        set spot [dict get $data_spots [$inst getName]]
+        set nearest 1e18
+        foreach other [dict get $group_insts $group] {
+            set nearest [expr {min($nearest, [spot_distance $spot $other])}]
+        }
+        set best ""
+        set best_sinks 1e18
+        foreach other [dict get $group_insts $group] {
+            if {[spot_distance $spot $other] > $nearest + $reach} continue
+            set net [[$other findITerm CLK] getNet]
+            set sinks [sink_count $net]
+            if {$sinks < $best_sinks} {
+                set best $net
+                set best_sinks $sinks
+            }
+        }
+        if {$best eq ""} {
+            error "eco_edit: no sibling of $name is in the start database"
+        }
+    }
+    [$inst findITerm CLK] connect $best
+    dict set leaf_loads [$best getName] [sink_count $best]
+    incr clocked
+}
+dict for {group gate_net} $buffered {
+    dict set leaf_loads [$gate_net getName] [sink_count $gate_net]
+}
+dict for {net sinks} $leaf_loads {
+    puts "eco_edit: leaf net $net now drives [expr {$sinks - 1}] pins"
+}
+puts "eco_edit: $clocked new registers clocked from the existing tree"
+set spots $data_spots
 
 # Clear filler and decap cells around each spot
 # Every existing cell is held in place by the legalizer, so the new cells
 # can only go to sites that the fill took.
-set core [$block getCoreArea]
 
 # Index the fill by row band first, since the design holds 250,000 fill cells
 set fill_index [dict create]
@@ -269,8 +417,30 @@ proc clear_fill_indexed {x y width rows margin} {
 # Cells with the same connections share a spot, so a cluster needs room for
 # all of them around it.
 source $::env(FLOW_SCRIPTS)/padding.tcl
+# The nearest point of a row to a spot
+# The core is L-shaped, and a spot between a cell and a port on the notch's
+# edges can fall in the notch, where no fill is cleared for it.
+set row_boxes [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box xMin] [$box yMin] [$box xMax]
+}]
+proc row_spot {x y width} {
+    global row_boxes
+    set best {}
+    set best_distance 1e18
+    foreach row $row_boxes {
+        lassign $row x0 y0 x1
+        set rx [expr {max($x0, min($x1 - $width, $x))}]
+        set distance [expr {abs($rx - $x) + abs($y0 - $y)}]
+        if {$distance < $best_distance} {
+            set best [list $rx $y0]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
 proc legalize_new {spots tag {free {}}} {
-    global block core row_height original_status
+    global block row_height original_status
     foreach inst [$block getInsts] {
         if {[dict exists $original_status [$inst getName]] && [$inst getName] ni $free} {
             $inst setPlacementStatus FIRM
@@ -282,8 +452,7 @@ proc legalize_new {spots tag {free {}}} {
         dict for {name spot} $spots {
             set inst [$block findInst $name]
             lassign $spot x y
-            set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $x))}]
-            set y [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+            lassign [row_spot $x $y [[$inst getMaster] getWidth]] x y
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             incr cleared [clear_fill_indexed $x $y [[$inst getMaster] getWidth] $round [expr {4 + 12 * $round}]]
@@ -316,65 +485,12 @@ dict for {name inst} $new_insts {
 }
 puts [format "eco_edit: new cells legalized, farthest %.1f um from its spot" $far]
 
-# Clock each new register from a leaf net of its siblings
-# A sibling is an old register on the same clock gate or clock port in the
-# synthesized netlists, so the new register is gated exactly as its
-# neighbours are. Of the siblings' leaf nets within GACRUX_ECO_LEAF_REACH um
-# of the nearest one, the register takes the one with the fewest sinks. On
-# run r18's database the nearest net alone took all nine new head flops of
-# the result queue, and its pins reached 61.4 ps of slew at TT against the
-# 60 ps limit.
+
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-set group_insts [dict create]
-dict for {group siblings} $patch_groups {
-    set found {}
-    foreach sibling $siblings {
-        set other [find_inst $sibling]
-        if {$other ne "NULL"} {
-            lappend found $other
-        }
-    }
-    dict set group_insts $group $found
-    puts "eco_edit: clock group $group, [llength $found] of [llength $siblings] old registers found"
-}
-set reach [expr {$::env(GACRUX_ECO_LEAF_REACH) * $dbu}]
-proc sink_count {net} {
-    return [llength [$net getITerms]]
-}
-set clocked 0
-set leaf_loads [dict create]
-dict for {name group} $patch_clocks {
-    set inst [dict get $new_insts $name]
-    set nearest 1e18
-    foreach other [dict get $group_insts $group] {
-        set nearest [expr {min($nearest, [distance $inst $other])}]
-    }
-    set best ""
-    set best_sinks 1e18
-    foreach other [dict get $group_insts $group] {
-        if {[distance $inst $other] > $nearest + $reach} continue
-        set net [[$other findITerm CLK] getNet]
-        set sinks [sink_count $net]
-        if {$sinks < $best_sinks} {
-            set best $net
-            set best_sinks $sinks
-        }
-    }
-    if {$best eq ""} {
-        error "eco_edit: no sibling of $name is in the start database"
-    }
-    [$inst findITerm CLK] connect $best
-    dict set leaf_loads [$best getName] [sink_count $best]
-    incr clocked
-}
-dict for {net sinks} $leaf_loads {
-    puts "eco_edit: leaf net $net now drives [expr {$sinks - 1}] pins"
-}
-puts "eco_edit: $clocked new registers clocked from the existing tree"
 
 # Find the clock port behind a clock pin
 proc clock_port {iterm} {

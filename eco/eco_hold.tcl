@@ -119,7 +119,8 @@ if {$route_mode eq "changed"} {
 } elseif {$route_mode ne "all"} {
     error "eco_hold: unknown route mode $route_mode"
 }
-if {$route_mode eq "changed"} {
+set clock_hold [expr {$route_mode eq "changed" && $::env(GACRUX_ECO_CLOCK_HOLD)}]
+if {$clock_hold} {
     source $eco_dir/clock_hold.tcl
     set clock_held [eco_clock_hold $block]
 } else {
@@ -129,6 +130,8 @@ if {$route_mode eq "changed"} {
 detailed_route {*}$arguments
 if {$route_mode eq "changed"} {
     eco_access_restore $block $access_restore
+}
+if {$clock_hold} {
     eco_clock_release $clock_held
 } else {
     source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl

@@ -108,10 +108,15 @@ if {$mode eq "changed"} {
 # special nets, with their cell pins taken off, so that the router neither
 # moves them nor looks for access to their pins (DRT-1231 on a branch
 # buffer's output otherwise).
-# When the untouched wires stay, these nets keep release 1.0's wires as they
-# are (eco/clock_hold.tcl): drawn again from the plan on a routed database
-# they came out on other tracks.
-if {$mode eq "changed"} {
+# With GACRUX_ECO_CLOCK_HOLD set and the untouched wires kept, these nets
+# keep release 1.0's wires as they are instead (eco/clock_hold.tcl), since
+# drawn again from the plan on a routed database they come out on other
+# tracks and count as rerouted. The make file leaves it off: on run r22 the
+# router kept too little room from the held nets' wires, and the sign-off
+# command's routing check found 29 spacing and end-of-line violations
+# between them and new nets (runs/run-r22.rst).
+set clock_hold [expr {$mode eq "changed" && $::env(GACRUX_ECO_CLOCK_HOLD)}]
+if {$clock_hold} {
     source $eco_dir/clock_hold.tcl
     set clock_held [eco_clock_hold $block]
 } else {
@@ -129,6 +134,8 @@ if {$mode eq "changed"} {
 detailed_route {*}$arguments
 if {$mode eq "changed"} {
     eco_access_restore $block $access_restore
+}
+if {$clock_hold} {
     eco_clock_release $clock_held
 } else {
     source $::env(FLOW_SCRIPTS)/clock_route_restore.tcl

@@ -280,6 +280,36 @@ and macro area that the resizer reports after detailed placement.
      - not read
      - 0 after the route and the hold stage; sign-off drc, routing and lvs pass; product rules 0, 0 and 0
      - 20,126 (sign-off cell area)
+   * - ``e3`` (release 1.1 edit and route of a84c412 on run r21's database)
+     - af0c702 with the count patch
+     - route; sign-off frozen and goals only (763 nets rerouted)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 after the route
+     - not read
+   * - ``r22``
+     - af0c702 (one ``make signoff`` at a84c412 from an empty build folder, 14 threads)
+     - GDS, whole sign-off run (SIGNOFF PASS, 28 passed), final checks
+     - +6.8 in sign-off (clk; fclk +80.2)
+     - not read
+     - +80.2 in sign-off
+     - +5.0 at FF in sign-off (clk; asynchronous group +5.3)
+     - not read
+     - 0; sign-off drc, routing, lvs and parasitics pass; product rules 0, 0 and 0
+     - 20,056 (sign-off cell area)
+   * - ``r22`` release 1.1 (ECO on run r22's own release 1.0)
+     - af0c702 with the count patch, same ``make signoff``
+     - GDS, whole sign-off run (SIGNOFF FAIL: clocks, clock-pin slew 63.2 ps; routing, 29 violations beside held upper clock nets; goals pass, 780 nets rerouted), final checks
+     - -104.4 before the flow's repair, +6.8 after it and in sign-off
+     - not read
+     - +80.2 in sign-off
+     - +5.0 at FF in sign-off
+     - not read
+     - 0 in the router's own count after the route and the hold stage; sign-off routing finds 29; product rules 0, 0 and 0
+     - 20,116 (sign-off cell area)
 
 Records:
 
@@ -326,6 +356,14 @@ Records:
 * ``run-r21.rst``: run r21, both releases built and judged by one ``make
   signoff`` at efa4fa2; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
   on its nets-rerouted goal alone.
+* ``run-r22.rst``: run r22, both releases built and judged by one ``make
+  signoff`` at a84c412; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
+  on clock-pin slew and on routing beside the held upper clock nets, its
+  goals met.
+* ``eco1-trials-r21.rst``: run e3, run r21's rerouted nets sorted by class
+  and a84c412's edit and route on run r21's database; run e4, the leaf
+  buffers for full gates and the upper clock nets drawn again, on run
+  r22's database.
 * ``eco1-trials-r19.rst``: run e2, the ECO's stages on run r19's database:
   the route's DRT-1231 stops, the stored access points, the frozen figures
   and what the nets-rerouted figure counts.

@@ -119,3 +119,40 @@ old net to an old cell.
 
 The hold stage and the last stages were not run on this trial; run r22
 runs them.
+
+Run e4: leaf buffers and the upper clock nets drawn again
+=========================================================
+
+Run r22 (``runs/run-r22.rst``) met the goals but failed clock-pin slew
+(63.2 ps at TT on a result queue gate net with 27 registers) and routing
+(29 violations beside the upper clock nets that ``eco/clock_hold.tcl``
+held). Run e4 is the edit and stages of the commit after 685609d on run
+r22's release 1.0, in the same work folder, at 8 threads.
+
+Edit trials on the way (none of them kept):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edit
+     - Result
+   * - New registers placed at the middle of their leaf net's old sinks,
+       the new gates following them
+     - The legalizer failed after clearing 5,979 fill cells: 4 to 5 cells
+       found no site in the result queue's area
+   * - The same with the new gates left at their data spots
+     - The legalizer failed on two inverters that drive result ports:
+       their spots fell in the notch, where no fill is cleared. With each
+       spot moved to the nearest row first, it legalized, but the second
+       gate copies' new registers landed 18 to 24 um from the rest again
+       (gate nets 23 to 25 by 13 to 22 um), and placement-estimated clock
+       slew at the slow corner came to 63.6 ps against run r22's 68.2 ps
+       by the same estimate
+   * - Leaf buffers for groups whose gate nets have no room (kept)
+     - 4 buffers (head and three entries), gate nets at 23 and 24 sinks,
+       placement-estimated slew 54.9 ps at the slow corner (release 1.0:
+       44.8 ps; run r22: 68.2 ps); 448 cells added, 509 nets to route, 70
+       of them had wires
+
+E4_PENDING

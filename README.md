@@ -11,109 +11,110 @@ scripts in `flow/`.
 
 ![Routed layout of run r18](runs/layout-final-r18.png)
 
-Release 1.0 is signed off. Run r21, one `make signoff NUM_CORES=14
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a fresh clone at efa4fa2 with an
+Release 1.0 is signed off. Run r22, one `make signoff NUM_CORES=14
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a fresh clone at a84c412 with an
 empty build folder and the locked limits beside it, rebuilt release 1.0
 from synthesis to GDS and gave SIGNOFF PASS with 28 checks (the lock among
 them), and every project check passed on its final database, the three
 product rules among them (clock layers 0, padding 0, reserved tracks 0).
-Setup is +8.7 ps at SS, hold +4.8 ps at FF, clock-pin slew 48.0 ps at TT
-and static drop 1.14% from the modelled bumps (`runs/run-r21.rst`).
+Setup is +6.8 ps at SS, hold +5.0 ps at FF, clock-pin slew 46.6 ps at TT
+and static drop 1.14% from the modelled bumps (`runs/run-r22.rst`).
 Nothing that release 1.0's flow reads differs from the release record's
-commit; run r19 at 868dee2 gave the same verdict, and run r18, which ran in
-three parts at three commits, is the database that was handed over as
-release 1.0 (`runs/release-1.0.rst`). The flow draws the 160 clock nets
-above the last buffer level on M6 and M7 itself (`GACRUX_CLOCK_ROUTE=1`,
-the default), and `make clock-draw-check` judges that drawing on the tree
-database before a run is routed.
+commit; runs r21 (efa4fa2) and r19 (868dee2) gave the same verdict, and
+run r18, which ran in three parts at three commits, is the database that
+was handed over as release 1.0 (`runs/release-1.0.rst`). The flow draws
+the 160 clock nets above the last buffer level on M6 and M7 itself
+(`GACRUX_CLOCK_ROUTE=1`, the default), and `make clock-draw-check` judges
+that drawing on the tree database before a run is routed.
 
 Release 1.1, the searched-candidate count in result bits 24:16, is made
 as an ECO on release 1.0's final database (`eco/README.rst`). It is not
-released. The same run r21 built it on its own release 1.0 database with no
-step by hand and judged it: 28 sign-off checks pass, the patched RTL's
+released. The same run r22 built it on its own release 1.0 database with no
+step by hand and judged it: 27 sign-off checks pass, the ECO's goals among
+them (448 cells added, 9 removed, 7 resized, 0 moved, 780 nets rerouted
+against the goals of 600, 9, 100, 0 and 1,000), with the patched RTL's
 bench, coverage and mutants, equivalence, RTL comparison, DRC, LVS, slack
-in both modes at every corner (setup +5.6 ps at SS, hold +5.1 ps at FF),
-clocks and the frozen pins, pin order, outline and placement among them,
-and every project check passes on its final database. The sign-off fails
-on one of the ECO's own goals: 1,044 nets rerouted against 1,000
-(`runs/run-r21.rst`). The figure counts the ECO's new nets (536 in run e2) as well as
-the old nets it touched. `eco/clock_hold.tcl`, written after run r21, keeps
-the upper clock nets that the route's drawing step drew again; on run
-r19's database it took the route's figure from 1,063 to 1,012, still over
-the goal (`runs/eco1-trials-r19.rst`).
+in both modes at every corner (setup +6.8 ps at SS, hold +5.0 ps at FF)
+and the frozen pins, pin order, outline and placement, and every project
+check passes on its final database. The sign-off fails on two checks
+(`runs/run-r22.rst`): clock-pin slew reaches 63.2 ps at TT on the result
+queue's gate nets, which the edit had loaded with 27 registers each where
+the flow allows 24, and the routing check finds 29 spacing and end-of-line
+violations between the upper clock nets, which the route held as release
+1.0 had drawn them, and the nets routed beside them. The edit now gives
+such new registers a leaf buffer of their own, and the route draws the
+upper clock nets again as run r21's did; no whole `make signoff` has run
+with these two changes yet (run e4 in `runs/eco1-trials-r21.rst`).
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are described in `runs/`.
-Sign-off figures are from the whole sign-off run on run r21's release 1.0
+Sign-off figures are from the whole sign-off run on run r22's release 1.0
 (SS 0.63 V 100 C, TT, FF, extracted parasitics, 5% OCV), made by `make
-signoff SIGNOFF_ARGS=--record` at efa4fa2 from an empty build folder,
-which built release 1.1 too. The project's own checks ran on run r21's
-final database in the same `make signoff`. Run r19 (868dee2) gave the same
-verdict with figures a few picoseconds apart, setup +11.1 ps at SS among
-them (`runs/run-r19.rst`).
+signoff SIGNOFF_ARGS=--record` at a84c412 from an empty build folder,
+which built release 1.1 too. The project's own checks ran on run r22's
+final database in the same `make signoff`. Runs r21 (efa4fa2) and r19
+(868dee2) gave the same verdict with figures a few picoseconds apart,
+setup +8.7 ps and +11.1 ps at SS (`runs/run-r21.rst`, `runs/run-r19.rst`).
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +8.7 ps at SS, +155.0 ps at TT, +207.3 ps at FF (clk, func mode) | run r21 |
-| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +75.5 ps at SS, +247.5 ps at TT, +346.5 ps at FF (fclk, func mode) | run r21 |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r21 |
-| Hold | 8 ps uncertainty | met: +22.4 ps at SS, +13.2 ps at TT, +5.1 ps at FF (clk; fclk +7.6 ps and the asynchronous group +4.8 ps at FF) | run r21 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.2 ps and 63.6 ps, fclk 186.1 ps and 21.4 ps (extracted, SS) | `make check-clock` on run r21 |
-| Clock slew | 60 ps at TT (sign-off) | met: 48.0 ps | run r21 |
-| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r21 |
-| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r21 |
-| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r21 |
-| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r21 |
-| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r21 |
-| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r21 (`runs/check-rules-r18.rst` for run r18) |
-| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r21; `runs/synth-first-count.rst` |
-| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r21 |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +6.8 ps at SS, +157.8 ps at TT, +210.2 ps at FF (clk, func mode) | run r22 |
+| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +80.2 ps at SS, +250.6 ps at TT, +349.0 ps at FF (fclk, func mode) | run r22 |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r22 |
+| Hold | 8 ps uncertainty | met: +22.1 ps at SS, +12.9 ps at TT, +5.0 ps at FF (clk; fclk +7.9 ps and the asynchronous group +5.3 ps at FF) | run r22 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.1 ps and 63.6 ps, fclk 186.5 ps and 21.2 ps (extracted, SS) | `make check-clock` on run r22 |
+| Clock slew | 60 ps at TT (sign-off) | met: 46.6 ps | run r22 |
+| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r22 |
+| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r22 |
+| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r22 |
+| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r22 |
+| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r22 |
+| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r22 (`runs/check-rules-r18.rst` for run r18) |
+| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r22; `runs/synth-first-count.rst` |
+| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r22 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run |
-| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r21 |
-| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r21 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r21's final netlist |
-| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r21's final netlist |
-| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r21 |
-| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r21 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run r21, `runs/run-r21.rst` |
+| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r22 |
+| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r22 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r22's final netlist |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r22's final netlist |
+| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r22 |
+| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r22 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run r22, `runs/run-r22.rst` |
 
 Nothing stands in `signoff/pending`: the last row, the clock-layer product rule, was closed by run r18. What the sign-off leaves out (the models' slope away from their load point, five surviving mutants, scan capture timing, the result latency at the ports) is listed in `runs/release-1.0.rst` and in the integration notes.
 
 ## Release 1.1 beside release 1.0
 
-Both columns are run r21, one `make signoff` at efa4fa2 from an empty
-build folder (`runs/run-r21.rst`).
+Both columns are run r22, one `make signoff` at a84c412 from an empty
+build folder (`runs/run-r22.rst`).
 
-| Figure | Release 1.0 (run r21) | Release 1.1 candidate (run r21) |
+| Figure | Release 1.0 (run r22) | Release 1.1 candidate (run r22) |
 | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 28 passed; goals fail (nets_rerouted 1,044 against 1,000) |
-| Setup at SS (clk, fclk) | +8.7 ps, +75.5 ps | +5.6 ps, +61.3 ps |
-| Hold at FF (clk, fclk, asynchronous) | +5.1 ps, +7.6 ps, +4.8 ps | +5.1 ps, +7.5 ps, +11.5 ps |
-| Clock-pin slew at TT | 48.0 ps | 57.2 ps (a head leaf net of the result queue, 27 pins) |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 27 passed; clocks fail (slew), routing fails (29 violations beside held upper clock nets) |
+| Setup at SS (clk, fclk) | +6.8 ps, +80.2 ps | +6.8 ps, +80.2 ps |
+| Hold at FF (clk, fclk, asynchronous) | +5.0 ps, +7.9 ps, +5.3 ps | +5.0 ps, +7.9 ps, +5.2 ps |
+| Clock-pin slew at TT | 46.6 ps | 63.2 ps, fails (a gate net of the result queue, 27 registers) |
 | Static drop, power | 1.14%, 102.0 mW | 1.14%, 102.1 mW |
-| Cells added, removed, resized, moved (against release 1.0) | | 581, 9, 5, 0 (goals 600, 9, 100, 0) |
-| Nets rerouted | | 1,044 (goal 1,000) |
+| Cells added, removed, resized, moved (against release 1.0) | | 448, 9, 7, 0 (goals 600, 9, 100, 0) |
+| Nets rerouted | | 780 (goal 1,000) |
 | Bench, coverage, mutants | pass; 99.0% / 96.7%, 96.7% / 80.0% | pass on the patched RTL; 99.0% / 96.9%, 96.7% / 80.0% |
 | Equivalence, RTL, DRC, LVS, frozen pins, pin order, outline, placement | pass | pass |
-| Clock insertion and skew (clk; fclk) | 305.2 / 63.6 ps; 186.1 / 21.4 ps | 310.6 / 69.0 ps; 186.1 / 21.4 ps |
-| SLVT share, scan shift | 7.33%; 24 chains in 978 cycles | 7.34%; 24 chains in 996 cycles |
+| Clock insertion and skew (clk; fclk) | 305.1 / 63.6 ps; 186.5 / 21.2 ps | 309.5 / 68.0 ps; 186.5 / 21.2 ps |
+| SLVT share, scan shift | 7.33%; 24 chains in 978 cycles | 7.34%; 24 chains in 1,004 cycles |
 | Product rules, four-state reset, lockstep | 0, 0, 0; pass; 8 runs pass | 0, 0, 0; pass; 8 runs pass |
 
 What stays open for release 1.1:
 
-* The nets-rerouted goal. Its basis counted the old nets only, while the
-  check counts every net whose shapes differ, new nets included (536 in
-  run e2). `eco/clock_hold.tcl`, written after run r21, keeps the upper
-  clock nets as they are; on run r19's database it brought the route's
-  figure from 1,063 to 1,012 (run e2c, route stage only), so no build has
-  shown the figure under 1,000. The other old nets on the count are the
-  240 that the edit rewires and about 200 that the router rips up beside
-  the new wires.
+* Clock slew and routing. The edit at HEAD gives the new registers of a
+  gate whose nets have no room left a leaf buffer of their own, and the
+  route draws the upper clock nets again instead of holding them
+  (`ECO_CLOCK_HOLD = 0`). Run e4 tries these on run r22's release 1.0
+  (`runs/eco1-trials-r21.rst`); no whole `make signoff` has run with them.
 * The route stops with DRT-1231 on untouched pins whose release 1.0
-  wires meet the pin away from its access points, once in run r21 and
-  twice in run e2; the recipe names each stop and routes again, with the
-  stored access points, so each stop costs one run of about 21 minutes.
+  wires meet the pin away from its access points (twice in run r22, once
+  in run r21); the recipe names each stop and routes again, so each stop
+  costs one run of 15 to 21 minutes.
 * No `make signoff` at one commit has given SIGNOFF PASS for release 1.1,
   so the release run (`signoff run signoff/gacrux_me_eco1.toml --release`)
   was not made. The release 1.1 views of run r21 are in
