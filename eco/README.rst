@@ -147,17 +147,18 @@ gates are left alone, and the cone's gates are copied whole.
    registers under the flow's limit of 24 registers a gate net
    (``GACRUX_ICG_GROUP``), the group's new registers take a leaf buffer of
    their own (the first cell of the flow's leaf ladder, at their mean
-   spot), driven from the gate's least-loaded net: on run r22's release 1.0
-   this gives the result queue's head and three entries one buffer each,
-   and their gate nets 23 and 24 sinks instead of 27. It joins a scan chain just ahead of the nearest new
-   register of its domain that is on a chain already, within
-   ``ECO_SCAN_REACH`` (20 um), or else just ahead of the nearest old scan
-   flop of its domain, and takes the shift enable of the flop that it goes
-   ahead of. The new registers of one neighbourhood thus form one run on a
-   chain, and each run cuts one old scan link (on run r21's release 1.0 the
-   81 new registers form 7 runs; one old flop for each new register had cut
-   81 old links and joined 45 shift enable nets). No chain grows past 1,000
-   flops. The chain report is written again with the new lengths.
+   spot), driven from the gate's least-loaded net: on run r21's release 1.0
+   (run e4) this gives the result queue's head and three entries one buffer
+   each, and their gate nets 23 and 24 sinks instead of 27. It joins a scan
+   chain just ahead of the nearest new register of its domain that is on a
+   chain already, within ``ECO_SCAN_REACH`` (20 um), or else just ahead of
+   the nearest old scan flop of its domain, and takes the shift enable of
+   the flop that it goes ahead of. The new registers of one neighbourhood
+   thus form one run on a chain, and each run cuts one old scan link (on
+   run r21's release 1.0 the 81 new registers form 7 runs; one old flop for
+   each new register had cut 81 old links and joined 45 shift enable nets).
+   No chain grows past 1,000 flops. The chain report is written again with
+   the new lengths.
 #. Hold is repaired on release 1.0's extracted parasitics, with the
    functional constraints read after them, as the flow's ECO stage reads
    them, so that the port budgets count from the clock arrival on those

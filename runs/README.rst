@@ -310,6 +310,16 @@ and macro area that the resizer reports after detailed placement.
      - not read
      - 0 in the router's own count after the route and the hold stage; sign-off routing finds 29; product rules 0, 0 and 0
      - 20,116 (sign-off cell area)
+   * - ``e4`` (release 1.1 ECO of 3a83304 on run r21's database)
+     - af0c702 with the count patch
+     - GDS; sign-off frozen, goals, slack, clocks and routing only (clocks fail: port skew of the head's new registers at SS, 50.6 ps against 47.2 ps; clock-pin slew 53.0 ps passes; 759 nets rerouted)
+     - -102.8 before the flow's repair, +7.4 after it and in sign-off
+     - not read
+     - +75.5 in sign-off
+     - +5.1 at FF in sign-off
+     - not read
+     - 0 after the route and the hold stage; sign-off routing passes
+     - not read
 
 Records:
 
@@ -363,7 +373,7 @@ Records:
 * ``eco1-trials-r21.rst``: run e3, run r21's rerouted nets sorted by class
   and a84c412's edit and route on run r21's database; run e4, the leaf
   buffers for full gates and the upper clock nets drawn again, on run
-  r22's database.
+  r21's database too.
 * ``eco1-trials-r19.rst``: run e2, the ECO's stages on run r19's database:
   the route's DRT-1231 stops, the stored access points, the frozen figures
   and what the nets-rerouted figure counts.

@@ -126,8 +126,10 @@ Run e4: leaf buffers and the upper clock nets drawn again
 Run r22 (``runs/run-r22.rst``) met the goals but failed clock-pin slew
 (63.2 ps at TT on a result queue gate net with 27 registers) and routing
 (29 violations beside the upper clock nets that ``eco/clock_hold.tcl``
-held). Run e4 is the edit and stages of the commit after 685609d on run
-r22's release 1.0, in the same work folder, at 8 threads.
+held). Run e4 is the edit and stages of 3a83304 on run r21's release 1.0,
+in the same work folder as run e3, at 8 threads (12 from the hold stage
+on). Runs r21 and r22 placed release 1.0 alike (their layout pictures are
+the same file), so the placement figures compare with run r22's.
 
 Edit trials on the way (none of them kept):
 
@@ -155,4 +157,56 @@ Edit trials on the way (none of them kept):
        44.8 ps; run r22: 68.2 ps); 448 cells added, 509 nets to route, 70
        of them had wires
 
-E4_PENDING
+The stages of run e4 after that edit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - Route, run 1
+     - 19.6 minutes: the flow's drawing step planned and drew all 160 upper
+       clock nets (one left to the router, as in run r21), then DRT-1231 on
+       ``u_refine.m3_c[9]$_DFF_P_/SI``
+   * - Route, run 2
+     - 20.8 minutes, 25.4 GB: clean; 211 untouched nets rerouted by the
+       router. The frozen check at this stage: 448 cells added, 9 removed,
+       0 resized, 0 moved, 809 nets rerouted (run e3 with the clock nets
+       held: 763)
+   * - Hold stage
+     - 17.9 minutes, 29.2 GB: 7 buffers on 5 endpoints, 14 nets routed
+   * - The flow's last stages
+     - threshold-voltage repair from setup -102.8 ps and hold +4.7 ps to
+       setup +7.4 ps and hold +5.1 ps (39 swaps to a faster flavour, 2 to
+       a slower one)
+
+``signoff run signoff/gacrux_me_eco1.toml -j 12 --only
+frozen,goals,slack,clocks,routing`` on the final database, with run r21's
+release 1.0 as the start::
+
+    PASS  frozen       5 of 5 items passed, 198 s
+    PASS  slack        48 of 48 items passed, 436 s
+    FAIL  clocks       15 of 16 items passed, 962 s
+            fail port_skew/func/SS/clk: 0.050629 ns (at most 0.04715), u_refine.u_result.res_data[24]$_DFF_P_/CLK at 0.3034, mean 0.2528; 4 of 364 port registers over
+    PASS  routing      6 of 6 items passed, 1638 s
+    ERROR goals        5 of 7 items passed, 0 s
+
+The goals item errs only on the figures that this partial run does not
+measure; its five frozen goals pass: 455 cells added, 9 removed, 5
+resized, 0 moved, 759 nets rerouted. Routing passes with the upper clock
+nets drawn again, where run r22, with them held, had 29 violations.
+
+Setup is +7.4 ps at SS (clk; fclk +75.5 ps) and hold +5.1 ps at FF (clk;
+fclk +7.6 ps, asynchronous group +5.4 ps). Clock-pin slew at TT passes:
+the worst pin is ``u_refine.e_count[1]`` at 53.0 ps, and no pin of the
+result queue reaches it (run r22: 63.2 ps). The leaf buffers cost the
+head's new registers their place in the port skew: the head is a port
+register group, and four of its nine new registers on the buffer, which
+stands at their mean spot about 25 um from the gate's other sinks, arrive
+up to 50.6 ps after the mean of the port registers at SS against 47.2 ps
+(``res_data[16]``, ``[17]``, ``[21]`` to ``[24]`` arrive at 297.8 to
+303.4 ps). The entries' registers are no port registers. What follows for
+the head, not yet tried: its new registers stay on the gate nets, placed
+at the middle of the gate's sinks, or its buffer stands by the gate's
+sinks so that the gate's wire to it is short.

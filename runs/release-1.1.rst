@@ -101,7 +101,7 @@ Earlier builds
 * Run r21, above: SIGNOFF FAIL with 28 passed, on its nets-rerouted goal
   alone (1,044 against 1,000).
 * Run e3, the edit and route of a84c412 on run r21's database, and run e4,
-  the leaf buffers and the upper clock nets drawn again, on run r22's
+  the leaf buffers and the upper clock nets drawn again, on run r21's too
   (``runs/eco1-trials-r21.rst``).
 * Run e2, the ECO's stages on run r19's database in a work folder of
   their own, which found the route's stops and the stored access points
@@ -113,7 +113,9 @@ What stays open
 
 * Clock-pin slew and routing of run r22. The edit at HEAD gives the new
   registers of a gate whose nets have no room left a leaf buffer of their
-  own, and the route draws the upper clock nets again; run e4 tries them
-  on run r22's database. No whole ``make signoff`` has run with them.
+  own, and the route draws the upper clock nets again; run e4 tried them
+  on run r21's database: slew passes (53.0 ps at TT), routing passes but the
+  head's new registers, behind their buffer, miss the port skew at SS
+  (50.6 ps against 47.2 ps). No whole ``make signoff`` has run with them.
 * One ``make signoff`` at one commit with SIGNOFF PASS for both releases,
   then ``signoff run signoff/gacrux_me_eco1.toml --release``.

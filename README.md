@@ -44,7 +44,9 @@ violations between the upper clock nets, which the route held as release
 1.0 had drawn them, and the nets routed beside them. The edit now gives
 such new registers a leaf buffer of their own, and the route draws the
 upper clock nets again as run r21's did; no whole `make signoff` has run
-with these two changes yet (run e4 in `runs/eco1-trials-r21.rst`).
+with these two changes yet; on run r21's database they pass the slew
+and fail the port skew of the head's new registers (run e4 in
+`runs/eco1-trials-r21.rst`).
 
 ## Targets and measured results
 
@@ -109,8 +111,15 @@ What stays open for release 1.1:
 * Clock slew and routing. The edit at HEAD gives the new registers of a
   gate whose nets have no room left a leaf buffer of their own, and the
   route draws the upper clock nets again instead of holding them
-  (`ECO_CLOCK_HOLD = 0`). Run e4 tries these on run r22's release 1.0
-  (`runs/eco1-trials-r21.rst`); no whole `make signoff` has run with them.
+  (`ECO_CLOCK_HOLD = 0`). Run e4 tried these on run r21's release 1.0
+  (`runs/eco1-trials-r21.rst`): clock-pin slew passes (53.0 ps at TT),
+  slack, frozen and the goals' figures pass (455 cells added, 759 nets
+  rerouted), routing passes, but four of the head's nine new registers, behind
+  their leaf buffer, arrive up to 50.6 ps after the mean of the port registers at SS
+  against 47.2 ps, so the port skew item of `clocks` fails. The head, a
+  port register group, needs its new registers on its gate nets or its
+  buffer by the gate's sinks; no whole `make signoff` has run with any of
+  this.
 * The route stops with DRT-1231 on untouched pins whose release 1.0
   wires meet the pin away from its access points (twice in run r22, once
   in run r21); the recipe names each stop and routes again, so each stop
