@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Release 1.1: the searched-candidate ECO
-=====================================
+=======================================
 
 Release 1.1 puts ``count``, the number of integer candidates that passed
 the window check, into result bits 24:16, which release 1.0 keeps at zero.

@@ -1,6 +1,6 @@
-=========================================
+============================================
 Release 1.1 ECO trials on run r19's database
-=========================================
+============================================
 
 Run r19 (``runs/run-r19.rst``) rebuilt release 1.0 at 868dee2 from an
 empty build folder. Run r21 rebuilt it again at a later commit with the

@@ -1,6 +1,6 @@
-=========================================
+============================================
 Release 1.1 ECO trials on run r21's database
-=========================================
+============================================
 
 Run r21 (``runs/run-r21.rst``) signed off release 1.0 and failed release
 1.1 on one figure only: 1,044 nets rerouted against the goal of 1,000. The

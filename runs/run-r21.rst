@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run r21: both releases built at one commit
-=========================================
+==========================================
 
 Run r21 is ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12
 SIGNOFF_ARGS=--record`` in a fresh clone at efa4fa2 with an empty build

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run r22: both releases built at one commit
-=========================================
+==========================================
 
 Run r22 is ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12
 SIGNOFF_ARGS=--record`` in a fresh clone at a84c412 with an empty build
