@@ -12,9 +12,10 @@ receive it as one flat hardened block, ``gacrux_me``, in ASAP7, with eight
 2,048 cycles (run r18). At that rate four engines carry one 4K60 stream
 at four references (design specification, Block interval).
 
-The block is routed and streamed, and the sign-off command passes it, but
-it is not released, because one product rule fails. The
-open items are listed at the end. The port protocols, packets and reset
+Release 1.0 of the block is signed off: the sign-off command passes it,
+and the three product rules and every target that the project's own checks
+measure are met (run r18, and again run r22). What the sign-off leaves out
+is listed at the end. The port protocols, packets and reset
 behaviour are defined in the interface specification. This guide gives
 what you need to place, connect, power and time the block.
 

@@ -356,7 +356,11 @@ The engine never has more than 16 requests in flight.
 Requests reach ``fclk`` through a four-entry FIFO, which the engine fills
 with at most one request per ``clk`` cycle. The FIFO limits the rate to
 about 0.85 requests per ``fclk`` cycle. The 64 words of a one-word window
-step are measured at 75 ``fclk`` cycles.
+step are measured at 75 ``fclk`` cycles from the first request taken to
+the last, with ``rf_req_ready`` high and each word returned within 10
+``fclk`` cycles of its request (probe simulation p27 of the RTL at
+4f51ca6). With slower returns the 16 requests in flight set the rate
+instead.
 
 Window moves
 ------------
@@ -369,7 +373,8 @@ Otherwise it requests the words of the new window that the old one did
 not hold, and nothing if the origin is unchanged. The requests of a move
 go out in row-major order (rows ascending, then word columns ascending).
 Moves are served one at a time in the order they become active, so the
-requests of two moves never interleave.
+requests of two moves never interleave. A move starts when every word of
+the previous move has returned.
 
 Requests after a reset
 ----------------------
@@ -517,10 +522,11 @@ copies.
      - Keeps running. A request on the port stays there with its address
        until it is accepted, and requests written before the reset can
        follow until the copy of ``rst_n`` asserts. The fabric side counts
-       the accepted requests whose words have not returned. While the copy
-       is asserted, and afterwards until nothing is owed and no request is
-       on the port, it discards: ``rf_data_ready`` is high, every word
-       taken is dropped, and no new request is loaded.
+       the accepted requests whose words have not returned. From the
+       ``fclk`` edge after the copy asserts, which is the third or fourth
+       edge after ``rst_n`` falls, and afterwards until nothing is owed and
+       no request is on the port, it discards: ``rf_data_ready`` is high,
+       every word taken is dropped, and no new request is loaded.
    * - ``frst_n`` alone
      - Keeps running. Words already in the data FIFO are written into the
        banks for up to 3 cycles, until the copy of ``frst_n`` asserts. The
@@ -605,8 +611,10 @@ rises, and the FIFO sides of that domain stay blocked for 3 cycles more.
        new request appears only after the discard, at the earliest 5 or 6
        ``fclk`` cycles after ``rst_n`` rises.
    * - ``frst_n``
-     - ``rf_req_valid`` can rise 5 or 6 ``fclk`` cycles after ``frst_n``
-       rises, and ``rf_data_ready`` one cycle later. A word offered on
+     - ``rf_data_ready`` rises 5 or 6 ``fclk`` cycles after ``frst_n``
+       rises, and ``rf_req_valid`` can rise one cycle later. If ``rst_n`` falls
+       meanwhile, its discard can raise ``rf_data_ready`` from the ``fclk``
+       edge after its copy asserts. A word offered on
        ``rf_data`` in the first cycle after the reset is not taken. The
        requests that follow are those of `Requests after a reset`_. The
        core ports are unaffected.

@@ -93,15 +93,25 @@ only loop in the column, so the two extra register stages cost two cycles
 of latency a pass and nothing in throughput. A pipelined comparator tree
 picks the smallest of the ``N_COL`` costs at the end of a pass.
 
-The search engine buffers one command behind the running one. Before its
-first read it multiplies the block corner by the scale factors, serially
-in 12 cycles, and then sweeps the positions of the first pass in
-ceil((``N_COL`` + 15) / 3) cycles, three positions a cycle. The first read
-is therefore issued 25 cycles after the command is accepted at
-``N_COL`` = 16, or 22 cycles at 8. A command accepted at least that long
-before the running command's last read follows that read with no idle
-cycle. The best candidate is ready 11 cycles after the last read at
-``N_COL`` = 8 (12 at 16).
+The search engine buffers one command behind the running one. A command
+counts as accepted at the ``clk`` edge at which the engine takes it from
+the scheduler. When the engine is idle, the command of a block's first
+reference is accepted 3 cycles after the edge that takes the block's last
+row beat. Before its first read the engine multiplies the block corner by
+the scale factors, serially in 12 cycles, and then sweeps the positions
+of the first pass in ceil((``N_COL`` + 15) / 3) cycles, three positions a
+cycle. The first read is therefore issued 25 cycles after the command is
+accepted at ``N_COL`` = 16, or 22 cycles at 8. A command accepted at least
+that long before the running command's last read follows that read with
+no idle cycle. The best candidate is ready 11 cycles after the last read
+at ``N_COL`` = 8 (12 at 16), and an idle refiner takes it 2 cycles later.
+A result written into an empty result queue raises ``res_valid`` at the
+same edge. For a block sent into an idle engine, ``res_valid`` of its
+first result therefore rises 38 cycles at ``N_COL`` = 8 (42 at 16), plus
+the search and refinement cycles of its first reference, after the edge
+that takes its last row beat. At 1:1 and 1:2 that is 795 to 805 cycles at
+``N_COL`` = 8 and 543 to 553 at 16 (probe simulation p27 of the RTL at
+4f51ca6).
 
 A pass reads every row for all of its columns, and a candidate outside the
 window is masked before the compare rather than skipped. Its reads can
@@ -338,31 +348,45 @@ The fabric can deliver one 128-bit word per ``fclk`` cycle, which is
 800 M words/s. The request generator writes at most one request per
 ``clk`` cycle into the four-entry request FIFO. A freed entry is seen by
 the generator only after the read pointer has crossed back through its
-synchronizer, so the FIFO sets the rate. A one-word step of 64 words is
-measured at 75 ``fclk`` cycles (94 ns, 99 ``clk`` cycles), which is 0.85
-words a cycle. Eight entries would give 63 cycles. Four are kept, because
-the refill is far from limiting the workload below. At most 16 requests are
-in flight, which is the depth of the tag FIFO that pairs each returning
-word with its address.
+synchronizer, so the FIFO sets the rate. The fabric latency is counted in
+``fclk`` cycles from the edge that takes a request to the rise of
+``rf_data_valid`` with its word. With ``rf_req_ready`` high and a fabric
+latency of 2 to 10 cycles, the 64 requests of a one-word step span 75
+``fclk`` cycles (94 ns, 99 ``clk`` cycles) from the first request taken to
+the last, which is 0.85 words a cycle (probe simulation p27 of the RTL at
+4f51ca6). Eight entries would give 63 cycles.
+
+At most 16 words are in flight, which is the depth of the tag FIFO that
+pairs each returning word with its address, and a move starts only when
+every word of the previous move has returned. Above a fabric latency of
+12 ``fclk`` cycles the 16 words in flight set the pace, and a move takes
+one round trip for every 16 words. The one-word step then spans 128 to
+130 ``fclk`` cycles at a latency of 30.
 
 In the workload of four 1:1 references with a one-word move a block, each
-block needs 4 x 64 = 256 words in 2,048 cycles (1,931 ns) at ``N_COL`` = 8,
-which is about a sixth of the fabric rate. A reference is free for its
-refill from the end of its refinement, about 775 cycles after its search
-starts, until its next search 2,048 cycles after that start, which leaves
-about 1,270 cycles for a move of 99 cycles plus the round trip.
+block needs 4 x 64 = 256 words in 2,048 cycles (1,931 ns) at ``N_COL`` = 8.
+The workload keeps its interval of 2,048 cycles for a fabric latency of
+up to 84 ``fclk`` cycles, and 1,024 cycles up to 36 at ``N_COL`` = 16. Each
+further cycle of latency adds about 21 ``clk`` cycles a block, because the
+four moves of a block then take 16 round trips (probe simulation p27 of
+the RTL at 4f51ca6, with ``rf_req_ready`` high). Four request FIFO entries
+are kept, because within that latency the refill does not limit the
+workload.
 
 Stall after a jump
 ------------------
 
-A jump refills all 512 words, which takes about 600 ``fclk`` cycles
-(750 ns, 795 ``clk`` cycles) at the measured rate, plus the round trip.
-The next search of that reference waits for it. At ``N_COL`` = 8 a jump of
-one reference fits in its 1,270 free cycles and costs nothing. When all
-four references jump at once, as at the start of a row of blocks, their
-moves run one after another, and the last two references wait about 400
-cycles in all. Along a picture row of 240 blocks this is below 0.1% of the
-time.
+A jump refills all 512 words. With ``rf_req_ready`` high and a fabric
+latency of up to 10 ``fclk`` cycles its requests span 610 ``fclk`` cycles
+(763 ns, 809 ``clk`` cycles) from the first taken to the last. With a
+longer latency a jump takes 32 round trips (1,166 ``fclk`` cycles at a
+latency of 30). The next search of that reference waits for its jump.
+When all four references jump at once, as at the start of a row of
+blocks, their moves run one after another. At ``N_COL`` = 8 and a fabric
+latency of 10 ``fclk`` cycles the four jumps add 558 to 559 cycles to the
+block intervals that follow them, which is 0.11% of a picture row of 240
+blocks. At ``N_COL`` = 16 they add 2,097 cycles, or 0.85% (probe
+simulation p27 of the RTL at 4f51ca6).
 
 Throughput
 ==========
@@ -412,9 +436,12 @@ the vertical ratio.
 Refinement time
 ---------------
 
-The refinement time of a reference, from the refiner taking its entry to
-the result queue write, was measured with probes on the refiner. It depends on both
-ratios and on whether a row needs one read or two.
+The refinement time of a reference runs from the refiner taking its entry
+to the result queue write. It depends on both ratios and on whether a row
+needs one read or two, and not on ``N_COL``. The table gives the RTL as
+built, with every neighbour inside the window (probe simulation p27 of
+the RTL at 4f51ca6, over the testbench runs and blocks of every ratio
+below at ``N_COL`` = 8 and 16).
 
 .. list-table::
    :header-rows: 1
@@ -422,33 +449,23 @@ ratios and on whether a row needs one read or two.
    * - Ratio, both directions unless stated
      - Refinement cycles
    * - 1:2
-     - 244 to 254
+     - 245 to 255
    * - 1:1
-     - 251 to 256
+     - 251 to 255
    * - 1.5
-     - 303 to 330
+     - 320 to 331
    * - 1.75
-     - 355 to 360
+     - 356 to 367
    * - 1:1 horizontal, 2:1 vertical
-     - 383
+     - 384 to 391
    * - 2:1
-     - 391 to 392
+     - 391
+   * - 1:1 horizontal, 15800 / 16384 vertical (just below 1:1)
+     - 303 to 316
 
-The figures at 1:2, 1.5, 1.75 and the mixed ratio were measured before the
-refiner was reduced in area and pipelined for placed timing, which added at
-most one cycle at 1:1 and 2:1. Note that 1:1 now uses the whole budget.
-A simulation of the RTL of af0c702 with probes on the refiner, kept outside
-the committed testbench because sign-off rejects a testbench that reaches
-inside the design, saw up to 255 cycles at 1:2, up to 331 at 1.5 and 384 to
-391 at the mixed ratio, so those three rows are out of date. A second such
-simulation of the same RTL, over the twelve testbench runs and a sweep of
-150 blocks from 1:2 to 2:1 horizontally and 1:2 to about 1:1 vertically,
-saw 245 to 255 cycles at 1:2, 320 to 331 at 1.5, 356 to 367 at 1.75 (so
-that row is out of date too) and up to 312 where the vertical scale lies
-just below 1:1 (16384 horizontally, 15800 vertically), a case that the
-table has no row for.
-The refiner must take at most 256 cycles at 1:1 and at most 512 at 2:1,
-and it does.
+A neighbour outside the window is skipped, which shortens the refinement
+(down to 189 cycles at 1:1 in the ``case=edges`` run). The refiner must
+take at most 256 cycles at 1:1 and at most 512 at 2:1, and it does.
 
 Block interval
 --------------
@@ -462,6 +479,14 @@ refinement cycles. In addition, the search of a reference in one block
 cannot start before the refinement of that reference in the previous
 block has finished its reads.
 
+The table gives the cycles of a block whose four references all have
+the same ratios. The refinement column is the sum over the block's four
+references. The intervals are measured between the first results of
+consecutive blocks after the first two, with no stalls and a fabric
+latency of 10 ``fclk`` cycles (probe simulation p27 of the RTL at
+4f51ca6). A single interval of a search-bound block differs from the
+mean by up to 7 cycles, with the refinement time of its first reference.
+
 .. list-table::
    :header-rows: 1
 
@@ -474,21 +499,21 @@ block has finished its reads.
    * - 1:1
      - 2,048
      - 1,024
-     - 1,000 to 1,020
+     - 1,012 to 1,020
      - 2,048
      - 1,024
    * - 2:1
      - 4,096
      - 2,048
-     - 1,560 to 1,564
+     - 1,564
      - 4,096
      - 2,048
    * - 1:1 horizontal, 2:1 vertical
      - 2,048
      - 1,024
-     - 1,532
+     - 1,545 to 1,564
      - 2,048
-     - 1,532
+     - 1,547 to 1,568 (mean 1,557)
 
 At ``N_COL`` = 8 the search is the slower unit at every ratio mix. At 16
 the mixed ratio makes the refiner the slower unit. The shared places then
