@@ -1,7 +1,7 @@
 # Clock insertion delay and skew at SS
 
-set insertion_limit 350.0
-set skew_limit 80.0
+set insertion_limit [expr {[info exists ::env(GACRUX_INSERTION_LIMIT)] ? $::env(GACRUX_INSERTION_LIMIT) : 350.0}]
+set skew_limit [expr {[info exists ::env(GACRUX_SKEW_LIMIT)] ? $::env(GACRUX_SKEW_LIMIT) : 80.0}]
 set parasitics [expr {[info exists ::env(GACRUX_PARASITICS)] ? $::env(GACRUX_PARASITICS) : "extracted"}]
 
 # Load the design at the slow corner
@@ -46,6 +46,32 @@ if {$parasitics eq "extracted"} {
         puts "check_clock: fail (the database has no routed nets to extract)"
         exit 1
     }
+    # The technology LEF gives the cuts no resistance, so OpenRCX would
+    # take every via as a short. Each cut layer takes the platform's figure
+    # from its setRC.tcl (in kilohms, the Liberty's unit), the figures that
+    # the flow's own extractions set. The signal nets use M1 to M7, so a
+    # missing figure for V1 to V6 stops the check.
+    set cuts {}
+    set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+    foreach line [split [read $rc] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohms]} {
+            dict set cuts $layer [expr {$kohms * 1000.0}]
+        }
+    }
+    close $rc
+    set tech [[ord::get_db] getTech]
+    foreach layer {V1 V2 V3 V4 V5 V6} {
+        if {![dict exists $cuts $layer]} {
+            puts "check_clock: fail (no cut resistance for $layer in $::env(PLATFORM_DIR)/setRC.tcl)"
+            exit 1
+        }
+    }
+    set set_cuts {}
+    dict for {layer ohms} $cuts {
+        [$tech findLayer $layer] setResistance $ohms
+        lappend set_cuts [format "%s %.1f" $layer $ohms]
+    }
+    puts "check_clock: cut resistances in ohms per cut: [join $set_cuts {, }]"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef [file join $::env(REPORTS_DIR) check_clock.spef]
