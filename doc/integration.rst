@@ -14,7 +14,7 @@ at four references (design specification, Block interval).
 
 Release 1.0 of the block is signed off: the sign-off command passes it,
 and the three product rules and every target that the project's own checks
-measure are met (run r18, and again run r22). What the sign-off leaves out
+measure are met (run r18, and again runs r22 and r23). What the sign-off leaves out
 is listed at the end. The port protocols, packets and reset
 behaviour are defined in the interface specification. This guide gives
 what you need to place, connect, power and time the block.
@@ -243,17 +243,19 @@ unrelated sources.
      - 0.943 ns (1.06 GHz)
      - 5.0 ns
      - 28 ps and 8 ps
-     - 305.1 ps and 63.6 ps (run r18)
+     - 305.1 ps and 63.6 ps (run r23)
    * - ``fclk``
      - 368.124, 0.120 (M5)
      - 1.25 ns (800 MHz)
      - 5.0 ns
      - 38 ps and 8 ps
-     - 186.5 ps and 21.2 ps (run r18)
+     - 186.5 ps and 21.2 ps (run r23)
 
 The limits are 350 ps of insertion delay and 80 ps of skew.
-``make check-clock`` measures both at SS on the extracted final database, from
-the clock pin to the clock pins of the registers and SRAMs.
+``make check-clock`` measures both at SS on the final database, extracted
+with the platform's cut resistances, from the clock pin to the clock pins
+of the registers and SRAMs. The cuts add 12.5 ps to the insertion delay
+of ``clk`` (run r23).
 
 Each clock pin drives one ``BUFx24_ASAP7_75t_SL`` root buffer placed beside
 the pin, and the project's tree stage builds the rest (design

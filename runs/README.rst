@@ -320,6 +320,16 @@ and macro area that the resizer reports after detailed placement.
      - not read
      - 0 after the route and the hold stage; sign-off routing passes
      - not read
+   * - ``r23``
+     - af0c702 (``make full`` at 4f51ca6 from an empty build folder, 14 threads; checks and sign-off at fee77c0)
+     - GDS, sign-off run (SIGNOFF PASS, 28 passed), final checks (SLVT 8.53% of the logic cells)
+     - +6.8 in sign-off (clk)
+     - not read
+     - not read
+     - +5.0 at FF in sign-off
+     - not read
+     - 0; sign-off drc, routing, lvs and parasitics pass; product rules 0, 0 and 0
+     - 20,056 (sign-off cell area)
 
 Records:
 
@@ -366,6 +376,12 @@ Records:
 * ``run-r21.rst``: run r21, both releases built and judged by one ``make
   signoff`` at efa4fa2; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
   on its nets-rerouted goal alone.
+* ``run-r23.rst``: run r23, release 1.0 rebuilt from 4f51ca6, its SLVT
+  share and clock tree measured by the checks of fee77c0, and its sign-off
+  run.
+* ``probe-spec-figures.rst``: probe simulation p27, the refill, jump,
+  refinement, block-interval, isolated-block and reset figures of the
+  specifications.
 * ``run-r22.rst``: run r22, both releases built and judged by one ``make
   signoff`` at a84c412; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
   on clock-pin slew and on routing beside the held upper clock nets, its

@@ -72,11 +72,17 @@ assertion fire.
 SLVT share (``scripts/check_vt.tcl``)
 -------------------------------------
 
-On the placed database of run r1 the share is 6.65% (9,239 of 138,941
-instances). With the limit lowered to 5% for the test the check fails::
+The check counts the cells that carry logic and leaves out the cells whose
+pins are all supply pins (fill and decap, class CORE SPACER, and taps,
+class CORE WELLTAP). On the final database of run r23 the earlier count
+over all instances read 7.33% and passed a limit lowered to 8% for the
+test; the check over the logic cells fails it::
 
-    check_vt: 138941 instances, LVT 41658, RVT 88044, SLVT 9239 (6.65%)
-    check_vt: FAIL SLVT share 6.65% over 5.00%
+    check_vt: 367524 instances, LVT 125101, RVT 215492, SLVT 26931 (7.33%)
+    check_vt: pass (limit 8.00%)
+
+    check_vt: 138387 logic instances, LVT 31873, RVT 94710, SLVT 11804 (8.53%); 229137 physical-only left out (CORE_WELLTAP 7233, CORE_SPACER 221904)
+    check_vt: FAIL SLVT share 8.53% over 8.00%
 
 Four-state reset simulation (``make xreset``)
 ---------------------------------------------
@@ -145,6 +151,21 @@ gcd's routed tree passes (insertion 81.0 ps, skew 2.8 ps). A trial tree of
 this design, with placement parasitics, fails::
 
     check_clock: fail (clk insertion 600.8 ps over 350 ps, clk skew 185.6 ps over 80 ps, fclk insertion 443.7 ps over 350 ps, fclk skew 157.7 ps over 80 ps)
+
+The check gives the cut layers the platform's resistances from
+``setRC.tcl`` before it extracts. With a copy of the platform whose
+``setRC.tcl`` lacks the V3 line it stops::
+
+    check_clock: fail (no cut resistance for V3 in .../setRC.tcl)
+
+On the final database of run r23, a copy of the check that sets every cut
+to zero (OpenRCX then gives each cut the resistance of one square of its
+lower metal) reads clk 292.6 ps and 63.5 ps and fclk 179.3 ps and 20.5 ps,
+and passes a limit of 300 ps, against clk 305.1 ps and 63.6 ps and fclk
+186.5 ps and 21.2 ps with the cut resistances. The check fails that
+limit::
+
+    check_clock: fail (clk insertion 305.1 ps over 300 ps)
 
 Abstract tracks (``scripts/check_lef_tracks.py``)
 -------------------------------------------------

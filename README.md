@@ -20,7 +20,9 @@ product rules among them (clock layers 0, padding 0, reserved tracks 0).
 Setup is +6.8 ps at SS, hold +5.0 ps at FF, clock-pin slew 46.6 ps at TT
 and static drop 1.14% from the modelled bumps (`runs/run-r22.rst`).
 Nothing that release 1.0's flow reads differs from the release record's
-commit; runs r21 (efa4fa2) and r19 (868dee2) gave the same verdict, and
+commit; runs r21 (efa4fa2) and r19 (868dee2) gave the same verdict, run
+r23 rebuilt it from the same flow inputs with the same recorded figures
+and SIGNOFF PASS (`runs/run-r23.rst`), and
 run r18, which ran in three parts at three commits, is the database that
 was handed over as release 1.0 (`runs/release-1.0.rst`). The flow draws
 the 160 clock nets above the last buffer level on M6 and M7 itself
@@ -55,7 +57,10 @@ Sign-off figures are from the whole sign-off run on run r22's release 1.0
 (SS 0.63 V 100 C, TT, FF, extracted parasitics, 5% OCV), made by `make
 signoff SIGNOFF_ARGS=--record` at a84c412 from an empty build folder,
 which built release 1.1 too. The project's own checks ran on run r22's
-final database in the same `make signoff`. Runs r21 (efa4fa2) and r19
+final database in the same `make signoff`, and the SLVT share and the
+clock tree were measured again by the checks of fee77c0 on run r23, which
+rebuilt release 1.0 from the same flow inputs (`runs/run-r23.rst`). Runs
+r21 (efa4fa2) and r19
 (868dee2) gave the same verdict with figures a few picoseconds apart,
 setup +8.7 ps and +11.1 ps at SS (`runs/run-r21.rst`, `runs/run-r19.rst`).
 
@@ -65,10 +70,10 @@ setup +8.7 ps and +11.1 ps at SS (`runs/run-r21.rst`, `runs/run-r19.rst`).
 | Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +80.2 ps at SS, +250.6 ps at TT, +349.0 ps at FF (fclk, func mode) | run r22 |
 | Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r22 |
 | Hold | 8 ps uncertainty | met: +22.1 ps at SS, +12.9 ps at TT, +5.0 ps at FF (clk; fclk +7.9 ps and the asynchronous group +5.3 ps at FF) | run r22 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.1 ps and 63.6 ps, fclk 186.5 ps and 21.2 ps (extracted, SS) | `make check-clock` on run r22 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.1 ps and 63.6 ps, fclk 186.5 ps and 21.2 ps (extracted with the platform's cut resistances, SS) | `make check-clock` on run r23 |
 | Clock slew | 60 ps at TT (sign-off) | met: 46.6 ps | run r22 |
 | Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r22 |
-| SLVT share | at most 25% of instances | 7.33% | `make check-vt` on run r22 |
+| SLVT share | at most 25% of instances | 8.53% of the 138,387 cells that carry logic (fill, decap and tap cells left out) | `make check-vt` on run r23 |
 | Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r22 |
 | Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r22 |
 | Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r22 |
@@ -103,7 +108,7 @@ build folder (`runs/run-r22.rst`).
 | Bench, coverage, mutants | pass; 99.0% / 96.7%, 96.7% / 80.0% | pass on the patched RTL; 99.0% / 96.9%, 96.7% / 80.0% |
 | Equivalence, RTL, DRC, LVS, frozen pins, pin order, outline, placement | pass | pass |
 | Clock insertion and skew (clk; fclk) | 305.1 / 63.6 ps; 186.5 / 21.2 ps | 309.5 / 68.0 ps; 186.5 / 21.2 ps |
-| SLVT share, scan shift | 7.33%; 24 chains in 978 cycles | 7.34%; 24 chains in 1,004 cycles |
+| SLVT share, scan shift | 8.53% of the logic cells (run r23); 24 chains in 978 cycles | 7.34% of all instances, fill, decap and tap cells included (the earlier count, not measured over the logic cells); 24 chains in 1,004 cycles |
 | Product rules, four-state reset, lockstep | 0, 0, 0; pass; 8 runs pass | 0, 0, 0; pass; 8 runs pass |
 
 What stays open for release 1.1:
