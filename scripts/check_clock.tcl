@@ -46,10 +46,10 @@ if {$parasitics eq "extracted"} {
         puts "check_clock: fail (the database has no routed nets to extract)"
         exit 1
     }
-    # The technology LEF gives the cuts no resistance, so OpenRCX would
-    # take every via as a short. Each cut layer takes the platform's figure
-    # from its setRC.tcl (in kilohms, the Liberty's unit), the figures that
-    # the flow's own extractions set. The signal nets use M1 to M7, so a
+    # The technology LEF gives the cuts no resistance. The flow's databases
+    # carry the platform's figures from the floorplan stage on, but another
+    # database need not, so each cut layer is set again from setRC.tcl (in
+    # kilohms, the Liberty's unit). The signal nets use M1 to M7, so a
     # missing figure for V1 to V6 stops the check.
     set cuts {}
     set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
