@@ -305,8 +305,9 @@ port therefore accepts a transfer while the logic behind it is in reset.
      - Unaffected. Results are the same as without the reset, only later,
        because the interrupted window move is requested again.
      - ``rf_req_valid`` and ``rf_data_ready`` fall with ``frst_n``.
-       ``rf_req_valid`` can rise 5 or 6 ``fclk`` cycles after ``frst_n``
-       rises and ``rf_data_ready`` one cycle later. A word offered in the
+       ``rf_data_ready`` rises at the sixth or seventh ``fclk`` edge after
+       ``frst_n`` rises, and ``rf_req_valid`` can rise at the same edge
+       (probe simulation p28). A word offered in the
        first ``fclk`` cycle after the reset is not taken.
    * - Both
      - As for ``rst_n`` alone

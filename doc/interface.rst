@@ -611,8 +611,9 @@ rises, and the FIFO sides of that domain stay blocked for 3 cycles more.
        new request appears only after the discard, at the earliest 5 or 6
        ``fclk`` cycles after ``rst_n`` rises.
    * - ``frst_n``
-     - ``rf_data_ready`` rises 5 or 6 ``fclk`` cycles after ``frst_n``
-       rises, and ``rf_req_valid`` can rise one cycle later. If ``rst_n`` falls
+     - ``rf_data_ready`` rises at the sixth or seventh ``fclk`` edge after
+       ``frst_n`` rises, and ``rf_req_valid`` can rise at the same edge
+       (probe simulation p28 of the RTL at 5732e5b). If ``rst_n`` falls
        meanwhile, its discard can raise ``rf_data_ready`` from the ``fclk``
        edge after its copy asserts. A word offered on
        ``rf_data`` in the first cycle after the reset is not taken. The

@@ -379,9 +379,9 @@ Stall after a jump
 A jump refills all 512 words. With ``rf_req_ready`` high and a fabric
 latency of up to 10 ``fclk`` cycles its requests span 610 ``fclk`` cycles
 (763 ns, 809 ``clk`` cycles) from the first taken to the last. With a
-longer latency a jump takes 32 round trips (1,166 ``fclk`` cycles at a
-latency of 30). The next search of that reference waits for its jump.
-When all four references jump at once, as at the start of a row of
+longer latency a jump takes 32 round trips (1,166 to 1,167 ``fclk``
+cycles at a latency of 30). The next search of that reference waits for
+its jump. When all four references jump at once, as at the start of a row of
 blocks, their moves run one after another. At ``N_COL`` = 8 and a fabric
 latency of 10 ``fclk`` cycles the four jumps add 558 to 559 cycles to the
 block intervals that follow them, which is 0.11% of a picture row of 240

@@ -381,7 +381,8 @@ Records:
   run.
 * ``probe-spec-figures.rst``: probe simulation p27, the refill, jump,
   refinement, block-interval, isolated-block and reset figures of the
-  specifications.
+  specifications; probe simulation p28, ``rf_data_ready`` and
+  ``rf_req_valid`` after ``frst_n`` in a whole-window move.
 * ``run-r22.rst``: run r22, both releases built and judged by one ``make
   signoff`` at a84c412; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
   on clock-pin slew and on routing beside the held upper clock nets, its

@@ -182,7 +182,75 @@ Not measured or not matched
   it was seen only after ``frst_n``.
 * The interface's ``frst_n`` row said that ``rf_data_ready`` rises one
   cycle after ``rf_req_valid``. In p27 it rose one edge before (6th against
-  7th edge), and the row now names the two signals in that order. Only the
-  early synchronizer capture was simulated.
+  7th edge), and the row was changed to name the two signals in that
+  order. Only the early synchronizer capture was simulated. Probe
+  simulation p28 below found the two rising at the same edge too.
 * Runs at other clock phases, with stalls on ``rf_req_ready``, and netlist
   simulations were not made.
+
+Probe simulation p28: frst_n in a whole-window move
+===================================================
+
+The ``frst_n`` row of the interface specification (First transfer after
+a reset) said, after p27, that ``rf_req_valid`` can rise one cycle after
+``rf_data_ready``. p27 had applied ``frst_n`` only 300 and 900 ps after an
+``fclk`` edge, with the bench's fabric stalls. p28 applies it at more
+phases with ``rf_req_ready`` held high.
+
+Method: the harness of p27 with the section ``fabric_reset`` added, on the
+RTL and bench of 5732e5b (RTL unchanged since release 1.0), ``N_COL`` = 8,
+``clk`` at 943 ps and ``fclk`` at 1,250 ps::
+
+    python3 tb/probes/run_probes.py --work DIR --jobs 8 fabric_reset
+    ...
+    probes: [    59 s] done, every run gave its result
+
+Each run starts the workload case (``+stall=0``, so ``rf_req_ready`` is
+always high) with the fabric latency fixed at 5, 10 or 20 ``fclk`` cycles.
+The first moves are the four whole-window moves of 512 requests. Once 1,
+2, 3, 5, 8, 13, 21, 34, 55, 89, 144 or 200 requests have been taken,
+``frst_n`` falls 5, 40, 80, 120, 160, 200, 450, 700, 950 or 1,200 ps after
+an ``fclk`` edge, through the bench's own reset task, stays low for
+10,000 ps (8 ``fclk`` cycles) and rises at the same phase. The
+``clk`` phase at the rise differs with the number of requests taken.
+``rst_n`` stays high. 360 runs; the table counts, for each latency and
+band of the rise's phase, the ``fclk`` edges after the rise after which
+``rf_data_ready`` and ``rf_req_valid`` are first high:
+
+=======  ===============  =================  ================  ====
+Latency  Rise after edge  ``rf_data_ready``  ``rf_req_valid``  Runs
+=======  ===============  =================  ================  ====
+5        1 to 200 ps      6                  6                 21
+5        1 to 200 ps      6                  7                 51
+5        201 to 1,249 ps  6                  7                 36
+5        201 to 1,249 ps  6                  8                 12
+10       1 to 200 ps      6                  6                 21
+10       1 to 200 ps      6                  7                 51
+10       201 to 1,249 ps  6                  7                 36
+10       201 to 1,249 ps  6                  8                 12
+20       1 to 200 ps      6                  6                 12
+20       1 to 200 ps      6                  7                 60
+20       201 to 1,249 ps  6                  7                 37
+20       201 to 1,249 ps  6                  8                 11
+=======  ===============  =================  ================  ====
+
+``rf_data_ready`` rose at the 6th edge in every run. ``rf_req_valid``
+rose at the same edge in 54 of the 216 runs whose rise came at most
+200 ps after an edge, and one or two edges later in the others; it never
+rose before ``rf_data_ready``. Both ``fclk`` sides of the refill FIFOs
+leave the same synchronized fabric reset and stay blocked for the same 3
+cycles, so the reader of the request FIFO can load the first request of
+the restarted move at the edge at which ``rf_data_ready`` rises, when the
+core side's write has crossed by then. The ``frst_n`` rows of the
+interface specification and the integration notes now say that
+``rf_data_ready`` rises at the sixth or seventh edge and ``rf_req_valid``
+can rise at the same edge; the seventh is the late synchronizer capture,
+which the simulation, with no synchronizer delay, does not show.
+
+The same record's span of a jump at a fabric latency of 30 (1,166 to
+1,167 ``fclk`` cycles, p27 above) now stands in the design specification
+in place of 1,166 alone.
+
+Not measured in p28: ``N_COL`` = 16, a reconfiguration's move after the
+windows are filled (the runs reset the first fills, which are moves of the
+same kind), stalls on ``rf_req_ready``, and the netlist.

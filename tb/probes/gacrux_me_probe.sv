@@ -13,6 +13,8 @@ module gacrux_me_probe #(
   int reset_probe = -1;
   int reset_phase_ps = 300;
   bit core_reset_only = 1'b0;
+  bit fabric_reset_only = 1'b0;
+  int reset_after = 201;
   bit tracing = 1'b0;
   bit request_lines = 1'b0;
 
@@ -59,6 +61,8 @@ module gacrux_me_probe #(
     void'($value$plusargs("reset_phase_ps=%d", reset_phase_ps));
     request_lines = $test$plusargs("request_lines");
     core_reset_only = $test$plusargs("core_reset_only");
+    fabric_reset_only = $test$plusargs("fabric_reset_only");
+    void'($value$plusargs("reset_after=%d", reset_after));
     $display("PROBE setup n_col %0d latency %0d reset_probe %0d", N_COL, latency, reset_probe);
 
     // Fix the fabric latency once the bench has chosen its own
@@ -164,7 +168,8 @@ module gacrux_me_probe #(
   end
 
   // Apply frst_n, then rst_n a number of fclk edges after frst_n rises, in mid-refill, through the bench's own task
-  // so that its fabric drops and discards as on its own resets
+  // so that its fabric drops and discards as on its own resets. With +fabric_reset_only, frst_n alone is applied once
+  // +reset_after requests have been taken, and the ports are traced for 40 fclk edges after it rises.
   task automatic settle_off_edges();
     while (bench.near_any_edge(now_ps()) || bench.near_any_edge(now_ps() + bench.reset_ps)) #0.001;
   endtask
@@ -174,7 +179,8 @@ module gacrux_me_probe #(
     longint fall_edge;
     wait (bench.setup_done);
     if (reset_probe >= 0) begin
-      wait (!bench.reset_active && bench.requests_accepted > 200);
+      wait (!bench.reset_active && bench.requests_accepted >= reset_after);
+      $display("PROBE reset requests_taken %0d", bench.requests_accepted);
       @(posedge bench.fclk);
       #(reset_phase_ps / 1000.0);
       settle_off_edges();
@@ -185,6 +191,11 @@ module gacrux_me_probe #(
         bench.apply_reset(bench.FABRIC, 1'b0, "fabric reset of the probe");
         rise_edge = fabric_edge;
         $display("PROBE reset frst_n rises ps %0d after fedge %0d", now_ps(), rise_edge);
+        if (fabric_reset_only) begin
+          repeat (40) @(posedge bench.fclk);
+          $display("PROBE reset done");
+          $finish;
+        end
         while (fabric_edge < rise_edge + reset_probe) begin
           @(posedge bench.fclk);
           #0.001;

@@ -2,7 +2,7 @@
 """Timing probes of the RTL around the committed testbench.
 
 Usage: python3 tb/probes/run_probes.py [--work FOLDER] [SECTION ...], from any folder. The sections are sweep, steps,
-jumps, refinement, isolated and resets; all run by default. Tables go to standard output, one log a run to FOLDER/logs.
+jumps, refinement, isolated, resets and fabric_reset; all run by default. Tables go to standard output, one log a run to FOLDER/logs.
 """
 
 import argparse
@@ -492,8 +492,46 @@ def resets(work, images):
            "discarding with ready low"), rows)
 
 
+# frst_n alone while a whole-window move is running: the fabric holds rf_req_ready high and returns each word after a
+# fixed latency; frst_n falls once 1 to 200 of the move's requests are taken, stays low for 8 fclk cycles and rises a
+# phase after an fclk edge. The clk phase at the rise differs with the number of requests taken.
+FABRIC_RESET_AFTER = (1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 144, 200)
+FABRIC_RESET_PHASES = (5, 40, 80, 120, 160, 200, 450, 700, 950, 1200)
+
+
+def fabric_reset(work, images):
+    counts = {}
+    rows = []
+    for latency in (5, 10, 20):
+        for taken in FABRIC_RESET_AFTER:
+            for phase in FABRIC_RESET_PHASES:
+                run = simulate(work, images, 8, f"+case=workload +stall=0 +latency={latency} +reset_probe=0 "
+                               f"+fabric_reset_only +reset_after={taken} +reset_phase_ps={phase} {ERROR_LIMIT}",
+                               f"fabric_reset_l{latency}_t{taken}_p{phase}")
+                _, rise, _, after = reset_edges(run)
+                rise_ps = [int(line.split()[5]) for line in run.lines if line.startswith("PROBE reset frst_n rises")]
+                # The trace line of edge E is stored under E - 1, so the edge before the rise is under rise - 1
+                if rise is None or not rise_ps or rise - 1 not in after:
+                    raise ProbeError(f"{run.name}: no rise of frst_n in the trace")
+                rise_phase = rise_ps[0] - int(after[rise - 1]["ps"])
+                if not 0 < rise_phase < FABRIC_PS:
+                    raise ProbeError(f"{run.name}: frst_n rose {rise_phase} ps after the edge before it")
+                ready = first_after(after, rise, "rf_data_ready")
+                request = first_after(after, rise, "rf_req_valid")
+                if ready is None or request is None:
+                    raise ProbeError(f"{run.name}: rf_data_ready or rf_req_valid stayed low for 40 fclk edges")
+                band = "1 to 200" if rise_phase <= 200 else "201 to 1,249"
+                key = (latency, band, ready, request)
+                counts[key] = counts.get(key, 0) + 1
+    for (latency, band, ready, request), count in sorted(counts.items()):
+        rows.append((latency, band, ready, request, request - ready, count))
+    table("frst_n alone in a whole-window move, rf_req_ready high: fclk edges after the rise of frst_n after which each"
+          " signal is first high", ("latency", "rise, ps after an fclk edge", "rf_data_ready", "rf_req_valid",
+                                    "rf_req_valid later by", "runs"), rows)
+
+
 SECTIONS = {"sweep": refill_sweep, "steps": step_timing, "jumps": jumps, "refinement": refinement,
-            "isolated": isolated, "resets": resets}
+            "isolated": isolated, "resets": resets, "fabric_reset": fabric_reset}
 
 
 def main():
