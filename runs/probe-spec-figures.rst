@@ -251,6 +251,10 @@ The same record's span of a jump at a fabric latency of 30 (1,166 to
 1,167 ``fclk`` cycles, p27 above) now stands in the design specification
 in place of 1,166 alone.
 
+The section ``resets`` of p27, run again on the changed harness (its
+reset runs keep 201 requests taken before the reset), gave p27's two
+reset tables unchanged.
+
 Not measured in p28: ``N_COL`` = 16, a reconfiguration's move after the
 windows are filled (the runs reset the first fills, which are moves of the
 same kind), stalls on ``rf_req_ready``, and the netlist.
