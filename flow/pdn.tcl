@@ -75,10 +75,15 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.4 -pitch 12.0 -offset 
 # because it checks enclosure inside their overlap alone, so pdn_post.tcl puts
 # a VIA56 on every such crossing. The cut pitches keep pdngen's via arrays
 # inside the V6 and V8 spacing rules.
+# The M8_M7 via rule gives M7 no enclosure, and the 0.032 um M7 strap is as
+# wide as a V7 cut, so each V7 needs 11 nm of M7 above and below it (rule
+# V7.M7.EN.1). pdngen ends each M7 strap at the edge of the last M8 strap it
+# meets, and a full 21-cut column in a 1.6 um M8 strap leaves its end cut
+# 4 nm from that edge. Twenty cuts, centred, leave 43 nm.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 20
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
