@@ -245,11 +245,13 @@ set data_spots [find_spots [dict create]]
 # of slew at TT against the 60 ps limit.
 # The flow lets a gate and each of its copies drive at most GACRUX_ICG_GROUP
 # registers. Where a gate's leaf nets have too little room left for the
-# group's new registers, they take a leaf buffer of their own (the first
-# cell of the flow's leaf ladder), placed at their mean spot and driven from
-# the gate's least-loaded leaf net. On run r22's release 1.1 the result
-# queue's eight gate nets took 27 registers each, the new ones 25 to 35 um
-# from the rest, and four of their pins reached 63.2 ps of slew at TT.
+# group's new registers, they take a copy of the gate of their own, as the
+# flow's gate split makes one (flow/icg_split.tcl): the same cell on the
+# same clock, enable and test enable nets as the gate of the least-loaded
+# leaf net, placed at their mean spot. The new registers then stand at the
+# same level of the tree as their siblings, which matters for the result
+# queue's head, whose registers drive output ports and are held to the
+# sign-off's port skew bar.
 proc spot_distance {spot b} {
     lassign $spot ax ay
     lassign [pin_spot [$b findITerm CLK]] bx by
@@ -286,7 +288,7 @@ set group_new [dict create]
 dict for {name group} $patch_clocks {
     dict lappend group_new $group $name
 }
-set buffered [dict create]
+set crowded [dict create]
 dict for {group names} $group_new {
     set nets [dict create]
     foreach other [dict get $group_insts $group] {
@@ -308,16 +310,21 @@ dict for {group names} $group_new {
                 set least $net
             }
         }
-        dict set buffered $group $least
+        dict set crowded $group $least
         puts "eco_edit: clock group $group has room for $room of its [llength $names] new registers on its gate nets"
     }
 }
-set leaf_master [$db findMaster [lindex $::env(GACRUX_LEAF_LADDER) 0]]
-if {$leaf_master eq "NULL"} {
-    error "eco_edit: no leaf cell [lindex $::env(GACRUX_LEAF_LADDER) 0]"
-}
-set leaf_buffers [dict create]
-dict for {group gate_net} $buffered {
+set leaf_nets [dict create]
+dict for {group gate_net} $crowded {
+    set gate ""
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "eco_edit: no clock gate drives [$gate_net getName]"
+    }
     set xs {}
     set ys {}
     foreach name [dict get $group_new $group] {
@@ -325,24 +332,30 @@ dict for {group gate_net} $buffered {
         lappend xs $x
         lappend ys $y
     }
-    set buffer_name "eco1_clkleaf_$group"
-    set buffer [odb::dbInst_create $block $leaf_master $buffer_name]
-    set out_net [odb::dbNet_create $block "${buffer_name}_clk"]
+    set copy_name "eco1_gate_$group"
+    set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
+    set out_net [odb::dbNet_create $block "${copy_name}_clk"]
     $out_net setSigType CLOCK
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm Y] connect $out_net
-    dict set new_insts $buffer_name $buffer
-    dict set data_spots $buffer_name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
-    dict set leaf_buffers $group $out_net
-    puts "eco_edit: leaf buffer $buffer_name ([$leaf_master getName]) on [$gate_net getName] for the [llength [dict get $group_new $group]] new registers of clock group $group"
+    foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            error "eco_edit: gate [$gate getName] has no net on $pin"
+        }
+        [$copy findITerm $pin] connect $net
+    }
+    [$copy findITerm GCLK] connect $out_net
+    dict set new_insts $copy_name $copy
+    dict set data_spots $copy_name [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+    dict set leaf_nets $group $out_net
+    puts "eco_edit: gate copy $copy_name ([[$gate getMaster] getName]) of [$gate getName] on [[[$gate findITerm CLK] getNet] getName] for the [llength [dict get $group_new $group]] new registers of clock group $group"
 }
 
 set clocked 0
 set leaf_loads [dict create]
 dict for {name group} $patch_clocks {
     set inst [dict get $new_insts $name]
-    if {[dict exists $leaf_buffers $group]} {
-        set best [dict get $leaf_buffers $group]
+    if {[dict exists $leaf_nets $group]} {
+        set best [dict get $leaf_nets $group]
     } else {
         set spot [dict get $data_spots [$inst getName]]
         set nearest 1e18
@@ -367,9 +380,6 @@ dict for {name group} $patch_clocks {
     [$inst findITerm CLK] connect $best
     dict set leaf_loads [$best getName] [sink_count $best]
     incr clocked
-}
-dict for {group gate_net} $buffered {
-    dict set leaf_loads [$gate_net getName] [sink_count $gate_net]
 }
 dict for {net sinks} $leaf_loads {
     puts "eco_edit: leaf net $net now drives [expr {$sinks - 1}] pins"
@@ -484,6 +494,36 @@ dict for {name inst} $new_insts {
     set far [expr {max($far, $distance)}]
 }
 puts [format "eco_edit: new cells legalized, farthest %.1f um from its spot" $far]
+
+# Room for the gate copies' clock stacks
+# A gate copy's clock pin joins a net above the last buffer level, which the
+# route stage draws on M6 and M7 from a via stack at each pin, and the
+# drawing stops where a cell's clock pins have no room for one. The flow's
+# own move phase (flow/clock_route.tcl, as flow/grt_pre.tcl runs it) moves
+# such a cell to the nearest spot that clears them; the cells that it holds
+# in place go back to their own placement status afterwards.
+proc eco_clock_moves {} {
+    set ::clock_route_phase move
+    source $::env(FLOW_SCRIPTS)/clock_route.tcl
+    unset ::clock_route_phase
+}
+eco_clock_moves
+dict for {group net} $leaf_nets {
+    set copy [$block findInst "eco1_gate_$group"]
+    if {![clock_pins_clear $copy]} {
+        error "eco_edit: gate copy [$copy getName] found no spot with room for its clock stack"
+    }
+    lassign [$copy getLocation] x y
+    puts [format "eco_edit: gate copy %s at (%.3f, %.3f) um, clock stack clear" [$copy getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original_status $name]} {
+        $inst setPlacementStatus [dict get $original_status $name]
+    } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 
 proc distance {a b} {
