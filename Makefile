@@ -282,7 +282,7 @@ early:
 
 test: model-test cases-check bench-signoff
 
-CI_STEPS = model-test cases-check check-enclosure-selftest bench-signoff eco-test ci-flow early check-vt xreset
+CI_STEPS = model-test cases-check check-enclosure-selftest check-spacing-selftest bench-signoff eco-test ci-flow early check-vt xreset
 
 # Make stops at the first step that fails, so reaching the recipe means all passed
 ci: $(CI_STEPS)
@@ -361,14 +361,18 @@ check-clock:
 	grep '^check_clock:' $(REPORTS)/check_clock.log; \
 	grep -q '^check_clock: pass' $(REPORTS)/check_clock.log
 
-# Via enclosure over the whole final GDS (scripts/check_enclosure.py)
+# Via enclosure and short-edge spacing over the whole final GDS
 # The sign-off command's DRC runs the flow's deck on some windows of a large
-# die, and the deck's edge-pair enclosure rules miss a metal edge flush with
-# a cut; this check measures every cut of V2 to V9 on every side.
+# die. check-enclosure measures every cut of V2 to V9 against its metal's
+# enclosure rule on every side (scripts/check_enclosure.py). check-spacing
+# measures the M1 to M3 spacing rules S.2 (tip to side) and S.5 (tip to
+# tip, mixed widths), which the deck does not report at all
+# (scripts/check_spacing.py).
 ENCLOSURE_GDS ?= $(RESULTS)/6_final.gds
 ENCLOSURE_SELFTEST = build/check-enclosure-selftest
+SPACING_SELFTEST = build/check-spacing-selftest
 
-.PHONY: check-enclosure check-enclosure-selftest
+.PHONY: check-enclosure check-enclosure-selftest check-spacing check-spacing-selftest
 
 check-enclosure:
 	mkdir -p $(REPORTS)
@@ -378,6 +382,15 @@ check-enclosure:
 
 check-enclosure-selftest:
 	$(PYTHON_EXE) scripts/check_enclosure_selftest.py $(ENCLOSURE_SELFTEST)
+
+check-spacing:
+	mkdir -p $(REPORTS)
+	@$(PYTHON_EXE) scripts/check_spacing.py $(ENCLOSURE_GDS) > $(REPORTS)/check_spacing.log 2>&1; status=$$?; \
+	grep '^check_spacing:' $(REPORTS)/check_spacing.log | head -n 120; \
+	grep -q '^check_spacing: pass' $(REPORTS)/check_spacing.log && [ $$status -eq 0 ]
+
+check-spacing-selftest:
+	$(PYTHON_EXE) scripts/check_spacing_selftest.py $(SPACING_SELFTEST)
 
 # Scan shift simulation of the final netlist (Icarus)
 SCAN_SHIFT = build/scan-shift
@@ -408,7 +421,7 @@ lockstep:
 # log is printed when both are done). The target fails if the command or
 # any check failed.
 FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_CHECKS = check-floorplan check-vt check-rules check-clock check-enclosure scan-shift xreset lockstep
+FINAL_CHECKS = check-floorplan check-vt check-rules check-clock check-enclosure check-spacing scan-shift xreset lockstep
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_CORES)

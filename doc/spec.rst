@@ -940,6 +940,14 @@ apart, so an M6 or M7 strap is made of 0.032 um wires on the three free
 tracks between two reserved ones. The block's supply pins are its M9
 straps.
 
+Each M7 strap meets each M8 strap of its net through one column of 20 V7
+cuts at a 0.078 um pitch, centred in the 1.6 um M8 strap. A 0.032 um M7
+strap is as wide as a cut, so each cut needs 11 nm of M7 above and below
+it (rule V7.M7.EN.1 of the kit's design rule manual). pdngen ends an M7
+strap at the edge of the last M8 strap that it meets, at the core's south
+edge, and 20 cuts leave 43 nm of M7 beyond the end cut there, where a full
+column of 21 would leave 4 nm.
+
 Static drop must stay within 3% per rail (21 mV at the typical 0.7 V),
 with each SRAM at 5 mW. The block is one level, so the whole 3% is its own,
 measured from the modelled bumps. One SRAM at 5 mW draws 7.1 mA over 1,404

@@ -145,11 +145,18 @@ gates are left alone, and the cone's gates are copied whole.
    its neighbours are, the least-loaded one within ``ECO_LEAF_REACH`` (20
    um). Where a gate's nets have too little room left for its group's new
    registers under the flow's limit of 24 registers a gate net
-   (``GACRUX_ICG_GROUP``), the group's new registers take a leaf buffer of
-   their own (the first cell of the flow's leaf ladder, at their mean
-   spot), driven from the gate's least-loaded net: on run r21's release 1.0
-   (run e4) this gives the result queue's head and three entries one buffer
-   each, and their gate nets 23 and 24 sinks instead of 27. It joins a scan
+   (``GACRUX_ICG_GROUP``), the group's new registers take a copy of the
+   gate of their own, as the flow's gate split makes one: the same cell on
+   the same clock, enable and test enable nets as the gate of the
+   least-loaded net, at the new registers' mean spot, so that they stand
+   at the same level of the tree as their siblings. The result queue's
+   head drives output ports, and the sign-off holds its registers within
+   5% of the period of the mean clock arrival of the port registers. The
+   copy's clock pin is on a net above the last buffer level, which the
+   route stage draws on M6 and M7 from a via stack at each pin, so the
+   edit then runs the flow's move phase (``flow/clock_route.tcl``) and
+   stops if a copy's clock pins still have no room for a stack. A
+   register joins a scan
    chain just ahead of the nearest new register of its domain that is on a
    chain already, within ``ECO_SCAN_REACH`` (20 um), or else just ahead of
    the nearest old scan flop of its domain, and takes the shift enable of

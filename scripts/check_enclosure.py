@@ -2,15 +2,12 @@
 
 The kit's rules Vn.Mn.EN.1 (and V8.M9.EN.2) ask that a cut be enclosed by
 its metal by at least a set amount on at least two opposite sides. The
-flow's KLayout deck checks them with edge-pair enclosure in projection,
-which measures a gap between a cut edge and a metal edge facing it, and the
-sign-off command runs that deck on some windows of a large die. This check
-measures every cut of the listed layers over the whole layout instead: for
-each side of a cut it asks whether the strip that the rule's enclosure spans
-beyond that side lies inside the merged metal, and a cut passes when both
-sides of one pair do. A failing cut is then measured, side by side, in
-database units, so that a zero gap (a metal edge flush with the cut) is a
-figure like any other.
+sign-off command's DRC runs the flow's deck on some windows of a large die
+only. This check measures every cut of the listed layers over the whole
+layout: for each side of a cut it asks whether the strip that the rule's
+enclosure spans beyond that side lies inside the merged metal, and a cut
+passes when both sides of one pair do. A failing cut is then measured,
+side by side, in nanometres.
 
 V1 by M1 is left to the deck: its rule has two enclosure values and an
 exception for M1 overlaps that this check does not model.
