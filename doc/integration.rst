@@ -12,10 +12,13 @@ receive it as one flat hardened block, ``gacrux_me``, in ASAP7, with eight
 2,048 cycles (run r18). At that rate four engines carry one 4K60 stream
 at four references (design specification, Block interval).
 
-Release 1.0 of the block is signed off: the sign-off command passes it,
-and the three product rules and every target that the project's own checks
-measure are met (run r18, and again runs r22 and r23). What the sign-off leaves out
-is listed at the end. The port protocols, packets and reset
+Release 1.0 of the block passes the sign-off command, and the three
+product rules and every other target that the project's own checks
+measure are met (run r24), but its layout breaks two spacing rules of the
+kit's design rule manual that the sign-off's DRC deck does not check, and
+the release 1.0 database first handed over (run r18) has a fault in its
+supply grid that the flow no longer makes. Both are given at the end,
+with what else the sign-off leaves out. The port protocols, packets and reset
 behaviour are defined in the interface specification. This guide gives
 what you need to place, connect, power and time the block.
 
@@ -672,10 +675,27 @@ stitch.
 What is not signed off
 ======================
 
-Run r18 is signed off: the sign-off command gives SIGNOFF PASS on it, and
-every project check passes on its final database, the three product rules
-among them (``runs/check-rules-r18.rst``). These limits of that sign-off
-remain:
+Run r24 (``runs/run-r24.rst``) rebuilt release 1.0 with the flow of
+63cb401: the sign-off command gives SIGNOFF PASS on it, and every project
+check of that commit passes on its final database, the three product
+rules among them. These faults and limits remain:
+
+* The layout breaks the design rule manual's M1 to M3 spacing rules S.2
+  (a tip of 36 nm or less facing a longer edge, 25 nm) and S.5 (a tip of
+  24 to 36 nm facing one under 24 nm, 31 nm). The flow's DRC deck, which
+  the sign-off command runs, reports neither. ``make check-spacing``
+  measures them over the whole GDS: on run r24, 24,756 pairs on M1.S.2,
+  6,468 on M1.S.5 and 14,471 on M3.S.2 (none on M2). On M3 they are the
+  34 nm sides of the supply grid's M3 landing pads 21 nm from signal
+  wires; on M1, cell pins whose tips the router's V1 landing pads lengthen
+  (one place read: 24 nm where the cell alone has 25 nm).
+* The release 1.0 database first handed over (run r18), and its views,
+  break V7.M7.EN.1 at the 195 VSS M7 straps on the core's south edge:
+  the end cut of each strap's 21-cut join to the first M8 strap lies 4 nm
+  from the strap's end, against 11 nm. The grid now uses 20 cuts, which
+  leave 43 nm; ``make check-enclosure`` finds no cut of V2 to V8 short of
+  its enclosure on run r24. ``make views`` has not been run on run r24,
+  so no views without the fault exist yet.
 
 * ``write_timing_model`` leaves the routed wire between an output's
   driver and its pin out of the clock-to-output (up to 46.2 ps at SS on

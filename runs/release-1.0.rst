@@ -5,6 +5,13 @@ Release 1.0 is run r18's database, the closing run of the closure work.
 The sign-off command gives SIGNOFF PASS on it, also with the release bars,
 and every project check passes on its final database.
 
+Its supply grid breaks the kit's rule V7.M7.EN.1 at the 195 VSS M7 straps on
+the core's south edge, which the sign-off command's windowed DRC did not
+read; the flow has made 20-cut M7-M8 joins since f261c0d, and run r24
+rebuilt release 1.0 with them (``runs/run-r24.rst``). Its layout, and run
+r24's, also breaks the M1 to M3 spacing rules S.2 and S.5, which the
+deck does not check. Both are under Open below.
+
 Build and sign-off
 ------------------
 
@@ -132,6 +139,18 @@ minutes.
 Open
 ----
 
+* V7.M7.EN.1 on run r18's grid: each M7 strap ends at the edge of the
+  first M8 strap, and the end cut of its 21-cut join lies 4 nm from the
+  strap's end, against 11 nm: 195 cuts at y = 2.380 um, from x = 2.640
+  to 399.952 um (the earlier grid rebuilt from this checkout's tapcell
+  database). The release run and the views above are
+  run r18's and carry the fault. Run r24 has no such cut
+  (``make check-enclosure``), and ``signoff run --only drc --seed 60``,
+  the draw that meets the first place, passes on it; neither the release
+  run nor ``make views`` has been repeated on run r24.
+* The M1 to M3 spacing rules S.2 and S.5, which the flow's deck does not
+  report: 24,756 pairs on M1.S.2, 6,468 on M1.S.5 and 14,471 on M3.S.2 on
+  run r24 (``make check-spacing``); run r18 was not measured.
 * The models' clock-to-output slope away from the 4 fF load point is the
   tool's and is not checked.
 * Five surviving mutants (18, 95, 105, 106, 108). A port-level test was

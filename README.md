@@ -11,20 +11,34 @@ scripts in `flow/`.
 
 ![Routed layout of run r18](runs/layout-final-r18.png)
 
-Release 1.0 is signed off. Run r22, one `make signoff NUM_CORES=14
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` in a fresh clone at a84c412 with an
-empty build folder and the locked limits beside it, rebuilt release 1.0
-from synthesis to GDS and gave SIGNOFF PASS with 28 checks (the lock among
-them), and every project check passed on its final database, the three
-product rules among them (clock layers 0, padding 0, reserved tracks 0).
-Setup is +6.8 ps at SS, hold +5.0 ps at FF, clock-pin slew 46.6 ps at TT
-and static drop 1.14% from the modelled bumps (`runs/run-r22.rst`).
-Nothing that release 1.0's flow reads differs from the release record's
-commit; runs r21 (efa4fa2) and r19 (868dee2) gave the same verdict, run
-r23 rebuilt it from the same flow inputs with the same recorded figures
-and SIGNOFF PASS (`runs/run-r23.rst`), and
-run r18, which ran in three parts at three commits, is the database that
-was handed over as release 1.0 (`runs/release-1.0.rst`). The flow draws
+Release 1.0 passes the sign-off command, and its layout breaks two
+spacing rules of the design rule manual that the command's DRC deck does
+not check. Run r24, one `make signoff NUM_CORES=14 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record` in a fresh clone at 63cb401 with the locked
+limits beside it, rebuilt release 1.0 from synthesis to GDS and gave
+SIGNOFF PASS with 28 checks (the lock among them); setup is +8.7 ps at
+SS, hold +4.8 ps at FF, clock-pin slew 48.0 ps at TT and static drop
+1.14% from the modelled bumps, and every project check that 63cb401 runs
+passed on its final database, the three product rules among them
+(`runs/run-r24.rst`). `make check-spacing`, which measures the M1 to M3
+rules S.2 (tip to side, 25 nm) and S.5 (31 nm) that the deck never
+reports, fails on the same GDS: 24,756 pairs on M1.S.2, 6,468 on M1.S.5
+and 14,471 on M3.S.2, none on M2. They stand as a miss, so `make
+signoff` fails at HEAD, and `signoff/pending` holds a row with a
+`tool:` reason for the deck's gap; the check stands in for it.
+
+The grid of release 1.0 as handed over (run r18, `runs/release-1.0.rst`)
+and as rebuilt by runs r19 to r23, from the same grid script, breaks
+V7.M7.EN.1 on the 195 VSS M7 straps
+at the core's south edge: each strap ends at the edge of the first M8
+strap, and a full column of 21 V7 cuts left the end cut 4 nm above it,
+against 11 nm. The sign-off command's DRC reads some windows of a large
+die and passed those runs. The grid now joins each M7 and M8 strap with
+20 cuts (f261c0d), which leaves 43 nm, and `make check-enclosure`
+measures every cut of V2 to V8 against its enclosure rule over the whole
+die: none fails on run r24.
+
+The flow draws
 the 160 clock nets above the last buffer level on M6 and M7 itself
 (`GACRUX_CLOCK_ROUTE=1`, the default), and `make clock-draw-check` judges
 that drawing on the tree database before a run is routed.
@@ -44,52 +58,51 @@ queue's gate nets, which the edit had loaded with 27 registers each where
 the flow allows 24, and the routing check finds 29 spacing and end-of-line
 violations between the upper clock nets, which the route held as release
 1.0 had drawn them, and the nets routed beside them. The edit now gives
-such new registers a leaf buffer of their own, and the route draws the
-upper clock nets again as run r21's did; no whole `make signoff` has run
-with these two changes yet; on run r21's database they pass the slew
-and fail the port skew of the head's new registers (run e4 in
-`runs/eco1-trials-r21.rst`).
+such new registers a copy of their clock gate (63cb401), and the route
+draws the upper clock nets again as run r21's did. With a leaf buffer in
+place of the gate copy, run e4 on run r21's database passed the slew and
+failed the port skew of the head's new registers
+(`runs/eco1-trials-r21.rst`).
 
 ## Targets and measured results
 
 Figures name the run that made them; runs are described in `runs/`.
-Sign-off figures are from the whole sign-off run on run r22's release 1.0
+Sign-off figures are from the whole sign-off run on run r24's release 1.0
 (SS 0.63 V 100 C, TT, FF, extracted parasitics, 5% OCV), made by `make
-signoff SIGNOFF_ARGS=--record` at a84c412 from an empty build folder,
-which built release 1.1 too. The project's own checks ran on run r22's
-final database in the same `make signoff`, and the SLVT share and the
-clock tree were measured again by the checks of fee77c0 on run r23, which
-rebuilt release 1.0 from the same flow inputs (`runs/run-r23.rst`). Runs
-r21 (efa4fa2) and r19
-(868dee2) gave the same verdict with figures a few picoseconds apart,
-setup +8.7 ps and +11.1 ps at SS (`runs/run-r21.rst`, `runs/run-r19.rst`).
+signoff SIGNOFF_ARGS=--record` at 63cb401 in a fresh clone, which built
+release 1.1 too; the project's own checks ran on the same final database
+in that `make signoff`, and `make check-spacing` (79e4271) by hand on its
+GDS (`runs/run-r24.rst`). Figures that run r24's sign-off report gives
+only as the worst of both clocks name run r22 for the split, which had
+the same flow but for the grid's V7 cuts. Runs r21 (efa4fa2) and r19
+(868dee2) gave the same verdict with figures a few picoseconds apart.
 
 | Target | Specification | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +6.8 ps at SS, +157.8 ps at TT, +210.2 ps at FF (clk, func mode) | run r22 |
-| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +80.2 ps at SS, +250.6 ps at TT, +349.0 ps at FF (fclk, func mode) | run r22 |
-| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r22 |
-| Hold | 8 ps uncertainty | met: +22.1 ps at SS, +12.9 ps at TT, +5.0 ps at FF (clk; fclk +7.9 ps and the asynchronous group +5.3 ps at FF) | run r22 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.1 ps and 63.6 ps, fclk 186.5 ps and 21.2 ps (extracted with the platform's cut resistances, SS) | `make check-clock` on run r23 |
-| Clock slew | 60 ps at TT (sign-off) | met: 46.6 ps | run r22 |
-| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r22 |
-| SLVT share | at most 25% of instances | 8.53% of the 138,387 cells that carry logic (fill, decap and tap cells left out) | `make check-vt` on run r23 |
-| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r22 |
-| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (7.96 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r22 |
-| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r22 |
-| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r22 (`runs/check-rules-r18.rst` for run r18) |
-| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r22; `runs/synth-first-count.rst` |
-| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r22 |
+| Core clock | 1.06 GHz (943 ps) at SS with OCV, 28 ps setup uncertainty | met: +8.7 ps at SS, +155.1 ps at TT, +207.3 ps at FF (worst of both clocks, func mode) | run r24 |
+| Fabric clock | 800 MHz (1,250 ps), 38 ps setup uncertainty | met: +80.2 ps at SS, +250.6 ps at TT, +349.0 ps at FF (fclk, func mode) | run r22 (not read apart in run r24) |
+| Port budgets, derates, drivers and loads | 470 / 330 / 560 ps, 5% OCV | sign-off `sdc`, `constrained`, `exceptions` pass | run r24 |
+| Hold | 8 ps uncertainty | met: +22.4 ps at SS, +13.1 ps at TT, +4.8 ps at FF (worst of all groups; run r22: clk +5.0 ps, fclk +7.9 ps, asynchronous group +5.3 ps at FF) | run r24 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | met: clk 305.2 ps and 63.6 ps, fclk 186.1 ps and 21.4 ps (extracted with the platform's cut resistances, SS) | `make check-clock` on run r24 |
+| Clock slew | 60 ps at TT (sign-off) | met: 48.0 ps | run r24 |
+| Signal slew | 0.32 ns (sign-off) | met: sign-off `electrical` passes | run r24 |
+| SLVT share | at most 25% of instances | 8.54% of the 138,387 cells that carry logic (fill, decap and tap cells left out) | `make check-vt` on run r24 |
+| Starting utilization | 47% over the fixed L-shaped outline (403.488 x 201.960 um) | 46.97% | `make check-floorplan` on run r24 |
+| Static IR drop | 3% per rail at 5 mW per SRAM, from the modelled bumps | met: 1.14% (8.01 mV), fed at 116 VDD and 120 VSS points under 26 pads (sign-off `ir`) | run r24 |
+| Signal layers | M1 to M7, M8 and M9 for power | routing on M2 to M7, grid to M9 | run r24 |
+| Product rules | three rules, zero violations on the routed database | met: clock layers 0, padding 0, reserved tracks 0 (run r13, without the clock drawing, had 1,865 clock-layer pieces) | `make check-rules` on run r24 (`runs/check-rules-r18.rst` for run r18) |
+| Size | about 50,000 cells, N_COL 8 to 16 | 129,755 synthesized cells at N_COL = 8 (first count 147,188 at 8, 162,183 at 16) | run r24; `runs/synth-first-count.rst` |
+| Throughput | at most 2,048 cycles a block, four 1:1 references, at N_COL = 8 | 2,048 cycles | bench `case=workload,test=workload`, run r24 |
 | Result latency | at most 16 cycles after the last window read | 14 cycles; the RTL assertion holds in every bench run | every bench run |
-| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r22 |
-| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r22 |
-| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r22's final netlist |
-| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r22's final netlist |
-| Routing and GDS | routed GDS, clean | no detailed-route violation; sign-off `routing`, `drc`, `lvs` and `parasitics` pass | run r22 |
-| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r22 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run r22, `runs/run-r22.rst` |
+| Function | bench, coverage 90%, mutants 85% / 70% | sign-off `bench`, `coverage`, `mutants` (96.7% / 80.0%, five survivors, each of which changes nothing that the specification defines at the ports, explained in `doc/spec.rst`), `gatesim` and `equiv` pass | run r24 |
+| RTL against netlist | the final netlist matches the RTL | met: sign-off `rtl` passes; `make lockstep` passes eight bench runs in lockstep | run r24 |
+| Four-state reset | no unknown control output after reset | pass | `make xreset` on run r24's final netlist |
+| Scan | full scan, chains of at most 1,000 flops | 24 chains of 545 to 878 flops; the shift simulation passes through every chain in 978 cycles | `make scan-shift` on run r24's final netlist |
+| Routing and GDS | routed GDS, clean | not met: no detailed-route violation and sign-off `routing`, `drc` (also at `--seed 60`), `lvs` and `parasitics` pass, and every via cut meets its enclosure rule over the whole die (`make check-enclosure`); the M1 to M3 spacing rules S.2 and S.5, which the deck does not check, are broken by 24,756 pairs on M1.S.2, 6,468 on M1.S.5 and 14,471 on M3.S.2 (`make check-spacing`) | run r24 |
+| Clock-domain crossings | every crossing synchronized | sign-off `crossings` passes | run r24 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed | run r24, `runs/run-r24.rst` |
 
-Nothing stands in `signoff/pending`: the last row, the clock-layer product rule, was closed by run r18. What the sign-off leaves out (the models' slope away from their load point, five surviving mutants, scan capture timing, the result latency at the ports) is listed in `runs/release-1.0.rst` and in the integration notes.
+`signoff/pending` holds one row, whose reason starts with `tool:`: the flow's ASAP7 deck, which the sign-off command's `drc` runs, reports M1 to M3 rule S.2 only where its marker touches no edge over 36 nm and S.4-5 only where it touches no edge of 24 nm or more, so a tip facing a side (S.2, 25 nm) and an 18 nm tip facing a 24 to 36 nm one (S.5, 31 nm) are never reported; on the layout that `make check-spacing-selftest` draws (gaps of 20 and 28 nm) the deck gives no marker. `make check-spacing` stands in for it and fails, as above. What the sign-off leaves out besides (the models' slope away from their load point, five surviving mutants, scan capture timing, the result latency at the ports) is listed in `runs/release-1.0.rst` and in the integration notes.
 
 ## Release 1.1 beside release 1.0
 
@@ -113,18 +126,16 @@ build folder (`runs/run-r22.rst`).
 
 What stays open for release 1.1:
 
-* Clock slew and routing. The edit at HEAD gives the new registers of a
-  gate whose nets have no room left a leaf buffer of their own, and the
-  route draws the upper clock nets again instead of holding them
-  (`ECO_CLOCK_HOLD = 0`). Run e4 tried these on run r21's release 1.0
-  (`runs/eco1-trials-r21.rst`): clock-pin slew passes (53.0 ps at TT),
-  slack, frozen and the goals' figures pass (455 cells added, 759 nets
-  rerouted), routing passes, but four of the head's nine new registers, behind
-  their leaf buffer, arrive up to 50.6 ps after the mean of the port registers at SS
-  against 47.2 ps, so the port skew item of `clocks` fails. The head, a
-  port register group, needs its new registers on its gate nets or its
-  buffer by the gate's sinks; no whole `make signoff` has run with any of
-  this.
+* Clock slew, routing and port skew. The edit at HEAD gives the new
+  registers of a gate whose nets have no room left a copy of the gate
+  (63cb401), and the route draws the upper clock nets again instead of
+  holding them (`ECO_CLOCK_HOLD = 0`). Run e4 tried a leaf buffer in place
+  of the gate copy on run r21's release 1.0 (`runs/eco1-trials-r21.rst`):
+  clock-pin slew passed (53.0 ps at TT), slack, frozen, the goals' figures
+  and routing passed, but four of the head's nine new registers, behind
+  their leaf buffer, arrived up to 50.6 ps after the mean of the port
+  registers at SS against 47.2 ps, so the port skew item of `clocks`
+  failed.
 * The route stops with DRT-1231 on untouched pins whose release 1.0
   wires meet the pin away from its access points (twice in run r22, once
   in run r21); the recipe names each stop and routes again, so each stop
