@@ -151,7 +151,27 @@ proc patch_net {kind ref {pin ""}} {
             if {$bterm eq "NULL"} {
                 error "eco_edit: no port $ref"
             }
-            return [$bterm getNet]
+            set net [$bterm getNet]
+            # The sign-off asks for a buffer between an input port and any
+            # logic, and release 1.0's flow put one there, so the patch
+            # reads the port behind it: at the output of the port's buffer
+            # when every load of the port's net is a buffer.
+            if {[$bterm getIoType] eq "INPUT"} {
+                set buffers {}
+                set others 0
+                foreach iterm [$net getITerms] {
+                    if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+                        lappend buffers [[$iterm getInst] getName]
+                    } else {
+                        incr others
+                    }
+                }
+                if {[llength $buffers] && !$others} {
+                    set buffer [$block findInst [lindex [lsort $buffers] 0]]
+                    return [[$buffer findITerm Y] getNet]
+                }
+            }
+            return $net
         }
         default {
             error "eco_edit: constant $ref on a pin; the patch should carry no constants"
