@@ -247,7 +247,9 @@ figures.
      - About 230 old nets on changed pins, and neighbours that the router
        rips up
 
-What the runs gave against these goals is in ``runs/run-r22.rst`` (448
+What the runs gave against these goals is in ``runs/run-r24.rst`` (448
+added, 9 removed, 8 resized, 0 moved, 760 nets rerouted: every goal met),
+``runs/run-r22.rst`` (448
 added, 9 removed, 7 resized, 0 moved, 780 nets rerouted: every goal met),
 ``runs/run-r21.rst`` (581 added, 9 removed, 5 resized, 0 moved, 1,044 nets
 rerouted) and in the trial records. The ``nets_rerouted`` bound left out the new nets, which

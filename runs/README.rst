@@ -330,6 +330,26 @@ and macro area that the resizer reports after detailed placement.
      - not read
      - 0; sign-off drc, routing, lvs and parasitics pass; product rules 0, 0 and 0
      - 20,056 (sign-off cell area)
+   * - ``r24``
+     - af0c702 (one ``make signoff`` at 63cb401 in a fresh clone, 14 threads; twenty-cut M7-M8 joins)
+     - GDS, whole sign-off run (SIGNOFF PASS, 28 passed), final checks; check-spacing fails (24,756 M1.S.2, 6,468 M1.S.5, 14,471 M3.S.2)
+     - +8.7 in sign-off (worst of both clocks)
+     - not read
+     - not read
+     - +4.8 at FF in sign-off
+     - not read
+     - 0; sign-off drc (also at seed 60), routing, lvs and parasitics pass; check-enclosure passes; product rules 0, 0 and 0
+     - 20,056 (sign-off cell area)
+   * - ``r24`` release 1.1 (ECO with gate copies on run r24's own release 1.0)
+     - af0c702 with the count patch, same ``make signoff``
+     - GDS, whole sign-off run (SIGNOFF FAIL, 28 passed: electrical, a patch gate on ``res_ready``'s port net; clocks pass, port skew 27.9 ps; goals pass, 760 nets rerouted), final checks
+     - +6.9 after the flow's repair and in sign-off
+     - not read
+     - not read
+     - +5.0 at FF in sign-off
+     - not read
+     - 0 after the route and the hold stage; sign-off routing passes
+     - 20,117 (sign-off cell area)
 
 Records:
 
@@ -376,6 +396,9 @@ Records:
 * ``run-r21.rst``: run r21, both releases built and judged by one ``make
   signoff`` at efa4fa2; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
   on its nets-rerouted goal alone.
+* ``run-r24.rst``: run r24, both releases built and judged by one ``make
+  signoff`` at 63cb401, with the twenty-cut M7-M8 joins of the supply grid
+  and the ECO's gate copies; the short-edge spacing measured on both GDS.
 * ``run-r23.rst``: run r23, release 1.0 rebuilt from 4f51ca6, its SLVT
   share and clock tree measured by the checks of fee77c0, and its sign-off
   run.

@@ -127,3 +127,54 @@ These stand as a miss of release 1.0 and of release 1.1 (which keeps
 release 1.0's grid and cells); ``make signoff`` at HEAD fails on
 ``check-spacing``. ``signoff/pending`` holds a row with a ``tool:``
 reason for the deck's gap.
+
+Release 1.1
+===========
+
+The same ``make signoff`` built release 1.1 on run r24's release 1.0
+while release 1.0 was judged (``make eco-src eco-flow`` at 8 threads, 74
+minutes of stages). The edit gave the four result-queue groups whose gate
+nets had room for 3 of their 9 new registers each a copy of their gate
+(``ICGx5_ASAP7_75t_SL``, on ``clkbranch_clk_1_94_clk``); the flow's move
+phase moved no cell, and each copy's clock stack was clear where it was
+legalised. 445 cells added at the edit (39 hold buffers among them), 508
+nets to route. The route stopped once with DRT-1231 on
+``u_refine.m3_c[9]$_DFF_P_/SI``, as in runs r21 and e4, and routed clean
+on its second run; the hold stage added 3 buffers; the threshold-voltage
+repair ended at setup +6.9 ps and hold +5.0 ps.
+
+The sign-off command on it, after release 1.0's (its routing item, the
+last, took 2,673 s)::
+
+    PASS  clocks       16 of 16 items passed, 1821 s
+    PASS  routing      6 of 6 items passed, 2673 s
+    PASS  goals        7 of 7 items passed, 0 s
+    FAIL  electrical   12 of 13 items passed, 831 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: res_ready
+    SIGNOFF FAIL gacrux_me_eco1 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+* ``clocks`` passes where run e4 failed: the worst port register at SS
+  arrives 27.9 ps before the mean (``u_wbank.u_bank1.odd_data[32]``,
+  limit 47.15 ps), and no register of the result queue's head is the
+  worst at any corner; clock-pin slew 52.3 ps at TT
+  (``u_refine.e_count[1]``).
+* Goals: 448 cells added, 9 removed, 8 resized, 0 moved, 760 nets
+  rerouted (bounds 600, 9, 100, 0, 1,000); frozen pins, pin order, outline
+  and placement pass.
+* Setup +6.9 ps at SS, hold +5.0 ps at FF, static drop 1.14% (8.01 mV),
+  power 102.1 mW; coverage 99.0% of lines and 96.9% of branches, mutants
+  96.7% and 80.0%.
+* ``electrical`` fails on ``port_buffers``: a NOR2 of the patch reads
+  ``res_ready`` on the port's own net, beside the buffer that release
+  1.0's flow put there. ad2454b makes the edit read an input port behind
+  its buffer; run r25 builds release 1.1 again with it.
+
+The project's checks (``make eco-final-checks`` at 63cb401) all pass:
+46.97% at the floorplan; 11,869 SLVT of 138,826 logic cells (8.55%);
+product rules 0, 0, 0; clk 309.5 ps and 67.9 ps, fclk 186.1 ps and 21.4
+ps; check-enclosure with no failing cut; scan shift 24 chains, 20,471
+flops, 1,004 cycles; xreset; lockstep 8 runs on the patched RTL.
+``check_spacing.py`` of 79e4271 on its GDS: 24,819 pairs on M1.S.2, 6,481
+on M1.S.5 and 14,515 on M3.S.2, none on M2.
+
+``runs/signoff.csv`` holds both sign-off runs' figures (``--record``).

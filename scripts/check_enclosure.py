@@ -23,6 +23,8 @@ import sys
 
 import klayout.db as kdb
 
+from layout_check import open_top, verdict
+
 # (rule, cut layer, metal layer, enclosure in nm), from the flow's ASAP7
 # deck and the kit's design rule manual; GDS layers as the deck reads them.
 LAYERS = {
@@ -91,13 +93,10 @@ def main():
     parser.add_argument("--list", type=int, default=20)
     args = parser.parse_args()
 
-    layout = kdb.Layout()
-    layout.read(args.gds)
-    top = layout.cell(args.top) if args.top else layout.top_cell()
+    layout, top, nm = open_top(args.gds, args.top)
     if top is None:
         print("check_enclosure: fail: no top cell")
         return 1
-    nm = int(round(0.001 / layout.dbu))
     failures = 0
     problems = []
     metals = {}
@@ -136,13 +135,7 @@ def main():
                   % (rule, centre.x * layout.dbu, centre.y * layout.dbu, *gaps))
         if len(bad) > args.list:
             print(f"check_enclosure:   {rule}: {len(bad) - args.list} more not listed")
-    for problem in problems:
-        print(f"check_enclosure: {problem}")
-    if failures or problems:
-        print(f"check_enclosure: fail: {failures} cuts enclosed on no opposite pair, {len(problems)} problems")
-        return 1
-    print("check_enclosure: pass")
-    return 0
+    return verdict("check_enclosure", failures, "cuts enclosed on no opposite pair", problems)
 
 
 if __name__ == "__main__":

@@ -28,6 +28,8 @@ import sys
 
 import klayout.db as kdb
 
+from layout_check import open_top, verdict
+
 LAYERS = {"M1": 19, "M2": 20, "M3": 30}
 # The widest spacing of the two rules; every pair closer than it is taken
 # with its whole edges and sorted by the lengths of those edges.
@@ -52,13 +54,10 @@ def main():
     parser.add_argument("--list", type=int, default=20)
     args = parser.parse_args()
 
-    layout = kdb.Layout()
-    layout.read(args.gds)
-    top = layout.cell(args.top) if args.top else layout.top_cell()
+    layout, top, nm = open_top(args.gds, args.top)
     if top is None:
         print("check_spacing: fail: no top cell")
         return 1
-    nm = int(round(0.001 / layout.dbu))
     found = 0
     problems = []
     for name in args.layers.split(","):
@@ -88,13 +87,7 @@ def main():
                          pair.distance() / nm, pair.first.length() / nm, pair.second.length() / nm))
             if len(pairs) > args.list:
                 print(f"check_spacing:   {name}.{rule}: {len(pairs) - args.list} more not listed")
-    for problem in problems:
-        print(f"check_spacing: {problem}")
-    if found or problems:
-        print(f"check_spacing: fail: {found} edge pairs closer than their rule, {len(problems)} problems")
-        return 1
-    print("check_spacing: pass")
-    return 0
+    return verdict("check_spacing", found, "edge pairs closer than their rule", problems)
 
 
 if __name__ == "__main__":

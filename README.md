@@ -45,24 +45,20 @@ that drawing on the tree database before a run is routed.
 
 Release 1.1, the searched-candidate count in result bits 24:16, is made
 as an ECO on release 1.0's final database (`eco/README.rst`). It is not
-released. The same run r22 built it on its own release 1.0 database with no
-step by hand and judged it: 27 sign-off checks pass, the ECO's goals among
-them (448 cells added, 9 removed, 7 resized, 0 moved, 780 nets rerouted
-against the goals of 600, 9, 100, 0 and 1,000), with the patched RTL's
-bench, coverage and mutants, equivalence, RTL comparison, DRC, LVS, slack
-in both modes at every corner (setup +6.8 ps at SS, hold +5.0 ps at FF)
-and the frozen pins, pin order, outline and placement, and every project
-check passes on its final database. The sign-off fails on two checks
-(`runs/run-r22.rst`): clock-pin slew reaches 63.2 ps at TT on the result
-queue's gate nets, which the edit had loaded with 27 registers each where
-the flow allows 24, and the routing check finds 29 spacing and end-of-line
-violations between the upper clock nets, which the route held as release
-1.0 had drawn them, and the nets routed beside them. The edit now gives
-such new registers a copy of their clock gate (63cb401), and the route
-draws the upper clock nets again as run r21's did. With a leaf buffer in
-place of the gate copy, run e4 on run r21's database passed the slew and
-failed the port skew of the head's new registers
-(`runs/eco1-trials-r21.rst`).
+released. Run r24 built it on its own release 1.0 with no step by hand
+and judged it: 28 sign-off checks pass, among them `clocks` (port skew
+27.9 ps against 47.15 ps, now that the result queue's crowded groups take
+a copy of their gate rather than a buffer below it, and clock-pin slew
+52.3 ps at TT), `routing`, the frozen pins, pin order, outline and
+placement, and the ECO's goals (448 cells added, 9 removed, 8 resized, 0
+moved, 760 nets rerouted against 600, 9, 100, 0 and 1,000); every project
+check of 63cb401 passes on its final database. It fails `electrical`:
+one gate of the patch reads `res_ready` on the port's own net instead of
+behind its buffer (`runs/run-r24.rst`). The edit reads input ports
+behind their buffers since ad2454b; run r25 builds release 1.1 again
+with it on run r24's release 1.0. Release 1.1 keeps release 1.0's grid
+and its wires outside the edit, and with them the short-edge spacing miss (24,819, 6,481 and
+14,515 pairs on run r24's release 1.1).
 
 ## Targets and measured results
 
@@ -106,40 +102,33 @@ the same flow but for the grid's V7 cuts. Runs r21 (efa4fa2) and r19
 
 ## Release 1.1 beside release 1.0
 
-Both columns are run r22, one `make signoff` at a84c412 from an empty
-build folder (`runs/run-r22.rst`).
+Both columns are run r24, one `make signoff` at 63cb401 in a fresh clone
+(`runs/run-r24.rst`).
 
-| Figure | Release 1.0 (run r22) | Release 1.1 candidate (run r22) |
+| Figure | Release 1.0 (run r24) | Release 1.1 candidate (run r24) |
 | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 27 passed; clocks fail (slew), routing fails (29 violations beside held upper clock nets) |
-| Setup at SS (clk, fclk) | +6.8 ps, +80.2 ps | +6.8 ps, +80.2 ps |
-| Hold at FF (clk, fclk, asynchronous) | +5.0 ps, +7.9 ps, +5.3 ps | +5.0 ps, +7.9 ps, +5.2 ps |
-| Clock-pin slew at TT | 46.6 ps | 63.2 ps, fails (a gate net of the result queue, 27 registers) |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 28 passed; `electrical` fails (`port_buffers`: a patch gate on `res_ready`'s port net) |
+| Setup at SS, hold at FF (worst of all clocks and groups) | +8.7 ps, +4.8 ps | +6.9 ps, +5.0 ps |
+| Clock-pin slew at TT, port skew at SS | 48.0 ps, 27.7 ps | 52.3 ps, 27.9 ps |
 | Static drop, power | 1.14%, 102.0 mW | 1.14%, 102.1 mW |
-| Cells added, removed, resized, moved (against release 1.0) | | 448, 9, 7, 0 (goals 600, 9, 100, 0) |
-| Nets rerouted | | 780 (goal 1,000) |
+| Cells added, removed, resized, moved (against release 1.0) | | 448, 9, 8, 0 (goals 600, 9, 100, 0) |
+| Nets rerouted | | 760 (goal 1,000) |
 | Bench, coverage, mutants | pass; 99.0% / 96.7%, 96.7% / 80.0% | pass on the patched RTL; 99.0% / 96.9%, 96.7% / 80.0% |
-| Equivalence, RTL, DRC, LVS, frozen pins, pin order, outline, placement | pass | pass |
-| Clock insertion and skew (clk; fclk) | 305.1 / 63.6 ps; 186.5 / 21.2 ps | 309.5 / 68.0 ps; 186.5 / 21.2 ps |
-| SLVT share, scan shift | 8.53% of the logic cells (run r23); 24 chains in 978 cycles | 7.34% of all instances, fill, decap and tap cells included (the earlier count, not measured over the logic cells); 24 chains in 1,004 cycles |
-| Product rules, four-state reset, lockstep | 0, 0, 0; pass; 8 runs pass | 0, 0, 0; pass; 8 runs pass |
+| Equivalence, RTL, DRC, LVS, routing, frozen pins, pin order, outline, placement | pass | pass |
+| Clock insertion and skew (clk; fclk) | 305.2 / 63.6 ps; 186.1 / 21.4 ps | 309.5 / 67.9 ps; 186.1 / 21.4 ps |
+| SLVT share, scan shift | 8.54% of the logic cells; 24 chains in 978 cycles | 8.55% of the logic cells; 24 chains in 1,004 cycles |
+| Product rules, four-state reset, lockstep, via enclosure | 0, 0, 0; pass; 8 runs pass; pass | 0, 0, 0; pass; 8 runs pass; pass |
+| Short-edge spacing (M1.S.2, M1.S.5, M3.S.2) | fails: 24,756, 6,468, 14,471 pairs | fails: 24,819, 6,481, 14,515 pairs |
 
 What stays open for release 1.1:
 
-* Clock slew, routing and port skew. The edit at HEAD gives the new
-  registers of a gate whose nets have no room left a copy of the gate
-  (63cb401), and the route draws the upper clock nets again instead of
-  holding them (`ECO_CLOCK_HOLD = 0`). Run e4 tried a leaf buffer in place
-  of the gate copy on run r21's release 1.0 (`runs/eco1-trials-r21.rst`):
-  clock-pin slew passed (53.0 ps at TT), slack, frozen, the goals' figures
-  and routing passed, but four of the head's nine new registers, behind
-  their leaf buffer, arrived up to 50.6 ps after the mean of the port
-  registers at SS against 47.2 ps, so the port skew item of `clocks`
-  failed.
+* `electrical` (`port_buffers` on `res_ready`) in run r24; the edit's fix
+  (ad2454b) is being judged in run r25.
+* The short-edge spacing miss, as for release 1.0.
 * The route stops with DRT-1231 on untouched pins whose release 1.0
-  wires meet the pin away from its access points (twice in run r22, once
-  in run r21); the recipe names each stop and routes again, so each stop
-  costs one run of 15 to 21 minutes.
+  wires meet the pin away from its access points (once in run r24, on
+  `u_refine.m3_c[9]$_DFF_P_/SI` as in runs r21 and e4); the recipe names
+  each stop and routes again, so each stop costs one route run.
 * No `make signoff` at one commit has given SIGNOFF PASS for release 1.1,
   so the release run (`signoff run signoff/gacrux_me_eco1.toml --release`)
   was not made. The release 1.1 views of run r21 are in
