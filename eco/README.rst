@@ -247,7 +247,9 @@ figures.
      - About 230 old nets on changed pins, and neighbours that the router
        rips up
 
-What the runs gave against these goals is in ``runs/run-r24.rst`` (448
+What the runs gave against these goals is in ``runs/run-r25.rst`` (449
+added, 9 removed, 10 resized, 0 moved, 764 nets rerouted: every goal met),
+``runs/run-r24.rst`` (448
 added, 9 removed, 8 resized, 0 moved, 760 nets rerouted: every goal met),
 ``runs/run-r22.rst`` (448
 added, 9 removed, 7 resized, 0 moved, 780 nets rerouted: every goal met),

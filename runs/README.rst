@@ -350,6 +350,16 @@ and macro area that the resizer reports after detailed placement.
      - not read
      - 0 after the route and the hold stage; sign-off routing passes
      - 20,117 (sign-off cell area)
+   * - ``r25`` release 1.1 (ECO of ad2454b on run r24's release 1.0)
+     - af0c702 with the count patch (``make eco-flow`` and the sign-off by hand in a fresh clone at ad2454b)
+     - GDS, whole sign-off run (SIGNOFF PASS, 29 passed; 764 nets rerouted), final checks; check-spacing fails (24,822 M1.S.2, 6,482 M1.S.5, 14,519 M3.S.2)
+     - +7.6 after the flow's repair and in sign-off
+     - not read
+     - not read
+     - +5.1 at FF in sign-off
+     - not read
+     - 0 after the route and the hold stage; sign-off routing passes
+     - 20,117 (sign-off cell area)
 
 Records:
 
@@ -396,6 +406,9 @@ Records:
 * ``run-r21.rst``: run r21, both releases built and judged by one ``make
   signoff`` at efa4fa2; release 1.0 SIGNOFF PASS, release 1.1 SIGNOFF FAIL
   on its nets-rerouted goal alone.
+* ``run-r25.rst``: run r25, release 1.1 built again at ad2454b on run
+  r24's release 1.0 with the patch reading ports behind their buffers;
+  SIGNOFF PASS.
 * ``run-r24.rst``: run r24, both releases built and judged by one ``make
   signoff`` at 63cb401, with the twenty-cut M7-M8 joins of the supply grid
   and the ECO's gate copies; the short-edge spacing measured on both GDS.

@@ -167,7 +167,8 @@ last, took 2,673 s)::
 * ``electrical`` fails on ``port_buffers``: a NOR2 of the patch reads
   ``res_ready`` on the port's own net, beside the buffer that release
   1.0's flow put there. ad2454b makes the edit read an input port behind
-  its buffer; run r25 builds release 1.1 again with it.
+  its buffer; run r25 built release 1.1 again with it and passed
+  (``runs/run-r25.rst``).
 
 The project's checks (``make eco-final-checks`` at 63cb401) all pass:
 46.97% at the floorplan; 11,869 SLVT of 138,826 logic cells (8.55%);

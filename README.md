@@ -45,20 +45,20 @@ that drawing on the tree database before a run is routed.
 
 Release 1.1, the searched-candidate count in result bits 24:16, is made
 as an ECO on release 1.0's final database (`eco/README.rst`). It is not
-released. Run r24 built it on its own release 1.0 with no step by hand
-and judged it: 28 sign-off checks pass, among them `clocks` (port skew
-27.9 ps against 47.15 ps, now that the result queue's crowded groups take
-a copy of their gate rather than a buffer below it, and clock-pin slew
-52.3 ps at TT), `routing`, the frozen pins, pin order, outline and
-placement, and the ECO's goals (448 cells added, 9 removed, 8 resized, 0
-moved, 760 nets rerouted against 600, 9, 100, 0 and 1,000); every project
-check of 63cb401 passes on its final database. It fails `electrical`:
-one gate of the patch reads `res_ready` on the port's own net instead of
-behind its buffer (`runs/run-r24.rst`). The edit reads input ports
-behind their buffers since ad2454b; run r25 builds release 1.1 again
-with it on run r24's release 1.0. Release 1.1 keeps release 1.0's grid
-and its wires outside the edit, and with them the short-edge spacing miss (24,819, 6,481 and
-14,515 pairs on run r24's release 1.1).
+released. Run r25 built it at ad2454b on run r24's release 1.0 and the
+sign-off command gave SIGNOFF PASS with 29 checks, among them `clocks`
+(port skew 27.9 ps against 47.15 ps, now that the result queue's crowded
+groups take a copy of their gate rather than a buffer below it, and
+clock-pin slew 50.2 ps at TT), `electrical`, `routing`, the frozen pins,
+pin order, outline and placement, and the ECO's goals (449 cells added, 9
+removed, 10 resized, 0 moved, 764 nets rerouted against 600, 9, 100, 0
+and 1,000) (`runs/run-r25.rst`). Every project check of ad2454b passes on
+its final database but `check-spacing`, which finds the short-edge
+spacing miss of release 1.0 there too (24,822, 6,482 and 14,519 pairs).
+Run r24, the `make signoff` at 63cb401, had built it with the patch
+reading `res_ready` on the port's own net, which failed `electrical`
+(`runs/run-r24.rst`); release 1.0 and release 1.1 have thus not passed in
+one `make signoff` at one commit.
 
 ## Targets and measured results
 
@@ -102,37 +102,37 @@ the same flow but for the grid's V7 cuts. Runs r21 (efa4fa2) and r19
 
 ## Release 1.1 beside release 1.0
 
-Both columns are run r24, one `make signoff` at 63cb401 in a fresh clone
-(`runs/run-r24.rst`).
+Release 1.0 is run r24 (`make signoff` at 63cb401), release 1.1 run r25
+(the ECO at ad2454b on run r24's release 1.0, `runs/run-r25.rst`).
 
-| Figure | Release 1.0 (run r24) | Release 1.1 candidate (run r24) |
+| Figure | Release 1.0 (run r24) | Release 1.1 candidate (run r25) |
 | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF FAIL, 28 passed; `electrical` fails (`port_buffers`: a patch gate on `res_ready`'s port net) |
-| Setup at SS, hold at FF (worst of all clocks and groups) | +8.7 ps, +4.8 ps | +6.9 ps, +5.0 ps |
-| Clock-pin slew at TT, port skew at SS | 48.0 ps, 27.7 ps | 52.3 ps, 27.9 ps |
+| Sign-off | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed |
+| Setup at SS, hold at FF (worst of all clocks and groups) | +8.7 ps, +4.8 ps | +7.6 ps, +5.1 ps |
+| Clock-pin slew at TT, port skew at SS | 48.0 ps, 27.7 ps | 50.2 ps, 27.9 ps |
 | Static drop, power | 1.14%, 102.0 mW | 1.14%, 102.1 mW |
-| Cells added, removed, resized, moved (against release 1.0) | | 448, 9, 8, 0 (goals 600, 9, 100, 0) |
-| Nets rerouted | | 760 (goal 1,000) |
+| Cells added, removed, resized, moved (against release 1.0) | | 449, 9, 10, 0 (goals 600, 9, 100, 0) |
+| Nets rerouted | | 764 (goal 1,000) |
 | Bench, coverage, mutants | pass; 99.0% / 96.7%, 96.7% / 80.0% | pass on the patched RTL; 99.0% / 96.9%, 96.7% / 80.0% |
-| Equivalence, RTL, DRC, LVS, routing, frozen pins, pin order, outline, placement | pass | pass |
-| Clock insertion and skew (clk; fclk) | 305.2 / 63.6 ps; 186.1 / 21.4 ps | 309.5 / 67.9 ps; 186.1 / 21.4 ps |
-| SLVT share, scan shift | 8.54% of the logic cells; 24 chains in 978 cycles | 8.55% of the logic cells; 24 chains in 1,004 cycles |
+| Equivalence, RTL, DRC, LVS, routing, electrical, frozen pins, pin order, outline, placement | pass | pass |
+| Clock insertion and skew (clk; fclk) | 305.2 / 63.6 ps; 186.1 / 21.4 ps | 308.5 / 66.9 ps; 186.1 / 21.4 ps |
+| SLVT share, scan shift | 8.54% of the logic cells; 24 chains in 978 cycles | 8.55% of the logic cells; 24 chains in 1,003 cycles |
 | Product rules, four-state reset, lockstep, via enclosure | 0, 0, 0; pass; 8 runs pass; pass | 0, 0, 0; pass; 8 runs pass; pass |
-| Short-edge spacing (M1.S.2, M1.S.5, M3.S.2) | fails: 24,756, 6,468, 14,471 pairs | fails: 24,819, 6,481, 14,515 pairs |
+| Short-edge spacing (M1.S.2, M1.S.5, M3.S.2) | fails: 24,756, 6,468, 14,471 pairs | fails: 24,822, 6,482, 14,519 pairs |
 
 What stays open for release 1.1:
 
-* `electrical` (`port_buffers` on `res_ready`) in run r24; the edit's fix
-  (ad2454b) is being judged in run r25.
 * The short-edge spacing miss, as for release 1.0.
+* Both releases have not passed in one `make signoff` at one commit: run
+  r24's release 1.1 failed `electrical`, and run r25 judged the fix on
+  run r24's release 1.0. The release run (`signoff run
+  signoff/gacrux_me_eco1.toml --release`) was not made. The release 1.1
+  views of run r21 are in `runs/release-1.1.rst`.
 * The route stops with DRT-1231 on untouched pins whose release 1.0
   wires meet the pin away from its access points (once in run r24, on
-  `u_refine.m3_c[9]$_DFF_P_/SI` as in runs r21 and e4); the recipe names
-  each stop and routes again, so each stop costs one route run.
-* No `make signoff` at one commit has given SIGNOFF PASS for release 1.1,
-  so the release run (`signoff run signoff/gacrux_me_eco1.toml --release`)
-  was not made. The release 1.1 views of run r21 are in
-  `runs/release-1.1.rst`.
+  `u_refine.m3_c[9]$_DFF_P_/SI` as in runs r21 and e4; not in run r25);
+  the recipe names each stop and routes again, so each stop costs one
+  route run.
 
 ## Using the repository
 
